@@ -1,0 +1,226 @@
+Papakura-TRQ interface
+======================
+
+Papakura-TRQ sits between a host FPGA, which parses incoming MPEG-2 programs, and a multiplexer FPGA.
+The host sends macroblock headers and nonzero coefficients on the receive port. The chip sends one
+continuous bit stream of requantized records on the transmit port. The host loads weight matrices,
+Lagrange multipliers and candidate offsets over SPI. This page gives everything that you can see at the
+pins, with the outcome wherever two requests meet on one resource.
+
+Ports
+-----
+
+Every input pad is an ``sg13g2_IOPadIn``, and every output pad an ``sg13g2_IOPadOut16mA``.
+
+================== ===== ========== ==========================================================
+Port               Dir   Clock      Function
+================== ===== ========== ==========================================================
+``core_clk``       in    (clock)    core clock, 115 MHz; 25 MHz in scan shift
+``rst_n``          in    async      chip reset, active low
+``test_mode``      in    static     1 selects scan test; 0 in functional use
+``scan_en``        in    core_clk   scan shift enable; 0 in functional use
+``irq``            out   async      interrupt, active high, level
+``rx_clk``         in    (clock)    receive clock, 100 MHz, forwarded by the host with its data
+``rx_valid``       in    rx_clk     ``rx_data`` holds a word
+``rx_data[23:0]``  in    rx_clk     receive word; scan inputs in test mode
+``rx_almost_full`` out   async      the host must stop sending (see below)
+``tx_clk``         in    (clock)    transmit clock, 50 MHz, the multiplexer's board clock
+``tx_ready``       in    tx_clk     the multiplexer takes the word on this edge
+``tx_data[23:0]``  out   tx_clk     transmit word; scan outputs in test mode
+``tx_valid``       out   tx_clk     ``tx_data`` holds a word
+``spi_sclk``       in    (clock)    SPI clock, 10 MHz at most, mode 0
+``spi_cs_n``       in    spi_sclk   SPI chip select, active low
+``spi_mosi``       in    spi_sclk   SPI data in
+``spi_miso``       out   spi_sclk   SPI data out
+``spare``          in    none       not read
+================== ===== ========== ==========================================================
+
+The four clocks are mutually asynchronous. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
+
+Receive port
+------------
+
+A word is taken at each rising edge of ``rx_clk`` with ``rx_valid`` high. A macroblock is one header word
+followed by its coefficient words. Blocks follow in increasing block number, and the coefficients of a
+block follow in increasing zigzag position. Only nonzero coefficients are sent, and a block without one
+is not sent at all. A macroblock that has no coefficient word at all is not sent to the chip.
+
+Header word:
+
+====== ============================================================================
+Bits   Field
+====== ============================================================================
+23     1 (header)
+22     ``intra``: 1 for an intra macroblock
+21     ``q_scale_type`` (0 linear, 1 non-linear, ISO/IEC 13818-2 table 7-6)
+20:16  ``quantiser_scale_code``; a code of 0 is taken as 1
+15:0   reserved, send 0; ignored
+====== ============================================================================
+
+Coefficient word:
+
+====== ============================================================================
+Bits   Field
+====== ============================================================================
+23     0 (coefficient)
+22:20  block number, 0 to 5
+19     last coefficient of its block
+18     last coefficient of the macroblock (sent together with bit 19)
+17:12  zigzag position, 0 to 63
+11:0   original level ``QF``, two's complement, nonzero; -2048 is taken as -2047
+====== ============================================================================
+
+An intra block must begin with its DC coefficient at position 0. Its level passes through the chip
+unchanged and is not priced.
+
+``rx_almost_full`` is high while fewer than 64 entries of the input FIFO are free, counting only words
+already written. Words in the chip's receive pipeline (at most 6) and the host's reaction are covered by the
+margin: after ``rx_almost_full`` rises at its pad, the host may send at most 48 more words. It is
+asynchronous, so the host synchronizes it. It is also high while any part of the receive or core path is
+in reset, including the two cycles after ``rst_n`` rises in each domain, and during a receive-path or
+core-path soft reset.
+
+Outcomes at the receive port:
+
+- A word that arrives while the input FIFO is full is dropped and sets ``STATUS.rx_overflow``. The receive
+  unit then drops every word up to the next header word.
+- A word that arrives while ``rx_almost_full`` is held high for a reset is dropped and sets no status.
+- After the receive path leaves a soft reset, the receive unit drops every word up to the next header word.
+- A header word that reaches the lanes while a macroblock is still open (its last-in-macroblock word has
+  not arrived) abandons that macroblock: no record is sent for it, and ``STATUS.mb_abort`` is set.
+
+Transmit port
+-------------
+
+A transfer is a rising edge of ``tx_clk`` at which ``tx_valid`` and ``tx_ready`` are both high. ``tx_ready``
+acts on the output registers directly, with no register in between, so a word shown with ``tx_ready`` low is
+held until an edge with ``tx_ready`` high. The multiplexer may hold ``tx_ready`` low for any time. After a
+transfer, the next word is shown on the same edge if it is ready, so the port sends one word per cycle
+while ``tx_ready`` stays high.
+
+The words carry one continuous bit stream, most significant bit first: bit 23 of a word precedes bit 22,
+and bit 0 precedes bit 23 of the next word. The stream is a sequence of records, one for each macroblock in
+the order received. A record is not aligned to a word.
+
+Record header (25 bits, first bit first):
+
+====== ============================================================================
+Bits   Field
+====== ============================================================================
+24:20  new ``quantiser_scale_code``, 1 to 31
+19:14  coded-block pattern; bit 19 is block 0 and bit 14 is block 5
+13:0   bit count: the VLC bits of the chosen coefficients and end-of-block codes,
+       intra DC excluded, saturated at 16383
+====== ============================================================================
+
+The header is followed by one 19-bit pair for each coded coefficient, blocks in increasing order and
+coefficients in increasing position within each block:
+
+====== ============================================================================
+Bits   Field
+====== ============================================================================
+18     last pair of its block
+17:12  run of zero coefficients before this one in zigzag order
+11:0   new level, two's complement, nonzero (intra DC: the original level)
+====== ============================================================================
+
+The record has 25 + 19 M bits for M coded coefficients. A record with a coded-block pattern of 0 has no
+pairs.
+
+Stuffing. When the core has held no macroblock in its lanes or banks for 16 core cycles and the stream
+ends inside a word, the chip completes the word with stuffing: five zero bits (a scale code of 0, which no
+record has), continuing into the next word if fewer than five bits are left, and then zeros to the end of
+the word that holds the fifth bit. The next record starts at the following word. To read the stream,
+take five bits at each record start: if they are zero, skip to the next word boundary after them.
+
+Restart marker. After a soft reset of the core path or the transmit path, the chip sends three all-zero
+words before anything else. Records and stuffing can't produce three zero words in a row, so the
+multiplexer finds the next record at the word after the marker. Records that were not completely in the
+output FIFO when the reset began are lost. No marker follows ``rst_n``.
+
+SPI
+---
+
+The SPI port is a mode 0 slave (clock idle low, data taken on the rising edge and changed on the falling
+edge), most significant bit first. A frame is 32 bits within one low period of ``spi_cs_n``:
+
+====== ============================================================================
+Bits   Field
+====== ============================================================================
+31     1 write, 0 read
+30:24  register address
+23:16  turnaround, ignored
+15:0   write data, or read data on ``spi_miso``
+====== ============================================================================
+
+A write takes effect after the 32nd rising edge of ``spi_sclk``. A frame cut short by ``spi_cs_n`` rising
+is dropped. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data phase of a read, and the
+read data is taken when the address is complete, so a read sees every write of earlier frames. Keep
+``spi_cs_n`` high for at least 200 ns between frames. The frame logic is reset while ``spi_cs_n`` is high,
+so the first frame after ``rst_n`` is taken whole.
+
+Registers
+---------
+
+Addresses that are not listed read as 0 and ignore writes. The weight matrices are write-only and read as 0.
+
+=========== =========== ======= ===========================================================
+Address     Name        Reset   Fields
+=========== =========== ======= ===========================================================
+0x00-0x1F   INTRA_W     16      weights of positions 2n (bits 7:0) and 2n+1 (bits 15:8)
+0x20-0x3F   NONINTRA_W  16      the same for the non-intra matrix, n = address - 0x20
+0x40+j      LANE_j      see     bits 4:0 ``offset`` (reset j), bits 15:8 ``lambda`` (reset 16), for
+                                lane j below LANES; other addresses up to 0x47 read 0
+0x48        CONTROL     0       write 1 to bit 0 (receive path), bit 1 (core path) or bit 2
+                                (transmit path) to start that soft reset; reads 0
+0x49        STATUS      0       bits 2:0 the soft resets still running (as in CONTROL);
+                                bit 4 ``rx_overflow``, bit 5 ``mb_abort``, sticky, write 1 to clear
+0x4A        IRQ_ENABLE  0       bit 4 and bit 5 enable ``irq`` for the STATUS bits of the same place
+0x4B        RECORDS     0       number of records written to the output FIFO, modulo 65536
+0x4C        SCRATCH     0       16 bits that the host may use
+0x4D        ID          0x5100  0x5100 + LANES
+=========== =========== ======= ===========================================================
+
+Positions are zigzag positions as the receive words give them. A weight of 0 gives a dequantized
+magnitude of 0 and a requantized low level of 2046 (see the specification, Dequantization and Trellis lane).
+
+``irq`` is high while any STATUS bit 4 or 5 is set together with its IRQ_ENABLE bit.
+
+Contention and timing of settings:
+
+- A LANE_j write takes effect at the next header that reaches the lanes after the write. Every macroblock
+  is priced and packed with the offsets and multipliers that the lanes latched at its header.
+- A weight write takes effect at the next word that the receive unit dequantizes after the write reaches
+  the receive domain (about four ``rx_clk`` cycles after the frame ends). A write during traffic can change
+  the matrix in the middle of a macroblock. The host should write the matrices while no macroblock is in
+  flight if it wants one matrix for a whole macroblock.
+- A write to CONTROL while a soft reset of the same path is running is ignored. Soft resets of different
+  paths may run together.
+- STATUS bits that are set by hardware in the same cycle as a write of 1 clears them stay set.
+
+Resets
+------
+
+``rst_n`` resets every domain. Each domain's reset asserts asynchronously and is released by its own
+two-flop synchronizer. The SPI frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high.
+After ``rst_n`` rises, the chip accepts a receive word at the third ``rx_clk`` edge once both the receive
+and the core domains are out of reset, and an SPI frame that starts after ``rst_n`` rises.
+
+The soft resets act on one path each and leave the registers as they are:
+
+============= ============================================================================================
+Soft reset    What it does to data in flight
+============= ============================================================================================
+receive path  Clears the receive pipeline and the input FIFO. Words already in the FIFO are lost, and
+              the open macroblock is abandoned when the next header arrives (``mb_abort``).
+              ``rx_almost_full`` is high until the reset ends. Records already traced are sent.
+core path     Clears the lanes, the banks' contents, the selector, the packer and both FIFOs. Every
+              macroblock not yet completely in the output FIFO is lost, and so are the words still in
+              the output FIFO. ``rx_almost_full`` is high and ``tx_valid`` is low until the reset ends,
+              and the output restarts with the restart marker.
+transmit path Clears the transmit unit and the output FIFO, and every macroblock that the selector and
+              packer held. Macroblocks in the lanes are kept. ``tx_valid`` is low until the reset ends,
+              and the output restarts with the restart marker.
+============= ============================================================================================
+
+While ``test_mode`` is 1 the soft resets are ignored, and every domain reset follows ``rst_n`` directly.

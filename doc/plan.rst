@@ -1,0 +1,342 @@
+Papakura-TRQ specification
+==========================
+
+Papakura-TRQ requantizes MPEG-2 macroblocks for a broadcast transrater. For each macroblock it tries LANES
+coarser quantizer scales in parallel trellis lanes, keeps the scale with the least rate-weighted cost, and
+sends the requantized run-level pairs as one bit stream. It is built flat in IHP SG13G2 with an 80-pad ring,
+a 115 MHz core clock and 2 + 2 x LANES SRAM macros. LANES is 3 to 5, set at 4. The ports, words,
+registers and resets as seen from outside are in the interface document; this page gives the inside.
+
+Data flow
+---------
+
+1. The receive unit registers ``rx_data`` and ``rx_valid`` at the pads, parses headers, and dequantizes each
+   coefficient with the loaded weight matrix (see Dequantization). It writes one 32-bit entry per word
+   into the input FIFO.
+2. The input FIFO (512 x 32, ``rx_clk`` write, ``core_clk`` read) is an asynchronous FIFO. The broadcast
+   unit reads it, registers the read data beside the macro, and sends one entry per core cycle to every lane.
+3. Each lane latches its candidate scale at the header, prices every coefficient and updates its four
+   survivors (see Trellis lane), and writes one word per coefficient into its bank of the current bank set.
+4. When a macroblock ends, the selector takes the lane with the least macroblock cost and traces that
+   lane's decisions back through the bank set.
+5. The packer forms the record and writes it into the output FIFO (512 x 32, ``core_clk`` write, ``tx_clk``
+   read) at its final bit position.
+6. The transmit unit sends the words on ``tx_data``.
+
+Input FIFO entry
+----------------
+
+====== ==================================== =================================================
+Bits   Coefficient entry (bit 31 = 0)       Header entry (bit 31 = 1)
+====== ==================================== =================================================
+31     0                                    1
+30:28  block number                         0
+27     last in block                        ``intra``
+26     last in macroblock                   ``q_scale_type``
+25:20  position                             bits 25:21 ``quantiser_scale_code`` (0 taken as 1)
+19     sign (1 negative)                    0
+18:8   magnitude ``D`` (11 bits)            0
+7:0    weight ``W``                         0
+====== ==================================== =================================================
+
+Dequantization
+--------------
+
+The receive unit follows ISO/IEC 13818-2, section 7.4, without mismatch control, since the dequantized value
+only prices distortion. With ``m = min(|QF|, 2047)``, ``s = 1`` for a nonzero level and 0 otherwise,
+``W`` the weight of the word's position in the intra or non-intra matrix, and ``qs`` the quantizer scale of
+the header (table 7-6; ``2 x code`` when linear):
+
+- intra DC (intra and position 0): ``D = m``, the original level, not dequantized;
+- intra AC: ``D = min(floor(2 m W qs / 32), 2047)``;
+- non-intra: ``D = min(floor((2 m + s) W qs / 32), 2047)``.
+
+The sign is kept separately. The weight goes into the entry with the magnitude.
+
+Trellis lane
+------------
+
+Lane ``j`` latches at each header its new scale code ``c' = min(c + offset_j, 31)``, its scale ``qs'`` (table
+7-6 of ``c'`` with the header's ``q_scale_type``), ``lambda_j``, and ``intra``. These travel with the bank
+set to the selector and the packer.
+
+Levels. For a coefficient with magnitude ``D`` and weight ``W``, the step is ``S = W qs'``. The low level is
+
+- non-intra: ``q = floor((32 D + 31) / S)``, ``L_lo = 0`` if ``q = 0``, else ``floor((q - 1) / 2)``;
+- intra AC: ``L_lo = floor((16 D + 15) / S)``;
+- with ``S = 0`` (a zero weight), ``L_lo = 2046``;
+
+then ``L_lo = min(L_lo, 2046)`` and ``L_hi = L_lo + 1``. Reconstruction is ``R(0) = 0``, and for ``L >= 1``
+``R(L) = min(floor((2 L + 1) S / 32), 2047)`` (non-intra) or ``min(floor(L S / 16), 2047)`` (intra AC).
+Distortion is ``d(L) = floor((D - R(L))^2 / 16)``, which fits 18 bits.
+
+Rate. ``len(r, L)`` is the length in bits, sign included, of the VLC of run ``r`` and level ``L`` from
+ISO/IEC 13818-2 table B.14 for non-intra and table B.15 for intra macroblocks, or 24 (escape) for a pair
+that the table lacks. The end of block costs ``e = 2`` (B.14) or 4 (B.15). The table's 2-bit code for the
+first coefficient of a non-intra block is not used: every pair is priced as any other. The lengths:
+
+==== ============================================================= =============================================================
+run  B.14 lengths for level 1, 2, ...                              B.15 lengths for level 1, 2, ...
+==== ============================================================= =============================================================
+0    3 5 6 8 9 9 11 13 13 13 13 14 14 14 14 15 (x16) 16 (x9)       3 4 5 6 6 7 7 8 8 9 9 9 9 9 9 15 (x16) 16 (x9)
+1    4 7 9 11 13 14 14 16 16 16 16 16 16 16 17 17 17 17           4 6 8 9 9 14 14 16 16 16 16 16 16 16 17 17 17 17
+2    5 8 11 13 14                                                  6 8 9 11 14
+3    6 9 13 14                                                     6 9 13 14
+4    6 11 13                                                       7 9 13
+5    7 11 14                                                       7 10 14
+6    7 13 17                                                       8 13 17
+7    7 13                                                          8 13
+8    8 13                                                          8 13
+9    8 14                                                          8 14
+10   9 14                                                          8 14
+11   9 17                                                          9 17
+12   9 17                                                          9 17
+13   9 17                                                          9 17
+14   11 17                                                         10 17
+15   11 17                                                         10 17
+16   11 17                                                         11 17
+17   13                                                            13
+18   13                                                            13
+19   13                                                            13
+20   13                                                            13
+21   13                                                            13
+22   14                                                            14
+23   14                                                            14
+24   14                                                            14
+25   14                                                            14
+26   14                                                            14
+27   17                                                            17
+28   17                                                            17
+29   17                                                            17
+30   17                                                            17
+31   17                                                            17
+==== ============================================================= =============================================================
+
+Run 0 has 40 levels: levels 16 to 31 are 15 bits in B.14 and 15 in B.15, levels 32 to 40 are 16 bits in
+both. Runs above 31 and levels beyond a row are escapes.
+
+Survivors. Inputs are numbered within the macroblock from 0 (the bank address). Within a block, after
+input ``i``, survivor 0 is the best path whose last coded coefficient is input ``i``, survivors 1 and 2 those
+whose last coded coefficient is ``i - 1`` and ``i - 2``, and survivor 3 the best path whose last coded
+coefficient is three or more inputs back, or which has coded none yet. Each survivor has a valid flag, a
+20-bit cost that saturates at 0xFFFFF, a pair count and a bit count. Survivor 3 also keeps the position
+``p3`` and the address ``a3`` of its last coded coefficient, or a flag that it has none. Comparisons take a
+valid survivor before an invalid one, then the lower cost, then the lower survivor number, except where
+stated.
+
+At a block's first input, only survivor 3 is valid, with cost, pairs and bits 0 and no coefficient coded.
+For input ``i`` at position ``pos``:
+
+- Intra DC (intra and ``pos = 0``): survivor 0 becomes valid with cost 0, 1 pair and 0 bits, and the others
+  invalid. The decision records skip 63 and level choice 0.
+- Coding. The run from survivor ``k`` is ``r_k = pos - last_k - 1``, where ``last_0``, ``last_1`` and
+  ``last_2`` are the positions of inputs ``i - 1``, ``i - 2`` and ``i - 3``, and ``last_3`` is ``p3``, or -1
+  if survivor 3 has coded none. With ``c(L) = d(L) + lambda len(r_k, L)``, the branch from ``k`` takes
+  ``L_hi`` if ``L_lo = 0`` or ``c(L_hi) < c(L_lo)``, else ``L_lo``. The new survivor 0 is the best valid
+  survivor ``k`` by the saturated sum of its cost and its branch cost; it adds one pair and ``len(r_k, L)``
+  bits. The decision records the level choice (1 for ``L_hi``) and the skip: ``k`` for ``k < 3``,
+  ``i - 1 - a3`` for ``k = 3``, or 63 if survivor 3 has coded none.
+- Dropping, allowed only where ``L_lo = 0``, costs ``d(0)``. The new survivors 1 and 2 are the old survivors
+  0 and 1 plus ``d(0)``. The new survivor 3 is the better of the old survivors 2 and 3 (old survivor 2 on a
+  tie) plus ``d(0)``. If old survivor 2 is taken, ``p3`` and ``a3`` become the position and address of input
+  ``i - 3``. Where ``L_lo > 0``, the new survivors 1 to 3 are invalid.
+
+At the block's last input, each valid survivor ends the block: survivor 3 with none coded at its own cost
+and no pairs (the block is not coded), every other at its cost plus ``lambda e`` (saturated) with ``e``
+added to its bits. The best end (lowest survivor number on a tie) gives the block's cost, pairs and bits,
+and its last coded address: ``i``, ``i - 1``, ``i - 2`` or ``a3`` for survivors 0 to 3.
+
+The macroblock cost is the sum of its blocks' costs (23 bits), the bit count the sum of their bits
+(saturated at 16383), the pair count their sum, and the coded-block pattern has a bit for each block with
+pairs.
+
+Decision word. Each lane writes one 16-bit word per input into its bank of the current set, at the input's
+address: bits 6:0 hold its own decision (bit 6 the level choice, bits 5:0 the skip), and bits 15:7 hold
+nine bits of the input's 26-bit coefficient record ``{W[7:0], D[10:0], sign, position[5:0]}``. Lane ``j``
+stores record bits ``9j + 8`` to ``9j``; bits beyond 25 are 0. With three lanes the stripes hold 27 bits,
+so every LANES from 3 to 5 holds the whole record.
+
+The survivor loop is one cycle: the 20-bit add of each survivor's cost and branch cost, two levels of
+compare-select and the survivor mux. Everything else (levels, distortions, runs, VLC lengths, branch
+costs and level choices for all four survivors, and survivor 3's two possible next runs) is computed in
+the stages ahead of it.
+
+Selector and trace
+------------------
+
+Two bank sets alternate by availability. The broadcast unit passes a header to the lanes only when a
+set is free, and the lanes write that macroblock into it. When the macroblock's last input leaves the
+lanes, every lane presents its totals together, and the selector keeps, for that set, the winner (least
+macroblock cost, lowest lane on a tie) with its scale code, scale, intra flag, pattern, bit count, pair count,
+and each block's pair count and last coded address. The set is free again when its trace ends.
+
+The trace engine has two slots, which issue bank reads on alternate cycles. A slot traces one coded block:
+it reads the block's last coded address, reads every lane's bank of the set at that address, and moves to
+``address - 1 - skip`` using the winner's skip, until it has read the block's pair count of words. Slot 0
+takes the blocks of the oldest macroblock in order. Slot 1 takes the blocks of the newer macroblock where
+one is waiting, else helps slot 0. So a short macroblock that follows a long one frees its bank set at once.
+
+A macroblock may be traced only once its record is reserved in the output FIFO. Records are reserved in
+arrival order, and one is reserved only when the FIFO has room for every word up to the end of its record,
+counting all earlier records that are not yet sent. A record that can't fit waits, with its set, until the
+transmit side frees room. Every reserved record can therefore be completed, and the trace never deadlocks.
+
+Packer
+------
+
+The packer requantizes each traced word with the winner's scale (the same levels as the lanes), forms the
+pair's run from the position of the next word that the same slot reads (the previous coefficient of the
+block; -1 at the block's first pair), and writes the 19-bit pair at its final bit position with the output
+SRAM's bit masks, one SRAM write per word that the field touches. The record header is written when the
+trace of its macroblock starts. Output entries hold one stream word in bits 23:0; bits 31:24 are not
+written. A queue ahead of the SRAM port stalls the trace slots when it fills.
+
+The packer keeps the published write pointer in binary. It advances it, in record order, to the last word
+that is complete once every field of a record and of all earlier records is written. The Gray pointer that
+crosses to ``tx_clk`` moves towards the published pointer by one entry per core cycle, so that exactly one of
+its bits changes at each step.
+
+Clocks
+------
+
+=============== ================ ======================== ====================================
+Clock           Source           Period                   Setup uncertainty (hold 50 ps)
+=============== ================ ======================== ====================================
+``core_clk``    pad              8.6957 ns; 40 ns shift   0.261 ns; 1.2 ns in shift
+``rx_clk``      pad, forwarded   10 ns                    0.30 ns
+``tx_clk``      pad              20 ns                    0.60 ns
+``spi_sclk``    pad              100 ns                   3.0 ns
+=============== ================ ======================== ====================================
+
+Test clock muxes (``trq_clock_mux``) at the roots of the receive, transmit and SPI trees select
+``core_clk`` while ``test_mode`` is 1. Every crossing between clocks passes a two-flop synchronizer
+(``trq_sync``), a Gray pointer through such synchronizers, or data held stable under a synchronized
+handshake. The SPI read data is held by the core until the SPI side has loaded it.
+
+Resets
+------
+
+``trq_reset`` holds one synchronizer per domain. In test mode each domain reset follows ``rst_n``. The SPI
+frame logic is reset asynchronously by ``rst_n`` or by ``spi_cs_n`` high.
+
+The soft resets are run by ``trq_regs`` in the core domain, with FIFO flushes that never clear a Gray pointer
+asynchronously. To flush a FIFO, the core raises a flush request. The far side (receive or transmit), on
+seeing it through its synchronizer, holds its unit in reset, clears its pointers synchronously, and returns
+an acknowledge. Meanwhile the core side treats the FIFO as empty (read side) or full (write side) and
+clears its own pointers. Four core cycles after the acknowledge arrives, when the synchronized far pointer
+is settled at zero, the core drops the request, and the flush ends when the acknowledge falls. A core-path
+soft reset flushes both FIFOs and holds the core datapath in a synchronous reset meanwhile. ``trq_regs``
+and the core half of every SPI handshake are reset by ``rst_n`` alone, so a core-path reset never replays
+the write that started it.
+
+Memories
+--------
+
+============================ =============================== ====================================
+Instance                     Macro                           Use
+============================ =============================== ====================================
+``u_infifo_ram``             RM_IHPSG13_2P_512x32_c2_bm_bist input FIFO, A write rx_clk, B read core_clk
+``u_outfifo_ram``            RM_IHPSG13_2P_512x32_c2_bm_bist output FIFO, A write core_clk, B read tx_clk
+``gen_lane[j].u_lane.u_bankb`` RM_IHPSG13_1P_512x16_c2_bm_bist decisions of lane j, bank set b
+============================ =============================== ====================================
+
+The wrappers (``trq_sram_2p512x32``, ``trq_sram_1p512x16``) tie ``*_DLY`` high and the BIST inputs low. Only the
+output FIFO's wrapper passes bit masks; the others tie them high. Every read data output is registered in a
+flop beside its macro, with no logic in between, because the read takes 6.25 to 6.56 ns of the 8.70 ns core
+period at the slow corner.
+
+Pipeline and timing budget
+--------------------------
+
+The survivor loop sets the core clock. At the slow corner (1.08 V, 125 C) the budget of the 8.696 ns period
+is 0.26 ns of setup uncertainty, 5% derate on every cell and net, and about 0.6 ns of flop clock-to-output
+and setup, which leaves about 7.4 ns of logic. The loop's planned 20-bit add, two compare-selects and the
+survivor mux take about 6 ns of it. Every other core path is cut by registers so that it is shorter than
+the loop.
+
+=================== ============================================================= ===========
+Unit                Stages                                                        Clock
+=================== ============================================================= ===========
+receive             pad register, header parse and weight lookup, multiply        rx_clk
+                    (2 stages), saturate and FIFO write
+broadcast           FIFO read, register beside the macro, two broadcast           core_clk
+                    register stages towards the lanes
+lane                step and requantizer divider (pipelined restoring division),
+                    reconstruction multiply, distortion squares, runs and VLC
+                    lengths, branch costs, survivor loop, bank write              core_clk
+selector            descriptor, two-slot trace, bank read, register beside the   core_clk
+                    macro
+packer              requantizer, pair assembly, bit position, write queue,       core_clk
+                    SRAM write
+transmit            FIFO read, register beside the macro, output register         tx_clk
+=================== ============================================================= ===========
+
+The SRAMs' clock-to-output is 6.25 to 6.56 ns at the slow corner, so each read data bus goes straight into
+a flop beside its macro. The macros' clock pins are balanced about 0.3 ns ahead of the flops that meet
+them, which gives that read path time and eases hold at the SRAM inputs (address hold 0.85 ns, data hold up
+to 1.03 ns at the slow corner).
+
+The transmit port leaves 20 - 13 = 7 ns for the clock from the ``tx_clk`` pad to the output registers, their
+clock-to-output and the output pad into 10 pF (about 4.3 ns at the slow corner for ``sg13g2_IOPadOut16mA``).
+The output registers therefore sit beside their pads on a short branch of the transmit tree, with 0.3 to
+0.9 ns of tree delay after the pad: at least 0.3 ns for hold against the multiplexer's 2 ns at the fast
+corner. ``tx_ready`` has 13 ns of input delay, which leaves about 6 ns for the pad and the hold mux ahead of
+the output registers. The receive capture registers sit beside their pads too, and their data inputs get
+about 0.6 ns of delay for hold against the 1.0 ns minimum input delay.
+
+Throughput
+----------
+
+The receive port takes one word per ``rx_clk`` cycle, 100 M words/s. The lanes take one word per core cycle,
+115 M words/s, with no bubble at macroblock boundaries, so the input FIFO drains faster than it fills. The
+trace reads one word per core cycle over its two slots, one for each coded coefficient, and a block costs
+no read for the inputs that it drops. The transmit port sends 24 bits every 20 ns, which is 12 bits for each
+received word.
+
+A macroblock of N coefficients of which M are coded needs 25 + 19 M bits out against 12 (N + 1) bits of time
+in. At exactly half survival (M = N / 2) that is 25 + 9.5 N against 12 N + 12, which holds for every N of
+6 or more. Smaller macroblocks at exactly half need up to 8 bits more than they bring (N = 2 and M = 1 give
+44 bits against 36). The output FIFO holds 512 words of 24 bits, so it absorbs about 1,500 such
+macroblocks in a row. Above half survival the output port limits the rate, and the chip raises
+``rx_almost_full``.
+
+The lanes can finish a short macroblock while the trace of a long one is still running. Because the bank
+sets are taken by availability and slot 1 serves the newer macroblock, the short one's set is free again
+after a few cycles, so alternating dense and sparse macroblocks do not stall the lanes.
+
+Scan
+----
+
+Every flop is a scan flop. The 24 chains enter on ``rx_data[k]`` and end in the transmit output register of
+``tx_data[k]``, so no mux sits between that register and its pad. The chains are stitched by placement and
+balanced. Lockup latches join chain sections clocked by different trees. In the ``shift`` mode
+``test_mode`` is 1, the test clock muxes put every flop on ``core_clk``, the reset synchronizers are
+bypassed, ``rst_n`` is held at 1, and ``scan_en`` is a timed input. Shift runs at 25 MHz, with every signal
+port timed against ``core_clk`` at 10 ns in and 10 ns out.
+
+Floorplan
+---------
+
+Twenty 80 um pads a side leave a 1.60 mm opening between the 180 um corner cells, and the kit's 70 um bond
+pads and the seal ring need 140 um outside the pads, so the pad ring gives a 2.24 mm die. The core is
+sized at 53% utilization from the measured area of the cells after scan and the ten macros (0.66 mm2).
+The flow derives it from the synthesized area and prints the numbers; the outline is frozen from those
+numbers at RTL freeze.
+
+The SRAM pins all lie on the bottom edge, and the macros are never turned by 90 degrees. Data flows from
+south-west to north-east in four macro rows. The input FIFO SRAM sits at the south-west (flipped, pins up)
+above the receive pads. The lower bank row (bank 0 of every lane, flipped, pins up) and the upper bank row
+(bank 1, pins down) face each other across the lane band, so each lane's logic lies between its two banks.
+The output FIFO SRAM sits in the north row (pins down), clear of the north-east pads that it serves. The
+transmit output registers and the receive capture registers sit within about 100 um of their pads, with no
+macro between. Channels between macros are at least 60 um wide. Metal1 to Metal4 are blocked over the
+SRAMs and Metal5 runs only east and west, so pad signals reach the core round the macros' ends.
+
+Power
+-----
+
+Signals route on Metal1 to Metal5. The core ring and the mesh use TopMetal1 (vertical) and TopMetal2
+(horizontal), and the standard-cell rails are on Metal1. Each SRAM's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) are crossed by Metal5 straps joined up to TopMetal1. Each side's VDD and VSS pads
+feed the ring. The static IR drop must stay within 3% of the supply on each rail (36 mV at the typical corner's 1.2 V)
+at the workload's activity, with the supply pads as the grid's only sources.
