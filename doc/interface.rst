@@ -71,7 +71,10 @@ Bits   Field
 ====== ============================================================================
 
 An intra block must begin with its DC coefficient at position 0. Its level passes through the chip
-unchanged and is not priced.
+unchanged (-2048 is sent as -2047) and is not priced. The host must keep to these rules. A coefficient
+word while no macroblock is open is dropped. The output for other breaches (a level of 0, a block number
+above 5, blocks or positions out of order, a last-in-macroblock flag without a last-in-block flag, an
+intra block without its DC word) is not specified until the next header.
 
 ``rx_almost_full`` is high while fewer than 64 entries of the input FIFO are free, counting only words
 already written. Words in the chip's receive pipeline (at most 6) and the host's reaction are covered by the
@@ -85,7 +88,9 @@ Outcomes at the receive port:
 - A word that arrives while the input FIFO is full is dropped and sets ``STATUS.rx_overflow``. The receive
   unit then drops every word up to the next header word.
 - A word that arrives while ``rx_almost_full`` is held high for a reset is dropped and sets no status.
-- After the receive path leaves a soft reset, the receive unit drops every word up to the next header word.
+- After the receive path or the core path leaves a soft reset, the receive unit drops every word up to the
+  next header word.
+- A header word directly after a header word abandons the first macroblock in the same way.
 - A header word that reaches the lanes while a macroblock is still open (its last-in-macroblock word has
   not arrived) abandons that macroblock: no record is sent for it, and ``STATUS.mb_abort`` is set.
 
@@ -163,11 +168,12 @@ Registers
 ---------
 
 Addresses that are not listed read as 0 and ignore writes. The weight matrices are write-only and read as 0.
+Bits that no field names read as 0. RECORDS and ID ignore writes.
 
 =========== =========== ======= ===========================================================
 Address     Name        Reset   Fields
 =========== =========== ======= ===========================================================
-0x00-0x1F   INTRA_W     16      weights of positions 2n (bits 7:0) and 2n+1 (bits 15:8)
+0x00-0x1F   INTRA_W     16      every weight is 16 after reset; weights of positions 2n (bits 7:0) and 2n+1 (bits 15:8)
 0x20-0x3F   NONINTRA_W  16      the same for the non-intra matrix, n = address - 0x20
 0x40+j      LANE_j      see     bits 4:0 ``offset`` (reset j), bits 15:8 ``lambda`` (reset 16), for
                                 lane j below LANES; other addresses up to 0x47 read 0
@@ -176,7 +182,8 @@ Address     Name        Reset   Fields
 0x49        STATUS      0       bits 2:0 the soft resets still running (as in CONTROL);
                                 bit 4 ``rx_overflow``, bit 5 ``mb_abort``, sticky, write 1 to clear
 0x4A        IRQ_ENABLE  0       bit 4 and bit 5 enable ``irq`` for the STATUS bits of the same place
-0x4B        RECORDS     0       number of records written to the output FIFO, modulo 65536
+0x4B        RECORDS     0       number of records written to the output FIFO since ``rst_n``, modulo
+                                65536; soft resets leave it
 0x4C        SCRATCH     0       16 bits that the host may use
 0x4D        ID          0x5100  0x5100 + LANES
 =========== =========== ======= ===========================================================
@@ -191,7 +198,7 @@ Contention and timing of settings:
 - A LANE_j write takes effect at the next header that reaches the lanes after the write. Every macroblock
   is priced and packed with the offsets and multipliers that the lanes latched at its header.
 - A weight write takes effect at the next word that the receive unit dequantizes after the write reaches
-  the receive domain (about four ``rx_clk`` cycles after the frame ends). A write during traffic can change
+  the receive domain, at most 16 ``rx_clk`` cycles after the frame ends. A write during traffic can change
   the matrix in the middle of a macroblock. The host should write the matrices while no macroblock is in
   flight if it wants one matrix for a whole macroblock.
 - A write to CONTROL while a soft reset of the same path is running is ignored. Soft resets of different
