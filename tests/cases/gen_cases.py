@@ -126,9 +126,9 @@ class Case:
     def price(self, macroblock):
         return model.price_words(self.chip.registers, macroblock.words())
 
-    def save(self):
-        folder = HERE / self.name
-        folder.mkdir(exist_ok=True)
+    def save(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
         (folder / "stim.hex").write_text("\n".join(self.lines) + "\n")
 
         lines = [TITLE]
@@ -690,9 +690,11 @@ CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, spar
 
 
 def main():
+    # Write into the case folder, or into another one to compare with what is committed
+    root = Path(sys.argv[1]) if len(sys.argv) > 1 else HERE
     for build in CASES:
         print(f"generating {build.__name__.removesuffix('_case')}", flush=True)
-        build().save()
+        build().save(root)
 
 
 if __name__ == "__main__":
