@@ -1,0 +1,44 @@
+# Global placement of trq_chip
+
+source flow/settings.tcl
+source flow/queries.tcl
+set_thread_count 8
+file mkdir $build_dir/global_place
+
+puts "global place: reading the scan netlist"
+read_kit
+read_db $build_dir/scan_insert/trq_chip.odb
+read_sdc $func_sdc
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Stop on any endpoint that the constraints leave untimed
+set setup_report $build_dir/global_place/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+if {[file size $setup_report] > 0} {
+    set channel [open $setup_report]
+    puts [read $channel]
+    close $channel
+    error "global place: the constraints leave endpoints untimed"
+}
+
+# Keep the pad cells and the clock muxes at the tree roots as they are
+set_dont_touch [get_cells -quiet {*u_pad_* *clock_mux*}]
+
+puts "global place: placing"
+global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Check that every new cell is on the supplies
+global_connect
+if {[open_supply_pins "global place"] > 0} {
+    error "global place: supply pins are on no net"
+}
+
+write_db $build_dir/global_place/trq_chip.odb
+write_def $build_dir/global_place/trq_chip.def
+puts "global place: wrote $build_dir/global_place"

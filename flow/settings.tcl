@@ -1,0 +1,71 @@
+# Flow settings for trq_chip
+
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/trq_chip.v"}]
+set func_sdc constraints/trq_chip.func.sdc
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_io/lef/sg13g2_io.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef]
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set bank_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+proc read_kit {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Wire values of the platform's fit to extraction
+proc set_wire_values {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Floorplan
+set target_utilization 0.53
+set planned_core_side 1540.0
+set pads_per_side 20
+set pad_pitch 80.0
+set pad_depth 180.0
+set bondpad_size 70.0
+set seal_ring_space 70.0
+set ring_space 30.0
+set site_width 0.48
+set row_height 3.78
+set io_band 100.0
+set macro_halo 20.0
+set macro_channel 70.0
+set lane_share 0.4
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set strap_width 2.2
+set strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Scan
+set scan_chains 24
+
+# Placement
+set placement_density 0.60
