@@ -1,0 +1,25 @@
+# Tool commands of the trq_chip flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+# Synthesis: output folder, stage folder for the equivalence checker, then the RTL
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout stages stop at any guess, such as a constraint that matches nothing.
+# Allowed: two LEF files of the kit end without END LIBRARY or give a pin no direction,
+# and the pad placer makes the supply terminals that the netlist lacks.
+LAYOUT_ALLOW = --allow ODB-9700 --allow ODB-9709 --allow PAD-0033
+layout = FLOW_STAGE=flow/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) -exit tools/layout_stage.tcl
+
+# Legal placement is judged at the end of detailed placement only
+LAYOUT_CHECKS_place = placement
+
+# Pictures and the floorplan check run in the open tool
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+floorplan_check = CHECK_DEF=$(1) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Four-state simulation of the testbench: file list, then plusargs
+FOUR_STATE_SIM = poppy sim -D FUNCTIONAL --top trq_chip_tb --threads 1 -f
+export FOUR_STATE_SIM
