@@ -1,0 +1,46 @@
+# Papakura-TRQ build
+
+include tools/tools.mk
+include flow/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_BUILD := build/bench
+
+.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help
+
+all: flow
+
+# Landing checks, as continuous integration runs them
+test:
+	bash scripts/run_checks.sh
+
+# Reference model self-checks and the committed cases against their generator
+model-check:
+	python3 model/test_model.py
+
+cases-check:
+	rm -rf build/cases && python3 tests/cases/gen_cases.py build/cases > /dev/null
+	diff -r -x gen_cases.py -x __pycache__ build/cases tests/cases
+	@echo "cases: committed cases equal the generator's output"
+
+# Testbench on the RTL in Verilator, every run of design.json
+bench:
+	bash scripts/run_bench.sh verilator
+
+# Testbench on the RTL in the four-state simulator
+bench-sim:
+	bash scripts/run_bench.sh four-state
+
+# Sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed layout
+signoff-early: flow-early
+
+# Whole sign-off of the final layout
+signoff:
+	signoff run signoff/trq_chip.toml --out build/signoff/trq_chip

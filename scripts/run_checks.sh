@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Landing checks of trq_chip
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+  local name=$1
+  shift
+  echo "=== check $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== check $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== check $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+check model python3 model/test_model.py
+check cases make cases-check
+check function make signoff-function
+check flow make flow-ci
+check equivalence make equiv
+check floorplan-fault make flow-check-fault
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
