@@ -11,7 +11,7 @@ LOGS := $(FLOW_BUILD)/logs
 SYNTH_STAGES ?= $(FLOW_BUILD)/synth/stages
 SIGNOFF_CONFIG ?= signoff/trq_chip.toml
 
-.PHONY: flow flow-ci flow-synth flow-floorplan flow-power-grid flow-scan-insert flow-global-place \
+.PHONY: flow-check-fault flow flow-ci flow-synth flow-floorplan flow-power-grid flow-scan-insert flow-global-place \
         flow-scan-stitch flow-place flow-check flow-early
 
 flow: flow-place $(FLOW_BUILD)/place/timing_shift.txt $(FLOW_BUILD)/place/placed.png $(FLOW_BUILD)/place/check.log
@@ -68,3 +68,12 @@ $(FLOW_BUILD)/%/check.log: $(FLOW_BUILD)/%/trq_chip.odb scripts/check_floorplan.
 # Constraints against the locked limits, on the stitched layout
 flow-early: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
 	signoff run -j 8 $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch/trq_chip.def --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/early.log
+
+# Show that the floorplan check fails on a layout with a turned SRAM
+flow-check-fault: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
+	sed '/u_core.u_infifo_ram.u_macro RM_IHPSG13/s/ FS ;/ E ;/' $(FLOW_BUILD)/scan_stitch/trq_chip.def > $(FLOW_BUILD)/scan_stitch/turned.def
+	@if $(call floorplan_check,$(FLOW_BUILD)/scan_stitch/turned.def) > $(FLOW_BUILD)/scan_stitch/turned.log 2>&1; then \
+	  echo "floorplan check: passed a turned SRAM"; exit 1; \
+	else \
+	  grep -m 1 "check: FAIL" $(FLOW_BUILD)/scan_stitch/turned.log; echo "floorplan check: failed on the turned SRAM, as it must"; \
+	fi

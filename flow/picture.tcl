@@ -7,5 +7,5 @@ set picture [file normalize $::env(PICTURE_PNG)]
 foreach lef [concat [list $tech_lef] $cell_lefs] { read_lef $lef }
 read_def $def_file
 
-save_image -resolution 2.0 $picture
+save_image -resolution 4.0 $picture
 puts "picture: wrote $picture"
