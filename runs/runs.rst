@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+on cells and nets, from the functional constraints unless the row says otherwise. Before the clock tree the
+clocks are ideal and the wires estimated from placement, so hold figures are only a guide. Overflow and DRC
+counts need global and detailed routing, which no run has reached yet.
+
+====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
+Run    Commit     Stage reached                WNS core     TNS core     Hold WNS    Overflow   DRC    Std-cell area    Record
+                                                (ns)         (ns)         core (ns)                     (um2)
+====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
+P1     (note)     detailed placement, 4 lanes  +0.958       0            -0.662      not run    not    1,087,317        ``p1-four-lanes.rst``
+                                                                                                run
+S1     (note)     synthesis, 3 lanes           (synthesis)  (synthesis)  (none)      not run    not    754,462          ``p1-four-lanes.rst``
+                                                                                                run
+B1     8825f6e    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b1-throughput.rst``
+P2     8825f6e    detailed placement, 3 lanes  +1.010       0            -0.612      not run    not    903,800          ``p2-three-lanes.rst``
+                                                                                                run
+====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
+
+P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
+in the default of LANES.
