@@ -28,7 +28,6 @@ module trq_core #(
   logic                core_rst_n;
   logic                rx_rst_n;
   logic                tx_rst_n;
-  logic                spi_rst_n;
   logic                spi_frame_rst_n;
   logic                rx_released;
 
@@ -143,22 +142,21 @@ module trq_core #(
     .core_clk        (core_clk),
     .rx_clk          (rx_clock),
     .tx_clk          (tx_clock),
-    .spi_clk         (spi_clock),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .spi_cs_n        (spi_cs_n),
     .core_rst_n      (core_rst_n),
     .rx_rst_n        (rx_rst_n),
     .tx_rst_n        (tx_rst_n),
-    .spi_rst_n       (spi_rst_n),
     .spi_frame_rst_n (spi_frame_rst_n),
     .rx_released     (rx_released)
   );
 
   // Host access
+  // Reset the held write by rst_n itself, since the SPI clock is stopped in reset. A reset released by that clock can start low with no edge, and the stale toggle would then clear at the first frame edge as a write.
   trq_spi u_spi (
     .clk              (spi_clock),
-    .rst_n            (spi_rst_n),
+    .rst_n            (rst_n),
     .frame_rst_n      (spi_frame_rst_n),
     .mosi             (spi_mosi),
     .miso             (spi_miso),

@@ -4,14 +4,12 @@ module trq_reset (
   input  logic core_clk,
   input  logic rx_clk,
   input  logic tx_clk,
-  input  logic spi_clk,
   input  logic rst_n,
   input  logic test_mode,
   input  logic spi_cs_n,
   output logic core_rst_n,
   output logic rx_rst_n,
   output logic tx_rst_n,
-  output logic spi_rst_n,
   output logic spi_frame_rst_n,
   output logic rx_released
 );
@@ -19,7 +17,6 @@ module trq_reset (
   logic core_release;
   logic rx_release;
   logic tx_release;
-  logic spi_release;
   logic spi_frame_release;
 
   // Synchronize the release in each domain
@@ -45,13 +42,6 @@ module trq_reset (
     .q     (tx_release)
   );
 
-  trq_sync u_spi_sync (
-    .clk   (spi_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (spi_release)
-  );
-
   // Bypass the synchronizers in test mode
   trq_reset_mux u_core_mux (
     .functional_reset_n (core_release),
@@ -72,13 +62,6 @@ module trq_reset (
     .test_reset_n       (rst_n),
     .select             (test_mode),
     .reset_n            (tx_rst_n)
-  );
-
-  trq_reset_mux u_spi_mux (
-    .functional_reset_n (spi_release),
-    .test_reset_n       (rst_n),
-    .select             (test_mode),
-    .reset_n            (spi_rst_n)
   );
 
   // Hold the frame logic while chip select is high; the release on its falling edge is timed as recovery against spi_sclk
