@@ -208,8 +208,11 @@ Contention and timing of settings:
 Resets
 ------
 
-``rst_n`` resets every domain. Each domain's reset asserts asynchronously and is released by its own
-two-flop synchronizer. The SPI frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high.
+``rst_n`` resets every domain. The core, receive and transmit domains' resets assert asynchronously and
+are released by their own two-flop synchronizers. The SPI logic has no synchronizer, because ``spi_sclk``
+idles around a reset: the frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high, and the
+register that holds a finished write by ``rst_n`` alone. Hold ``spi_cs_n`` low or ``spi_sclk`` still while
+``rst_n`` rises.
 After ``rst_n`` rises, the chip accepts a receive word at the third ``rx_clk`` edge once both the receive
 and the core domains are out of reset, and an SPI frame that starts after ``rst_n`` rises.
 

@@ -216,8 +216,11 @@ handshake. The SPI read data is held by the core until the SPI side has loaded i
 Resets
 ------
 
-``trq_reset`` holds one synchronizer per domain. In test mode each domain reset follows ``rst_n``. The SPI
-frame logic is reset asynchronously by ``rst_n`` or by ``spi_cs_n`` high.
+``trq_reset`` holds one synchronizer each for the core, receive and transmit domains, released in that
+order. In test mode each domain reset follows ``rst_n``. The SPI frame logic is reset asynchronously by
+``rst_n`` or by ``spi_cs_n`` high, and the held SPI write by ``rst_n`` alone. A synchronizer on
+``spi_sclk``, which only runs during frames, would not release before the first frame, and from a random
+power-up state it might never see its reset edge.
 
 The soft resets are run by ``trq_regs`` in the core domain, with FIFO flushes that never clear a Gray pointer
 asynchronously. To flush a FIFO, the core raises a flush request. The far side (receive or transmit), on
