@@ -23,3 +23,22 @@ floorplan_check = CHECK_DEF=$(1) $(OPENROAD) -exit -no_init scripts/check_floorp
 # Four-state simulation of the testbench: file list, then plusargs
 FOUR_STATE_SIM = poppy sim -D FUNCTIONAL --top trq_chip_tb --threads 1 -f
 export FOUR_STATE_SIM
+
+# Equivalence of the stitched netlist with the RTL
+
+# Name the flow folder here too, because this include is read before the flow's
+FLOW_BUILD ?= build/flow
+EQUIV_BUILD ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 600
+STITCHED_NETLIST = $(FLOW_BUILD)/scan_stitch/trq_chip.v
+goal_before_equiv := $(.DEFAULT_GOAL)
+
+$(STITCHED_NETLIST): $(FLOW_BUILD)/scan_stitch/trq_chip.odb flow/netlist.tcl flow/settings.tcl
+	$(call layout,netlist) 2>&1 | tee $(FLOW_BUILD)/logs/netlist.log
+
+equiv: $(STITCHED_NETLIST)
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) bash tools/equiv.sh $(STITCHED_NETLIST) $(SYNTH_STAGES) $(EQUIV_BUILD)
+
+# Leave the default goal to the top Makefile
+.DEFAULT_GOAL := $(goal_before_equiv)
