@@ -36,7 +36,7 @@ bench-sim:
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # Constraints and taps on the placed layout
 signoff-early: flow-early
