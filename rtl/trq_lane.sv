@@ -63,11 +63,11 @@ module trq_lane
   assign code     = code_sum[5] ? 5'd31 : code_sum[4:0];
 
   // Take this lane's slice of the coefficient record
-  logic [44:0] record;
+  logic [25:0] record;
   logic [8:0]  stripe;
 
-  assign record = {19'd0, weight, magnitude, sign, position};
-  assign stripe = record[9*INDEX +: 9];
+  assign record = {weight, magnitude, sign, position};
+  assign stripe = 9'(record >> (9 * INDEX));
 
   // Hold the macroblock state between headers
   logic [6:0] scale;
@@ -291,7 +291,8 @@ module trq_lane
   // Check that the selector never traces the set being written
   assert property (@(posedge clk) disable iff (!rst_n) !(trace_read && write_bank[trace_set]));
 
-  // Add each block into the macroblock totals
+  // Add each block into the macroblock totals. The bit count needs no limit, since six blocks of at most
+  // 1,540 bits stay below 16383.
   trq_lane_parameters_t block_parameters;
   trq_lane_record_t     block_record;
   logic                 block_done;
@@ -314,7 +315,7 @@ module trq_lane
       mb_block_pairs <= '0;
       mb_block_last  <= '0;
     end else begin
-      mb_done <= block_done && block_record.macroblock_end && !sync_clear;
+      mb_done <= block_done && block_record.macroblock_end;
       if (block_item.header) begin
         mb_cost        <= '0;
         mb_bits        <= '0;
@@ -333,9 +334,9 @@ module trq_lane
         mb_pairs <= mb_pairs + {2'd0, block_pairs};
         for (int b = 0; b < 6; b++) begin
           if (block_record.block == 3'(b)) begin
-            mb_pattern[5-b]           <= (block_pairs != 7'd0);
-            mb_block_pairs[7*b +: 7]  <= block_pairs;
-            mb_block_last[9*b +: 9]   <= block_last;
+            mb_pattern[5-b]          <= (block_pairs != 7'd0);
+            mb_block_pairs[7*b +: 7] <= block_pairs;
+            mb_block_last[9*b +: 9]  <= block_last;
           end
         end
       end
