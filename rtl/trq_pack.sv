@@ -312,4 +312,8 @@ module trq_pack #(
     end
   end
 
+  // Check that the crossing pointer changes one bit at a time outside a flush
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(clear) |-> $countones(write_pointer_gray ^ $past(write_pointer_gray)) <= 1);
+
 endmodule
