@@ -23,6 +23,36 @@ Data flow
    read) at its final bit position.
 6. The transmit unit sends the words on ``tx_data``.
 
+Units
+-----
+
+=================== ============ ==================================================================
+Unit                Clock        Contents
+=================== ============ ==================================================================
+``trq_rx``          rx_clk       pad capture registers, header parse, input FIFO write side,
+                                 ``rx_almost_full``, overflow and drop-to-header rules
+``trq_dequant``     rx_clk       dequantizer: weight and scale products, saturation
+``trq_matrix``      rx_clk       intra and non-intra weights, 2 x 64 x 8 bits, written from SPI
+``trq_bcast``       core_clk     input FIFO read side, read capture beside the macro, bank-set claim,
+                                 broadcast to the lanes
+``trq_lane``        core_clk     requantizer (``trq_requant``), distortion, VLC lengths
+                                 (``trq_vlc_length``), branch costs, survivor loop, decision words,
+                                 its two banks
+``trq_select``      core_clk     winner choice, macroblock descriptors, reservation requests, the
+                                 two-slot trace
+``trq_pack``        core_clk     requantizer, runs, pair and header placement, write queue, output
+                                 FIFO write side, published and Gray pointers, stuffing
+``trq_tx``          tx_clk       output FIFO read side, output registers, restart marker
+``trq_spi``         spi_sclk     SPI frame, held write, read shift register
+``trq_regs``        core_clk     registers, SPI handshakes, soft-reset sequencer, status, ``irq``
+``trq_reset``       all          reset synchronizers and their test-mode bypass
+``trq_core``                     all of the above and the SRAMs
+``trq_chip``                     the pad ring and ``trq_core``
+=================== ============ ==================================================================
+
+Kit cells that the RTL instantiates sit behind wrappers: ``trq_sram_2p512x32``, ``trq_sram_1p512x16``,
+``trq_clock_gate``, ``trq_clock_mux``, ``trq_reset_mux``, ``trq_sync``, ``trq_pad_in`` and ``trq_pad_out``.
+
 Input FIFO entry
 ----------------
 
