@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -9,7 +11,7 @@ SHELL := /bin/bash
 RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_BUILD := build/bench
 
-.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help
+.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list
 
 all: flow
 
@@ -33,6 +35,13 @@ bench:
 # Testbench on the RTL in the four-state simulator
 bench-sim:
 	bash scripts/run_bench.sh four-state
+
+# Pad list of the stitched layout, checked against the pad plan
+PAD_DEF ?= $(FLOW_BUILD)/scan_stitch/trq_chip.def
+PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
+
+pad-list: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
+	python3 scripts/pad_list.py $(PAD_DEF) $(PAD_LIST)
 
 # Sign-off groups that need only the sources
 signoff-function:

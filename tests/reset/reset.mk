@@ -1,0 +1,15 @@
+# Reset X check
+
+RESET_BUILD ?= build/reset
+RESET_DESIGN ?= design.json
+
+.PHONY: reset-check reset-check-rtl reset-check-netlist
+
+# Control outputs known after rst_n, on the RTL and on the stitched netlist
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl:
+	bash tests/reset/run_reset_check.sh $(RESET_BUILD)/rtl $(RESET_DESIGN)
+
+reset-check-netlist: $(STITCHED_NETLIST)
+	bash tests/reset/run_reset_check.sh $(RESET_BUILD)/netlist $(RESET_DESIGN) $(STITCHED_NETLIST)
