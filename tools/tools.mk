@@ -24,6 +24,12 @@ floorplan_check = CHECK_DEF=$(1) $(OPENROAD) -exit -no_init scripts/check_floorp
 FOUR_STATE_SIM = poppy sim -D FUNCTIONAL --top trq_chip_tb --threads 1 -f
 export FOUR_STATE_SIM
 
+# Scan shift and reset checks, with the kit's cell models untimed: file list, then plusargs
+CHECK_SIM = poppy sim -D FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1
+SCAN_SHIFT_SIM = $(CHECK_SIM) --top scan_shift_tb -f
+RESET_CHECK_SIM = $(CHECK_SIM) --top reset_check_tb -f
+export SCAN_SHIFT_SIM RESET_CHECK_SIM
+
 # Equivalence of the stitched netlist with the RTL
 
 # Name the flow folder here too, because this include is read before the flow's
