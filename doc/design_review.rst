@@ -36,7 +36,7 @@ DR-08     serious    A receive-path reset clears the Gray pointer     Soft reset
 DR-09     serious    Lanes and packer use different scales when the   Lanes latch scale, offset and multiplier at the  ``spi``: scale change between macroblocks
                      code or an offset changes between them.          header, and they travel with the bank set.       and an offset write while macroblocks wait
 DR-10     moderate   Soft-reset bits are scan flops, so shifting can  In test mode every domain reset follows          scan shift simulation through every
-                     reset a domain in mid-chain.                     ``rst_n`` and soft resets are gated off.         chain (not built yet)
+                     reset a domain in mid-chain.                     ``rst_n`` and soft resets are gated off.         chain, ``make scan-shift``
 DR-11     moderate   The die is 2.24 mm, not 2.0, and a 1.57 mm core  Core at a true 53% of the measured area, die     floorplan check script in CI
                      leaves too little room for the core ring.        from the pad ring.
 R2-1      serious    The output write pointer jumps by a whole        The published pointer stays binary in the core   ``workload``, ``flow`` (Gray step

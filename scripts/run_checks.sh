@@ -29,6 +29,9 @@ check function make signoff-function
 check flow make flow-ci
 check equivalence make equiv
 check floorplan-fault make flow-check-fault
+check scan-shift make scan-shift
+check reset-check make reset-check
+check pad-list make pad-list
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
