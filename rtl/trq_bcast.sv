@@ -14,10 +14,14 @@ module trq_bcast (
   output logic [31:0] out_entry,
   output logic        out_set,
   input  logic [1:0]  set_free,
-  output logic        set_claim,
-  output logic        set_claim_id,
+  input  logic        descriptor_free,
+  input  logic        output_full,
+  output logic        mb_start,
   output logic        mb_abort
 );
+
+  // A set takes another macroblock only while a whole one still fits behind the last
+  localparam logic [9:0] LAST_BASE = 10'd128;
 
   logic [9:0]  write_gray_sync;
   logic [9:0]  write_pointer;
@@ -30,19 +34,21 @@ module trq_bcast (
   logic        held_valid;
   logic [6:0]  held_header;
   logic        mb_open;
-  logic        current_set;
+  logic [9:0]  set_base;
+  logic [9:0]  address;
   logic        empty;
   logic        fetch_header;
   logic        fetch_last;
-  logic [1:0]  claim_mask;
-  logic [1:0]  free_now;
-  logic        free_any;
-  logic        claim_id;
+  logic        other_free;
+  logic        fits;
+  logic        start_ok;
+  logic        start_set;
   logic        stall;
   logic        send_held;
   logic        send_fetch;
-  logic        claim;
+  logic        start;
   logic        abandon;
+  logic        coefficient;
   logic        issue;
 
   // Synchronize the write pointer and decode it
@@ -76,22 +82,28 @@ module trq_bcast (
   assign fetch_header = fetch_data[31];
   assign fetch_last   = fetch_data[26];
 
-  // Mask the set claimed last cycle, which the selector has not yet marked
-  assign claim_mask = set_claim ? (set_claim_id ? 2'b10 : 2'b01) : 2'b00;
-  assign free_now   = set_free & ~claim_mask;
-  assign free_any   = |free_now;
-  assign claim_id   = ~free_now[0];
+  // Place a new macroblock in the other set when it is free, else behind the last one. While a record
+  // waits for room in the output FIFO, only a free set takes one, so that the receive port is held back
+  // once both sets are held.
+  assign other_free = set_free[!out_set];
+  assign fits       = (set_base <= LAST_BASE) && !output_full;
+  assign start_ok   = descriptor_free && (other_free || fits);
+  assign start_set  = other_free ? !out_set : out_set;
 
   // Decide what leaves for the lanes
-  assign stall      = fetch_valid && fetch_header && !mb_open && !free_any;
-  assign send_held  = held_valid && free_any;
-  assign send_fetch = fetch_valid && !stall && (fetch_header || mb_open);
-  assign abandon    = fetch_valid && fetch_header && mb_open;
-  assign claim      = send_held || (fetch_valid && fetch_header && !mb_open && free_any);
+  assign stall       = fetch_valid && fetch_header && !mb_open && !start_ok;
+  assign send_held   = held_valid && start_ok;
+  assign start       = send_held || (fetch_valid && fetch_header && !mb_open && start_ok);
+  assign abandon     = fetch_valid && fetch_header && mb_open;
+  assign send_fetch  = fetch_valid && !stall && (fetch_header || coefficient);
 
-  // Read the next entry unless a header waits for a bank set
+  // Drop coefficients beyond the end of the set, which only a breach of the input rules can send,
+  // so that the macroblocks before it in the set stay intact
+  assign coefficient = fetch_valid && !fetch_header && mb_open && !address[9];
+
+  // Read the next entry unless a header waits for a place
   assign empty       = (issue_pointer == write_pointer);
-  assign issue       = !flush && !empty && !stall && (!held_valid || free_any);
+  assign issue       = !flush && !empty && !stall && (!held_valid || start_ok);
   assign ram_read    = issue;
   assign ram_address = issue_pointer[8:0];
 
@@ -127,7 +139,7 @@ module trq_bcast (
     end
   end
 
-  // Hold a header until a bank set is free
+  // Hold a header until it has a place
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid  <= 1'b0;
@@ -143,20 +155,33 @@ module trq_bcast (
     end
   end
 
-  // Track the open macroblock and its set
+  // Track the open macroblock and the bank addresses that the lanes fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mb_open     <= 1'b0;
-      current_set <= 1'b0;
+      mb_open  <= 1'b0;
+      set_base <= '0;
+      address  <= '0;
     end else if (sync_clear) begin
-      mb_open     <= 1'b0;
-      current_set <= 1'b0;
+      mb_open  <= 1'b0;
+      set_base <= '0;
+      address  <= '0;
     end else if (!flush) begin
-      if (claim) begin
-        mb_open     <= 1'b1;
-        current_set <= claim_id;
-      end else if (send_fetch && !fetch_header && fetch_last) begin
-        mb_open     <= 1'b0;
+      if (start) begin
+        mb_open <= 1'b1;
+        if (start_set != out_set) begin
+          set_base <= '0;
+          address  <= '0;
+        end else begin
+          address  <= set_base;
+        end
+      end else if (abandon) begin
+        address <= set_base;
+      end else if (coefficient) begin
+        address <= address + 10'd1;
+        if (fetch_last) begin
+          mb_open  <= 1'b0;
+          set_base <= address + 10'd1;
+        end
       end
     end
   end
@@ -164,30 +189,29 @@ module trq_bcast (
   // Broadcast to the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_entry    <= '0;
-      out_set      <= 1'b0;
-      set_claim    <= 1'b0;
-      set_claim_id <= 1'b0;
-      mb_abort     <= 1'b0;
+      out_valid <= 1'b0;
+      out_entry <= '0;
+      out_set   <= 1'b0;
+      mb_start  <= 1'b0;
+      mb_abort  <= 1'b0;
     end else if (sync_clear) begin
-      out_valid    <= 1'b0;
-      out_entry    <= '0;
-      out_set      <= 1'b0;
-      set_claim    <= 1'b0;
-      set_claim_id <= 1'b0;
-      mb_abort     <= 1'b0;
+      out_valid <= 1'b0;
+      out_entry <= '0;
+      out_set   <= 1'b0;
+      mb_start  <= 1'b0;
+      mb_abort  <= 1'b0;
     end else if (flush) begin
-      out_valid    <= 1'b0;
-      set_claim    <= 1'b0;
-      mb_abort     <= 1'b0;
+      out_valid <= 1'b0;
+      mb_start  <= 1'b0;
+      mb_abort  <= 1'b0;
     end else begin
-      out_valid    <= send_held || send_fetch;
-      out_entry    <= send_held ? {4'b1000, held_header, 21'd0} : fetch_data;
-      out_set      <= claim ? claim_id : current_set;
-      set_claim    <= claim;
-      set_claim_id <= claim_id;
-      mb_abort     <= abandon;
+      out_valid <= send_held || send_fetch;
+      out_entry <= send_held ? {4'b1000, held_header, 21'd0} : fetch_data;
+      mb_start  <= start;
+      mb_abort  <= abandon;
+      if (start) begin
+        out_set <= start_set;
+      end
     end
   end
 

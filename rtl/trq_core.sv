@@ -74,15 +74,17 @@ module trq_core #(
   logic [31:0]         broadcast_entry;
   logic                broadcast_set;
   logic [1:0]          set_free;
-  logic                set_claim;
-  logic                set_claim_id;
+  logic                descriptor_free;
+  logic                output_full;
+  logic                mb_start;
 
   logic [LANES-1:0]    lane_mb_done;
   logic [LANES-1:0]    lane_mb_set;
+  logic [LANES-1:0]    lane_write_next;
+  logic [LANES-1:0]    lane_write_next_set;
   logic [LANES*23-1:0] lane_mb_cost;
   logic [LANES*14-1:0] lane_mb_bits;
   logic [LANES*9-1:0]  lane_mb_pairs;
-  logic [LANES*6-1:0]  lane_mb_pattern;
   logic [LANES*5-1:0]  lane_mb_code;
   logic [LANES*7-1:0]  lane_mb_scale;
   logic [LANES-1:0]    lane_mb_intra;
@@ -245,8 +247,9 @@ module trq_core #(
     .out_entry          (broadcast_entry),
     .out_set            (broadcast_set),
     .set_free           (set_free),
-    .set_claim          (set_claim),
-    .set_claim_id       (set_claim_id),
+    .descriptor_free    (descriptor_free),
+    .output_full        (output_full),
+    .mb_start           (mb_start),
     .mb_abort           (mb_abort)
   );
 
@@ -268,12 +271,14 @@ module trq_core #(
       .mb_cost        (lane_mb_cost[23*j +: 23]),
       .mb_bits        (lane_mb_bits[14*j +: 14]),
       .mb_pairs       (lane_mb_pairs[9*j +: 9]),
-      .mb_pattern     (lane_mb_pattern[6*j +: 6]),
+      .mb_pattern     (),
       .mb_code        (lane_mb_code[5*j +: 5]),
       .mb_scale       (lane_mb_scale[7*j +: 7]),
       .mb_intra       (lane_mb_intra[j]),
       .mb_block_pairs (lane_mb_block_pairs[42*j +: 42]),
       .mb_block_last  (lane_mb_block_last[54*j +: 54]),
+      .write_next     (lane_write_next[j]),
+      .write_next_set (lane_write_next_set[j]),
       .trace_read     (trace_read),
       .trace_set      (trace_set),
       .trace_address  (trace_address),
@@ -290,14 +295,16 @@ module trq_core #(
     .sync_clear           (core_clear),
     .out_flush            (out_flush),
     .set_free             (set_free),
-    .set_claim            (set_claim),
-    .set_claim_id         (set_claim_id),
+    .descriptor_free      (descriptor_free),
+    .lanes_set            (broadcast_set),
+    .mb_start             (mb_start),
+    .write_next           (lane_write_next[0]),
+    .write_next_set       (lane_write_next_set[0]),
     .lane_mb_done         (lane_mb_done[0]),
     .lane_mb_set          (lane_mb_set[0]),
     .lane_mb_cost         (lane_mb_cost),
     .lane_mb_bits         (lane_mb_bits),
     .lane_mb_pairs        (lane_mb_pairs),
-    .lane_mb_pattern      (lane_mb_pattern),
     .lane_mb_code         (lane_mb_code),
     .lane_mb_scale        (lane_mb_scale),
     .lane_mb_intra        (lane_mb_intra),
@@ -344,6 +351,7 @@ module trq_core #(
     .write_pointer_gray   (out_write_pointer_gray),
     .read_pointer_gray    (out_read_pointer_gray),
     .record_done          (record_done),
+    .output_full          (output_full),
     .record_request       (record_request),
     .record_stuff         (record_stuff),
     .record_header        (record_header),

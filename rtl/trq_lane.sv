@@ -24,6 +24,8 @@ module trq_lane
   output logic        mb_intra,
   output logic [41:0] mb_block_pairs,
   output logic [53:0] mb_block_last,
+  output logic        write_next,
+  output logic        write_next_set,
   input  logic        trace_read,
   input  logic        trace_set,
   input  logic [8:0]  trace_address,
@@ -204,7 +206,6 @@ module trq_lane
 
   // Update the survivors and end the blocks
   trq_lane_item_t write_item;
-  logic [8:0]     write_address;
   logic [6:0]     write_decision;
   trq_lane_item_t block_item;
   logic [19:0]    block_cost;
@@ -226,7 +227,7 @@ module trq_lane
     .survivor3_last    (survivor3_last),
     .merge             (merge),
     .write_item        (write_item),
-    .write_address     (write_address),
+    .write_address     (),
     .write_decision    (write_decision),
     .block_item        (block_item),
     .block_cost        (block_cost),
@@ -247,11 +248,52 @@ module trq_lane
   assign write_record = trq_lane_record_t'(write_item.payload);
   assign write_word   = {write_record.stripe, write_decision};
 
+  // Place each macroblock behind the last one in its set, as the broadcast unit counts them. A header
+  // in another set starts at address 0, and a header that abandons a macroblock takes its place.
+  logic [8:0] bank_pointer;
+  logic [8:0] mb_base;
+  logic       pointer_set;
+  logic       pointer_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_pointer <= '0;
+      mb_base      <= '0;
+      pointer_set  <= 1'b0;
+      pointer_open <= 1'b0;
+    end else if (sync_clear) begin
+      bank_pointer <= '0;
+      mb_base      <= '0;
+      pointer_set  <= 1'b0;
+      pointer_open <= 1'b0;
+    end else if (write_item.header) begin
+      pointer_set  <= write_item.set;
+      pointer_open <= 1'b1;
+      if (write_item.set != pointer_set) begin
+        bank_pointer <= '0;
+        mb_base      <= '0;
+      end else if (pointer_open) begin
+        bank_pointer <= mb_base;
+      end else begin
+        mb_base      <= bank_pointer;
+      end
+    end else if (write_item.coefficient) begin
+      bank_pointer <= bank_pointer + 9'd1;
+      if (write_record.macroblock_end) begin
+        pointer_open <= 1'b0;
+      end
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     assign write_bank[b]   = write_item.coefficient && (write_item.set == 1'(b));
     assign read_bank[b]    = trace_read && (trace_set == 1'(b)) && !write_bank[b];
-    assign bank_address[b] = write_bank[b] ? write_address : trace_address;
+    assign bank_address[b] = write_bank[b] ? bank_pointer : trace_address;
   end
+
+  // Tell the selector a cycle ahead which set the lanes write
+  assign write_next     = branch_item.coefficient;
+  assign write_next_set = branch_item.set;
 
   trq_sram_1p512x16 u_bank0 (
     .clk        (clk),
@@ -335,7 +377,7 @@ module trq_lane
           if (block_record.block == 3'(b)) begin
             mb_pattern[5-b]           <= (block_pairs != 7'd0);
             mb_block_pairs[7*b +: 7]  <= block_pairs;
-            mb_block_last[9*b +: 9]   <= block_last;
+            mb_block_last[9*b +: 9]   <= block_last + mb_base;
           end
         end
       end

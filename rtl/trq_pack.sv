@@ -14,6 +14,7 @@ module trq_pack #(
   output logic [9:0]  write_pointer_gray,
   input  logic [9:0]  read_pointer_gray,
   output logic        record_done,
+  output logic        output_full,
   input  logic        record_request,
   input  logic        record_stuff,
   input  logic [24:0] record_header,
@@ -133,6 +134,15 @@ module trq_pack #(
   assign end_entries = end_word + {9'd0, end_offset != 5'd0};
   assign occupancy   = end_entries - read_pointer;
   assign room        = (occupancy <= 10'd512);
+
+  // Tell the broadcast unit that a record waits for room
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_full <= 1'b0;
+    end else begin
+      output_full <= !clear && record_request && !record_stuff && !room;
+    end
+  end
 
   // Reserve records in request order while trackers last
   assign can_allocate = !clear && !record_grant && !header_valid && (used != 3'd4);

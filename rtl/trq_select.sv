@@ -1,21 +1,24 @@
 // Lane selection and traceback
 
 module trq_select #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int DEPTH = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                sync_clear,
   input  logic                out_flush,
   output logic [1:0]          set_free,
-  input  logic                set_claim,
-  input  logic                set_claim_id,
+  output logic                descriptor_free,
+  input  logic                lanes_set,
+  input  logic                mb_start,
+  input  logic                write_next,
+  input  logic                write_next_set,
   input  logic                lane_mb_done,
   input  logic                lane_mb_set,
   input  logic [LANES*23-1:0] lane_mb_cost,
   input  logic [LANES*14-1:0] lane_mb_bits,
   input  logic [LANES*9-1:0]  lane_mb_pairs,
-  input  logic [LANES*6-1:0]  lane_mb_pattern,
   input  logic [LANES*5-1:0]  lane_mb_code,
   input  logic [LANES*7-1:0]  lane_mb_scale,
   input  logic [LANES-1:0]    lane_mb_intra,
@@ -50,12 +53,27 @@ module trq_select #(
   output logic [1:0]          pair_record
 );
 
-  localparam logic [1:0] SET_FREE  = 2'd0;
-  localparam logic [1:0] SET_LANES = 2'd1;
-  localparam logic [1:0] SET_WAIT  = 2'd2;
-  localparam logic [1:0] SET_TRACE = 2'd3;
+  localparam logic [1:0] CONTEXT_EMPTY = 2'd0;
+  localparam logic [1:0] CONTEXT_WAIT  = 2'd1;
+  localparam logic [1:0] CONTEXT_TRACE = 2'd2;
   localparam int IDLE_CYCLES = 16;
   localparam int SHORT_BLOCK = 4;
+  localparam int TICKETS = DEPTH + 2;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(TICKETS + 1);
+
+  // Winner of a finished macroblock, as the queue keeps it
+  typedef struct packed {
+    logic             set;
+    logic [LANES-1:0] lane;
+    logic [4:0]       code;
+    logic [6:0]       scale;
+    logic             intra;
+    logic [13:0]      bits;
+    logic [8:0]       pairs;
+    logic [41:0]      block_pairs;
+    logic [53:0]      block_last;
+  } descriptor_t;
 
   // Word and bit offset of a sum of two stream positions
   function automatic logic [13:0] add_position(input logic [8:0] a_word, input logic [4:0] a_offset,
@@ -129,36 +147,50 @@ module trq_select #(
   logic [LANES-1:0] winner;
   logic [13:0]      winner_bits;
   logic [8:0]       winner_pairs;
-  logic [5:0]       winner_pattern;
   logic [4:0]       winner_code;
   logic [6:0]       winner_scale;
   logic             winner_intra;
   logic [41:0]      winner_block_pairs;
   logic [53:0]      winner_block_last;
 
-  logic [1:0]       set_state [2];
-  logic [1:0]       set_state_next [2];
+  descriptor_t            queue [DEPTH];
+  descriptor_t            queue_head;
+  logic [INDEX_WIDTH-1:0] queue_write;
+  logic [INDEX_WIDTH-1:0] queue_read;
+  logic [COUNT_WIDTH-1:0] queue_count;
+  logic                   load;
+  logic                   load_context;
+
+  logic [COUNT_WIDTH-1:0] pending [2];
+  logic [COUNT_WIDTH-1:0] held [2];
+  logic [COUNT_WIDTH-1:0] tickets;
+  logic [1:0]             released [2];
+  logic [1:0]             bank_busy;
+
+  logic [1:0]       context_state [2];
+  logic [1:0]       context_state_next [2];
   logic [1:0]       active_next;
-  logic [LANES-1:0] set_lane [2];
-  logic [4:0]       set_code [2];
-  logic [6:0]       set_scale [2];
-  logic [1:0]       set_intra;
-  logic [5:0]       set_pattern [2];
-  logic [13:0]      set_bits [2];
-  logic [8:0]       set_pairs [2];
-  logic [41:0]      set_block_pairs [2];
-  logic [53:0]      set_block_last [2];
-  logic [5:0]       set_blocks_left [2];
-  logic [1:0]       set_priming;
-  logic [8:0]       set_end_word [2];
-  logic [4:0]       set_end_offset [2];
-  logic [13:0]      set_end_next [2];
-  logic [8:0]       set_length_word [2];
-  logic [4:0]       set_length_offset [2];
-  logic [1:0]       set_length_valid;
-  logic [8:0]       set_start_word [2];
-  logic [4:0]       set_start_offset [2];
-  logic [1:0]       set_tag [2];
+  logic [1:0]       context_set;
+  logic [LANES-1:0] context_lane [2];
+  logic [4:0]       context_code [2];
+  logic [6:0]       context_scale [2];
+  logic [1:0]       context_intra;
+  logic [13:0]      context_bits [2];
+  logic [8:0]       context_pairs [2];
+  logic [41:0]      context_block_pairs [2];
+  logic [53:0]      context_block_last [2];
+  logic [5:0]       context_blocks_left [2];
+  logic [5:0]       context_pattern [2];
+  logic [1:0]       context_priming;
+  logic [8:0]       context_end_word [2];
+  logic [4:0]       context_end_offset [2];
+  logic [13:0]      context_end_next [2];
+  logic [8:0]       context_length_word [2];
+  logic [4:0]       context_length_offset [2];
+  logic [1:0]       context_length_valid;
+  logic [8:0]       context_start_word [2];
+  logic [4:0]       context_start_offset [2];
+  logic [1:0]       context_tag [2];
 
   logic             oldest;
   logic             flush_seen;
@@ -167,19 +199,20 @@ module trq_select #(
   logic             idle;
 
   logic             length_stage_valid;
-  logic             length_stage_set;
+  logic             length_stage_context;
   logic [13:0]      length_bits;
   logic [13:0]      length_split;
-  logic             request_set;
+  logic             request_context;
   logic             candidate_valid;
-  logic             candidate_set;
+  logic             candidate_context;
   logic             candidate_ready;
   logic [8:0]       candidate_length_word;
   logic [4:0]       candidate_length_offset;
 
   logic             turn;
   logic [6:0]       slot_left [2];
-  logic [1:0]       slot_set;
+  logic [1:0]       slot_context;
+  logic [1:0]       slot_bank;
   logic [LANES-1:0] slot_lane [2];
   logic [6:0]       slot_scale [2];
   logic [1:0]       slot_intra;
@@ -196,7 +229,7 @@ module trq_select #(
   logic [2:0]       lowest_block [2];
   logic [1:0]       takeable;
   logic             prefer;
-  logic             take_set;
+  logic             take_context;
   logic             take_ok;
   logic             may_help;
   logic [2:0]       take_block;
@@ -213,7 +246,7 @@ module trq_select #(
   logic             credit_ok;
   logic             issue;
   logic [6:0]       left_after [2];
-  logic [1:0]       set_after;
+  logic [1:0]       context_after;
   logic [5:0]       blocks_after [2];
   logic [1:0]       busy_on;
   logic [1:0]       trace_done;
@@ -223,7 +256,6 @@ module trq_select #(
     .lane_cost        (lane_mb_cost),
     .lane_bits        (lane_mb_bits),
     .lane_pairs       (lane_mb_pairs),
-    .lane_pattern     (lane_mb_pattern),
     .lane_code        (lane_mb_code),
     .lane_scale       (lane_mb_scale),
     .lane_intra       (lane_mb_intra),
@@ -232,7 +264,6 @@ module trq_select #(
     .winner           (winner),
     .bits             (winner_bits),
     .pairs            (winner_pairs),
-    .pattern          (winner_pattern),
     .code             (winner_code),
     .scale            (winner_scale),
     .intra            (winner_intra),
@@ -251,47 +282,149 @@ module trq_select #(
     end
   end
 
-  // Keep the winner's totals for its set
+  // Queue each winner in arrival order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else if (lane_mb_done) begin
+      queue[queue_write] <= '{set:         lane_mb_set,
+                              lane:        winner,
+                              code:        winner_code,
+                              scale:       winner_scale,
+                              intra:       winner_intra,
+                              bits:        winner_bits,
+                              pairs:       winner_pairs,
+                              block_pairs: winner_block_pairs,
+                              block_last:  winner_block_last};
+    end
+  end
+
+  assign queue_head = queue[queue_read];
+
+  // Move the oldest queued macroblock into an empty trace context, the oldest context first
+  assign load_context = (context_state[oldest] == CONTEXT_EMPTY) ? oldest : !oldest;
+  assign load         = (queue_count != '0) && (context_state[load_context] == CONTEXT_EMPTY) && !flush_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else if (sync_clear) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (lane_mb_done) begin
+        queue_write <= (queue_write == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_write + 1'b1;
+      end
+      if (flush_start) begin
+        queue_read  <= queue_write;
+        queue_count <= COUNT_WIDTH'(lane_mb_done);
+      end else begin
+        if (load) begin
+          queue_read <= (queue_read == INDEX_WIDTH'(DEPTH - 1)) ? '0 : queue_read + 1'b1;
+        end
+        queue_count <= queue_count + COUNT_WIDTH'(lane_mb_done) - COUNT_WIDTH'(load);
+      end
+    end
+  end
+
+  // Count the macroblocks of each set, in the lanes and held here, against the queue's places
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      released[b] = '0;
+      for (int c = 0; c < 2; c++) begin
+        if (trace_done[c] && context_set[c] == 1'(b)) begin
+          released[b] = released[b] + 2'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
-        set_lane[b]        <= '0;
-        set_code[b]        <= '0;
-        set_scale[b]       <= '0;
-        set_pattern[b]     <= '0;
-        set_bits[b]        <= '0;
-        set_pairs[b]       <= '0;
-        set_block_pairs[b] <= '0;
-        set_block_last[b]  <= '0;
+        pending[b] <= '0;
+        held[b]    <= '0;
       end
-      set_intra <= '0;
-    end else if (lane_mb_done) begin
-      set_lane[lane_mb_set]        <= winner;
-      set_code[lane_mb_set]        <= winner_code;
-      set_scale[lane_mb_set]       <= winner_scale;
-      set_pattern[lane_mb_set]     <= winner_pattern;
-      set_bits[lane_mb_set]        <= winner_bits;
-      set_pairs[lane_mb_set]       <= winner_pairs;
-      set_intra[lane_mb_set]       <= winner_intra;
-      set_block_pairs[lane_mb_set] <= winner_block_pairs;
-      set_block_last[lane_mb_set]  <= winner_block_last;
+    end else if (sync_clear) begin
+      for (int b = 0; b < 2; b++) begin
+        pending[b] <= '0;
+        held[b]    <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        pending[b] <= pending[b] + COUNT_WIDTH'(mb_start && lanes_set == 1'(b))
+                                 - COUNT_WIDTH'(lane_mb_done && lane_mb_set == 1'(b));
+        if (flush_start) begin
+          held[b] <= COUNT_WIDTH'(lane_mb_done && lane_mb_set == 1'(b));
+        end else begin
+          held[b] <= held[b] + COUNT_WIDTH'(lane_mb_done && lane_mb_set == 1'(b)) - COUNT_WIDTH'(released[b]);
+        end
+      end
+    end
+  end
+
+  // Count a start that the broadcast unit made last cycle, which the counters take only now
+  assign tickets         = pending[0] + pending[1] + held[0] + held[1] + COUNT_WIDTH'(mb_start);
+  assign descriptor_free = (tickets < COUNT_WIDTH'(TICKETS));
+  assign set_free[0]     = (lanes_set != 1'b0) && (pending[0] == '0) && (held[0] == '0);
+  assign set_free[1]     = (lanes_set != 1'b1) && (pending[1] == '0) && (held[1] == '0);
+
+  // Note the cycles in which the lanes write each set, so that the trace reads a set only between writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      bank_busy[0] <= write_next && (write_next_set == 1'b0) && !sync_clear;
+      bank_busy[1] <= write_next && (write_next_set == 1'b1) && !sync_clear;
+    end
+  end
+
+  // Take the queued winner into its context
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_set   <= '0;
+      context_intra <= '0;
+      for (int c = 0; c < 2; c++) begin
+        context_lane[c]        <= '0;
+        context_code[c]        <= '0;
+        context_scale[c]       <= '0;
+        context_bits[c]        <= '0;
+        context_pairs[c]       <= '0;
+        context_block_pairs[c] <= '0;
+        context_block_last[c]  <= '0;
+      end
+    end else if (load) begin
+      context_set[load_context]         <= queue_head.set;
+      context_lane[load_context]        <= queue_head.lane;
+      context_code[load_context]        <= queue_head.code;
+      context_scale[load_context]       <= queue_head.scale;
+      context_intra[load_context]       <= queue_head.intra;
+      context_bits[load_context]        <= queue_head.bits;
+      context_pairs[load_context]       <= queue_head.pairs;
+      context_block_pairs[load_context] <= queue_head.block_pairs;
+      context_block_last[load_context]  <= queue_head.block_last;
     end
   end
 
   // Find the record length, 25 + 19 bits a pair, in words and bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_stage_valid <= 1'b0;
-      length_stage_set   <= 1'b0;
-      length_bits        <= '0;
+      length_stage_valid   <= 1'b0;
+      length_stage_context <= 1'b0;
+      length_bits          <= '0;
     end else if (sync_clear) begin
-      length_stage_valid <= 1'b0;
-      length_stage_set   <= 1'b0;
-      length_bits        <= '0;
+      length_stage_valid   <= 1'b0;
+      length_stage_context <= 1'b0;
+      length_bits          <= '0;
     end else begin
-      length_stage_valid <= lane_mb_done;
-      length_stage_set   <= lane_mb_set;
-      length_bits        <= 14'd25 + winner_pairs * 14'd19;
+      length_stage_valid   <= load;
+      length_stage_context <= load_context;
+      length_bits          <= 14'd25 + queue_head.pairs * 14'd19;
     end
   end
 
@@ -299,21 +432,21 @@ module trq_select #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_length_valid <= '0;
-      for (int b = 0; b < 2; b++) begin
-        set_length_word[b]   <= '0;
-        set_length_offset[b] <= '0;
+      context_length_valid <= '0;
+      for (int c = 0; c < 2; c++) begin
+        context_length_word[c]   <= '0;
+        context_length_offset[c] <= '0;
       end
     end else if (sync_clear) begin
-      set_length_valid <= '0;
+      context_length_valid <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (lane_mb_done && lane_mb_set == 1'(b)) begin
-          set_length_valid[b] <= 1'b0;
-        end else if (length_stage_valid && length_stage_set == 1'(b)) begin
-          set_length_valid[b]  <= 1'b1;
-          set_length_word[b]   <= length_split[13:5];
-          set_length_offset[b] <= length_split[4:0];
+      for (int c = 0; c < 2; c++) begin
+        if (load && load_context == 1'(c)) begin
+          context_length_valid[c] <= 1'b0;
+        end else if (length_stage_valid && length_stage_context == 1'(c)) begin
+          context_length_valid[c]  <= 1'b1;
+          context_length_word[c]   <= length_split[13:5];
+          context_length_offset[c] <= length_split[4:0];
         end
       end
     end
@@ -321,32 +454,41 @@ module trq_select #(
 
   // Choose the next record to reserve, in arrival order
   always_comb begin
-    candidate_valid = 1'b0;
-    candidate_set   = oldest;
-    if (set_state[oldest] == SET_WAIT) begin
-      candidate_valid = !(record_request && request_set == oldest);
-      candidate_set   = oldest;
-    end else if (set_state[!oldest] == SET_WAIT) begin
-      candidate_valid = !(record_request && request_set == !oldest);
-      candidate_set   = !oldest;
+    candidate_valid   = 1'b0;
+    candidate_context = oldest;
+    if (context_state[oldest] == CONTEXT_WAIT) begin
+      candidate_valid   = !(record_request && request_context == oldest);
+      candidate_context = oldest;
+    end else if (context_state[!oldest] == CONTEXT_WAIT) begin
+      candidate_valid   = !(record_request && request_context == !oldest);
+      candidate_context = !oldest;
     end
   end
 
   // Take a length as it leaves the divider, to save a cycle
   always_comb begin
-    if (length_stage_valid && length_stage_set == candidate_set) begin
+    if (length_stage_valid && length_stage_context == candidate_context) begin
       candidate_ready         = 1'b1;
       candidate_length_word   = length_split[13:5];
       candidate_length_offset = length_split[4:0];
     end else begin
-      candidate_ready         = set_length_valid[candidate_set];
-      candidate_length_word   = set_length_word[candidate_set];
-      candidate_length_offset = set_length_offset[candidate_set];
+      candidate_ready         = context_length_valid[candidate_context];
+      candidate_length_word   = context_length_word[candidate_context];
+      candidate_length_offset = context_length_offset[candidate_context];
+    end
+  end
+
+  // Read the pattern off the blocks still to trace, which are all of them until the record is granted
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        context_pattern[c][5-k] = context_blocks_left[c][k];
+      end
     end
   end
 
   // Count idle cycles towards stuffing
-  assign idle = (set_state[0] == SET_FREE) && (set_state[1] == SET_FREE);
+  assign idle = (tickets == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,7 +509,7 @@ module trq_select #(
       record_length_word   <= '0;
       record_length_offset <= '0;
       record_pairs         <= '0;
-      request_set          <= 1'b0;
+      request_context      <= 1'b0;
     end else if (sync_clear || flush_start) begin
       record_request       <= 1'b0;
       record_stuff         <= 1'b0;
@@ -375,11 +517,12 @@ module trq_select #(
       if (candidate_valid && candidate_ready) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b0;
-        record_header        <= {set_code[candidate_set], set_pattern[candidate_set], set_bits[candidate_set]};
+        record_header        <= {context_code[candidate_context], context_pattern[candidate_context],
+                                 context_bits[candidate_context]};
         record_length_word   <= candidate_length_word;
         record_length_offset <= candidate_length_offset;
-        record_pairs         <= set_pairs[candidate_set];
-        request_set          <= candidate_set;
+        record_pairs         <= context_pairs[candidate_context];
+        request_context      <= candidate_context;
       end else if (idle && idle_count == 5'(IDLE_CYCLES - 1)) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b1;
@@ -390,69 +533,70 @@ module trq_select #(
   end
 
   // A grant lets the trace start in the same cycle
-  assign granted[0] = record_grant && record_request && !record_stuff && request_set == 1'b0;
-  assign granted[1] = record_grant && record_request && !record_stuff && request_set == 1'b1;
+  assign granted[0] = record_grant && record_request && !record_stuff && request_context == 1'b0;
+  assign granted[1] = record_grant && record_request && !record_stuff && request_context == 1'b1;
 
-  // Find each set's next block and whether it may be taken
+  // Find each context's next block and whether it may be taken
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      lowest_block[b] = lowest(set_blocks_left[b]);
-      takeable[b]     = (set_state[b] == SET_TRACE || granted[b]) && (set_blocks_left[b] != 6'd0)
-                        && !set_priming[b];
+    for (int c = 0; c < 2; c++) begin
+      lowest_block[c] = lowest(context_blocks_left[c]);
+      takeable[c]     = (context_state[c] == CONTEXT_TRACE || granted[c]) && (context_blocks_left[c] != 6'd0)
+                        && !context_priming[c];
     end
   end
 
   // Slot 0 prefers the oldest macroblock and slot 1 the newer one
-  assign prefer     = turn ? !oldest : oldest;
-  assign take_set   = takeable[prefer] ? prefer : !prefer;
-  assign take_ok    = takeable[prefer] || (takeable[!prefer] && (!turn || may_help));
-  assign take_block = lowest_block[take_set];
-  assign take_count = block_pairs(set_block_pairs[take_set], take_block);
+  assign prefer       = turn ? !oldest : oldest;
+  assign take_context = takeable[prefer] ? prefer : !prefer;
+  assign take_ok      = takeable[prefer] || (takeable[!prefer] && (!turn || may_help));
+  assign take_block   = lowest_block[take_context];
+  assign take_count   = block_pairs(context_block_pairs[take_context], take_block);
 
   // Slot 1 takes a long block of the oldest macroblock only while no newer one is held, so that a
   // short macroblock behind a long one never waits for that block to finish
-  assign may_help = (set_state[!oldest] == SET_FREE)
-                    || (block_pairs(set_block_pairs[oldest], lowest_block[oldest]) <= 7'(SHORT_BLOCK));
+  assign may_help = (context_state[!oldest] == CONTEXT_EMPTY)
+                    || (block_pairs(context_block_pairs[oldest], lowest_block[oldest]) <= 7'(SHORT_BLOCK));
 
   // Place the taken block's last pair from the record start
-  assign take_start_word   = granted[take_set] ? record_start_word : set_start_word[take_set];
-  assign take_start_offset = granted[take_set] ? record_start_offset : set_start_offset[take_set];
+  assign take_start_word   = granted[take_context] ? record_start_word : context_start_word[take_context];
+  assign take_start_offset = granted[take_context] ? record_start_offset : context_start_offset[take_context];
   assign take_end = add_position(take_start_word, take_start_offset,
-                                 set_end_word[take_set], set_end_offset[take_set]);
+                                 context_end_word[take_context], context_end_offset[take_context]);
 
-  // Track the end of each set's next block, counted from the record start
+  // Track the end of each context's next block, counted from the record start
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int c = 0; c < 2; c++) begin
       logic [5:0]  after;
       logic [13:0] length;
-      after  = set_blocks_left[b] & (set_blocks_left[b] - 6'd1);
-      length = pairs_length(block_pairs(set_block_pairs[b], set_priming[b] ? lowest_block[b] : lowest(after)));
-      if (set_priming[b]) begin
+      after  = context_blocks_left[c] & (context_blocks_left[c] - 6'd1);
+      length = pairs_length(block_pairs(context_block_pairs[c],
+                                        context_priming[c] ? lowest_block[c] : lowest(after)));
+      if (context_priming[c]) begin
         // Start the first block after the 25-bit header, one word and one bit
-        set_end_next[b] = add_position(9'd1, 5'd1, length[13:5], length[4:0]);
+        context_end_next[c] = add_position(9'd1, 5'd1, length[13:5], length[4:0]);
       end else begin
-        set_end_next[b] = add_position(set_end_word[b], set_end_offset[b], length[13:5], length[4:0]);
+        context_end_next[c] = add_position(context_end_word[c], context_end_offset[c], length[13:5], length[4:0]);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_priming <= '0;
-      for (int b = 0; b < 2; b++) begin
-        set_end_word[b]   <= '0;
-        set_end_offset[b] <= '0;
+      context_priming <= '0;
+      for (int c = 0; c < 2; c++) begin
+        context_end_word[c]   <= '0;
+        context_end_offset[c] <= '0;
       end
     end else if (sync_clear) begin
-      set_priming <= '0;
+      context_priming <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (lane_mb_done && lane_mb_set == 1'(b)) begin
-          set_priming[b] <= 1'b1;
-        end else if (set_priming[b] || (issue && !continuing && take_set == 1'(b))) begin
-          set_priming[b]    <= 1'b0;
-          set_end_word[b]   <= set_end_next[b][13:5];
-          set_end_offset[b] <= set_end_next[b][4:0];
+      for (int c = 0; c < 2; c++) begin
+        if (load && load_context == 1'(c)) begin
+          context_priming[c] <= 1'b1;
+        end else if (context_priming[c] || (issue && !continuing && take_context == 1'(c))) begin
+          context_priming[c]    <= 1'b0;
+          context_end_word[c]   <= context_end_next[c][13:5];
+          context_end_offset[c] <= context_end_next[c][4:0];
         end
       end
     end
@@ -471,13 +615,15 @@ module trq_select #(
   assign continuing    = (slot_left[turn] != 7'd0);
 
   // Leave slot 1 a credit while it traces a newer macroblock
-  assign two_traced = (set_state[0] == SET_TRACE) && (set_state[1] == SET_TRACE);
+  assign two_traced = (context_state[0] == CONTEXT_TRACE) && (context_state[1] == CONTEXT_TRACE);
   assign credit_ok  = (turn || !two_traced) ? trace_credit : trace_credit_spare;
-  assign issue      = (continuing || take_ok) && credit_ok && !out_flush && !sync_clear;
+
+  // Read a bank only in a cycle that the lanes do not write it
+  assign trace_set  = continuing ? slot_bank[turn] : context_set[take_context];
+  assign issue      = (continuing || take_ok) && credit_ok && !bank_busy[trace_set] && !out_flush && !sync_clear;
 
   assign trace_read    = issue;
-  assign trace_set     = continuing ? slot_set[turn] : take_set;
-  assign trace_address = continuing ? next_address : block_last(set_block_last[take_set], take_block);
+  assign trace_address = continuing ? next_address : block_last(context_block_last[take_context], take_block);
 
   // Run the two slots on alternate cycles
   assign slot_back = back_pair(slot_end_word[turn], slot_end_offset[turn]);
@@ -485,7 +631,8 @@ module trq_select #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn          <= 1'b0;
-      slot_set      <= '0;
+      slot_context  <= '0;
+      slot_bank     <= '0;
       slot_intra    <= '0;
       slot_last     <= '0;
       slot_first    <= '0;
@@ -531,11 +678,12 @@ module trq_select #(
           slot_first[turn]      <= (slot_left[turn] == 7'd1);
         end else begin
           slot_left[turn]       <= take_count - 7'd1;
-          slot_set[turn]        <= take_set;
-          slot_lane[turn]       <= set_lane[take_set];
-          slot_scale[turn]      <= set_scale[take_set];
-          slot_intra[turn]      <= set_intra[take_set];
-          slot_tag[turn]        <= granted[take_set] ? record_tag : set_tag[take_set];
+          slot_context[turn]    <= take_context;
+          slot_bank[turn]       <= context_set[take_context];
+          slot_lane[turn]       <= context_lane[take_context];
+          slot_scale[turn]      <= context_scale[take_context];
+          slot_intra[turn]      <= context_intra[take_context];
+          slot_tag[turn]        <= granted[take_context] ? record_tag : context_tag[take_context];
           slot_end_word[turn]   <= take_end[13:5];
           slot_end_offset[turn] <= take_end[4:0];
           slot_last[turn]       <= 1'b1;
@@ -545,77 +693,74 @@ module trq_select #(
     end
   end
 
-  // Free a set in the cycle its last read goes out. The bank has taken the address before the lanes
-  // can write the set again.
+  // Free a context in the cycle its last read goes out
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      left_after[x] = slot_left[x];
-      set_after[x]  = slot_set[x];
+      left_after[x]    = slot_left[x];
+      context_after[x] = slot_context[x];
     end
     if (issue) begin
-      left_after[turn] = continuing ? slot_left[turn] - 7'd1 : take_count - 7'd1;
-      set_after[turn]  = continuing ? slot_set[turn] : take_set;
+      left_after[turn]    = continuing ? slot_left[turn] - 7'd1 : take_count - 7'd1;
+      context_after[turn] = continuing ? slot_context[turn] : take_context;
     end
-    for (int b = 0; b < 2; b++) begin
-      blocks_after[b] = set_blocks_left[b];
-      if (issue && !continuing && take_set == 1'(b)) begin
-        blocks_after[b] = set_blocks_left[b] & (set_blocks_left[b] - 6'd1);
+    for (int c = 0; c < 2; c++) begin
+      blocks_after[c] = context_blocks_left[c];
+      if (issue && !continuing && take_context == 1'(c)) begin
+        blocks_after[c] = context_blocks_left[c] & (context_blocks_left[c] - 6'd1);
       end
-      busy_on[b] = ((left_after[0] != 7'd0) && (set_after[0] == 1'(b)))
-                   || ((left_after[1] != 7'd0) && (set_after[1] == 1'(b)));
-      trace_done[b] = (set_state[b] == SET_TRACE) && (blocks_after[b] == 6'd0) && !busy_on[b];
+      busy_on[c] = ((left_after[0] != 7'd0) && (context_after[0] == 1'(c)))
+                   || ((left_after[1] != 7'd0) && (context_after[1] == 1'(c)));
+      trace_done[c] = (context_state[c] == CONTEXT_TRACE) && (blocks_after[c] == 6'd0) && !busy_on[c];
     end
   end
 
-  // Move each set through lanes, wait, trace and free
+  // Move each context through wait, trace and empty
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      set_state_next[b] = set_state[b];
-      if (flush_start && (set_state[b] == SET_WAIT || set_state[b] == SET_TRACE)) begin
-        set_state_next[b] = SET_FREE;
-      end else if (lane_mb_done && lane_mb_set == 1'(b)) begin
-        set_state_next[b] = SET_WAIT;
-      end else if (set_claim && set_claim_id == 1'(b) && set_state[b] == SET_FREE) begin
-        set_state_next[b] = SET_LANES;
-      end else if (granted[b]) begin
-        set_state_next[b] = SET_TRACE;
-      end else if (trace_done[b]) begin
-        set_state_next[b] = SET_FREE;
+    for (int c = 0; c < 2; c++) begin
+      context_state_next[c] = context_state[c];
+      if (flush_start) begin
+        context_state_next[c] = CONTEXT_EMPTY;
+      end else if (load && load_context == 1'(c)) begin
+        context_state_next[c] = CONTEXT_WAIT;
+      end else if (granted[c]) begin
+        context_state_next[c] = CONTEXT_TRACE;
+      end else if (trace_done[c]) begin
+        context_state_next[c] = CONTEXT_EMPTY;
       end
-      active_next[b] = (set_state_next[b] == SET_WAIT) || (set_state_next[b] == SET_TRACE);
+      active_next[c] = (context_state_next[c] != CONTEXT_EMPTY);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        set_state[b]        <= SET_FREE;
-        set_blocks_left[b]  <= '0;
-        set_start_word[b]   <= '0;
-        set_start_offset[b] <= '0;
-        set_tag[b]          <= '0;
+      for (int c = 0; c < 2; c++) begin
+        context_state[c]        <= CONTEXT_EMPTY;
+        context_blocks_left[c]  <= '0;
+        context_start_word[c]   <= '0;
+        context_start_offset[c] <= '0;
+        context_tag[c]          <= '0;
       end
     end else if (sync_clear) begin
-      for (int b = 0; b < 2; b++) begin
-        set_state[b]       <= SET_FREE;
-        set_blocks_left[b] <= '0;
+      for (int c = 0; c < 2; c++) begin
+        context_state[c]       <= CONTEXT_EMPTY;
+        context_blocks_left[c] <= '0;
       end
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        set_state[b] <= set_state_next[b];
-        if (lane_mb_done && lane_mb_set == 1'(b)) begin
+      for (int c = 0; c < 2; c++) begin
+        context_state[c] <= context_state_next[c];
+        if (load && load_context == 1'(c)) begin
           for (int k = 0; k < 6; k++) begin
-            set_blocks_left[b][k] <= winner_pattern[5-k];
+            context_blocks_left[c][k] <= (queue_head.block_pairs[7*k +: 7] != 7'd0);
           end
         end else if (flush_start) begin
-          set_blocks_left[b] <= '0;
+          context_blocks_left[c] <= '0;
         end else begin
-          set_blocks_left[b] <= blocks_after[b];
+          context_blocks_left[c] <= blocks_after[c];
         end
-        if (granted[b]) begin
-          set_start_word[b]   <= record_start_word;
-          set_start_offset[b] <= record_start_offset;
-          set_tag[b]          <= record_tag;
+        if (granted[c]) begin
+          context_start_word[c]   <= record_start_word;
+          context_start_offset[c] <= record_start_offset;
+          context_tag[c]          <= record_tag;
         end
       end
     end
@@ -633,9 +778,6 @@ module trq_select #(
       oldest <= 1'b1;
     end
   end
-
-  assign set_free[0] = (set_state[0] == SET_FREE);
-  assign set_free[1] = (set_state[1] == SET_FREE);
 
   // Hand each returning word to the packer
   always_comb begin
@@ -661,8 +803,10 @@ module trq_select #(
   assign pair_intra  = slot_intra[turn];
   assign pair_record = slot_tag[turn];
 
-  // A trace never reads a set that the lanes may be writing
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !trace_read || set_state[trace_set] == SET_TRACE || granted[trace_set]);
+  // A trace never reads a set in a cycle that the lanes write it
+  assert property (@(posedge clk) disable iff (!rst_n) !trace_read || !bank_busy[trace_set]);
+
+  // The places counted out to the broadcast unit always cover the queue
+  assert property (@(posedge clk) disable iff (!rst_n) !(lane_mb_done && queue_count == COUNT_WIDTH'(DEPTH)));
 
 endmodule

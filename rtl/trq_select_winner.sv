@@ -6,7 +6,6 @@ module trq_select_winner #(
   input  logic [LANES*23-1:0] lane_cost,
   input  logic [LANES*14-1:0] lane_bits,
   input  logic [LANES*9-1:0]  lane_pairs,
-  input  logic [LANES*6-1:0]  lane_pattern,
   input  logic [LANES*5-1:0]  lane_code,
   input  logic [LANES*7-1:0]  lane_scale,
   input  logic [LANES-1:0]    lane_intra,
@@ -15,7 +14,6 @@ module trq_select_winner #(
   output logic [LANES-1:0]    winner,
   output logic [13:0]         bits,
   output logic [8:0]          pairs,
-  output logic [5:0]          pattern,
   output logic [4:0]          code,
   output logic [6:0]          scale,
   output logic                intra,
@@ -41,7 +39,6 @@ module trq_select_winner #(
   always_comb begin
     bits        = '0;
     pairs       = '0;
-    pattern     = '0;
     code        = '0;
     scale       = '0;
     intra       = 1'b0;
@@ -50,7 +47,6 @@ module trq_select_winner #(
     for (int j = 0; j < LANES; j++) begin
       bits        = bits        | (lane_bits[j*14 +: 14]        & {14{winner[j]}});
       pairs       = pairs       | (lane_pairs[j*9 +: 9]         & {9{winner[j]}});
-      pattern     = pattern     | (lane_pattern[j*6 +: 6]       & {6{winner[j]}});
       code        = code        | (lane_code[j*5 +: 5]          & {5{winner[j]}});
       scale       = scale       | (lane_scale[j*7 +: 7]         & {7{winner[j]}});
       intra       = intra       | (lane_intra[j]                & winner[j]);
