@@ -104,7 +104,7 @@ module trq_core #(
   logic                record_grant;
   logic [8:0]          record_start_word;
   logic [4:0]          record_start_offset;
-  logic [1:0]          record_tag;
+  logic [2:0]          record_tag;
   logic                trace_credit;
   logic                trace_credit_spare;
   logic                pair_valid;
@@ -113,11 +113,12 @@ module trq_core #(
   logic                pair_choice;
   logic                pair_last;
   logic                pair_first;
+  logic                pair_lead;
   logic [8:0]          pair_word;
   logic [4:0]          pair_offset;
   logic [6:0]          pair_scale;
   logic                pair_intra;
-  logic [1:0]          pair_record;
+  logic [2:0]          pair_record;
 
   // Run every tree from core_clk in test mode
   trq_clock_mux u_rx_clock_mux (
@@ -332,6 +333,7 @@ module trq_core #(
     .pair_choice          (pair_choice),
     .pair_last            (pair_last),
     .pair_first           (pair_first),
+    .pair_lead            (pair_lead),
     .pair_word            (pair_word),
     .pair_offset          (pair_offset),
     .pair_scale           (pair_scale),
@@ -371,6 +373,7 @@ module trq_core #(
     .pair_choice          (pair_choice),
     .pair_last            (pair_last),
     .pair_first           (pair_first),
+    .pair_lead            (pair_lead),
     .pair_word            (pair_word),
     .pair_offset          (pair_offset),
     .pair_scale           (pair_scale),

@@ -1,7 +1,8 @@
 // Output record packer
 
 module trq_pack #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 12,
+  parameter int TRACKERS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +25,7 @@ module trq_pack #(
   output logic        record_grant,
   output logic [8:0]  record_start_word,
   output logic [4:0]  record_start_offset,
-  output logic [1:0]  record_tag,
+  output logic [2:0]  record_tag,
   input  logic        trace_read,
   output logic        trace_credit,
   output logic        trace_credit_spare,
@@ -34,11 +35,12 @@ module trq_pack #(
   input  logic        pair_choice,
   input  logic        pair_last,
   input  logic        pair_first,
+  input  logic        pair_lead,
   input  logic [8:0]  pair_word,
   input  logic [4:0]  pair_offset,
   input  logic [6:0]  pair_scale,
   input  logic        pair_intra,
-  input  logic [1:0]  pair_record
+  input  logic [2:0]  pair_record
 );
 
   localparam int CREDIT_WIDTH = $clog2(DEPTH + 1);
@@ -51,12 +53,13 @@ module trq_pack #(
   logic [CREDIT_WIDTH-1:0] credits;
   logic [CREDIT_WIDTH-1:0] credits_next;
 
-  logic [9:0]  tracker_count [4];
-  logic [9:0]  tracker_end [4];
-  logic [3:0]  tracker_record;
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  used;
+  logic [9:0]  tracker_count [TRACKERS];
+  logic [9:0]  tracker_end [TRACKERS];
+  logic [TRACKERS-1:0] tracker_record;
+  logic [24:0] tracker_header [TRACKERS];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  used;
   logic [9:0]  published;
   logic [9:0]  gray_step;
 
@@ -66,16 +69,19 @@ module trq_pack #(
   logic [8:0]  header_word;
   logic [4:0]  header_offset;
   logic [24:0] header_payload;
-  logic [1:0]  header_record;
+  logic [2:0]  header_record;
+  logic [2:0]  head_record;
+  logic        lone_header;
 
   logic        field_valid;
   logic [8:0]  field_word;
   logic [4:0]  field_offset;
   logic [18:0] field;
-  logic [1:0]  field_record;
+  logic [2:0]  field_record;
+  logic        field_lead;
   logic        pop;
   logic        field_done;
-  logic [1:0]  field_done_record;
+  logic [2:0]  field_done_record;
 
   logic [5:0]  offset_sum;
   logic        offset_carry;
@@ -145,9 +151,12 @@ module trq_pack #(
   end
 
   // Reserve records in request order while trackers last
-  assign can_allocate = !clear && !record_grant && !header_valid && (used != 3'd4);
+  assign can_allocate = !clear && !record_grant && !header_valid && (used != 4'(TRACKERS));
   assign grant        = can_allocate && record_request && room;
   assign allocate     = grant && !(record_stuff && position_offset == 5'd0);
+
+  // Write a header alone only for stuffing and for a record without pairs; else its first pair takes it
+  assign lone_header = record_stuff || (record_pairs == 9'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +193,7 @@ module trq_pack #(
       header_record  <= '0;
     end else if (clear) begin
       header_valid   <= 1'b0;
-    end else if (allocate) begin
+    end else if (allocate && lone_header) begin
       header_valid   <= 1'b1;
       header_zero    <= record_stuff;
       header_word    <= position_word[8:0];
@@ -207,6 +216,7 @@ module trq_pack #(
     .pair_choice  (pair_choice),
     .pair_last    (pair_last),
     .pair_first   (pair_first),
+    .pair_lead    (pair_lead),
     .pair_word    (pair_word),
     .pair_offset  (pair_offset),
     .pair_scale   (pair_scale),
@@ -216,6 +226,7 @@ module trq_pack #(
     .field_word   (field_word),
     .field_offset (field_offset),
     .field        (field),
+    .field_lead   (field_lead),
     .field_record (field_record)
   );
 
@@ -229,6 +240,7 @@ module trq_pack #(
     .push_offset       (field_offset),
     .push_field        (field),
     .push_record       (field_record),
+    .push_lead         (field_lead),
     .header_valid      (header_valid),
     .header_zero       (header_zero),
     .header_word       (header_word),
@@ -236,6 +248,8 @@ module trq_pack #(
     .header_payload    (header_payload),
     .header_record     (header_record),
     .header_taken      (header_taken),
+    .head_record       (head_record),
+    .head_header       (tracker_header[head_record]),
     .pop               (pop),
     .field_done        (field_done),
     .field_done_record (field_done_record),
@@ -265,7 +279,7 @@ module trq_pack #(
   end
 
   // Track each reservation until its last field is written
-  assign publish = (used != 3'd0) && (tracker_count[head] == 10'd0);
+  assign publish = (used != 4'd0) && (tracker_count[head] == 10'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,9 +287,10 @@ module trq_pack #(
       tail           <= '0;
       used           <= '0;
       tracker_record <= '0;
-      for (int t = 0; t < 4; t++) begin
-        tracker_count[t] <= '0;
-        tracker_end[t]   <= '0;
+      for (int t = 0; t < TRACKERS; t++) begin
+        tracker_count[t]  <= '0;
+        tracker_end[t]    <= '0;
+        tracker_header[t] <= '0;
       end
     end else if (clear) begin
       head           <= '0;
@@ -286,15 +301,16 @@ module trq_pack #(
         tracker_count[field_done_record] <= tracker_count[field_done_record] - 10'd1;
       end
       if (allocate) begin
-        tracker_count[tail]  <= record_stuff ? 10'd1 : {1'b0, record_pairs} + 10'd1;
+        tracker_count[tail]  <= lone_header ? 10'd1 : {1'b0, record_pairs};
         tracker_end[tail]    <= end_word;
         tracker_record[tail] <= !record_stuff;
-        tail                 <= tail + 2'd1;
+        tracker_header[tail] <= record_header;
+        tail                 <= (tail == 3'(TRACKERS - 1)) ? 3'd0 : tail + 3'd1;
       end
       if (publish) begin
-        head <= head + 2'd1;
+        head <= (head == 3'(TRACKERS - 1)) ? 3'd0 : head + 3'd1;
       end
-      used <= used + {2'd0, allocate} - {2'd0, publish};
+      used <= used + {3'd0, allocate} - {3'd0, publish};
     end
   end
 

@@ -10,17 +10,20 @@ module trq_pack_queue #(
   input  logic [8:0]  push_word,
   input  logic [4:0]  push_offset,
   input  logic [18:0] push_field,
-  input  logic [1:0]  push_record,
+  input  logic [2:0]  push_record,
+  input  logic        push_lead,
   input  logic        header_valid,
   input  logic        header_zero,
   input  logic [8:0]  header_word,
   input  logic [4:0]  header_offset,
   input  logic [24:0] header_payload,
-  input  logic [1:0]  header_record,
+  input  logic [2:0]  header_record,
   output logic        header_taken,
+  output logic [2:0]  head_record,
+  input  logic [24:0] head_header,
   output logic        pop,
   output logic        field_done,
-  output logic [1:0]  field_done_record,
+  output logic [2:0]  field_done_record,
   output logic        ram_write,
   output logic [8:0]  ram_address,
   output logic [31:0] ram_data,
@@ -28,11 +31,15 @@ module trq_pack_queue #(
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam logic [1:0] KIND_PAIR   = 2'd0;
+  localparam logic [1:0] KIND_HEADER = 2'd1;
+  localparam logic [1:0] KIND_LEAD   = 2'd2;
 
   logic [8:0]  entry_word [DEPTH];
   logic [4:0]  entry_offset [DEPTH];
   logic [18:0] entry_field [DEPTH];
-  logic [1:0]  entry_record [DEPTH];
+  logic [2:0]  entry_record [DEPTH];
+  logic        entry_lead [DEPTH];
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH:0]   count;
@@ -40,21 +47,22 @@ module trq_pack_queue #(
   logic [8:0]  head_word;
   logic [4:0]  head_offset;
   logic [18:0] head_field;
-  logic [1:0]  head_record;
+  logic        head_lead;
 
   logic        current_valid;
   logic        current_zero;
-  logic        current_wide;
+  logic [1:0]  current_kind;
   logic [8:0]  current_word;
   logic [4:0]  current_offset;
-  logic [24:0] current_payload;
-  logic [1:0]  current_record;
+  logic [43:0] current_payload;
+  logic [2:0]  current_record;
   logic [1:0]  current_index;
 
-  logic [24:0] field_mask;
-  logic [47:0] data_window;
-  logic [47:0] mask_window;
+  logic [43:0] field_mask;
+  logic [71:0] data_window;
+  logic [71:0] mask_window;
   logic        second_word;
+  logic        third_word;
   logic        current_final;
   logic        advance;
   logic [23:0] write_data;
@@ -68,12 +76,14 @@ module trq_pack_queue #(
         entry_offset[i] <= '0;
         entry_field[i]  <= '0;
         entry_record[i] <= '0;
+        entry_lead[i]   <= 1'b0;
       end
     end else if (push) begin
       entry_word[write_index]   <= push_word;
       entry_offset[write_index] <= push_offset;
       entry_field[write_index]  <= push_field;
       entry_record[write_index] <= push_record;
+      entry_lead[write_index]   <= push_lead;
     end
   end
 
@@ -83,12 +93,14 @@ module trq_pack_queue #(
     head_offset = '0;
     head_field  = '0;
     head_record = '0;
+    head_lead   = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_index == INDEX_WIDTH'(i)) begin
         head_word   = entry_word[i];
         head_offset = entry_offset[i];
         head_field  = entry_field[i];
         head_record = entry_record[i];
+        head_lead   = entry_lead[i];
       end
     end
   end
@@ -118,11 +130,12 @@ module trq_pack_queue #(
     end
   end
 
+  // Load the next field, left-aligned: a pair, a lone header, or a header with the first pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid   <= 1'b0;
       current_zero    <= 1'b0;
-      current_wide    <= 1'b0;
+      current_kind    <= KIND_PAIR;
       current_word    <= '0;
       current_offset  <= '0;
       current_payload <= '0;
@@ -134,19 +147,19 @@ module trq_pack_queue #(
     end else if (header_taken) begin
       current_valid   <= 1'b1;
       current_zero    <= header_zero;
-      current_wide    <= 1'b1;
+      current_kind    <= KIND_HEADER;
       current_word    <= header_word;
       current_offset  <= header_offset;
-      current_payload <= header_payload;
+      current_payload <= header_zero ? {19'd0, header_payload} : {header_payload, 19'd0};
       current_record  <= header_record;
       current_index   <= '0;
     end else if (advance) begin
       current_valid   <= pop;
       current_zero    <= 1'b0;
-      current_wide    <= 1'b0;
+      current_kind    <= head_lead ? KIND_LEAD : KIND_PAIR;
       current_word    <= head_word;
       current_offset  <= head_offset;
-      current_payload <= {head_field, 6'd0};
+      current_payload <= head_lead ? {head_header, head_field} : {head_field, 25'd0};
       current_record  <= head_record;
       current_index   <= '0;
     end else begin
@@ -154,11 +167,19 @@ module trq_pack_queue #(
     end
   end
 
-  // Shift the field to its bit offset across two words
-  assign field_mask  = current_wide ? {25{1'b1}} : {{19{1'b1}}, 6'd0};
-  assign data_window = {current_payload, 23'd0} >> current_offset;
-  assign mask_window = {field_mask, 23'd0} >> current_offset;
-  assign second_word = (mask_window[23:0] != 24'd0);
+  // Shift the field to its bit offset across three words
+  always_comb begin
+    case (current_kind)
+      KIND_HEADER: field_mask = {{25{1'b1}}, 19'd0};
+      KIND_LEAD:   field_mask = {44{1'b1}};
+      default:     field_mask = {{19{1'b1}}, 25'd0};
+    endcase
+  end
+
+  assign data_window = {current_payload, 28'd0} >> current_offset;
+  assign mask_window = {field_mask, 28'd0} >> current_offset;
+  assign second_word = (mask_window[47:24] != 24'd0);
+  assign third_word  = (mask_window[23:0] != 24'd0);
 
   // Stuffing writes zeros to the end of its last word
   always_comb begin
@@ -167,9 +188,18 @@ module trq_pack_queue #(
       write_mask    = (current_index == 2'd0) ? ({24{1'b1}} >> current_offset) : {24{1'b1}};
       current_final = (current_index == current_payload[1:0] - 2'd1);
     end else begin
-      write_data    = (current_index == 2'd0) ? data_window[47:24] : data_window[23:0];
-      write_mask    = (current_index == 2'd0) ? mask_window[47:24] : mask_window[23:0];
-      current_final = (current_index == 2'd1) || !second_word;
+      case (current_index)
+        2'd0:    write_data = data_window[71:48];
+        2'd1:    write_data = data_window[47:24];
+        default: write_data = data_window[23:0];
+      endcase
+      case (current_index)
+        2'd0:    write_mask = mask_window[71:48];
+        2'd1:    write_mask = mask_window[47:24];
+        default: write_mask = mask_window[23:0];
+      endcase
+      current_final = (current_index == 2'd2) || (current_index == 2'd1 && !third_word)
+                      || (current_index == 2'd0 && !second_word);
     end
   end
 

@@ -10,19 +10,21 @@ module trq_pack_run (
   input  logic        pair_choice,
   input  logic        pair_last,
   input  logic        pair_first,
+  input  logic        pair_lead,
   input  logic [8:0]  pair_word,
   input  logic [4:0]  pair_offset,
   input  logic [6:0]  pair_scale,
   input  logic        pair_intra,
-  input  logic [1:0]  pair_record,
+  input  logic [2:0]  pair_record,
   output logic        field_valid,
   output logic [8:0]  field_word,
   output logic [4:0]  field_offset,
   output logic [18:0] field,
-  output logic [1:0]  field_record
+  output logic        field_lead,
+  output logic [2:0]  field_record
 );
 
-  localparam int TAG_WIDTH = 27;
+  localparam int TAG_WIDTH = 29;
 
   logic        word_valid;
   logic        word_slot;
@@ -30,11 +32,12 @@ module trq_pack_run (
   logic        word_choice;
   logic        word_last;
   logic        word_first;
+  logic        word_lead;
   logic [8:0]  word_word;
   logic [4:0]  word_offset;
   logic [6:0]  word_scale;
   logic        word_intra;
-  logic [1:0]  word_record;
+  logic [2:0]  word_record;
 
   logic        dc;
   logic [7:0]  weight;
@@ -47,12 +50,13 @@ module trq_pack_run (
   logic [14:0] out_step;
 
   logic        tag_slot;
-  logic [1:0]  tag_record;
+  logic [2:0]  tag_record;
   logic [4:0]  tag_offset;
   logic [8:0]  tag_word;
   logic        tag_choice;
   logic        tag_sign;
   logic        tag_first;
+  logic        tag_lead;
   logic        tag_last;
   logic [5:0]  tag_position;
   logic [10:0] magnitude;
@@ -62,15 +66,18 @@ module trq_pack_run (
   logic [11:0] held_level [2];
   logic [5:0]  held_position [2];
   logic [1:0]  held_first;
+  logic [1:0]  held_lead;
   logic [1:0]  held_last;
   logic [8:0]  held_word [2];
   logic [4:0]  held_offset [2];
-  logic [1:0]  held_record [2];
+  logic [2:0]  held_record [2];
 
   logic        by_arrival;
   logic        emit;
   logic        emit_slot;
   logic [5:0]  run;
+  logic [8:0]  start_word;
+  logic [4:0]  start_offset;
 
   // Register each word as it returns from the banks
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,6 +88,7 @@ module trq_pack_run (
       word_choice <= 1'b0;
       word_last   <= 1'b0;
       word_first  <= 1'b0;
+      word_lead   <= 1'b0;
       word_word   <= '0;
       word_offset <= '0;
       word_scale  <= '0;
@@ -95,6 +103,7 @@ module trq_pack_run (
       word_choice <= pair_choice;
       word_last   <= pair_last;
       word_first  <= pair_first;
+      word_lead   <= pair_lead;
       word_word   <= pair_word;
       word_offset <= pair_offset;
       word_scale  <= pair_scale;
@@ -111,8 +120,8 @@ module trq_pack_run (
   assign choice = dc ? (word_entry[17:7] == 11'd2047) : word_choice;
 
   // Requantize with the winner's scale
-  assign in_tag = {word_slot, word_record, word_offset, word_word, choice, word_entry[6], word_first, word_last,
-                   word_entry[5:0]};
+  assign in_tag = {word_slot, word_record, word_offset, word_word, choice, word_entry[6], word_first, word_lead,
+                   word_last, word_entry[5:0]};
 
   trq_requant #(.TAG_WIDTH(TAG_WIDTH)) u_requant (
     .clk           (clk),
@@ -131,7 +140,7 @@ module trq_pack_run (
   );
 
   // Sign the chosen level
-  assign {tag_slot, tag_record, tag_offset, tag_word, tag_choice, tag_sign, tag_first, tag_last,
+  assign {tag_slot, tag_record, tag_offset, tag_word, tag_choice, tag_sign, tag_first, tag_lead, tag_last,
           tag_position} = out_tag;
 
   assign magnitude = out_level_low + {10'd0, tag_choice};
@@ -165,6 +174,7 @@ module trq_pack_run (
     if (!rst_n) begin
       held_valid <= '0;
       held_first <= '0;
+      held_lead  <= '0;
       held_last  <= '0;
       for (int s = 0; s < 2; s++) begin
         held_level[s]    <= '0;
@@ -184,6 +194,7 @@ module trq_pack_run (
         held_level[tag_slot]    <= level;
         held_position[tag_slot] <= tag_position;
         held_first[tag_slot]    <= tag_first;
+        held_lead[tag_slot]     <= tag_lead;
         held_last[tag_slot]     <= tag_last;
         held_word[tag_slot]     <= tag_word;
         held_offset[tag_slot]   <= tag_offset;
@@ -192,11 +203,16 @@ module trq_pack_run (
     end
   end
 
+  // Place a record's first pair at the record start, 25 bits back, since the header goes out with it
+  assign start_word   = held_word[emit_slot] - ((held_offset[emit_slot] == 5'd0) ? 9'd2 : 9'd1);
+  assign start_offset = (held_offset[emit_slot] == 5'd0) ? 5'd23 : held_offset[emit_slot] - 5'd1;
+
   // Form the pair
   assign field_valid  = emit && !clear;
   assign field        = {held_last[emit_slot], run, held_level[emit_slot]};
-  assign field_word   = held_word[emit_slot];
-  assign field_offset = held_offset[emit_slot];
+  assign field_lead   = held_lead[emit_slot];
+  assign field_word   = held_lead[emit_slot] ? start_word : held_word[emit_slot];
+  assign field_offset = held_lead[emit_slot] ? start_offset : held_offset[emit_slot];
   assign field_record = held_record[emit_slot];
 
 endmodule

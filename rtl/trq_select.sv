@@ -37,7 +37,7 @@ module trq_select #(
   input  logic                record_grant,
   input  logic [8:0]          record_start_word,
   input  logic [4:0]          record_start_offset,
-  input  logic [1:0]          record_tag,
+  input  logic [2:0]          record_tag,
   input  logic                trace_credit,
   input  logic                trace_credit_spare,
   output logic                pair_valid,
@@ -46,11 +46,12 @@ module trq_select #(
   output logic                pair_choice,
   output logic                pair_last,
   output logic                pair_first,
+  output logic                pair_lead,
   output logic [8:0]          pair_word,
   output logic [4:0]          pair_offset,
   output logic [6:0]          pair_scale,
   output logic                pair_intra,
-  output logic [1:0]          pair_record
+  output logic [2:0]          pair_record
 );
 
   localparam logic [1:0] CONTEXT_EMPTY = 2'd0;
@@ -190,7 +191,8 @@ module trq_select #(
   logic [1:0]       context_length_valid;
   logic [8:0]       context_start_word [2];
   logic [4:0]       context_start_offset [2];
-  logic [1:0]       context_tag [2];
+  logic [2:0]       context_tag [2];
+  logic [1:0]       context_fresh;
 
   logic             oldest;
   logic             flush_seen;
@@ -216,13 +218,14 @@ module trq_select #(
   logic [LANES-1:0] slot_lane [2];
   logic [6:0]       slot_scale [2];
   logic [1:0]       slot_intra;
-  logic [1:0]       slot_tag [2];
+  logic [2:0]       slot_tag [2];
   logic [8:0]       slot_address [2];
   logic [8:0]       slot_saved [2];
   logic [8:0]       slot_end_word [2];
   logic [4:0]       slot_end_offset [2];
   logic [1:0]       slot_last;
   logic [1:0]       slot_first;
+  logic [1:0]       slot_lead;
   logic [1:0]       slot_inflight;
 
   logic [1:0]       granted;
@@ -636,6 +639,7 @@ module trq_select #(
       slot_intra    <= '0;
       slot_last     <= '0;
       slot_first    <= '0;
+      slot_lead     <= '0;
       slot_inflight <= '0;
       for (int s = 0; s < 2; s++) begin
         slot_left[s]       <= '0;
@@ -688,6 +692,7 @@ module trq_select #(
           slot_end_offset[turn] <= take_end[4:0];
           slot_last[turn]       <= 1'b1;
           slot_first[turn]      <= (take_count == 7'd1);
+          slot_lead[turn]       <= context_fresh[take_context];
         end
       end
     end
@@ -740,6 +745,7 @@ module trq_select #(
         context_start_offset[c] <= '0;
         context_tag[c]          <= '0;
       end
+      context_fresh <= '0;
     end else if (sync_clear) begin
       for (int c = 0; c < 2; c++) begin
         context_state[c]       <= CONTEXT_EMPTY;
@@ -757,6 +763,14 @@ module trq_select #(
         end else begin
           context_blocks_left[c] <= blocks_after[c];
         end
+
+        // Note the first block taken, whose first pair in stream order carries the record header
+        if (load && load_context == 1'(c)) begin
+          context_fresh[c] <= 1'b1;
+        end else if (issue && !continuing && take_context == 1'(c)) begin
+          context_fresh[c] <= 1'b0;
+        end
+
         if (granted[c]) begin
           context_start_word[c]   <= record_start_word;
           context_start_offset[c] <= record_start_offset;
@@ -797,6 +811,7 @@ module trq_select #(
   assign pair_slot   = turn;
   assign pair_last   = slot_last[turn];
   assign pair_first  = slot_first[turn];
+  assign pair_lead   = slot_lead[turn] && slot_first[turn];
   assign pair_word   = slot_back[13:5];
   assign pair_offset = slot_back[4:0];
   assign pair_scale  = slot_scale[turn];
