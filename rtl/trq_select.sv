@@ -2,7 +2,7 @@
 
 module trq_select #(
   parameter int LANES = 3,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic                clk,
   input  logic                rst_n,
