@@ -16,7 +16,8 @@ Data flow
 2. The input FIFO (512 x 32, ``rx_clk`` write, ``core_clk`` read) is an asynchronous FIFO. The broadcast
    unit reads it, registers the read data beside the macro, and sends one entry per core cycle to every lane.
 3. Each lane latches its candidate scale at the header, prices every coefficient and updates its four
-   survivors (see Trellis lane), and writes one word per coefficient into its bank of the current bank set.
+   survivors (see Trellis lane), and writes one word per coefficient into its bank of the current bank set,
+   behind the macroblocks already in it.
 4. When a macroblock ends, the selector takes the lane with the least macroblock cost and traces that
    lane's decisions back through the bank set.
 5. The packer forms the record and writes it into the output FIFO (512 x 32, ``core_clk`` write, ``tx_clk``
@@ -115,10 +116,10 @@ run  B.14 lengths for level 1, 2, ...                              B.15 lengths 
 Run 0 has 40 levels: levels 16 to 31 are 15 bits in B.14 and 15 in B.15, levels 32 to 40 are 16 bits in
 both. Runs above 31 and levels beyond a row are escapes.
 
-Survivors. Inputs are numbered within the macroblock from 0 (the bank address). Within a block, after
-input ``i``, survivor 0 is the best path whose last coded coefficient is input ``i``, survivors 1 and 2 those
-whose last coded coefficient is ``i - 1`` and ``i - 2``, and survivor 3 the best path whose last coded
-coefficient is three or more inputs back, or which has coded none yet. Each survivor has a valid flag, a
+Survivors. Inputs are numbered within the macroblock from 0. Within a block, after input ``i``, survivor 0
+is the best path whose last coded coefficient is input ``i``, survivors 1 and 2 those whose last coded
+coefficient is ``i - 1`` and ``i - 2``, and survivor 3 the best path whose last coded coefficient is three or
+more inputs back, or which has coded none yet. Each survivor has a valid flag, a
 20-bit cost that saturates at 0xFFFFF, a pair count and a bit count. Survivor 3 also keeps the position
 ``p3`` and the address ``a3`` of its last coded coefficient, or a flag that it has none. Comparisons take a
 valid survivor before an invalid one, then the lower cost, then the lower survivor number, except where
@@ -150,11 +151,12 @@ The macroblock cost is the sum of its blocks' costs (23 bits), the bit count the
 (saturated at 16383), the pair count their sum, and the coded-block pattern has a bit for each block with
 pairs.
 
-Decision word. Each lane writes one 16-bit word per input into its bank of the current set, at the input's
-address: bits 6:0 hold its own decision (bit 6 the level choice, bits 5:0 the skip), and bits 15:7 hold
-nine bits of the input's 26-bit coefficient record ``{W[7:0], D[10:0], sign, position[5:0]}``. Lane ``j``
-stores record bits ``9j + 8`` to ``9j``; bits beyond 25 are 0. With three lanes the stripes hold 27 bits,
-so every LANES from 3 to 5 holds the whole record.
+Decision word. Each lane writes one 16-bit word per input into its bank of the current set, at the
+macroblock's first address in the set plus the input's number (see Selector and trace). Bits 6:0 hold its
+own decision (bit 6 the level choice, bits 5:0 the skip), and bits 15:7 hold nine bits of the input's 26-bit
+coefficient record ``{W[7:0], D[10:0], sign, position[5:0]}``. Lane ``j`` stores record bits ``9j + 8`` to
+``9j``; bits beyond 25 are 0. With three lanes the stripes hold 27 bits, so every LANES from 3 to 5 holds the
+whole record.
 
 The survivor loop is one cycle: the 20-bit add of each survivor's cost and branch cost, two levels of
 compare-select and the survivor mux. Everything else (levels, distortions, runs, VLC lengths, branch
@@ -164,22 +166,37 @@ the stages ahead of it.
 Selector and trace
 ------------------
 
-Two bank sets alternate by availability. The broadcast unit passes a header to the lanes only when a
-set is free, and the lanes write that macroblock into it. When the macroblock's last input leaves the
-lanes, every lane presents its totals together, and the selector keeps, for that set, the winner (least
-macroblock cost, lowest lane on a tie) with its scale code, scale, intra flag, pattern, bit count, pair count,
-and each block's pair count and last coded address. The set is free again when its trace ends.
+A bank set holds several macroblocks. The lanes write a macroblock's inputs at consecutive addresses of
+their current set, from the address where the last complete macroblock in the set ended. A header that
+abandons a macroblock starts at that macroblock's first address. At any other header the broadcast unit
+moves the lanes to the other set, at address 0, when that set is free. Otherwise the lanes stay in their
+set while a whole macroblock of 384 inputs still fits, that is while the new one starts at address 128 or
+below, and else the header waits. A set is free once the lanes are in the other set and every macroblock in
+it is traced. While a record waits for room in the output FIFO, a header goes only to a free set, so that a
+full output FIFO holds the receive port back once both sets are held. Only a breach of the input rules can
+make a macroblock longer than 384 inputs, and the broadcast unit drops its coefficients beyond address 511,
+which keeps the macroblocks before it in the set intact.
+
+When a macroblock's last input leaves the lanes, every lane presents its totals together, with each block's
+last coded address in the bank. The selector queues the winner (least macroblock cost, lowest lane on a
+tie) with its scale code, scale, intra flag, bit count, pair count, each block's pair count and last coded
+address, and its set. These descriptors pass in arrival order through a queue of five into the two contexts
+of the trace engine. The selector counts each macroblock from its header until its trace ends, and the
+broadcast unit holds a header while all seven descriptors are taken, so the queue never overflows. A header
+that abandons a macroblock takes over its descriptor.
 
 The trace engine has two slots, which issue bank reads on alternate cycles. A slot traces one coded block:
 it reads the block's last coded address, reads every lane's bank of the set at that address, and moves to
 ``address - 1 - skip`` using the winner's skip, until it has read the block's pair count of words. Slot 0
-takes the blocks of the oldest macroblock in order. Slot 1 takes the blocks of the newer macroblock where
-one is waiting, else helps slot 0. So a short macroblock that follows a long one frees its bank set at once.
+takes the blocks of the oldest context in order. Slot 1 takes the blocks of the newer context where one is
+waiting, else helps slot 0. A slot may read a set in any cycle in which the lanes do not write it, which
+the lanes announce a cycle ahead, so a macroblock can be traced while the lanes still fill its set.
 
 A macroblock may be traced only once its record is reserved in the output FIFO. Records are reserved in
 arrival order, and one is reserved only when the FIFO has room for every word up to the end of its record,
-counting all earlier records that are not yet sent. A record that can't fit waits, with its set, until the
-transmit side frees room. Every reserved record can therefore be completed, and the trace never deadlocks.
+counting all earlier records that are not yet sent. A record that can't fit waits, with its descriptor,
+until the transmit side frees room. Every reserved record can therefore be completed, and the trace never
+deadlocks.
 
 Packer
 ------
@@ -187,14 +204,17 @@ Packer
 The packer requantizes each traced word with the winner's scale (the same levels as the lanes), forms the
 pair's run from the position of the next word that the same slot reads (the previous coefficient of the
 block; -1 at the block's first pair), and writes the 19-bit pair at its final bit position with the output
-SRAM's bit masks, one SRAM write per word that the field touches. The record header is written when the
-trace of its macroblock starts. Output entries hold one stream word in bits 23:0; bits 31:24 are not
-written. A queue ahead of the SRAM port stalls the trace slots when it fills.
+SRAM's bit masks, one SRAM write per word that the field touches. The record header goes out with the
+record's first pair in stream order, which is the last pair that the trace reads in the first coded block.
+The packer keeps the header from the reservation and writes the two as one 44-bit field from the record
+start, which touches two or three words. The header of a record without pairs, and stuffing, are written
+alone. Output entries hold one stream word in bits 23:0; bits 31:24 are not written. A queue ahead of the
+SRAM port stalls the trace slots when it fills.
 
 The packer keeps the published write pointer in binary. It advances it, in record order, to the last word
-that is complete once every field of a record and of all earlier records is written. The Gray pointer that
-crosses to ``tx_clk`` moves towards the published pointer by one entry per core cycle, so that exactly one of
-its bits changes at each step.
+that is complete once every field of a record and of all earlier records is written. Six records can be
+open between reservation and publication. The Gray pointer that crosses to ``tx_clk`` moves towards the
+published pointer by one entry per core cycle, so that exactly one of its bits changes at each step.
 
 Clocks
 ------
@@ -264,8 +284,8 @@ broadcast           FIFO read, register beside the macro, two broadcast         
 lane                step and requantizer divider (pipelined restoring division),
                     reconstruction multiply, distortion squares, runs and VLC
                     lengths, branch costs, survivor loop, bank write              core_clk
-selector            descriptor, two-slot trace, bank read, register beside the   core_clk
-                    macro
+selector            descriptor queue, two-slot trace, bank read, register         core_clk
+                    beside the macro
 packer              requantizer, pair assembly, bit position, write queue,       core_clk
                     SRAM write
 transmit            FIFO read, register beside the macro, output register         tx_clk
@@ -300,9 +320,18 @@ in. At exactly half survival (M = N / 2) that is 25 + 9.5 N against 12 N + 12, w
 macroblocks in a row. Above half survival the output port limits the rate, and the chip raises
 ``rx_almost_full``.
 
-The lanes can finish a short macroblock while the trace of a long one is still running. Because the bank
-sets are taken by availability and slot 1 serves the newer macroblock, the short one's set is free again
-after a few cycles, so alternating dense and sparse macroblocks do not stall the lanes.
+A macroblock holds its descriptor from its header until its trace ends. For a two-coefficient macroblock
+that is about 21 core cycles, 15 of them in the lanes, so the seven descriptors let the lanes start a
+macroblock every 3 core cycles, against the 3.45 that a two-coefficient macroblock takes at the full receive
+rate. Its record takes two or three SRAM writes and its trace one read. A stream of two-coefficient
+macroblocks therefore runs at the full receive rate, until the output FIFO fills as above. A stream of
+one-coefficient macroblocks (2.3 core cycles each) runs at about 80% of the receive rate, and the input
+FIFO absorbs about 1,000 of them at the full rate. More descriptors do not help there, because the two
+trace contexts and the reservation of one record every two cycles set the same pace.
+
+The lanes can finish a short macroblock while the trace of a long one is still running. The lanes leave
+the long one's set at the first header that finds the other set free, and slot 1 serves the newer
+macroblock, so alternating dense and sparse macroblocks do not stall the lanes.
 
 Scan
 ----
