@@ -17,6 +17,9 @@ S1     (note)     synthesis, 3 lanes           (synthesis)  (synthesis)  (none) 
 B1     8825f6e    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b1-throughput.rst``
 P2     8825f6e    detailed placement, 3 lanes  +1.010       0            -0.612      not run    not    903,800          ``p2-three-lanes.rst``
                                                                                                 run
+B2     38e421b    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``p3-bank-sets.rst``
+P3     38e421b    detailed placement, 3 lanes  +0.909       0            -0.668      not run    not    1,008,511        ``p3-bank-sets.rst``
+                                                                                                run
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only

@@ -7,7 +7,7 @@ at 100 MHz. For each macroblock the chip tries three coarser quantizer scales in
 bit stream on a 24-bit transmit port at 50 MHz. An SPI slave loads the weight matrices, the Lagrange
 multipliers and the candidate offsets.
 
-![Placed layout, run P2](runs/placed.png)
+![Placed layout, run P3](runs/placed.png)
 
 The design is not signed off. The flow ends at detailed placement: no clock tree, routing, GDS or
 sign-off run of the layout exists yet.
@@ -18,22 +18,25 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +1.010 ns, ideal clocks, after placement | P2, 8825f6e |
-| Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.032, +1.225, +2.037 ns, ideal clocks | P2, 8825f6e |
-| Scan shift 25 MHz, setup | +0.337 ns, ideal clocks | P2, 8825f6e |
-| Hold 50 ps uncertainty, slow and fast corners | open: -0.612 ns before the clock tree, fast corner not run | P2, 8825f6e |
+| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +0.909 ns, ideal clocks, after placement | P3, 38e421b |
+| Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.245, +1.105, +2.034 ns, ideal clocks | P3, 38e421b |
+| Scan shift 25 MHz, setup | +3.653 ns, ideal clocks | P3, 38e421b |
+| Hold 50 ps uncertainty, slow and fast corners | open: -0.668 ns before the clock tree, fast corner not run | P3, 38e421b |
 | Skew per domain 0.6 ns, insertion from pad 3.5 ns | open: no clock tree yet | |
 | Hold buffers under 8% of standard-cell area | open: no hold repair yet | |
-| Square core at 53% utilization | 1646.9 x 1648.1 um, 54.7% after placement | P2, 8825f6e |
-| Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P2, 8825f6e |
+| Square core at 53% utilization | 1702.1 x 1704.8 um, 54.8% after placement, die 2405 um | P3, 38e421b |
+| Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P3, 38e421b |
 | Static IR drop 3% per rail | open: not run | |
-| 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P2, 8825f6e |
-| Sustained throughput, one word per receive cycle (goal 100%) | 84%: missed, see below | B1, 8825f6e |
-| About 29,000 cells, lanes 3 to 5 | 49,297 cells at 3 lanes (60,704 at 4) | S1, P1 |
+| 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P3, 38e421b |
+| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; a 384-then-130 pattern still stalls, see below | B2, 38e421b |
+| About 29,000 cells, lanes 3 to 5 | 54,296 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P3, S1, P1 |
 | GDS with seal ring and fill, DRC and LVS clean | open: not built | |
 
-The throughput misses for streams of short macroblocks: a bank set holds one macroblock, and the lanes
-wait for a set at almost every header of a short one ([runs/b1-throughput.rst](runs/b1-throughput.rst)).
+The workload reaches the full receive rate since bank sets hold several macroblocks
+([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found a pattern that the workload
+does not reach: a 384-coefficient macroblock followed by a 130-coefficient one still holds the lanes, at
+about 83% of the receive rate, because the packer writes about 1.75 masked words per pair. The fix is in
+work; the design review table lists it with the other open findings.
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Using the repository
