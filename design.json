@@ -83,7 +83,7 @@
       "+case=small +seed=1",
       "+case=abandon +seed=1",
       "+case=resets +seed=2",
-      "+case=backpressure +seed=2"
+      "+case=test_mode +seed=1 +test_mode=1"
     ]
   },
   "spec": "doc/plan.rst",

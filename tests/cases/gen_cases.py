@@ -265,6 +265,14 @@ def small(case, count):
                            rng.randint(2, 8))
 
 
+def alternate(position, magnitude):
+    return magnitude if position % 2 else -magnitude
+
+
+def every_position(rng, levels):
+    return [(position, signed(rng, rng.randint(*levels))) for position in range(64)]
+
+
 def coded_block(rng, number, length, big=(40, 200)):
     spots = sorted(rng.sample(range(64), length))
     return {number: [(position, signed(rng, rng.randint(*big))) for position in spots]}
@@ -341,6 +349,14 @@ def basic():
     case.note("level -2048 taken as -2047, non-intra and intra DC")
     case.macroblock(Macroblock(False, 0, 2, {2: [(1, -2048), (4, 2047)]}))
     case.macroblock(Macroblock(True, 0, 2, {0: [(0, -2048), (9, -2048)], 1: [(0, 2047)]}))
+
+    case.note("levels 512 to 552 at scale 1, escapes in every lane, so that distortion decides")
+    case.macroblock(Macroblock(False, 1, 1, {0: [(position, alternate(position, 512 + position))
+                                                 for position in range(41)]}))
+    case.macroblock(Macroblock(True, 1, 1, {2: [(0, 90)] + [(position, alternate(position, 512 + position))
+                                                            for position in range(1, 41)],
+                                            5: [(0, -3)] + [(position, 512 + position // 2)
+                                                            for position in range(2, 64, 2)]}))
 
     case.note("DR-04: twelve level-1 coefficients at scale 8 dropped at scale 16")
     case.macroblock(Macroblock(False, 0, 4, {0: [(0, 9), (1, -6)],
@@ -449,6 +465,16 @@ def spi():
     case.wait()
     case.read(RECORDS)
     case.read(STATUS)
+
+    case.note("weights of 128 and more at every position, levels that saturate the magnitude")
+    for n in range(32):
+        case.write(n, (129 + 4 * n) << 8 | 128 + 4 * n)
+        case.write(0x20 + n, (253 - 4 * n) << 8 | 254 - 4 * n)
+    case.idle(32)
+    case.macroblock(Macroblock(True, 0, 2, {4: every_position(rng, (100, 300))}))
+    case.macroblock(Macroblock(False, 0, 2, {1: every_position(rng, (100, 300))}))
+    case.wait()
+    case.read(RECORDS)
     return case
 
 
@@ -686,8 +712,29 @@ def abandon():
     return case
 
 
+def test_mode():
+    case = Case("test_mode", 1111)
+    rng = case.random
+    case.note("no SPI access, since the SPI logic runs on core_clk in test mode")
+    case.tx_ready(READY_HIGH)
+
+    case.note("reset weights at every position, with levels that show a wrong weight")
+    case.macroblock(Macroblock(True, 0, 2, {1: every_position(rng, (150, 400))}))
+    case.macroblock(Macroblock(False, 0, 2, {3: every_position(rng, (150, 400))}))
+    case.wait()
+
+    case.note("rst_n in mid-traffic with tx_ready random")
+    case.tx_ready(READY_RANDOM)
+    traffic(case, 6)
+    case.idle(200)
+    case.chip_reset()
+    traffic(case, 6)
+    case.wait()
+    return case
+
+
 CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, sparse_case,
-         small_case, abandon)
+         small_case, abandon, test_mode)
 
 
 def main():
