@@ -42,7 +42,7 @@ module trq_chip_tb;
   // chip ports
   logic core_clk = 1'b0;
   logic rst_n = 1'b1;
-  logic test_mode = 1'b0;
+  logic test_mode = $test$plusargs("test_mode=1") ? 1'b1 : 1'b0;
   logic scan_en = 1'b0;
   logic spare = 1'b0;
   logic rx_clk = 1'b0;
@@ -85,6 +85,7 @@ module trq_chip_tb;
   int seed = 1;
   real core_period = 8.6957;
   real run_limit_us = 5000.0;
+  bit test_clock_on = 1'b0;
 
   // case files
   logic [31:0] stim [0:STIM_DEPTH-1];
@@ -193,20 +194,29 @@ module trq_chip_tb;
 
   // clocks
 
+  // In test mode the chip runs every tree from core_clk, so the hosts follow it and the other clock pins stay low
+  wire rx_host_clk = test_mode ? core_clk : rx_clk;
+  wire tx_host_clk = test_mode ? core_clk : tx_clk;
+
+  // Sample the transmit port just ahead of each edge, so no update at the edge can race the sink
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #1.3;
+    wait (!test_mode || test_clock_on);
     forever begin
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
-      #(core_period / 2.0);
+      #(core_period / 2.0 - SAMPLE_LEAD);
+      if (test_mode)
+        -> tx_sample;
+      #(SAMPLE_LEAD);
     end
   end
 
   initial begin
     #3.7;
-    forever begin
+    while (!test_mode) begin
       rx_clk = 1'b1;
       #(RX_PERIOD / 2.0);
       rx_clk = 1'b0;
@@ -214,10 +224,9 @@ module trq_chip_tb;
     end
   end
 
-  // Sample the transmit port just ahead of each edge, so no update at the edge can race the sink
   initial begin
     #6.1;
-    forever begin
+    while (!test_mode) begin
       tx_clk = 1'b1;
       #(TX_PERIOD / 2.0);
       tx_clk = 1'b0;
@@ -265,7 +274,7 @@ module trq_chip_tb;
   // receive host
 
   // Sample the host's synchronizer before it moves, as a host flop would
-  always @(posedge rx_clk) begin
+  always @(posedge rx_host_clk) begin
     logic send;
     logic [23:0] word;
     send = rx_pending && (host_stop === 1'b0 || rx_forced);
@@ -367,7 +376,7 @@ module trq_chip_tb;
     end
   end
 
-  always @(posedge tx_clk) begin
+  always @(posedge tx_host_clk) begin
     logic ready_next;
 
     // pick the next ready level
@@ -430,7 +439,10 @@ module trq_chip_tb;
     note_progress();
   endtask
 
+  // The SPI logic runs on core_clk in test mode, so the cases that run there have no SPI access
   task automatic spi_claim();
+    if (test_mode)
+      fail("SPI access in test mode");
     wait (!spi_busy);
     spi_busy = 1'b1;
   endtask
@@ -910,7 +922,7 @@ module trq_chip_tb;
                        SEGMENT_LIMIT / 1000.0, current_record, current_segment));
         return;
       end
-      @(posedge tx_clk);
+      @(posedge tx_host_clk);
     end
     note_progress();
   endtask
@@ -954,6 +966,9 @@ module trq_chip_tb;
 
   task automatic chip_reset();
     drain_receive();
+
+    // Step off the clock edge that the last command may have waited on, where the port checks would race the reset
+    #(DRIVE_DELAY);
     issued_segment++;
     segment_records_sent = 0;
     receive_dropping = 1'b0;
@@ -988,7 +1003,7 @@ module trq_chip_tb;
       end
       4'h2: begin
         drain_receive();
-        repeat (command[27:0]) @(posedge rx_clk);
+        repeat (command[27:0]) @(posedge rx_host_clk);
       end
       4'h3: ready_policy = int'(command[1:0]);
       4'h4: begin
@@ -1068,19 +1083,36 @@ module trq_chip_tb;
              core_period, command_total, segment_total, record_total);
 
     // Pulse rst_n twice, with the clocks running and spi_cs_n low before the first, so that every reset
-    // net falls at least once whatever state the flops start in.
-    #0.5;
-    rst_n = 1'b0;
-    #0.5;
-    spi_cs_n = 1'b1;
-    #(RESET_PULSE);
-    rst_n = 1'b1;
-    #(RESET_PULSE);
-    rst_n = 1'b0;
-    started = 1'b1;
-    note_progress();
-    #(RESET_PULSE);
-    rst_n = 1'b1;
+    // net falls at least once whatever state the flops start in. In test mode every domain reset is rst_n
+    // itself, and core_clk starts only after the pulse, as a tester may run it, so that the asynchronous
+    // resets alone must clear every flop.
+    if (test_mode) begin
+      $display("test mode: every domain on core_clk, which starts after the rst_n pulse");
+      #0.5;
+      rst_n = 1'b0;
+      #0.5;
+      spi_cs_n = 1'b1;
+      started = 1'b1;
+      note_progress();
+      #(RESET_PULSE);
+      rst_n = 1'b1;
+      #(RESET_PULSE);
+      test_clock_on = 1'b1;
+    end
+    else begin
+      #0.5;
+      rst_n = 1'b0;
+      #0.5;
+      spi_cs_n = 1'b1;
+      #(RESET_PULSE);
+      rst_n = 1'b1;
+      #(RESET_PULSE);
+      rst_n = 1'b0;
+      started = 1'b1;
+      note_progress();
+      #(RESET_PULSE);
+      rst_n = 1'b1;
+    end
 
     // run the commands
     for (command_index = 0; command_index < command_total && !failed; command_index++)
