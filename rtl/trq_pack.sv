@@ -79,6 +79,8 @@ module trq_pack #(
   logic [18:0] field;
   logic [2:0]  field_record;
   logic        field_lead;
+  logic        field_slot;
+  logic        field_first;
   logic        pop;
   logic        field_done;
   logic [2:0]  field_done_record;
@@ -227,6 +229,8 @@ module trq_pack #(
     .field_offset (field_offset),
     .field        (field),
     .field_lead   (field_lead),
+    .field_slot   (field_slot),
+    .field_first  (field_first),
     .field_record (field_record)
   );
 
@@ -241,6 +245,8 @@ module trq_pack #(
     .push_field        (field),
     .push_record       (field_record),
     .push_lead         (field_lead),
+    .push_slot         (field_slot),
+    .push_first        (field_first),
     .header_valid      (header_valid),
     .header_zero       (header_zero),
     .header_word       (header_word),

@@ -12,6 +12,8 @@ module trq_pack_queue #(
   input  logic [18:0] push_field,
   input  logic [2:0]  push_record,
   input  logic        push_lead,
+  input  logic        push_slot,
+  input  logic        push_first,
   input  logic        header_valid,
   input  logic        header_zero,
   input  logic [8:0]  header_word,
@@ -40,6 +42,8 @@ module trq_pack_queue #(
   logic [18:0] entry_field [DEPTH];
   logic [2:0]  entry_record [DEPTH];
   logic        entry_lead [DEPTH];
+  logic        entry_slot [DEPTH];
+  logic        entry_first [DEPTH];
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH:0]   count;
@@ -48,6 +52,8 @@ module trq_pack_queue #(
   logic [4:0]  head_offset;
   logic [18:0] head_field;
   logic        head_lead;
+  logic        head_slot;
+  logic        head_first;
 
   logic        current_valid;
   logic        current_zero;
@@ -57,14 +63,29 @@ module trq_pack_queue #(
   logic [43:0] current_payload;
   logic [2:0]  current_record;
   logic [1:0]  current_index;
+  logic        current_slot;
+  logic        current_first;
+
+  logic [1:0]  kept_valid;
+  logic [8:0]  kept_word [2];
+  logic [23:0] kept_data [2];
+  logic [23:0] kept_mask [2];
 
   logic [43:0] field_mask;
   logic [71:0] data_window;
   logic [71:0] mask_window;
   logic        second_word;
   logic        third_word;
+  logic [1:0]  top_index;
+  logic        pair_kind;
+  logic        keep_low;
+  logic        no_write;
+  logic [1:0]  word_index;
+  logic        merge;
   logic        current_final;
   logic        advance;
+  logic [23:0] window_data;
+  logic [23:0] window_mask;
   logic [23:0] write_data;
   logic [23:0] write_mask;
 
@@ -77,6 +98,8 @@ module trq_pack_queue #(
         entry_field[i]  <= '0;
         entry_record[i] <= '0;
         entry_lead[i]   <= 1'b0;
+        entry_slot[i]   <= 1'b0;
+        entry_first[i]  <= 1'b0;
       end
     end else if (push) begin
       entry_word[write_index]   <= push_word;
@@ -84,6 +107,8 @@ module trq_pack_queue #(
       entry_field[write_index]  <= push_field;
       entry_record[write_index] <= push_record;
       entry_lead[write_index]   <= push_lead;
+      entry_slot[write_index]   <= push_slot;
+      entry_first[write_index]  <= push_first;
     end
   end
 
@@ -94,6 +119,8 @@ module trq_pack_queue #(
     head_field  = '0;
     head_record = '0;
     head_lead   = 1'b0;
+    head_slot   = 1'b0;
+    head_first  = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_index == INDEX_WIDTH'(i)) begin
         head_word   = entry_word[i];
@@ -101,6 +128,8 @@ module trq_pack_queue #(
         head_field  = entry_field[i];
         head_record = entry_record[i];
         head_lead   = entry_lead[i];
+        head_slot   = entry_slot[i];
+        head_first  = entry_first[i];
       end
     end
   end
@@ -141,6 +170,8 @@ module trq_pack_queue #(
       current_payload <= '0;
       current_record  <= '0;
       current_index   <= '0;
+      current_slot    <= 1'b0;
+      current_first   <= 1'b0;
     end else if (clear) begin
       current_valid   <= 1'b0;
       current_index   <= '0;
@@ -162,6 +193,8 @@ module trq_pack_queue #(
       current_payload <= head_lead ? {head_header, head_field} : {head_field, 25'd0};
       current_record  <= head_record;
       current_index   <= '0;
+      current_slot    <= head_slot;
+      current_first   <= head_first;
     end else begin
       current_index   <= current_index + 2'd1;
     end
@@ -180,26 +213,69 @@ module trq_pack_queue #(
   assign mask_window = {field_mask, 28'd0} >> current_offset;
   assign second_word = (mask_window[47:24] != 24'd0);
   assign third_word  = (mask_window[23:0] != 24'd0);
+  assign top_index   = third_word ? 2'd2 : {1'b0, second_word};
 
-  // Stuffing writes zeros to the end of its last word
+  // Each slot's pairs arrive from the end of a block backwards, so a pair ends where the slot's last one
+  // began. Keep a pair's lowest word for the slot's next pair, unless the pair starts that word or is its
+  // block's first, so that each word is written once.
+  assign pair_kind  = (current_kind != KIND_HEADER);
+  assign keep_low   = pair_kind && !current_first && (current_offset != 5'd0);
+  assign no_write   = keep_low && (top_index == 2'd0);
+  assign word_index = current_index + {1'b0, keep_low};
+  assign merge      = pair_kind && kept_valid[current_slot] && (word_index == top_index);
+
+  // Pick the word to write
+  always_comb begin
+    case (word_index)
+      2'd0:    window_data = data_window[71:48];
+      2'd1:    window_data = data_window[47:24];
+      default: window_data = data_window[23:0];
+    endcase
+    case (word_index)
+      2'd0:    window_mask = mask_window[71:48];
+      2'd1:    window_mask = mask_window[47:24];
+      default: window_mask = mask_window[23:0];
+    endcase
+  end
+
+  // Form the write, merging the kept word into the top one. Stuffing writes zeros to the end of its last word.
   always_comb begin
     if (current_zero) begin
       write_data    = '0;
       write_mask    = (current_index == 2'd0) ? ({24{1'b1}} >> current_offset) : {24{1'b1}};
       current_final = (current_index == current_payload[1:0] - 2'd1);
+    end else if (merge) begin
+      write_data    = window_data | kept_data[current_slot];
+      write_mask    = window_mask | kept_mask[current_slot];
+      current_final = 1'b1;
     end else begin
-      case (current_index)
-        2'd0:    write_data = data_window[71:48];
-        2'd1:    write_data = data_window[47:24];
-        default: write_data = data_window[23:0];
-      endcase
-      case (current_index)
-        2'd0:    write_mask = mask_window[71:48];
-        2'd1:    write_mask = mask_window[47:24];
-        default: write_mask = mask_window[23:0];
-      endcase
-      current_final = (current_index == 2'd2) || (current_index == 2'd1 && !third_word)
-                      || (current_index == 2'd0 && !second_word);
+      write_data    = window_data;
+      write_mask    = window_mask;
+      current_final = no_write || (word_index == top_index);
+    end
+  end
+
+  // Keep each slot's lowest word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+      for (int s = 0; s < 2; s++) begin
+        kept_word[s] <= '0;
+        kept_data[s] <= '0;
+        kept_mask[s] <= '0;
+      end
+    end else if (clear) begin
+      kept_valid <= '0;
+    end else if (current_valid && current_final && pair_kind) begin
+      kept_valid[current_slot] <= keep_low;
+      kept_word[current_slot]  <= current_word;
+      if (no_write && kept_valid[current_slot]) begin
+        kept_data[current_slot] <= data_window[71:48] | kept_data[current_slot];
+        kept_mask[current_slot] <= mask_window[71:48] | kept_mask[current_slot];
+      end else begin
+        kept_data[current_slot] <= data_window[71:48];
+        kept_mask[current_slot] <= mask_window[71:48];
+      end
     end
   end
 
@@ -216,8 +292,8 @@ module trq_pack_queue #(
       ram_write         <= 1'b0;
       field_done        <= 1'b0;
     end else begin
-      ram_write         <= current_valid;
-      ram_address       <= current_word + {7'd0, current_index};
+      ram_write         <= current_valid && !no_write;
+      ram_address       <= current_word + {7'd0, word_index};
       ram_data          <= {8'd0, write_data};
       ram_mask          <= {8'd0, write_mask};
       field_done        <= current_valid && current_final;
@@ -227,5 +303,10 @@ module trq_pack_queue #(
 
   // Credits keep the queue from overflowing
   assert property (@(posedge clk) disable iff (!rst_n) !(push && count == (INDEX_WIDTH + 1)'(DEPTH)));
+
+  // A kept word is always the top word of the same slot's next pair
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (current_valid && pair_kind && kept_valid[current_slot])
+                   |-> (kept_word[current_slot] == current_word + {7'd0, top_index}));
 
 endmodule

@@ -21,6 +21,8 @@ module trq_pack_run (
   output logic [4:0]  field_offset,
   output logic [18:0] field,
   output logic        field_lead,
+  output logic        field_slot,
+  output logic        field_first,
   output logic [2:0]  field_record
 );
 
@@ -211,6 +213,8 @@ module trq_pack_run (
   assign field_valid  = emit && !clear;
   assign field        = {held_last[emit_slot], run, held_level[emit_slot]};
   assign field_lead   = held_lead[emit_slot];
+  assign field_slot   = emit_slot;
+  assign field_first  = held_first[emit_slot];
   assign field_word   = held_lead[emit_slot] ? start_word : held_word[emit_slot];
   assign field_offset = held_lead[emit_slot] ? start_offset : held_offset[emit_slot];
   assign field_record = held_record[emit_slot];
