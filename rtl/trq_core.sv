@@ -105,7 +105,6 @@ module trq_core #(
   logic [4:0]          record_start_offset;
   logic [2:0]          record_tag;
   logic                trace_credit;
-  logic                trace_credit_spare;
   logic                pair_valid;
   logic                pair_slot;
   logic [25:0]         pair_entry;
@@ -324,7 +323,6 @@ module trq_core #(
     .record_start_offset  (record_start_offset),
     .record_tag           (record_tag),
     .trace_credit         (trace_credit),
-    .trace_credit_spare   (trace_credit_spare),
     .pair_valid           (pair_valid),
     .pair_slot            (pair_slot),
     .pair_entry           (pair_entry),
@@ -364,7 +362,6 @@ module trq_core #(
     .record_tag           (record_tag),
     .trace_read           (trace_read),
     .trace_credit         (trace_credit),
-    .trace_credit_spare   (trace_credit_spare),
     .pair_valid           (pair_valid),
     .pair_slot            (pair_slot),
     .pair_entry           (pair_entry),

@@ -28,7 +28,6 @@ module trq_pack #(
   output logic [2:0]  record_tag,
   input  logic        trace_read,
   output logic        trace_credit,
-  output logic        trace_credit_spare,
   input  logic        pair_valid,
   input  logic        pair_slot,
   input  logic [25:0] pair_entry,
@@ -270,17 +269,14 @@ module trq_pack #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits            <= CREDIT_WIDTH'(DEPTH);
-      trace_credit       <= 1'b1;
-      trace_credit_spare <= 1'b1;
+      credits      <= CREDIT_WIDTH'(DEPTH);
+      trace_credit <= 1'b1;
     end else if (clear) begin
-      credits            <= CREDIT_WIDTH'(DEPTH);
-      trace_credit       <= 1'b1;
-      trace_credit_spare <= 1'b1;
+      credits      <= CREDIT_WIDTH'(DEPTH);
+      trace_credit <= 1'b1;
     end else begin
-      credits            <= credits_next;
-      trace_credit       <= (credits_next != '0);
-      trace_credit_spare <= (credits_next > CREDIT_WIDTH'(1));
+      credits      <= credits_next;
+      trace_credit <= (credits_next != '0);
     end
   end
 

@@ -39,7 +39,6 @@ module trq_select #(
   input  logic [4:0]          record_start_offset,
   input  logic [2:0]          record_tag,
   input  logic                trace_credit,
-  input  logic                trace_credit_spare,
   output logic                pair_valid,
   output logic                pair_slot,
   output logic [25:0]         pair_entry,
@@ -58,7 +57,6 @@ module trq_select #(
   localparam logic [1:0] CONTEXT_WAIT  = 2'd1;
   localparam logic [1:0] CONTEXT_TRACE = 2'd2;
   localparam int IDLE_CYCLES = 16;
-  localparam int SHORT_BLOCK = 4;
   localparam int TICKETS = DEPTH + 2;
   localparam int INDEX_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(TICKETS + 1);
@@ -231,10 +229,8 @@ module trq_select #(
   logic [1:0]       granted;
   logic [2:0]       lowest_block [2];
   logic [1:0]       takeable;
-  logic             prefer;
   logic             take_context;
   logic             take_ok;
-  logic             may_help;
   logic [2:0]       take_block;
   logic [6:0]       take_count;
   logic [8:0]       take_start_word;
@@ -245,8 +241,6 @@ module trq_select #(
   logic [8:0]       fresh_address;
   logic [8:0]       next_address;
   logic             continuing;
-  logic             two_traced;
-  logic             credit_ok;
   logic             issue;
   logic [6:0]       left_after [2];
   logic [1:0]       context_after;
@@ -548,17 +542,11 @@ module trq_select #(
     end
   end
 
-  // Slot 0 prefers the oldest macroblock and slot 1 the newer one
-  assign prefer       = turn ? !oldest : oldest;
-  assign take_context = takeable[prefer] ? prefer : !prefer;
-  assign take_ok      = takeable[prefer] || (takeable[!prefer] && (!turn || may_help));
+  // Serve the oldest macroblock first in both slots, because the lanes wait for its set to free
+  assign take_context = takeable[oldest] ? oldest : !oldest;
+  assign take_ok      = takeable[0] || takeable[1];
   assign take_block   = lowest_block[take_context];
   assign take_count   = block_pairs(context_block_pairs[take_context], take_block);
-
-  // Slot 1 takes a long block of the oldest macroblock only while no newer one is held, so that a
-  // short macroblock behind a long one never waits for that block to finish
-  assign may_help = (context_state[!oldest] == CONTEXT_EMPTY)
-                    || (block_pairs(context_block_pairs[oldest], lowest_block[oldest]) <= 7'(SHORT_BLOCK));
 
   // Place the taken block's last pair from the record start
   assign take_start_word   = granted[take_context] ? record_start_word : context_start_word[take_context];
@@ -617,13 +605,9 @@ module trq_select #(
   assign next_address  = slot_inflight[turn] ? fresh_address : slot_saved[turn];
   assign continuing    = (slot_left[turn] != 7'd0);
 
-  // Leave slot 1 a credit while it traces a newer macroblock
-  assign two_traced = (context_state[0] == CONTEXT_TRACE) && (context_state[1] == CONTEXT_TRACE);
-  assign credit_ok  = (turn || !two_traced) ? trace_credit : trace_credit_spare;
-
   // Read a bank only in a cycle that the lanes do not write it
   assign trace_set  = continuing ? slot_bank[turn] : context_set[take_context];
-  assign issue      = (continuing || take_ok) && credit_ok && !bank_busy[trace_set] && !out_flush && !sync_clear;
+  assign issue      = (continuing || take_ok) && trace_credit && !bank_busy[trace_set] && !out_flush && !sync_clear;
 
   assign trace_read    = issue;
   assign trace_address = continuing ? next_address : block_last(context_block_last[take_context], take_block);
