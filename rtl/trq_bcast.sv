@@ -17,7 +17,8 @@ module trq_bcast (
   input  logic        descriptor_free,
   input  logic        output_full,
   output logic        mb_start,
-  output logic        mb_abort
+  output logic        mb_abort,
+  output logic        mb_drop
 );
 
   // A set takes another macroblock only while a whole one still fits behind the last
@@ -155,7 +156,8 @@ module trq_bcast (
     end
   end
 
-  // Track the open macroblock and the bank addresses that the lanes fill
+  // Track the open macroblock and the bank addresses that the lanes fill. A receive flush abandons the
+  // open macroblock, whose last word can no longer come, so that it does not hold back stuffing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mb_open  <= 1'b0;
@@ -165,7 +167,9 @@ module trq_bcast (
       mb_open  <= 1'b0;
       set_base <= '0;
       address  <= '0;
-    end else if (!flush) begin
+    end else if (flush) begin
+      mb_open  <= 1'b0;
+    end else begin
       if (start) begin
         mb_open <= 1'b1;
         if (start_set != out_set) begin
@@ -194,21 +198,25 @@ module trq_bcast (
       out_set   <= 1'b0;
       mb_start  <= 1'b0;
       mb_abort  <= 1'b0;
+      mb_drop   <= 1'b0;
     end else if (sync_clear) begin
       out_valid <= 1'b0;
       out_entry <= '0;
       out_set   <= 1'b0;
       mb_start  <= 1'b0;
       mb_abort  <= 1'b0;
+      mb_drop   <= 1'b0;
     end else if (flush) begin
       out_valid <= 1'b0;
       mb_start  <= 1'b0;
-      mb_abort  <= 1'b0;
+      mb_abort  <= mb_open;
+      mb_drop   <= mb_open;
     end else begin
       out_valid <= send_held || send_fetch;
       out_entry <= send_held ? {4'b1000, held_header, 21'd0} : fetch_data;
       mb_start  <= start;
       mb_abort  <= abandon;
+      mb_drop   <= 1'b0;
       if (start) begin
         out_set <= start_set;
       end

@@ -76,6 +76,7 @@ module trq_core #(
   logic                descriptor_free;
   logic                output_full;
   logic                mb_start;
+  logic                mb_drop;
 
   logic [LANES-1:0]    lane_mb_done;
   logic [LANES-1:0]    lane_mb_set;
@@ -248,7 +249,8 @@ module trq_core #(
     .descriptor_free    (descriptor_free),
     .output_full        (output_full),
     .mb_start           (mb_start),
-    .mb_abort           (mb_abort)
+    .mb_abort           (mb_abort),
+    .mb_drop            (mb_drop)
   );
 
   // Trellis lanes
@@ -296,6 +298,7 @@ module trq_core #(
     .descriptor_free      (descriptor_free),
     .lanes_set            (broadcast_set),
     .mb_start             (mb_start),
+    .mb_drop              (mb_drop),
     .write_next           (lane_write_next[0]),
     .write_next_set       (lane_write_next_set[0]),
     .lane_mb_done         (lane_mb_done[0]),

@@ -12,6 +12,7 @@ module trq_select #(
   output logic                descriptor_free,
   input  logic                lanes_set,
   input  logic                mb_start,
+  input  logic                mb_drop,
   input  logic                write_next,
   input  logic                write_next_set,
   input  logic                lane_mb_done,
@@ -355,6 +356,7 @@ module trq_select #(
     end else begin
       for (int b = 0; b < 2; b++) begin
         pending[b] <= pending[b] + COUNT_WIDTH'(mb_start && lanes_set == 1'(b))
+                                 - COUNT_WIDTH'(mb_drop && lanes_set == 1'(b))
                                  - COUNT_WIDTH'(lane_mb_done && lane_mb_set == 1'(b));
         if (flush_start) begin
           held[b] <= COUNT_WIDTH'(lane_mb_done && lane_mb_set == 1'(b));
