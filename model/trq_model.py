@@ -512,10 +512,8 @@ class Chip:
 
     def take_header(self, header):
         self.dropping = False
-        if self.open is not None or self.pending_abort is True:
+        if self.open is not None or self.pending_abort:
             self.mb_abort = 1
-        elif self.pending_abort is None and self.mb_abort != 1:
-            self.mb_abort = None
         self.pending_abort = False
         self.open = Macroblock(header, lane_settings(header, self.registers))
 
@@ -577,13 +575,12 @@ class Chip:
     # Resets and waits
 
     def soft_reset(self, paths):
-        # Note whether the next header will abandon a macroblock left in the lanes
-        if paths & 2:
-            self.pending_abort = False
-        elif paths & 1:
-            self.pending_abort = None
-        elif self.open is not None:
-            self.pending_abort = True
+        # Note whether the next header will abandon a macroblock left in the lanes. A receive-path reset
+        # abandons the open macroblock itself, if the chip had read its header by then.
+        receive_only = paths & 3 == 1
+        self.pending_abort = paths & 3 == 0 and self.open is not None
+        if receive_only and not (self.settled and self.open is None) and self.mb_abort != 1:
+            self.mb_abort = None
 
         self.record_count = None
         self.start_segment()
