@@ -110,7 +110,7 @@ first coefficient of a non-intra block is not used: every pair is priced as any 
 run  B.14 lengths for level 1, 2, ...                              B.15 lengths for level 1, 2, ...
 ==== ============================================================= =============================================================
 0    3 5 6 8 9 9 11 13 13 13 13 14 14 14 14 15 (x16) 16 (x9)       3 4 5 6 6 7 7 8 8 9 9 9 9 9 9 15 (x16) 16 (x9)
-1    4 7 9 11 13 14 14 16 16 16 16 16 16 16 17 17 17 17           4 6 8 9 9 14 14 16 16 16 16 16 16 16 17 17 17 17
+1    4 7 9 11 13 14 14 16 16 16 16 16 16 16 17 17 17 17            4 6 8 9 9 14 14 16 16 16 16 16 16 16 17 17 17 17
 2    5 8 11 13 14                                                  6 8 9 11 14
 3    6 9 13 14                                                     6 9 13 14
 4    6 11 13                                                       7 9 13
@@ -285,13 +285,13 @@ the write that started it.
 Memories
 --------
 
-============================ =============================== ====================================
-Instance                     Macro                           Use
-============================ =============================== ====================================
-``u_infifo_ram``             RM_IHPSG13_2P_512x32_c2_bm_bist input FIFO, A write rx_clk, B read core_clk
-``u_outfifo_ram``            RM_IHPSG13_2P_512x32_c2_bm_bist output FIFO, A write core_clk, B read tx_clk
+============================== =============================== ==========================================
+Instance                       Macro                           Use
+============================== =============================== ==========================================
+``u_infifo_ram``               RM_IHPSG13_2P_512x32_c2_bm_bist input FIFO, A write rx_clk, B read core_clk
+``u_outfifo_ram``              RM_IHPSG13_2P_512x32_c2_bm_bist output FIFO, A write core_clk, B read tx_clk
 ``gen_lane[j].u_lane.u_bankb`` RM_IHPSG13_1P_512x16_c2_bm_bist decisions of lane j, bank set b
-============================ =============================== ====================================
+============================== =============================== ==========================================
 
 The wrappers (``trq_sram_2p512x32``, ``trq_sram_1p512x16``) tie ``*_DLY`` high and the BIST inputs low. Only the
 output FIFO's wrapper passes bit masks; the others tie them high. Every read data output is registered in a
@@ -319,7 +319,7 @@ lane                step and requantizer divider (pipelined restoring division),
                     lengths, branch costs, survivor loop, bank write              core_clk
 selector            descriptor queue, two-slot trace, bank read, register         core_clk
                     beside the macro
-packer              requantizer, pair assembly, bit position, write queue,       core_clk
+packer              requantizer, pair assembly, bit position, write queue,        core_clk
                     SRAM write
 transmit            FIFO read, register beside the macro, output register         tx_clk
 =================== ============================================================= ===========
