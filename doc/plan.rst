@@ -149,11 +149,10 @@ both. Runs above 31 and levels beyond a row are escapes.
 Survivors. Inputs are numbered within the macroblock from 0. Within a block, after input ``i``, survivor 0
 is the best path whose last coded coefficient is input ``i``, survivors 1 and 2 those whose last coded
 coefficient is ``i - 1`` and ``i - 2``, and survivor 3 the best path whose last coded coefficient is three or
-more inputs back, or which has coded none yet. Each survivor has a valid flag, a
-20-bit cost that saturates at 0xFFFFF, a pair count and a bit count. Survivor 3 also keeps the position
-``p3`` and the address ``a3`` of its last coded coefficient, or a flag that it has none. Comparisons take a
-valid survivor before an invalid one, then the lower cost, then the lower survivor number, except where
-stated.
+more inputs back, or which has coded none yet. Each survivor has a valid flag, a 20-bit cost that
+saturates at 0xFFFFF, a pair count and a bit count. Survivor 3 also keeps the position ``p3`` and the input
+number ``a3`` of its last coded coefficient, or a flag that it has none. Comparisons take a valid survivor
+before an invalid one, then the lower cost, then the lower survivor number, except where stated.
 
 At a block's first input, only survivor 3 is valid, with cost, pairs and bits 0 and no coefficient coded.
 For input ``i`` at position ``pos``:
@@ -169,13 +168,14 @@ For input ``i`` at position ``pos``:
   ``i - 1 - a3`` for ``k = 3``, or 63 if survivor 3 has coded none.
 - Dropping, allowed only where ``L_lo = 0``, costs ``d(0)``. The new survivors 1 and 2 are the old survivors
   0 and 1 plus ``d(0)``. The new survivor 3 is the better of the old survivors 2 and 3 (old survivor 2 on a
-  tie) plus ``d(0)``. If old survivor 2 is taken, ``p3`` and ``a3`` become the position and address of input
+  tie) plus ``d(0)``. If old survivor 2 is taken, ``p3`` and ``a3`` become the position and number of input
   ``i - 3``. Where ``L_lo > 0``, the new survivors 1 to 3 are invalid.
 
 At the block's last input, each valid survivor ends the block: survivor 3 with none coded at its own cost
 and no pairs (the block is not coded), every other at its cost plus ``lambda e`` (saturated) with ``e``
 added to its bits. The best end (lowest survivor number on a tie) gives the block's cost, pairs and bits,
-and its last coded address: ``i``, ``i - 1``, ``i - 2`` or ``a3`` for survivors 0 to 3.
+and its last coded input: ``i``, ``i - 1``, ``i - 2`` or ``a3`` for survivors 0 to 3. The lanes report it
+as a bank address, the macroblock's first address in its set plus that input number.
 
 The macroblock cost is the sum of its blocks' costs (23 bits), the bit count the sum of their bits
 (saturated at 16383), the pair count their sum, and the coded-block pattern has a bit for each block with
@@ -197,30 +197,39 @@ Selector and trace
 ------------------
 
 A bank set holds several macroblocks. The lanes write a macroblock's inputs at consecutive addresses of
-their current set, from the address where the last complete macroblock in the set ended. A header that
-abandons a macroblock starts at that macroblock's first address. At any other header the broadcast unit
-moves the lanes to the other set, at address 0, when that set is free. Otherwise the lanes stay in their
-set while a whole macroblock of 384 inputs still fits, that is while the new one starts at address 128 or
-below, and else the header waits. A set is free once the lanes are in the other set and every macroblock in
-it is traced. While a record waits for room in the output FIFO, a header goes only to a free set, so that a
-full output FIFO holds the receive port back once both sets are held. Only a breach of the input rules can
-make a macroblock longer than 384 inputs, and the broadcast unit drops its coefficients beyond address 511,
-which keeps the macroblocks before it in the set intact.
+their current set, from the address where the last complete macroblock in the set ended. The broadcast unit
+keeps that address in a 10-bit register, in which 512 means that the set is full. At a header the broadcast
+unit moves the lanes to the other set, at address 0, when that set is free. Otherwise the lanes stay in
+their set while a whole macroblock of 384 inputs still fits, that is while the new one starts at address
+128 or below, and else the header waits. A set is free once the lanes are in the other set and every
+macroblock in it is traced. While a record waits for room in the output FIFO, a header goes only to a free
+set, so that a full output FIFO holds the receive port back once both sets are held.
+
+A header that abandons a macroblock starts at that macroblock's first address and takes over its count. It
+is therefore never held, not even while a record waits for room. Only a breach of the input rules can make a
+macroblock longer than 384 inputs. The broadcast unit drops its words beyond address 511, which keeps the
+macroblocks before it in the set intact. The last word is among those dropped, so the macroblock stays open
+until the next header abandons it.
 
 When a macroblock's last input leaves the lanes, every lane presents its totals together, with each block's
 last coded address in the bank. The selector queues the winner (least macroblock cost, lowest lane on a
 tie) with its scale code, scale, intra flag, bit count, pair count, each block's pair count and last coded
 address, and its set. These descriptors pass in arrival order through a queue of five into the two contexts
-of the trace engine. The selector counts each macroblock from its header until its trace ends, and the
-broadcast unit holds a header while all seven descriptors are taken, so the queue never overflows. A header
-that abandons a macroblock takes over its descriptor.
+of the trace engine.
+
+The selector keeps two counts for each set: the macroblocks in the lanes, from the header until the lanes
+present their totals, and those whose descriptors it holds in the queue or a context, until their traces
+end. A set is free when both of its counts are 0 and the lanes are in the other set. The broadcast
+unit holds a header while the four counts add up to seven, so the queue never overflows.
 
 The trace engine has two slots, which issue bank reads on alternate cycles. A slot traces one coded block:
 it reads the block's last coded address, reads every lane's bank of the set at that address, and moves to
-``address - 1 - skip`` using the winner's skip, until it has read the block's pair count of words. Slot 0
-takes the blocks of the oldest context in order. Slot 1 takes the blocks of the newer context where one is
-waiting, else helps slot 0. A slot may read a set in any cycle in which the lanes do not write it, which
-the lanes announce a cycle ahead, so a macroblock can be traced while the lanes still fill its set.
+``address - 1 - skip`` using the winner's skip, until it has read the block's pair count of words. Both
+slots take the blocks of the oldest context in order, and take the newer context's blocks only when the
+oldest has none left to take, because the lanes may be waiting for the oldest macroblock's set. A slot may
+read a set in any cycle in which the lanes do not write it, which the lanes announce a cycle ahead, so a
+macroblock can be traced while the lanes still fill its set. A slot whose turn falls in a cycle in which the
+lanes write its set issues nothing and tries again at its next turn, two cycles later.
 
 A macroblock may be traced only once its record is reserved in the output FIFO. Records are reserved in
 arrival order, and one is reserved only when the FIFO has room for every word up to the end of its record,
@@ -234,17 +243,31 @@ Packer
 The packer requantizes each traced word with the winner's scale (the same levels as the lanes), forms the
 pair's run from the position of the next word that the same slot reads (the previous coefficient of the
 block; -1 at the block's first pair), and writes the 19-bit pair at its final bit position with the output
-SRAM's bit masks, one SRAM write per word that the field touches. The record header goes out with the
-record's first pair in stream order, which is the last pair that the trace reads in the first coded block.
-The packer keeps the header from the reservation and writes the two as one 44-bit field from the record
-start, which touches two or three words. The header of a record without pairs, and stuffing, are written
-alone. Output entries hold one stream word in bits 23:0; bits 31:24 are not written. A queue ahead of the
-SRAM port stalls the trace slots when it fills.
+SRAM's bit masks. The record header goes out with the record's first pair in stream order, which is the
+last pair that the trace reads in the first coded block. The packer keeps the header from the reservation
+and writes the two as one 44-bit field from the record start, which touches two or three words. The header
+of a record without pairs, and stuffing, are written alone. Output entries hold one stream word in bits
+23:0, and bits 31:24 are not written.
+
+A slot reads a block's pairs from the last to the first, so each pair ends where the slot's previous pair
+began. The packer therefore keeps the lowest word of each pair for the slot's next pair, and writes the
+pair's other words, the top one merged with what the slot kept of it. The lowest word is written at once
+when the pair starts at a word boundary or is the first of its block. Every word inside a block's run of
+pairs is written once, whole, and only the words at the two ends of the run are partial. A queue of twelve
+fields ahead of the SRAM port stalls the trace slots when it fills. The write stage takes one field a
+cycle, or one cycle for each SRAM write where a field needs more than one.
 
 The packer keeps the published write pointer in binary. It advances it, in record order, to the last word
-that is complete once every field of a record and of all earlier records is written. Six records can be
-open between reservation and publication. The Gray pointer that crosses to ``tx_clk`` moves towards the
-published pointer by one entry per core cycle, so that exactly one of its bits changes at each step.
+that is complete once every field of a record and of all earlier records is written. Each reservation,
+record or stuffing, takes one of six trackers (3-bit tags) from its grant until it is published, and the
+packer grants no reservation while all six are in use. The Gray pointer that crosses to ``tx_clk`` moves
+towards the published pointer by one entry per core cycle, so that exactly one of its bits changes at each
+step.
+
+The selector asks for stuffing once its four counts have been 0 for 16 core cycles in a row, that is when
+no macroblock has been between its header and the end of its trace for that long. The packer writes the
+stuffing only if the stream ends inside a word. A macroblock that the host has begun counts from its
+header, so stuffing waits while the host pauses inside a macroblock.
 
 Clocks
 ------
@@ -346,6 +369,12 @@ trace reads one word per core cycle over its two slots, one for each coded coeff
 no read for the inputs that it drops. The transmit port sends 24 bits every 20 ns, which is 12 bits for each
 received word.
 
+The output SRAM takes one write per core cycle. A record of M pairs in B coded blocks takes about
+(25 + 19 M) / 24 + B writes, one for each word of the record and one more for the partial word at the end
+of each block's run. That is 0.83 writes per pair for the dense macroblocks below, where masked writes of
+every word that a pair touches would take 1.76. The write stage needs at most M + B + 1 cycles for the
+record, so the write port keeps pace with the trace's one read per cycle.
+
 A macroblock of N coefficients of which M are coded needs 25 + 19 M bits out against 12 (N + 1) bits of time
 in. At exactly half survival (M = N / 2) that is 25 + 9.5 N against 12 N + 12, which holds for every N of
 6 or more. Smaller macroblocks at exactly half need up to 8 bits more than they bring (N = 2 and M = 1 give
@@ -362,9 +391,21 @@ one-coefficient macroblocks (2.3 core cycles each) runs at about 80% of the rece
 FIFO absorbs about 1,000 of them at the full rate. More descriptors do not help there, because the two
 trace contexts and the reservation of one record every two cycles set the same pace.
 
-The lanes can finish a short macroblock while the trace of a long one is still running. The lanes leave
-the long one's set at the first header that finds the other set free, and slot 1 serves the newer
-macroblock, so alternating dense and sparse macroblocks do not stall the lanes.
+The lanes can finish a short macroblock while the trace of a long one is still running. They leave the
+long one's set at the first header that finds the other set free, and fill the other set while both slots
+finish the long one, so alternating dense and sparse macroblocks do not stall the lanes.
+
+A dense macroblock that follows a medium one can wait for a set. Take 384 inputs (six blocks of 64) and
+then 130 (64 + 64 + 2), alternating at exactly half survival. The 130 inputs take the free set at addresses
+0 to 129, so the next dense header can't stay behind them and waits for the dense macroblock's set. That set
+frees when the dense macroblock's 192 reads end, about 210 core cycles after its last input (about 13 in
+the lanes, 4 to reserve its record, and the reads). A pair then takes about 598 core cycles against the 593 of
+its 516 words at the full receive rate, so a long run of such pairs reaches 99% of the receive rate.
+
+While both slots trace a dense macroblock, the macroblocks behind it wait with their descriptors. A burst
+of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. A
+sequence of 384 inputs at half survival and sixty two-coefficient macroblocks runs at 86% of the receive
+rate, and the input FIFO absorbs four such sequences in a row at the full rate.
 
 Scan
 ----
