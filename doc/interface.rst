@@ -132,11 +132,13 @@ Bits   Field
 The record has 25 + 19 M bits for M coded coefficients. A record with a coded-block pattern of 0 has no
 pairs.
 
-Stuffing. When the core has held no macroblock in its lanes or banks for 16 core cycles and the stream
-ends inside a word, the chip completes the word with stuffing: five zero bits (a scale code of 0, which no
-record has), continuing into the next word if fewer than five bits are left, and then zeros to the end of
-the word that holds the fifth bit. The next record starts at the following word. To read the stream,
-take five bits at each record start: if they are zero, skip to the next word boundary after them.
+Stuffing. The chip counts each macroblock from its header until its record is traced. When it has
+counted none for 16 core cycles and the stream ends inside a word, it completes the word with stuffing:
+five zero bits (a scale code of 0, which no record has), continuing into the next word if fewer than five
+bits are left, and then zeros to the end of the word that holds the fifth bit. The next record starts at
+the following word. To read the stream, take five bits at each record start: if they are zero, skip to
+the next word boundary after them. A macroblock counts from its header, so while the host pauses inside a
+macroblock, the last word of the previous record waits for that macroblock's record.
 
 Restart marker. After a soft reset of the core path or the transmit path, the chip sends three all-zero
 words before anything else. Records and stuffing can't produce three zero words in a row, so the
@@ -221,16 +223,19 @@ The soft resets act on one path each and leave the registers as they are:
 ============= ============================================================================================
 Soft reset    What it does to data in flight
 ============= ============================================================================================
-receive path  Clears the receive pipeline and the input FIFO. Words already in the FIFO are lost, and
-              the open macroblock is abandoned when the next header arrives (``mb_abort``).
+receive path  Clears the receive pipeline and the input FIFO. Words already in the FIFO are lost, and so
+              is a header that the core holds back. A macroblock that the lanes have begun and not
+              ended is abandoned when the reset begins (``mb_abort``), so stuffing follows the last
+              record.
               ``rx_almost_full`` is high until the reset ends. Records already traced are sent.
 core path     Clears the lanes, the banks' contents, the selector, the packer and both FIFOs. Every
               macroblock not yet completely in the output FIFO is lost, and so are the words still in
               the output FIFO. ``rx_almost_full`` is high and ``tx_valid`` is low until the reset ends,
               and the output restarts with the restart marker.
-transmit path Clears the transmit unit and the output FIFO, and every macroblock that the selector and
-              packer held. Macroblocks in the lanes are kept. ``tx_valid`` is low until the reset ends,
-              and the output restarts with the restart marker.
+transmit path Clears the transmit unit and the output FIFO. A record not yet sent is lost if its
+              macroblock had left the lanes when the reset began. Macroblocks still in the lanes or in
+              the input FIFO are kept, and their records follow the restart marker. ``tx_valid`` is low until the reset
+              ends, and the output restarts with the restart marker.
 ============= ============================================================================================
 
 While ``test_mode`` is 1 the soft resets are ignored, and every domain reset follows ``rst_n`` directly.

@@ -305,6 +305,18 @@ soft reset flushes both FIFOs and holds the core datapath in a synchronous reset
 and the core half of every SPI handshake are reset by ``rst_n`` alone, so a core-path reset never replays
 the write that started it.
 
+A receive-path reset flushes the input FIFO. In its first cycle the broadcast unit abandons the open
+macroblock, sets ``mb_abort`` and has the selector stop counting it, because the macroblock's last word can
+no longer arrive. A header that waits in the broadcast unit for a set or a descriptor is dropped with the
+words behind it. The lanes finish the inputs that they already hold.
+
+A transmit-path reset flushes the output FIFO. In its first cycle the selector discards the descriptors in
+its queue and its trace contexts, with the reads in flight, and subtracts them from its counts. The packer
+drops its reservations and fields while the reset lasts. The counts of macroblocks still in the lanes are
+kept. The broadcast unit and the lanes go on, and the queue takes their descriptors during the reset, so a
+set that holds the tail of such a macroblock stays held until it is traced after the reset. A core-path
+reset clears every count with the rest of the datapath.
+
 Memories
 --------
 
