@@ -76,6 +76,7 @@ module trq_core #(
   logic                descriptor_free;
   logic                output_full;
   logic                mb_start;
+  logic                mb_drop;
 
   logic [LANES-1:0]    lane_mb_done;
   logic [LANES-1:0]    lane_mb_set;
@@ -105,7 +106,6 @@ module trq_core #(
   logic [4:0]          record_start_offset;
   logic [2:0]          record_tag;
   logic                trace_credit;
-  logic                trace_credit_spare;
   logic                pair_valid;
   logic                pair_slot;
   logic [25:0]         pair_entry;
@@ -249,7 +249,8 @@ module trq_core #(
     .descriptor_free    (descriptor_free),
     .output_full        (output_full),
     .mb_start           (mb_start),
-    .mb_abort           (mb_abort)
+    .mb_abort           (mb_abort),
+    .mb_drop            (mb_drop)
   );
 
   // Trellis lanes
@@ -297,6 +298,7 @@ module trq_core #(
     .descriptor_free      (descriptor_free),
     .lanes_set            (broadcast_set),
     .mb_start             (mb_start),
+    .mb_drop              (mb_drop),
     .write_next           (lane_write_next[0]),
     .write_next_set       (lane_write_next_set[0]),
     .lane_mb_done         (lane_mb_done[0]),
@@ -324,7 +326,6 @@ module trq_core #(
     .record_start_offset  (record_start_offset),
     .record_tag           (record_tag),
     .trace_credit         (trace_credit),
-    .trace_credit_spare   (trace_credit_spare),
     .pair_valid           (pair_valid),
     .pair_slot            (pair_slot),
     .pair_entry           (pair_entry),
@@ -364,7 +365,6 @@ module trq_core #(
     .record_tag           (record_tag),
     .trace_read           (trace_read),
     .trace_credit         (trace_credit),
-    .trace_credit_spare   (trace_credit_spare),
     .pair_valid           (pair_valid),
     .pair_slot            (pair_slot),
     .pair_entry           (pair_entry),

@@ -28,7 +28,6 @@ module trq_pack #(
   output logic [2:0]  record_tag,
   input  logic        trace_read,
   output logic        trace_credit,
-  output logic        trace_credit_spare,
   input  logic        pair_valid,
   input  logic        pair_slot,
   input  logic [25:0] pair_entry,
@@ -79,6 +78,8 @@ module trq_pack #(
   logic [18:0] field;
   logic [2:0]  field_record;
   logic        field_lead;
+  logic        field_slot;
+  logic        field_first;
   logic        pop;
   logic        field_done;
   logic [2:0]  field_done_record;
@@ -227,6 +228,8 @@ module trq_pack #(
     .field_offset (field_offset),
     .field        (field),
     .field_lead   (field_lead),
+    .field_slot   (field_slot),
+    .field_first  (field_first),
     .field_record (field_record)
   );
 
@@ -241,6 +244,8 @@ module trq_pack #(
     .push_field        (field),
     .push_record       (field_record),
     .push_lead         (field_lead),
+    .push_slot         (field_slot),
+    .push_first        (field_first),
     .header_valid      (header_valid),
     .header_zero       (header_zero),
     .header_word       (header_word),
@@ -264,17 +269,14 @@ module trq_pack #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits            <= CREDIT_WIDTH'(DEPTH);
-      trace_credit       <= 1'b1;
-      trace_credit_spare <= 1'b1;
+      credits      <= CREDIT_WIDTH'(DEPTH);
+      trace_credit <= 1'b1;
     end else if (clear) begin
-      credits            <= CREDIT_WIDTH'(DEPTH);
-      trace_credit       <= 1'b1;
-      trace_credit_spare <= 1'b1;
+      credits      <= CREDIT_WIDTH'(DEPTH);
+      trace_credit <= 1'b1;
     end else begin
-      credits            <= credits_next;
-      trace_credit       <= (credits_next != '0);
-      trace_credit_spare <= (credits_next > CREDIT_WIDTH'(1));
+      credits      <= credits_next;
+      trace_credit <= (credits_next != '0);
     end
   end
 
