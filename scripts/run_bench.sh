@@ -29,7 +29,7 @@ mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('des
 # Build once in Verilator; the four-state simulator compiles at each run
 if [ "$simulator" = verilator ]; then
   echo "bench: building in Verilator"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
     --x-initial unique --x-assign unique --top-module trq_chip_tb --Mdir "$out/obj" -o bench \
     -f "$out/files.f" > "$out/build.log" 2>&1 || { grep -m 10 "%Error" "$out/build.log"; exit 1; }
 fi
