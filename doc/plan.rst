@@ -196,7 +196,9 @@ the stages ahead of it.
 Selector and trace
 ------------------
 
-A bank set holds several macroblocks. The lanes write a macroblock's inputs at consecutive addresses of
+A bank set holds several macroblocks, where the first plan gave each bank one macroblock. With one
+macroblock a set, the lanes waited for a set at almost every header of a short macroblock, and the workload
+ran at 84% of the receive rate (run B1). The lanes write a macroblock's inputs at consecutive addresses of
 their current set, from the address where the last complete macroblock in the set ended. The broadcast unit
 keeps that address in a 10-bit register, in which 512 means that the set is full. At a header the broadcast
 unit moves the lanes to the other set, at address 0, when that set is free. Otherwise the lanes stay in
