@@ -5,14 +5,14 @@ P1 took the first complete RTL, with four lanes, through synthesis, the floorpla
 scan swap, global placement, scan stitching and detailed placement. Every stage ran and the floorplan check
 passed, but the design was far larger than planned.
 
-================================= =================== ===================
-Figure                            P1 (4 lanes)        S1 (3 lanes)
-================================= =================== ===================
-Standard cells after synthesis    60,704              49,297
-Registers                         8,742               7,469
-Standard-cell area after synthesis 909,340 um2        754,462 um2
-SRAM area                         663,775 um2 (10)    573,156 um2 (8)
-================================= =================== ===================
+=================================== =================== ===================
+Figure                              P1 (4 lanes)        S1 (3 lanes)
+=================================== =================== ===================
+Standard cells after synthesis      60,704              49,297
+Registers                           8,742               7,469
+Standard-cell area after synthesis  909,340 um2         754,462 um2
+SRAM area                           663,775 um2 (10)    573,156 um2 (8)
+=================================== =================== ===================
 
 A lane synthesizes to about 10,900 cells against the plan's 5,500. The largest parts are the eight
 products of the Lagrange multiplier and a VLC length (two levels for each of four predecessors), the
