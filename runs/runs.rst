@@ -20,6 +20,8 @@ P2     8825f6e    detailed placement, 3 lanes  +1.010       0            -0.612 
 B2     38e421b    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``p3-bank-sets.rst``
 P3     38e421b    detailed placement, 3 lanes  +0.909       0            -0.668      not run    not    1,008,511        ``p3-bank-sets.rst``
                                                                                                 run
+P4     8b5fc8c    detailed placement, 3 lanes  +0.915       0            -0.614      not run    not    1,024,327        ``p4-review-fixes.rst``
+                                                                                                run
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only

@@ -7,7 +7,7 @@ at 100 MHz. For each macroblock the chip tries three coarser quantizer scales in
 bit stream on a 24-bit transmit port at 50 MHz. An SPI slave loads the weight matrices, the Lagrange
 multipliers and the candidate offsets.
 
-![Placed layout, run P3](runs/placed.png)
+![Placed layout, run P4](runs/placed.png)
 
 The design is not signed off. The flow ends at detailed placement: no clock tree, routing, GDS or
 sign-off run of the layout exists yet.
@@ -18,25 +18,27 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +0.909 ns, ideal clocks, after placement | P3, 38e421b |
-| Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.245, +1.105, +2.034 ns, ideal clocks | P3, 38e421b |
-| Scan shift 25 MHz, setup | +3.653 ns, ideal clocks | P3, 38e421b |
-| Hold 50 ps uncertainty, slow and fast corners | open: -0.668 ns before the clock tree, fast corner not run | P3, 38e421b |
+| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +0.915 ns, ideal clocks, after placement | P4, 8b5fc8c |
+| Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.391, +1.089, +2.041 ns, ideal clocks | P4, 8b5fc8c |
+| Scan shift 25 MHz, setup | +3.134 ns, ideal clocks | P4, 8b5fc8c |
+| Hold 50 ps uncertainty, slow and fast corners | open: -0.614 ns before the clock tree, fast corner not run | P4, 8b5fc8c |
 | Skew per domain 0.6 ns, insertion from pad 3.5 ns | open: no clock tree yet | |
 | Hold buffers under 8% of standard-cell area | open: no hold repair yet | |
-| Square core at 53% utilization | 1702.1 x 1704.8 um, 54.8% after placement, die 2405 um | P3, 38e421b |
-| Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P3, 38e421b |
+| Square core at 53% utilization | 1709.8 x 1712.3 um, 54.8% after placement, die 2413 um | P4, 8b5fc8c |
+| Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P4, 8b5fc8c |
 | Static IR drop 3% per rail | open: not run | |
-| 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P3, 38e421b |
-| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; a 384-then-130 pattern still stalls, see below | B2, 38e421b |
-| About 29,000 cells, lanes 3 to 5 | 54,296 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P3, S1, P1 |
+| 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P4, 8b5fc8c |
+| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 99% on a 384-then-130 pattern, see below | B2, 38e421b; 6590528 |
+| About 29,000 cells, lanes 3 to 5 | 55,082 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P4, S1, P1 |
 | GDS with seal ring and fill, DRC and LVS clean | open: not built | |
 
 The workload reaches the full receive rate since bank sets hold several macroblocks
-([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found a pattern that the workload
-does not reach: a 384-coefficient macroblock followed by a 130-coefficient one still holds the lanes, at
-about 83% of the receive rate, because the packer writes about 1.75 masked words per pair. The fix is in
-work; the design review table lists it with the other open findings.
+([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found patterns that the workload
+does not reach. The worst, a 384-coefficient macroblock followed by a 130-coefficient one, ran at 70% and
+runs at about 99% since the packer writes whole words (commit 6590528, a scratch stimulus; its committed
+run is in work). A 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones runs at 86%,
+which the input FIFO absorbs four times in a row. Both limits are derived in the specification
+(Throughput).
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Using the repository
