@@ -62,3 +62,36 @@ reason = "sg13g2_IOPadOut16mA limits its pad pin to about 2.6 pF, below the 10 p
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched into 24 chains after global placement"
+
+# Lockup latches join scan chain sections that run on different clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain section for half a cycle where the chain changes clock tree"
+
+# The SPI flops see rst_n without a synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "spi_sclk is stopped while rst_n changes (spi_cs_n low or spi_sclk still, as the interface requires), and the frame logic is released by spi_cs_n falling, so no release meets a clock edge"
+
+# Chip reset into the domain reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reset.u_core_sync.q"]
+modes = ["func"]
+reason = "rst_n asserts every domain reset at once and each domain releases it through its own two-flop synchronizer; the receive domain also waits for the core's release through its synchronizer"
+
+# Gray pointers, flush handshakes and the SPI toggles and requests
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bcast.read_pointer_gray", "u_core.u_pack.write_pointer_gray", "u_core.u_rx.write_pointer_gray", "u_core.u_tx.read_pointer_gray", "u_core.u_regs.u_in_flush.flush", "u_core.u_regs.u_out_flush.flush", "u_core.u_rx.flush_acknowledge", "u_core.u_tx.flush_acknowledge", "u_core.u_rx.overflow_toggle", "u_core.u_spi.write_toggle", "u_core.u_spi.read_request", "u_core.u_regs.read_acknowledge"]
+reason = "FIFO pointers are Gray-coded and move one step a cycle; flush requests and acknowledges are levels; the overflow and write events are toggles; the read request and acknowledge are levels of a four-phase handshake"
+
+# Data held stable under those handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_address", "u_core.u_spi.write_data", "u_core.u_spi.command_address", "u_core.u_regs.read_data"]
+reason = "the SPI write is held from the frame's last edge until the next frame ends, and is taken once its toggle has passed a synchronizer; the read address is held while the synchronized request is up, and the read data while the synchronized acknowledge is up"
