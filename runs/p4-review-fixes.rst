@@ -24,3 +24,14 @@ The packer's kept words add 124 registers. Setup meets every clock in both modes
 estimated wires, and the hold misses remain at the SRAM inputs and the receive capture registers, for the
 clock tree and hold repair. The testbench's twelve runs pass on this commit, the workload at 100% of the
 receive rate. No clock tree, routing or fast-corner analysis was run.
+
+The sign-off checks size, structure and crossings were run on this placed layout through a temporary copy
+of the configuration that names its netlist and DEF. Size passed (55,146 synthesized cells). Structure
+failed on the 66 lockup latches and crossings on 2,226 unlisted crossings::
+
+    fail latch: 66 latches not listed under [[allow]] what = "latch": scan_lockup_0, ...
+    fail unlisted/func: 2226 crossings with no [[crossing]] entry: rst_n (asynchronous) to ...
+
+With the latches allowed and five crossing entries (the SPI flops' reset, the domain resets, the
+synchronizers, and data held under handshakes), both passed. The SPI flops' reset is scheme "other", which
+the check takes on its reason alone: ``spi_sclk`` is stopped while ``rst_n`` changes.
