@@ -82,7 +82,7 @@
       "+case=sparse +seed=1",
       "+case=small +seed=1",
       "+case=abandon +seed=1",
-      "+case=resets +seed=2",
+      "+case=merging +seed=1",
       "+case=test_mode +seed=1 +test_mode=1"
     ]
   },

@@ -8,7 +8,7 @@ module trq_chip_tb;
   localparam int EXPECT_DEPTH = 1 << 18;
   localparam int MAX_SEGMENTS = 1024;
   localparam int MAX_RECORDS = 1 << 17;
-  localparam int MAX_CANDIDATES = 16;
+  localparam int MAX_CANDIDATES = 64;
   localparam int WORD_BITS = 24;
 
   localparam real RX_PERIOD = 10.0;
@@ -25,6 +25,7 @@ module trq_chip_tb;
   localparam int BOUNDARY_RECEIVE = 1;
   localparam int BOUNDARY_MARKER = 2;
   localparam int BOUNDARY_CHIP = 3;
+  localparam int BOUNDARY_TRANSMIT = 4;
 
   localparam int PARSE_START = 0;
   localparam int PARSE_RECORD = 1;
@@ -109,6 +110,7 @@ module trq_chip_tb;
   int segment_records_sent = 0;
   bit receive_dropping = 1'b0;
   int marker_target = 0;
+  int marker_segment = 0;
 
   // receive host
   logic [23:0] rx_next = 24'h0;
@@ -122,6 +124,7 @@ module trq_chip_tb;
 
   // throughput window
   bit window_open = 1'b0;
+  string window_figure = "rx_throughput_pct";
   longint window_cycles = 0;
   longint window_words = 0;
 
@@ -158,6 +161,9 @@ module trq_chip_tb;
   int parse_state = PARSE_START;
   int current_segment = 0;
   int current_record = 0;
+  bit tail_open = 1'b0;
+  bit tail_started = 1'b0;
+  int tail_records = 0;
   bit flushing = 1'b0;
   int candidate_count = 0;
   int candidate_segment [0:MAX_CANDIDATES-1];
@@ -535,7 +541,8 @@ module trq_chip_tb;
       if (stim[count][31:28] == 4'h0)
         tally_word(stim[count][24:0], records, dropping);
 
-      // close a segment at each reset
+      // Close a segment at each reset. Bit 3 of a soft reset says that the lanes hold no macroblock, so
+      // that no record of the earlier segment may follow a transmit-path reset's marker.
       if (stim[count][31:28] == 4'h5 || stim[count][31:28] == 4'h7) begin
         if (segments == segment_total) begin
           fail($sformatf("stim.hex starts more segments than the %0d of expect.hex", segment_total));
@@ -548,8 +555,10 @@ module trq_chip_tb;
         end
         if (stim[count][31:28] == 4'h7)
           segment_kind[segments] = BOUNDARY_CHIP;
-        else if (stim[count][2:1] != 2'b00)
+        else if (stim[count][1] || stim[count][3])
           segment_kind[segments] = BOUNDARY_MARKER;
+        else if (stim[count][2])
+          segment_kind[segments] = BOUNDARY_TRANSMIT;
         else
           segment_kind[segments] = BOUNDARY_RECEIVE;
         records = 0;
@@ -628,7 +637,7 @@ module trq_chip_tb;
   endfunction
 
   function automatic bit marker_due();
-    return marker_target > current_segment;
+    return marker_target > marker_segment;
   endfunction
 
   function automatic void trim_stream();
@@ -682,14 +691,16 @@ module trq_chip_tb;
   endfunction
 
   function automatic void add_candidate(int segment, int record);
-    if (candidate_count < MAX_CANDIDATES) begin
-      candidate_segment[candidate_count] = segment;
-      candidate_record[candidate_count] = record;
-      candidate_checked[candidate_count] = 0;
-      candidate_status[candidate_count] = CANDIDATE_ALIVE;
-      candidate_cut[candidate_count] = 0;
-      candidate_count++;
+    if (candidate_count == MAX_CANDIDATES) begin
+      fail($sformatf("more than %0d records may start at stream word %0d", MAX_CANDIDATES, parse_position / WORD_BITS));
+      return;
     end
+    candidate_segment[candidate_count] = segment;
+    candidate_record[candidate_count] = record;
+    candidate_checked[candidate_count] = 0;
+    candidate_status[candidate_count] = CANDIDATE_ALIVE;
+    candidate_cut[candidate_count] = 0;
+    candidate_count++;
   endfunction
 
   function automatic bit parse_record_start();
@@ -733,11 +744,27 @@ module trq_chip_tb;
 
     // list the records that may start here
     candidate_count = 0;
-    if (current_record < segment_size[current_segment])
+    if (tail_open && tail_started)
       add_candidate(current_segment, current_record);
-    for (int segment = current_segment + 1; segment <= issued_segment && segment_kind[segment] == BOUNDARY_RECEIVE; segment++)
-      if (segment_size[segment] > 0)
-        add_candidate(segment, 0);
+    else if (tail_open) begin
+      // Any record not received yet may be the first that the lanes still held, or none may be
+      for (int record = current_record; record < segment_size[current_segment]; record++)
+        add_candidate(current_segment, record);
+      for (int segment = marker_segment; segment <= issued_segment && (segment == marker_segment ||
+           segment_kind[segment] == BOUNDARY_RECEIVE); segment++)
+        if (segment_size[segment] > 0)
+          add_candidate(segment, 0);
+    end
+    else begin
+      if (current_record < segment_size[current_segment])
+        add_candidate(current_segment, current_record);
+      for (int segment = current_segment + 1; segment <= issued_segment && segment_kind[segment] == BOUNDARY_RECEIVE;
+           segment++)
+        if (segment_size[segment] > 0)
+          add_candidate(segment, 0);
+    end
+    if (failed)
+      return 1'b0;
     if (candidate_count == 0) begin
       fail($sformatf("unexpected record after segment %0d record %0d at stream word %0d (%06h): %s", current_segment,
                      current_record - 1, parse_position / WORD_BITS, stream_word(parse_position / WORD_BITS),
@@ -800,6 +827,8 @@ module trq_chip_tb;
         end
         default: begin
           record = segment_first[candidate_segment[index]] + candidate_record[index];
+          if (tail_open && candidate_segment[index] != current_segment)
+            close_tail();
           if (candidate_segment[index] != current_segment) begin
             leave_segment();
             $display("%t  segment %0d begins at stream word %0d", $realtime, candidate_segment[index],
@@ -811,6 +840,16 @@ module trq_chip_tb;
           parse_position = record_start + record_length[record];
           parse_state = PARSE_START;
           trim_stream();
+          if (tail_open) begin
+            tail_started = 1'b1;
+            tail_records++;
+            if (current_record == segment_size[current_segment]) begin
+              close_tail();
+              leave_segment();
+              current_segment = marker_segment;
+              current_record = 0;
+            end
+          end
           return 1'b1;
         end
       endcase
@@ -853,12 +892,28 @@ module trq_chip_tb;
     end
     slot = index - stream_base;
     target = stream_stamps[slot];
-    if (target > current_segment) begin
-      leave_segment();
+    if (target > marker_segment) begin
       $display("%t  restart marker at stream word %0d, segment %0d follows", $realtime, index, target);
       markers_seen++;
-      current_segment = target;
-      current_record = 0;
+      marker_segment = target;
+
+      // After a transmit-path reset, the records of macroblocks still in the lanes come first. They belong to
+      // the segment just before the marker's, which the parser enters if none of its records came yet.
+      if (segment_kind[target] == BOUNDARY_TRANSMIT && current_segment < target - 1 && segment_size[target - 1] > 0 &&
+          receive_boundaries(target - 1)) begin
+        leave_segment();
+        current_segment = target - 1;
+        current_record = 0;
+      end
+      tail_open = segment_kind[target] == BOUNDARY_TRANSMIT && current_segment == target - 1 &&
+                  current_record < segment_size[current_segment];
+      tail_started = 1'b0;
+      tail_records = 0;
+      if (!tail_open) begin
+        leave_segment();
+        current_segment = target;
+        current_record = 0;
+      end
     end
     parse_position += WORD_BITS;
     trim_stream();
@@ -885,9 +940,22 @@ module trq_chip_tb;
     if (needed != 0)
       return 1'b0;
     for (int later = current_segment + 1; later <= segment; later++)
+      if (segment_kind[later] != BOUNDARY_RECEIVE && later > marker_segment)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Return 1 if every segment after the current one, up to the given one, began at a receive-path reset
+  function automatic bit receive_boundaries(int segment);
+    for (int later = current_segment + 1; later <= segment; later++)
       if (segment_kind[later] != BOUNDARY_RECEIVE)
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic void close_tail();
+    $display("%t  %0d records of segment %0d followed the restart marker", $realtime, tail_records, current_segment);
+    tail_open = 1'b0;
   endfunction
 
   function automatic void leave_segment();
@@ -907,18 +975,20 @@ module trq_chip_tb;
     candidate_count = 0;
     current_segment = segment;
     current_record = 0;
+    marker_segment = segment;
+    tail_open = 1'b0;
   endfunction
 
   // commands
 
-  task automatic wait_segment(input int needed);
+  task automatic wait_segment(input int segment, input int needed);
     realtime deadline;
     deadline = $realtime + SEGMENT_LIMIT;
-    while (!segment_done(issued_segment, needed) && !failed) begin
+    while (!segment_done(segment, needed) && !failed) begin
       if ($realtime > deadline) begin
         report_stopped_mismatch();
         fail($sformatf("segment %0d holds %0d of %0d records after %0.0f us (next record %0d of segment %0d)",
-                       issued_segment, current_segment == issued_segment ? current_record : 0, needed,
+                       segment, current_segment == segment ? current_record : 0, needed,
                        SEGMENT_LIMIT / 1000.0, current_record, current_segment));
         return;
       end
@@ -1019,24 +1089,33 @@ module trq_chip_tb;
       4'h5: soft_reset(command[2:0]);
       4'h6: begin
         drain_receive();
-        wait_segment(segment_records_sent);
+
+        // Bit 0 asks for every record of the segment before the last reset too
+        if (command[0] && issued_segment > 0) begin
+          wait_segment(issued_segment - 1, segment_size[issued_segment - 1]);
+          $display("%t  all %0d records of segment %0d in", $realtime, segment_size[issued_segment - 1],
+                   issued_segment - 1);
+        end
+        wait_segment(issued_segment, segment_records_sent);
         $display("%t  %0d records of segment %0d in, %0d checked in all", $realtime, segment_records_sent,
                  issued_segment, records_checked);
       end
       4'h7: chip_reset();
       4'h8: begin
+        // Bit 1 names the figure of a repeated pattern, so that rx_throughput_pct stays the workload's
         if (command[0]) begin
           window_cycles = 0;
           window_words = 0;
           window_open = 1'b1;
-          $display("%t  throughput window opens", $realtime);
+          window_figure = command[1] ? "pattern_rx_throughput_pct" : "rx_throughput_pct";
+          $display("%t  throughput window opens for %s", $realtime, window_figure);
         end
         else begin
           drain_receive();
           window_open = 1'b0;
           $display("%t  throughput window closes: %0d words in %0d rx_clk cycles", $realtime, window_words,
                    window_cycles);
-          $display("FIGURE rx_throughput_pct %0d", window_cycles == 0 ? 0 : window_words * 100 / window_cycles);
+          $display("FIGURE %s %0d", window_figure, window_cycles == 0 ? 0 : window_words * 100 / window_cycles);
         end
       end
       default: fail($sformatf("unknown command %08h", command));
@@ -1120,7 +1199,7 @@ module trq_chip_tb;
     drain_receive();
 
     // wait for the last records and any stray word
-    wait_segment(segment_size[issued_segment]);
+    wait_segment(issued_segment, segment_size[issued_segment]);
     #(TAIL_TIME);
     wait (!spi_busy);
     if (failed)

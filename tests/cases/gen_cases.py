@@ -24,11 +24,22 @@ ID = 0x4D
 RECEIVE_PATH = 1
 CORE_PATH = 2
 TRANSMIT_PATH = 4
+LANES_IDLE = 8
 
 READY_HIGH = 1
 READY_LOW = 0
 READY_RANDOM = 2
 READY_STRETCHES = 3
+
+WINDOW_PATTERN = 2
+WAIT_PREVIOUS = 1
+
+PATTERN_FILL_PAIRS = 90
+PATTERN_WINDOW_PAIRS = 60
+
+KEPT_IDLES = (380, 387, 394, 401, 408, 415)
+
+MERGING_ROUNDS = 80
 
 
 def lane_address(j):
@@ -103,25 +114,32 @@ class Case:
     def tx_ready(self, mode):
         self.command(3 << 28 | mode)
 
-    def soft_reset(self, paths):
-        self.command(5 << 28 | paths)
+    def soft_reset(self, paths, lanes_idle=False):
+        # Set bit 3 where the case knows that every macroblock sent has left the lanes
+        self.command(5 << 28 | (LANES_IDLE if lanes_idle else 0) | paths)
         self.chip.soft_reset(paths)
 
-    def wait(self):
-        self.command(6 << 28)
+    def wait(self, previous=False):
+        # Set bit 0 to have the bench wait for every record of the segment before the last reset too
+        self.command(6 << 28 | (WAIT_PREVIOUS if previous else 0))
         self.chip.wait()
 
     def chip_reset(self):
         self.command(7 << 28)
         self.chip.chip_reset()
 
-    def mark_window(self, on):
-        self.command(8 << 28 | int(on))
+    def mark_window(self, on, pattern=False):
+        # Set bit 1 for a repeated pattern's figure, which the bench names apart from the workload's
+        self.command(8 << 28 | (WINDOW_PATTERN if pattern else 0) | int(on))
         count = sum(len(records) for records in self.chip.segments)
         if on:
             self.window = [count, None]
         else:
             self.window[1] = count
+
+    def read_known(self, address, data):
+        """Read where the case's timing, which the model does not see, decides the outcome."""
+        self.command(4 << 28 | address << 16 | data)
 
     def price(self, macroblock):
         return model.price_words(self.chip.registers, macroblock.words())
@@ -494,6 +512,14 @@ def full_macroblock(rng, code):
                                        for number in range(6)})
 
 
+def single_coded(rng, count):
+    """One block of level-1 coefficients and a single large one, which alone is coded."""
+    spots = sorted(rng.sample(range(64), count))
+    large = rng.choice(spots)
+    block = [(position, signed(rng, rng.randint(200, 400) if position == large else 1)) for position in spots]
+    return Macroblock(False, 0, rng.randint(2, 8), {rng.randint(0, 5): block})
+
+
 def traffic(case, count, size=(40, 160)):
     return [case.macroblock(dense_fixed(case, case.random.randint(*size))) for _ in range(count)]
 
@@ -557,12 +583,53 @@ def resets():
     fit_output_fifo(case, traffic(case, 12, (40, 80)))
     case.idle(50)
     case.tx_ready(READY_RANDOM)
-    case.soft_reset(TRANSMIT_PATH)
+    case.soft_reset(TRANSMIT_PATH, lanes_idle=True)
     case.note("header in the first cycle after the transmit path reset")
     traffic(case, 8)
     case.wait()
     case.read(STATUS)
     case.read(SCRATCH)
+
+    case.note("R3-4: receive path reset inside a macroblock, with the host idle after it")
+    case.write(IRQ_ENABLE, 0x20)
+    case.write(STATUS, 0x30)
+    case.read(STATUS)
+    case.tx_ready(READY_HIGH)
+
+    # The records start at a word boundary after the wait above. End them inside a word, so that the last
+    # one goes out only with the stuffing behind it.
+    records = traffic(case, 3)
+    while sum(len(record.bits()) for record in records) % 24 == 0:
+        records += traffic(case, 1)
+    for word in dense_fixed(case, 60).words()[:21]:
+        case.send(word)
+    case.idle(100)
+    case.soft_reset(RECEIVE_PATH)
+
+    # The idle lets the header reach the lanes, so the reset abandons its macroblock
+    case.read_known(STATUS, 0x20)
+    case.wait(previous=True)
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+    case.write(IRQ_ENABLE, 0)
+
+    # Each short macroblock finds the other set free, so for about half of the backlog's time the lanes
+    # have left a set while the tail of its last macroblock is still in them. The idles differ by about a
+    # third of a short macroblock's time, so that the resets fall at different points of it.
+    case.note("R3-2: transmit path resets while the lanes work through a backlog of short macroblocks")
+    for idle in KEPT_IDLES:
+        case.tx_ready(READY_LOW)
+        first = case.macroblock(full_macroblock(rng, 2))
+        second = case.macroblock(full_macroblock(rng, 3))
+        hold_bank_sets(case, first, second)
+        for _ in range(20):
+            case.macroblock(single_coded(rng, rng.randint(18, 21)))
+        case.tx_ready(READY_HIGH)
+        case.idle(idle)
+        case.soft_reset(TRANSMIT_PATH)
+        traffic(case, 3, (20, 60))
+        case.wait()
+    case.read(STATUS)
     return case
 
 
@@ -628,7 +695,24 @@ def alternating():
         case.macroblock(small(case, 2))
     case.wait()
     report_backlog(case)
+
+    # The input FIFO absorbs the first pairs at the full rate, so the window opens once it has filled
+    case.note("R3-1: 384 and 130 inputs alternating at exactly half survival, the pattern's own receive rate")
+    case.tx_ready(READY_HIGH)
+    for _ in range(PATTERN_FILL_PAIRS):
+        pattern_pair(case)
+    case.mark_window(True, pattern=True)
+    for _ in range(PATTERN_WINDOW_PAIRS):
+        pattern_pair(case)
+    case.mark_window(False, pattern=True)
+    case.wait()
     return case
+
+
+def pattern_pair(case):
+    rng = case.random
+    for layout in ({number: 64 for number in range(6)}, {0: 64, 1: 64, 2: 2}):
+        case.macroblock(half_macroblock(case, layout, rng.random() < 0.3, rng.randint(0, 1), rng.randint(2, 8)))
 
 
 def sparse_case():
@@ -712,6 +796,51 @@ def abandon():
     return case
 
 
+def all_coded(case, counts, code):
+    """Blocks of the given coefficient counts at levels that every lane codes."""
+    rng = case.random
+    blocks = {number: [(position, signed(rng, rng.randint(200, 400)))
+                       for position in sorted(rng.sample(range(64), count))]
+              for number, count in counts.items()}
+    macroblock = Macroblock(False, 0, code, blocks)
+    if len(case.price(macroblock).pairs) != sum(counts.values()):
+        raise RuntimeError(f"{case.name}: a lane drops a coefficient of {counts}")
+    return macroblock
+
+
+def level_one(case, count):
+    rng = case.random
+    layout = spread(rng, count, range(6))
+    return Macroblock(False, 0, 2, {number: [(position, 1) for position in sorted(rng.sample(range(64), length))]
+                                    for number, length in layout.items()})
+
+
+def merging():
+    case = Case("merging", 1212)
+    rng = case.random
+    case.tx_ready(READY_HIGH)
+
+    # Each round's records start at a word boundary. In the second and third macroblocks, blocks 0 and 3 end
+    # with a pair at bit 4 of a word, and the one-pair block behind each fills the rest of that word. The
+    # last macroblock follows them in their set at the receive rate, so the trace reads the set only in the
+    # lanes' idle cycles, and one trace slot can run several reads ahead of the other. A slot's kept word
+    # is then merged after the other slot has written the one-pair block and kept words of its own.
+    case.note("one-pair blocks behind blocks that end inside a word, traced while the lanes fill their set")
+    for _ in range(MERGING_ROUNDS):
+        pairs = rng.randint(90, 130)
+        case.macroblock(all_coded(case, spread(rng, pairs, range(6)), rng.randint(2, 8)))
+        start = 25 + 19 * pairs
+        for _ in range(2):
+            # Place block 0's last pair at bit 4 of a word, behind at least one other pair
+            ending = 5 * (start % 24 - 3) % 24 or 24
+            layout = {0: ending + 1, 1: 1, 2: 5, 3: 18, 4: 1, 5: 5}
+            case.macroblock(all_coded(case, layout, rng.randint(2, 8)))
+            start += 25 + 19 * sum(layout.values())
+        case.macroblock(level_one(case, 300))
+        case.wait()
+    return case
+
+
 def test_mode():
     case = Case("test_mode", 1111)
     rng = case.random
@@ -734,7 +863,7 @@ def test_mode():
 
 
 CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, sparse_case,
-         small_case, abandon, test_mode)
+         small_case, abandon, merging, test_mode)
 
 
 def main():
