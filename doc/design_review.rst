@@ -61,8 +61,8 @@ R2-6      serious    After a soft reset in mid-record the multiplexer Input is d
 R3-1      serious    A (384 inputs, 192 coded) then B (130 inputs, 65 The packer merges a block's adjacent pairs into  ``alternating``: the pattern's own receive
                      coded) repeated: B leaves the set past the       whole-word writes (0.83 writes a pair), and both rate (figure
                      128-address rule, the next header waits for A's  slots trace the oldest macroblock first. The     ``pattern_rx_throughput_pct``)
-                     trace, which needs 1.75 masked writes a pair:    pattern then runs at 99%, which the input FIFO
-                     83% of the receive rate.                         absorbs for about 78 pairs in a row.
+                     trace, which needs 1.75 masked writes a pair:    pattern then runs at 98%, which the input FIFO
+                     83% of the receive rate.                         absorbs for about 40 pairs in a row.
 R3-2      serious    A transmit-path reset clears the set counts of   The reset discards only the queued descriptors   ``resets``: transmit reset with a kept
                      macroblocks still in the lanes, so a set that    and contexts and subtracts them from the counts; macroblock's tail in the set just left
                      holds a kept macroblock looks free and is        macroblocks in the lanes keep theirs.

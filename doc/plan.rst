@@ -414,7 +414,9 @@ then 130 (64 + 64 + 2), alternating at exactly half survival. The 130 inputs tak
 0 to 129, so the next dense header can't stay behind them and waits for the dense macroblock's set. That set
 frees when the dense macroblock's 192 reads end, about 210 core cycles after its last input (about 13 in
 the lanes, 4 to reserve its record, and the reads). A pair then takes about 598 core cycles against the 593 of
-its 516 words at the full receive rate, so a long run of such pairs reaches 99% of the receive rate.
+its 516 words at the full receive rate, so a long run of such pairs reaches about 99% of the receive rate.
+The testbench measures 98% over 60 such pairs of random content (run ``+case=alternating``, figure
+``pattern_rx_throughput_pct``), about 605 core cycles a pair.
 
 While both slots trace a dense macroblock, the macroblocks behind it wait with their descriptors. A burst
 of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. A

@@ -28,15 +28,14 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 | Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P4, 8b5fc8c |
 | Static IR drop 3% per rail | open: not run | |
 | 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P4, 8b5fc8c |
-| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 99% on a 384-then-130 pattern, see below | B2, 38e421b; 6590528 |
+| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, the next commit |
 | About 29,000 cells, lanes 3 to 5 | 55,082 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P4, S1, P1 |
 | GDS with seal ring and fill, DRC and LVS clean | open: not built | |
 
 The workload reaches the full receive rate since bank sets hold several macroblocks
 ([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found patterns that the workload
 does not reach. The worst, a 384-coefficient macroblock followed by a 130-coefficient one, ran at 70% and
-runs at about 99% since the packer writes whole words (commit 6590528, a scratch stimulus; its committed
-run is in work). A 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones runs at 86%,
+runs at 98% since the packer writes whole words (run B3, ``+case=alternating``). A 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones runs at 86%,
 which the input FIFO absorbs four times in a row. Both limits are derived in the specification
 (Throughput).
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
