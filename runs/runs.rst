@@ -22,6 +22,7 @@ P3     38e421b    detailed placement, 3 lanes  +0.909       0            -0.668 
                                                                                                 run
 P4     8b5fc8c    detailed placement, 3 lanes  +0.915       0            -0.614      not run    not    1,024,327        ``p4-review-fixes.rst``
                                                                                                 run
+B3     fb3658d    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b3-review-tests.rst``
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only

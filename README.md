@@ -28,7 +28,7 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 | Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P4, 8b5fc8c |
 | Static IR drop 3% per rail | open: not run | |
 | 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P4, 8b5fc8c |
-| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, the next commit |
+| Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, fb3658d |
 | About 29,000 cells, lanes 3 to 5 | 55,082 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P4, S1, P1 |
 | GDS with seal ring and fill, DRC and LVS clean | open: not built | |
 
