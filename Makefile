@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/finish.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 
@@ -51,5 +52,5 @@ signoff-function:
 signoff-early: flow-early
 
 # Whole sign-off of the final layout
-signoff:
+signoff: flow-final
 	signoff run signoff/trq_chip.toml --out build/signoff/trq_chip

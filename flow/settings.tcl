@@ -3,6 +3,7 @@
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/trq_chip.v"}]
 set func_sdc constraints/trq_chip.func.sdc
+set shift_sdc constraints/trq_chip.shift.sdc
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -18,6 +19,11 @@ set slow_libs [list \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set bank_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -26,6 +32,33 @@ proc read_kit {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Read the slow and the fast views, from the clock tree on
+proc read_kit_corners {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+    foreach lib $::fast_libs { read_liberty $lib }
+}
+
+# Time each mode at the slow and the fast corner
+proc define_modes {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    set_mode func
+}
+
+# Read the constraints of both modes; behind a built tree, only once the wires are estimated, since the
+# port budgets take the registers' mean clock arrival
+proc read_modes {} {
+    foreach mode {func shift} {
+        read_sdc -mode $mode [set ::${mode}_sdc]
+    }
+    set_mode func
 }
 
 # Wire values of the platform's fit to extraction
@@ -54,6 +87,12 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+set metal2_adjustment 0.65
+set metal3_adjustment 0.5
+set upper_adjustment 0.15
+set antenna_margin 10
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Power grid
 set ring_width 5.0
@@ -69,3 +108,13 @@ set scan_chains 24
 
 # Placement
 set placement_density 0.60
+
+# Clock tree
+set clock_fanout 8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.2
+set macro_clock_lead 0.3
+set macro_hold_margin 0.1
+set hold_margin 0.03
+set scan_enable_buffer sg13g2_buf_8

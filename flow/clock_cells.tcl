@@ -1,0 +1,196 @@
+# Clock tree cells placed by hand
+
+set new_cells 0
+
+# Timer pin of a database instance pin
+proc timer_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Driving instance pin of a net, or empty at a port
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Centre of an instance pin in microns, held inside the core
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# New cell centred on a point in microns, left for the legalizer
+proc new_cell {master prefix point} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_[incr ::new_cells]]
+    set cell [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {round($x * $::dbu - [$cell getWidth] / 2)}] [expr {round($y * $::dbu - [$cell getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# New cell between a net and the pins that it drives through one new net
+proc drive_pins {master prefix point source pins type} {
+    set cell [new_cell $master $prefix $point]
+    set net [odb::dbNet_create [ord::get_db_block] [$cell getName]_net]
+    $net setSigType $type
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    [$cell findITerm X] connect $net
+    [$cell findITerm A] connect $source
+    return $cell
+}
+
+# Split points {x y pin} into groups of at most size, halving them along their longer side
+proc split_points {points size} {
+    set count [llength $points]
+    if {$count <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {round($count * double($groups / 2) / $groups)}]
+    concat [split_points [lrange $sorted 0 $first-1] $size] [split_points [lrange $sorted $first end] $size]
+}
+
+proc centre {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Buffer tree from a net to the given pins: each level groups the pins below it by place, at most
+# the fanout limit to a buffer, and one root buffer beside the driver takes the top level
+proc build_buffer_tree {prefix source pins master type} {
+    set points [lmap pin $pins { concat [pin_point $pin] [list $pin] }]
+    set buffers {}
+    while {[llength $points] > $::clock_fanout} {
+        set next {}
+        foreach group [split_points $points $::clock_fanout] {
+            set point [centre $group]
+            set buffer [drive_pins $master $prefix $point $source [lmap item $group { lindex $item 2 }] $type]
+            lappend next [concat $point [list [$buffer findITerm A]]]
+            lappend buffers $buffer
+        }
+        set points $next
+    }
+    set driver [driver_pin $source]
+    set point [expr {$driver eq "" ? [centre $points] : [pin_point $driver]}]
+    lappend buffers [drive_pins $master $prefix $point $source [lmap item $points { lindex $item 2 }] $type]
+    return $buffers
+}
+
+# Nets of a tree below a net, through its buffers
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend found {*}[tree_nets $out] }
+    }
+    return $found
+}
+
+# Mean arrival at the slow corner over timer pins
+proc mean_arrival {pins clock} {
+    set times {}
+    foreach pin $pins {
+        set time [sink_arrival $pin $clock func_slow]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} { return "" }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Clock pins of the flops that launch into one port of an SRAM or capture its read data
+proc meeting_clock_pins {macro port} {
+    set name [$macro getName]
+    set reads [get_pins -quiet $name/${port}_DOUT*]
+    set writes [get_pins -quiet -filter "direction == input" $name/${port}_*]
+    set found {}
+    foreach pin [get_fanout -from $reads -endpoints_only] {
+        set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {[llength $clock]} { dict set found [get_full_name $clock] $clock }
+    }
+    foreach pin [get_fanin -to $writes -startpoints_only] {
+        if {[get_property $pin is_register_clock] && [get_name $pin] eq "CLK"} { dict set found [get_full_name $pin] $pin }
+    }
+    dict values $found
+}
+
+# Drive a sink from the tree net whose arrival suits the target best: a buffer beside that net's driver,
+# repeaters every 400 um on a long way, and delay cells ahead of the buffer while the sink is still early.
+# Nets driven by a pad or a mux are left out, since an added load would slow their whole tree.
+proc drive_pin_at {pin clock nets target prefix} {
+    set point [pin_point $pin]
+    set chosen ""
+    set chosen_estimate -1e9
+    set earliest ""
+    set earliest_estimate 1e9
+    foreach net $nets {
+        set driver [driver_pin $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set start [sink_arrival [timer_pin $driver] $clock func_slow]
+        if {$start eq ""} continue
+        set estimate [expr {$start + 0.15 + 0.4e-3 * [distance [pin_point $driver] $point]}]
+        if {$estimate <= $target && $estimate > $chosen_estimate} {
+            set chosen $net
+            set chosen_estimate $estimate
+        }
+        if {$estimate < $earliest_estimate} {
+            set earliest $net
+            set earliest_estimate $estimate
+        }
+    }
+    if {$chosen eq ""} { set chosen $earliest }
+
+    # Buffer at the tap, then repeaters towards the sink
+    set from [pin_point [driver_pin $chosen]]
+    set steps [expr {int(ceil([distance $from $point] / 400.0))}]
+    set source $chosen
+    for {set step 0} {$step < $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        set along [list [expr {[lindex $from 0] + $share * ([lindex $point 0] - [lindex $from 0])}] \
+            [expr {[lindex $from 1] + $share * ([lindex $point 1] - [lindex $from 1])}]]
+        set repeater [new_cell [expr {$step ? "sg13g2_buf_8" : "sg13g2_buf_4"}] $prefix $along]
+        set net [odb::dbNet_create [ord::get_db_block] [$repeater getName]_net]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm X] connect $net
+        if {$step == 0} { set first $repeater }
+        set source $net
+    }
+    if {!$steps} {
+        set first [drive_pins sg13g2_buf_4 $prefix $from $chosen [list $pin] CLOCK]
+    } else {
+        $pin disconnect
+        $pin connect $source
+    }
+
+    # Add delay ahead of the first buffer while the sink is early
+    set timer [timer_pin $pin]
+    while 1 {
+        estimate_parasitics -placement
+        set arrival [sink_arrival $timer $clock func_slow]
+        set gap [expr {$target - $arrival}]
+        if {$gap < 0.08} break
+        set master [expr {$gap > 0.65 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+        drive_pins $master $prefix $from [[$first findITerm A] getNet] [list [$first findITerm A]] CLOCK
+    }
+    return $arrival
+}

@@ -1,0 +1,207 @@
+# Clock tree of trq_chip
+
+source flow/settings.tcl
+source flow/queries.tcl
+source flow/stage_report.tcl
+source flow/clock_cells.tcl
+set_thread_count 8
+file mkdir $build_dir/clock_tree
+
+puts "clock tree: reading the placement"
+read_kit_corners
+read_db $build_dir/place/trq_chip.odb
+define_modes
+read_modes
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cells_before [llength [$block getInsts]]
+
+# Find the roots: the core clock pad and the test clock muxes of the other three trees
+set core_root [[[$block findInst [pad_cell u_pad_core_clk]] findITerm p2c] getNet]
+set mux_roots {}
+foreach tree {rx tx spi} {
+    set mux [lindex [find_macro sg13g2_mux2_2 "u_${tree}_clock_mux\\W+u_cell$"] 0]
+    dict set mux_roots $tree [[$mux findITerm X] getNet]
+    dict set mux_inputs $tree [$mux findITerm A1]
+}
+
+# Rebuild the scan enable tree
+# Placement left scan_en as strings of up to 25 buffers and inverters. Take out all of them, after checking
+# that every load takes scan_en upright.
+set scan_root [[[$block findInst [pad_cell u_pad_scan_en]] findITerm p2c] getNet]
+set scan_loads {}
+set old_cells {}
+set old_nets {}
+set nets [list $scan_root 0]
+while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+            lappend old_cells $inst
+            lappend old_nets [[$inst findITerm X] getNet]
+            lappend nets [lindex $old_nets end] $inverted
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            lappend old_cells $inst
+            lappend old_nets [[$inst findITerm Y] getNet]
+            lappend nets [lindex $old_nets end] [expr {!$inverted}]
+        } elseif {$inverted} {
+            error "clock tree: [$inst getName] takes scan_en inverted"
+        } else {
+            lappend scan_loads $iterm
+        }
+    }
+}
+foreach inst $old_cells { odb::dbInst_destroy $inst }
+foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_root
+}
+foreach net $old_nets { odb::dbNet_destroy $net }
+set scan_buffers [build_buffer_tree scan_enable $scan_root $scan_loads $scan_enable_buffer SIGNAL]
+puts "clock tree: scan_en drives [llength $scan_loads] pins through [llength $scan_buffers] buffers, in place of [llength $old_cells]"
+
+# Drive test_mode from a buffer beside its pad
+# Repair leaves nets under case analysis alone, so the pad drove a long wire with a 1.8 ns edge.
+set test_root [[[$block findInst [pad_cell u_pad_test_mode]] findITerm p2c] getNet]
+set test_loads [lmap iterm [$test_root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+set kept [lmap iterm $test_loads { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
+foreach inst $kept { $inst setDoNotTouch 0 }
+drive_pins sg13g2_buf_16 test_mode [pin_point [driver_pin $test_root]] $test_root $test_loads SIGNAL
+foreach inst $kept { $inst setDoNotTouch 1 }
+
+# Take the SRAM clock pins and the test clock inputs off the trees for now
+set macro_clocks {}
+foreach macro [concat [find_macro $fifo_master .] [find_macro $bank_master .]] {
+    foreach port {A B} {
+        set iterm [$macro findITerm ${port}_CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend macro_clocks [list $macro $port [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+# Lift the muxes' dont-touch while their test inputs move, and set it again once they are fed
+dict for {tree iterm} $mux_inputs {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+}
+
+# Build the gated branches of the weight matrices first, so that the receive tree sees their delay
+set gated_nets {}
+foreach gate [find_macro sg13g2_slgcp_1 .] {
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none]
+puts "clock tree: building [llength $gated_nets] gated branches"
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+
+# Build the receive, SPI and core trees
+set tree_nets [list [$core_root getName] [[dict get $mux_roots rx] getName] [[dict get $mux_roots spi] getName]]
+puts "clock tree: building the core, receive and SPI trees"
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer {*}$tree_options
+
+# Build the transmit tree by hand
+# The output registers line 1.6 mm of the east edge and 1.1 mm of the north edge. A tree that groups them by
+# place reaches them in three levels, where the tree builder's balanced tree took seven and 1.8 ns.
+set tx_root [dict get $mux_roots tx]
+set tx_loads {}
+foreach iterm [$tx_root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend tx_loads $iterm }
+}
+set tx_buffers [build_buffer_tree tx_clock $tx_root $tx_loads sg13g2_buf_16 CLOCK]
+
+# Time the trees
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "clock tree: tx_clk reaches [llength $tx_loads] registers through [llength $tx_buffers] buffers"
+
+# Start the test clock on its own buffer beside the core clock pad, ahead of the core tree
+set core_loads [lmap iterm [$core_root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+set core_tree_input [lindex $core_loads 0]
+set pad_point [pin_point [driver_pin $core_root]]
+set test_root [[[drive_pins sg13g2_buf_8 test_clock $pad_point $core_root {} CLOCK] findITerm X] getNet]
+proc below_mux {tree} {
+    set clock [dict get {rx rx_clk tx tx_clk spi spi_sclk} $tree]
+    set mux [[dict get $::mux_inputs $tree] getInst]
+    expr {[mean_arrival [all_registers -clock $clock -edge_triggered -clock_pins] $clock] \
+        - [sink_arrival [timer_pin [$mux findITerm A0]] $clock func_slow]}
+}
+
+# Feed the receive mux as early as the way from the core clock pad allows
+# Its tree is the deepest below a mux and lies farthest from the pad, so it sets the shift latency.
+set below [below_mux rx]
+set arrival [drive_pin_at [dict get $mux_inputs rx] core_clk [tree_nets $test_root] 0.0 test_clock]
+set shift_latency [expr {$arrival + $below}]
+puts [format "clock tree: rx mux fed at %.3f ns, its flops %.3f ns later, at %.3f ns in shift" $arrival $below $shift_latency]
+
+# Delay the core tree to end level with the receive tree in shift
+set core_flops [all_registers -clock core_clk -edge_triggered -clock_pins]
+set delay_cells 0
+while {[set core_latency [mean_arrival $core_flops core_clk]] < $shift_latency - 0.2} {
+    set master [expr {$shift_latency - $core_latency > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    set cell [drive_pins $master core_clock_delay $pad_point $core_root $core_loads CLOCK]
+    set core_loads [list [$cell findITerm A]]
+    incr delay_cells
+    estimate_parasitics -placement
+}
+puts [format "clock tree: core flops at %.3f ns behind %d delay cells" $core_latency $delay_cells]
+
+# Feed the transmit and SPI muxes so that their trees end level with the core tree in shift
+foreach tree {tx spi} {
+    set below [below_mux $tree]
+    set arrival [drive_pin_at [dict get $mux_inputs $tree] core_clk [tree_nets $test_root] [expr {$core_latency - $below}] test_clock]
+    puts [format "clock tree: %s mux fed at %.3f ns, its flops %.3f ns later" $tree $arrival $below]
+}
+dict for {tree iterm} $mux_inputs { [$iterm getInst] setDoNotTouch 1 }
+
+# Hang each SRAM clock pin on its tree, ahead of the flops that meet it
+foreach item $macro_clocks {
+    lassign $item macro port root
+    set iterm [$macro findITerm ${port}_CLK]
+    set clock [expr {$root eq $core_root ? "core_clk" : ($root eq [dict get $mux_roots rx] ? "rx_clk" : "tx_clk")}]
+    if {$clock eq "core_clk"} { set root [$core_tree_input getNet] }
+    set meeting [meeting_clock_pins $macro $port]
+    set flops [mean_arrival $meeting $clock]
+    set target [expr {$flops - $macro_clock_lead}]
+    set arrival [drive_pin_at $iterm $clock [tree_nets $root] $target macro_clock]
+    puts [format "clock tree: %-45s %s  %3d flops meet it at %.3f ns, pin at %.3f ns" \
+        [$macro getName] ${port}_CLK [llength $meeting] $flops $arrival]
+}
+
+# Legalize the new cells
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: the trees added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+read_modes
+
+# Repair setup, then hold
+puts "clock tree: repairing setup"
+repair_timing -setup
+puts "clock tree: repairing hold"
+repair_hold $build_dir/clock_tree
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+write_stage_reports $build_dir/clock_tree
+
+# Check that every new cell is on the supplies
+global_connect
+if {[open_supply_pins "clock tree"] > 0} {
+    error "clock tree: supply pins are on no net"
+}
+
+write_db $build_dir/clock_tree/trq_chip.odb
+write_def $build_dir/clock_tree/trq_chip.def
+puts "clock tree: wrote $build_dir/clock_tree"

@@ -1,0 +1,60 @@
+# Layout flow of trq_chip, from detailed placement to the GDS
+
+KLAYOUT ?= klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+CLOCK_FILES := flow/clock_cells.tcl flow/stage_report.tcl constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
+FINAL := $(FLOW_BUILD)/final
+
+.PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-finish flow-gds
+
+flow-final: $(FINAL)/trq_chip.gds $(FINAL)/routed.png
+flow-clock-tree: $(FLOW_BUILD)/clock_tree/trq_chip.odb
+flow-global-route: $(FLOW_BUILD)/global_route/trq_chip.odb
+flow-detail-route: $(FLOW_BUILD)/detail_route/trq_chip.odb
+flow-finish: $(FINAL)/trq_chip.def
+flow-gds: $(FINAL)/trq_chip.gds
+
+$(FLOW_BUILD)/clock_tree/trq_chip.odb: $(FLOW_BUILD)/place/trq_chip.odb flow/clock_tree.tcl $(CLOCK_FILES) $(SETTINGS)
+	$(call layout,clock_tree,$(LAYOUT_CHECKS_clock_tree)) 2>&1 | tee $(LOGS)/clock_tree.log
+
+$(FLOW_BUILD)/global_route/trq_chip.odb: $(FLOW_BUILD)/clock_tree/trq_chip.odb flow/global_route.tcl $(CLOCK_FILES) $(SETTINGS)
+	$(call layout,global_route,$(LAYOUT_CHECKS_global_route)) 2>&1 | tee $(LOGS)/global_route.log
+
+$(FLOW_BUILD)/detail_route/trq_chip.odb: $(FLOW_BUILD)/global_route/trq_chip.odb flow/detail_route.tcl $(CLOCK_FILES) $(SETTINGS)
+	$(call layout,detail_route,$(LAYOUT_CHECKS_detail_route)) 2>&1 | tee $(LOGS)/detail_route.log
+
+# Final database, DEF, netlist, parasitics and timing
+$(FINAL)/trq_chip.def: $(FLOW_BUILD)/detail_route/trq_chip.odb flow/finish.tcl $(CLOCK_FILES) $(SETTINGS)
+	$(call layout,finish,$(LAYOUT_CHECKS_finish)) 2>&1 | tee $(LOGS)/finish.log
+
+$(FINAL)/routed.png: $(FINAL)/trq_chip.def flow/picture.tcl
+	$(call picture,$<,$@) 2>&1 | tee $(LOGS)/picture_routed.log
+
+# Merge the cells' drawings into the routing
+$(FINAL)/trq_chip.merged.gds: $(FINAL)/trq_chip.def flow/gds.py
+	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$< -rd output=$@ 2>&1 | tee $(LOGS)/gds.log
+
+# Seal ring round the die, with the kit's script
+$(FINAL)/trq_chip.sealed.gds: $(FINAL)/trq_chip.merged.gds
+	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FINAL)/trq_chip.def) && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd input=$< -rd width=$$width -rd height=$$height -rd output=$@ 2>&1 | tee $(LOGS)/seal_ring.log
+
+# Active and poly fill with the kit's script, on a cover of the cells' outlines
+# The kit's active fill had not ended after 9 minutes and 16 GB on the whole layout; on the cover it takes seconds.
+$(FINAL)/trq_chip.cover.gds: $(FINAL)/trq_chip.sealed.gds flow/fill.py
+	$(KLAYOUT) -b -r flow/fill.py -rd step=cover -rd input_file=$< -rd output_file=$@ 2>&1 | tee $(LOGS)/fill_cover.log
+
+$(FINAL)/trq_chip.cover_filled.gds: $(FINAL)/trq_chip.cover.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	    -rd output_file=$@ -rd no_metal -rd no_topmetal $< 2>&1 | tee $(LOGS)/fill_active.log
+
+$(FINAL)/trq_chip.active.gds: $(FINAL)/trq_chip.sealed.gds $(FINAL)/trq_chip.cover_filled.gds flow/fill.py
+	$(KLAYOUT) -b -r flow/fill.py -rd step=merge -rd input_file=$< -rd fill_file=$(FINAL)/trq_chip.cover_filled.gds \
+	    -rd output_file=$@ 2>&1 | tee $(LOGS)/fill_merge.log
+
+# Metal fill with the kit's script, about 7 minutes
+$(FINAL)/trq_chip.gds: $(FINAL)/trq_chip.active.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	    -rd output_file=$@ -rd no_activ $< 2>&1 | tee $(LOGS)/fill_metal.log
