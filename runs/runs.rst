@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 on cells and nets, from the functional constraints unless the row says otherwise. Before the clock tree the
-clocks are ideal and the wires estimated from placement, so hold figures are only a guide. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet.
+clocks are ideal and the wires estimated from placement, so hold figures are only a guide. Overflow counts come
+from global routing and DRC counts from the router's checker.
 
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 Run    Commit     Stage reached                WNS core     TNS core     Hold WNS    Overflow   DRC    Std-cell area    Record
@@ -23,7 +23,13 @@ P3     38e421b    detailed placement, 3 lanes  +0.909       0            -0.668 
 P4     8b5fc8c    detailed placement, 3 lanes  +0.915       0            -0.614      not run    not    1,024,327        ``p4-review-fixes.rst``
                                                                                                 run
 B3     fb3658d    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b3-review-tests.rst``
+R1     a0974eb    GDS, seal ring and fill      +0.062       0            -0.022      0          0      950,858          ``r1-first-route.rst``
+                  (sign-off timing, extracted)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
+
+R1's slack figures are the sign-off command's on the extracted layout, worst over all clocks, modes and
+corners; its hold miss is transmit output hold at the fast corner. Its DRC count is the router's checker; the kit's
+DRC deck was not run.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.

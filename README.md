@@ -9,8 +9,9 @@ multipliers and the candidate offsets.
 
 ![Placed layout, run P4](runs/placed.png)
 
-The design is not signed off. The flow ends at detailed placement: no clock tree, routing, GDS or
-sign-off run of the layout exists yet.
+The design is not signed off. One layout of an earlier commit (run R1) has been routed to a filled GDS and
+timed by the sign-off command, which found one hold miss of 22 ps at the transmit outputs; DRC, LVS, power
+and IR drop have not been run on any layout.
 
 ## Targets
 
@@ -21,16 +22,16 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 | Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +0.915 ns, ideal clocks, after placement | P4, 8b5fc8c |
 | Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.391, +1.089, +2.041 ns, ideal clocks | P4, 8b5fc8c |
 | Scan shift 25 MHz, setup | +3.134 ns, ideal clocks | P4, 8b5fc8c |
-| Hold 50 ps uncertainty, slow and fast corners | open: -0.614 ns before the clock tree, fast corner not run | P4, 8b5fc8c |
-| Skew per domain 0.6 ns, insertion from pad 3.5 ns | open: no clock tree yet | |
-| Hold buffers under 8% of standard-cell area | open: no hold repair yet | |
+| Setup and hold on the extracted layout, every mode and corner | setup +0.062 ns; hold -0.022 ns at the transmit outputs, fast corner (7 of 26 ports); everything else met | R1, a0974eb |
+| Skew per domain 0.6 ns, insertion from pad 3.5 ns | core 0.400 / 2.470 ns, rx 0.353 / 1.647, tx 0.328 / 1.093, SPI 0.051 / 0.850, shift 0.589 / 2.660 | R1, a0974eb |
+| Hold buffers under 8% of standard-cell area | 0.66% (572 cells) | R1, a0974eb |
 | Square core at 53% utilization | 1709.8 x 1712.3 um, 54.8% after placement, die 2413 um | P4, 8b5fc8c |
-| Signals on Metal1 to Metal5, power on the top metals | grid on TopMetal1 and TopMetal2; signals not routed yet | P4, 8b5fc8c |
+| Signals on Metal1 to Metal5, power on the top metals | routed on Metal1 to Metal5, no overflow, 0 router violations; grid on TopMetal1 and TopMetal2 | R1, a0974eb |
 | Static IR drop 3% per rail | open: not run | |
 | 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P4, 8b5fc8c |
 | Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, fb3658d |
 | About 29,000 cells, lanes 3 to 5 | 55,082 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P4, S1, P1 |
-| GDS with seal ring and fill, DRC and LVS clean | open: not built | |
+| GDS with seal ring and fill, DRC and LVS clean | GDS with the kit's seal ring and fill built; DRC and LVS not run; GatPoly density 15.5% against 15% | R1, a0974eb |
 
 The workload reaches the full receive rate since bank sets hold several macroblocks
 ([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found patterns that the workload
@@ -51,6 +52,7 @@ Make `build/` a link to a roomy folder if you like; everything under it is rebui
 | `make test` | the landing checks: model self-checks, the committed cases, the sign-off groups lock, design, bench and mutants, the flow through global placement and scan stitching with the floorplan check and the early sign-off run, equivalence of that netlist with the RTL, and the floorplan check on a faulty layout |
 | `make bench`, `make bench-sim` | the testbench's twelve runs in Verilator or in the four-state simulator |
 | `make flow` | synthesis through detailed placement, with timing reports in both modes and the layout picture |
+| `make flow-final` | the clock trees, routing, the final views and the GDS with seal ring and fill |
 | `make signoff` | the whole sign-off run |
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level description [doc/interface.rst](doc/interface.rst),
