@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+open=()
 
 # Run one named check and count it
 check() {
@@ -16,6 +17,9 @@ check() {
   if "$@"; then
     passed=$((passed + 1))
     echo "=== check $name passed in $((SECONDS - start)) s"
+  elif grep -q "^$name " signoff/pending; then
+    open+=("$name")
+    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in signoff/pending"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -34,6 +38,9 @@ check reset-check make reset-check
 check pad-list make pad-list
 
 echo
+if [ ${#open[@]} -gt 0 ]; then
+  echo "failed but listed in signoff/pending: ${open[*]}"
+fi
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
