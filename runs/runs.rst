@@ -25,10 +25,12 @@ P4     8b5fc8c    detailed placement, 3 lanes  +0.915       0            -0.614 
 B3     fb3658d    testbench, 12 runs           (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b3-review-tests.rst``
 R1     a0974eb    GDS, seal ring and fill      +0.062       0            -0.022      0          0      950,858          ``r1-first-route.rst``
                   (sign-off timing, extracted)
+R2     ef9ddbd    GDS, seal ring and fill      +0.031       0            +0.002      0          0      1,072,858        ``r2-routed-current.rst``
+                  (sign-off timing, extracted)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
-R1's slack figures are the sign-off command's on the extracted layout, worst over all clocks, modes and
-corners; its hold miss is transmit output hold at the fast corner. Its DRC count is the router's checker; the kit's
+R1's and R2's slack figures are the sign-off command's on the extracted layout, worst over all clocks, modes and
+corners; R1's hold miss is transmit output hold at the fast corner. Their DRC count is the router's checker; the kit's
 DRC deck was not run.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only

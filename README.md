@@ -7,11 +7,12 @@ at 100 MHz. For each macroblock the chip tries three coarser quantizer scales in
 bit stream on a 24-bit transmit port at 50 MHz. An SPI slave loads the weight matrices, the Lagrange
 multipliers and the candidate offsets.
 
-![Placed layout, run P4](runs/placed.png)
+![Routed layout, run R2](runs/routed.png)
 
-The design is not signed off. One layout of an earlier commit (run R1) has been routed to a filled GDS and
-timed by the sign-off command, which found one hold miss of 22 ps at the transmit outputs; DRC, LVS, power
-and IR drop have not been run on any layout.
+The design is not signed off. The current RTL has been routed to a GDS with seal ring and fill (run R2),
+and the sign-off command's structure, crossings, electrical, slack and clocks checks pass on it. The whole
+sign-off run, with DRC, LVS, power and IR drop, has not been made yet, and the equivalence proof of CI is
+inconclusive on this RTL.
 
 ## Targets
 
@@ -22,16 +23,16 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), named in the last 
 | Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV | +0.915 ns, ideal clocks, after placement | P4, 8b5fc8c |
 | Receive 100 MHz, transmit 50 MHz, SPI 10 MHz, setup | +3.391, +1.089, +2.041 ns, ideal clocks | P4, 8b5fc8c |
 | Scan shift 25 MHz, setup | +3.134 ns, ideal clocks | P4, 8b5fc8c |
-| Setup and hold on the extracted layout, every mode and corner | setup +0.062 ns; hold -0.022 ns at the transmit outputs, fast corner (7 of 26 ports); everything else met | R1, a0974eb |
-| Skew per domain 0.6 ns, insertion from pad 3.5 ns | core 0.400 / 2.470 ns, rx 0.353 / 1.647, tx 0.328 / 1.093, SPI 0.051 / 0.850, shift 0.589 / 2.660 | R1, a0974eb |
-| Hold buffers under 8% of standard-cell area | 0.66% (572 cells) | R1, a0974eb |
+| Setup and hold on the extracted layout, both modes, slow and fast corners | met: setup +0.031 ns, hold +0.002 ns (the transmit outputs) | R2, ef9ddbd |
+| Skew per domain 0.6 ns, insertion from pad 3.5 ns | core 0.413 / 2.285 ns, rx 0.440 / 1.557, tx 0.237 / 1.103, SPI 0.040 / 0.929, shift 0.529 / 2.401 | R2, ef9ddbd |
+| Hold buffers under 8% of standard-cell area | 0.58% (581 cells) | R2, ef9ddbd |
 | Square core at 53% utilization | 1709.8 x 1712.3 um, 54.8% after placement, die 2413 um | P4, 8b5fc8c |
-| Signals on Metal1 to Metal5, power on the top metals | routed on Metal1 to Metal5, no overflow, 0 router violations; grid on TopMetal1 and TopMetal2 | R1, a0974eb |
+| Signals on Metal1 to Metal5, power on the top metals | routed on Metal1 to Metal5, no overflow, 0 router and antenna violations; grid on TopMetal1 and TopMetal2 | R2, ef9ddbd |
 | Static IR drop 3% per rail | open: not run | |
 | 80 pads, bus order, supply pairs on every side | 80 pads in the planned order, check passes | P4, 8b5fc8c |
 | Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, fb3658d |
 | About 29,000 cells, lanes 3 to 5 | 55,082 cells at 3 lanes (first synthesis: 49,297 at 3, 60,704 at 4) | P4, S1, P1 |
-| GDS with seal ring and fill, DRC and LVS clean | GDS with the kit's seal ring and fill built; DRC and LVS not run; GatPoly density 15.5% against 15% | R1, a0974eb |
+| GDS with seal ring and fill, DRC and LVS clean | GDS with the kit's seal ring and fill built; DRC and LVS not run; GatPoly density 15.9% against 15% | R2, ef9ddbd |
 
 The workload reaches the full receive rate since bank sets hold several macroblocks
 ([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found patterns that the workload
