@@ -14,15 +14,7 @@ import json
 design = json.load(open("design.json"))
 print("\n".join(design["files"] + design["bench"]["files"]))
 PY
-for model in sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-             sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-             sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-             sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-             sg13g2_io/verilog/sg13g2_io.v \
-             sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-             sg13g2_stdcell/verilog/sg13g2_udp.v; do
-  echo "$kit/$model" >> "$out/files.f"
-done
+grep -v '^#' scripts/kit_models.txt | sed "s|^|$kit/|" >> "$out/files.f"
 
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
 

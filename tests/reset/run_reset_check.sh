@@ -16,15 +16,7 @@ mkdir -p "$out"
   else
     python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design"
   fi
-  for model in sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-               sg13g2_io/verilog/sg13g2_io.v \
-               sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-               sg13g2_stdcell/verilog/sg13g2_udp.v; do
-    echo "$kit/$model"
-  done
+  grep -v '^#' scripts/kit_models.txt | sed "s|^|$kit/|"
   echo tests/reset/reset_check_tb.sv
 } > "$out/files.f"
 

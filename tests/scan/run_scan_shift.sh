@@ -17,15 +17,7 @@ traced=$?
 # List the netlist, the kit's models of its cells, pads and SRAMs, and the bench
 {
   echo "$netlist"
-  for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-               sg13g2_stdcell/verilog/sg13g2_udp.v \
-               sg13g2_io/verilog/sg13g2_io.v \
-               sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
-    echo "$kit/$model"
-  done
+  grep -v '^#' scripts/kit_models.txt | sed "s|^|$kit/|"
   echo tests/scan/scan_shift_tb.sv
 } > "$out/files.f"
 
