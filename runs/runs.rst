@@ -27,6 +27,8 @@ R1     a0974eb    GDS, seal ring and fill      +0.062       0            -0.022 
                   (sign-off timing, extracted)
 R2     ef9ddbd    GDS, seal ring and fill      +0.031       0            +0.002      0          0      1,072,858        ``r2-routed-current.rst``
                   (sign-off timing, extracted)
+E1     6c0d14f    equivalence of the stitched  (proof)      (proof)      (proof)     (proof)    (none) (proof)          ``e1-equivalence.rst``
+                  netlist: inconclusive
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 R1's and R2's slack figures are the sign-off command's on the extracted layout, worst over all clocks, modes and
