@@ -12,7 +12,8 @@ SHELL := /bin/bash
 RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_BUILD := build/bench
 
-.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list
+.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
+        placed-check clocks-fault
 
 all: flow
 
@@ -51,6 +52,24 @@ signoff-function:
 # Constraints and taps on the placed layout
 signoff-early: flow-early
 
-# Whole sign-off of the final layout
-signoff: flow-final
-	signoff run signoff/trq_chip.toml --out build/signoff/trq_chip
+# Whole sign-off of the final layout: the layout, the sign-off command and the own checks, each run to its end
+signoff:
+	bash scripts/run_signoff.sh
+
+# Floorplan, utilization and scan targets on the placed layout, before the trees and fill
+placed-check: $(FLOW_BUILD)/place/check.log
+
+# Show that the clock checks fail on a report with one clock's skew over the limit
+CLOCK_FAULT := $(FLOW_BUILD)/final/clock_fault
+
+clocks-fault: clock-report
+	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
+	cp $(FLOW_BUILD)/final/clocks_*.txt $(FLOW_BUILD)/final/hold_cells.txt $(CLOCK_FAULT)/
+	sed -i -E '0,/^func_slow +rx_clk +flops/s/(^func_slow +rx_clk +flops.*skew +)[0-9.]+/\10.700/' $(CLOCK_FAULT)/clocks_slow.txt
+	grep -q "rx_clk .*skew  0.700" $(CLOCK_FAULT)/clocks_slow.txt
+	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
+	    > $(CLOCK_FAULT)/check.log 2>&1; then \
+	  echo "clock check: passed a skew of 0.700 ns"; exit 1; \
+	else \
+	  grep "FAIL" $(CLOCK_FAULT)/check.log; echo "clock check: failed on the 0.700 ns skew, as it must"; \
+	fi

@@ -6,7 +6,7 @@ KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 CLOCK_FILES := flow/clock_cells.tcl flow/stage_report.tcl constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
 FINAL := $(FLOW_BUILD)/final
 
-.PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-finish flow-gds
+.PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-finish flow-gds clock-report
 
 flow-final: $(FINAL)/trq_chip.gds $(FINAL)/routed.png
 flow-clock-tree: $(FLOW_BUILD)/clock_tree/trq_chip.odb
@@ -30,6 +30,15 @@ $(FINAL)/trq_chip.def: $(FLOW_BUILD)/detail_route/trq_chip.odb flow/finish.tcl $
 
 $(FINAL)/routed.png: $(FINAL)/trq_chip.def flow/picture.tcl
 	$(call picture,$<,$@) 2>&1 | tee $(LOGS)/picture_routed.log
+
+# Clock arrivals at each corner, one corner a session
+CLOCK_CORNERS := slow typ fast
+
+clock-report: $(CLOCK_CORNERS:%=$(FINAL)/clocks_%.txt)
+
+$(FINAL)/clocks_%.txt: $(FINAL)/trq_chip.def flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS) \
+        constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
+	CORNER=$* $(call layout,clock_report) 2>&1 | tee $(LOGS)/clock_report_$*.log
 
 # Merge the cells' drawings into the routing
 $(FINAL)/trq_chip.merged.gds: $(FINAL)/trq_chip.def flow/gds.py

@@ -67,7 +67,7 @@ $(FLOW_BUILD)/%/check.log: $(FLOW_BUILD)/%/trq_chip.odb scripts/check_floorplan.
 
 # Constraints against the locked limits, on the stitched layout
 flow-early: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
-	signoff run -j 8 $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch/trq_chip.def --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/early.log
+	signoff run -j 8 $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/scan_stitch/trq_chip.def --out $(FLOW_BUILD)/early 2>&1 | tee $(LOGS)/early.log
 
 # Show that the floorplan check fails on a layout with a turned SRAM
 flow-check-fault: $(FLOW_BUILD)/scan_stitch/trq_chip.odb

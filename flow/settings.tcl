@@ -24,6 +24,11 @@ set fast_libs [list \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 set bank_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}

@@ -1,10 +1,14 @@
 include = "signoff/trq_chip.limits.toml"
 design = "design.json"
 
+# The layout's build folder, which the flow's FLOW_BUILD names
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/trq_chip.v"
-def = "build/flow/final/trq_chip.def"
-gds = "build/flow/final/trq_chip.gds"
+synth = "$flow/synth/trq_chip.v"
+def = "$flow/final/trq_chip.def"
+gds = "$flow/final/trq_chip.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,28 @@
+# Clock arrivals of the final trq_chip at one corner
+
+source flow/settings.tcl
+source flow/stage_report.tcl
+set_thread_count 4
+set corner $::env(CORNER)
+set libs [set ::${corner}_libs]
+
+# Load one corner alone, since a session with several mixes their clock latencies
+puts "clock report: reading the final layout at the $corner corner"
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $libs { read_liberty $lib }
+read_db $build_dir/final/trq_chip.odb
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
+set_mode func
+read_spef $build_dir/final/trq_chip.spef
+set ::clock_tree_built 1
+read_modes
+
+# Write skew, insertion and the arrival at each SRAM clock pin in both modes
+set summary [open $build_dir/final/clocks_$corner.txt w]
+report_clock_arrivals $summary
+close $summary
+puts "clock report: wrote $build_dir/final/clocks_$corner.txt"

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Clock report and clock targets of trq_chip
+
+import re
+import sys
+from pathlib import Path
+
+# Targets of the specification, Clocks and timing
+SKEW_LIMIT_NS = 0.6
+INSERTION_LIMIT_NS = 3.5
+HOLD_SHARE_LIMIT_PCT = 8.0
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+CLOCKS = {"func": ("core_clk", "rx_clk", "tx_clk", "spi_sclk"), "shift": ("core_clk",)}
+
+SUMMARY = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+flops\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+(?P<last>-?[\d.]+)"
+    r" mean\s+(?P<mean>-?[\d.]+)\s+SRAM pins\s+(?P<pins>\d+)\s+skew\s+(?P<skew>-?[\d.]+)"
+    r"\s+insertion\s+(?P<insertion>-?[\d.]+), after the pad\s+(?P<after_pad>-?[\d.]+)$")
+MACRO_PIN = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<pin>\S+/[AB]_CLK)\s+(?P<arrival>-?[\d.]+)"
+    r"\s+(?P<offset>[+-][\d.]+) from the flops' mean$")
+HOLD_SHARE = re.compile(r"^hold buffers (?P<count>\d+), (?P<area>[\d.]+) um2 of (?P<cells>[\d.]+) um2 standard cells, "
+                        r"(?P<share>[\d.]+)%$")
+MACRO = re.compile(r"^- (\S+) (RM_IHPSG13_(1P|2P)_\S+)")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"clocks: FAIL {message}")
+
+
+def check(ok, message):
+    if ok:
+        print(f"clocks: pass {message}")
+    else:
+        fail(message)
+
+
+if len(sys.argv) != 4:
+    sys.exit("usage: check_clocks.py FINAL_FOLDER DEF REPORT")
+final = Path(sys.argv[1])
+def_file = Path(sys.argv[2])
+report_file = Path(sys.argv[3])
+
+# List every SRAM clock pin of the layout
+macro_pins = set()
+if not def_file.is_file():
+    fail(f"{def_file} is missing")
+else:
+    for line in def_file.read_text().splitlines():
+        match = MACRO.match(line.strip())
+        if match:
+            name = match.group(1).replace("\\", "")
+            macro_pins.add(f"{name}/A_CLK")
+            if match.group(3) == "2P":
+                macro_pins.add(f"{name}/B_CLK")
+    print(f"clocks: the layout holds {len(macro_pins)} SRAM clock pins")
+    check(len(macro_pins) > 0, "the layout holds SRAM clock pins")
+
+# Read each corner's arrivals
+summaries = {}
+arrivals = {}
+for corner in CORNERS:
+    path = final / f"clocks_{corner}.txt"
+    if not path.is_file():
+        fail(f"{path} is missing")
+        continue
+    print(f"clocks: reading {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        summary = SUMMARY.match(line)
+        pin = MACRO_PIN.match(line)
+        row = summary or pin
+        if not row:
+            fail(f"{path}:{number} cannot be read: {line}")
+            continue
+        if row["corner"] != corner:
+            fail(f"{path}:{number} is of corner {row['corner']}")
+            continue
+        key = (row["mode"], corner, row["clock"])
+        if summary:
+            summaries[key] = summary.groupdict()
+        else:
+            arrivals.setdefault((row["mode"], corner), {})[pin["pin"]] = (row["clock"], float(pin["arrival"]),
+                                                                          float(pin["offset"]))
+
+# Skew and insertion of every clock in every mode and corner
+for mode in MODES:
+    for corner in CORNERS:
+        for clock in CLOCKS[mode]:
+            row = summaries.get((mode, corner, clock))
+            if row is None:
+                fail(f"{mode} {corner} {clock}: no arrivals reported")
+                continue
+            skew = float(row["skew"])
+            insertion = float(row["insertion"])
+            check(skew <= SKEW_LIMIT_NS, f"{mode} {corner} {clock}: skew {skew:.3f} ns over {row['flops']} flops "
+                  f"and {row['pins']} SRAM pins, limit {SKEW_LIMIT_NS} ns")
+            check(insertion <= INSERTION_LIMIT_NS, f"{mode} {corner} {clock}: insertion {insertion:.3f} ns from the "
+                  f"clock pad, limit {INSERTION_LIMIT_NS} ns")
+
+# Every SRAM clock pin reached in every mode and corner
+for mode in MODES:
+    for corner in CORNERS:
+        reached = set(arrivals.get((mode, corner), {}))
+        missing = sorted(macro_pins - reached)
+        extra = sorted(reached - macro_pins)
+        if mode == "func":
+            check(not missing, f"{mode} {corner}: {len(reached)} of {len(macro_pins)} SRAM clock pins have an arrival"
+                  + (f", missing {' '.join(missing)}" if missing else ""))
+        else:
+            check(not missing, f"{mode} {corner}: {len(reached)} of {len(macro_pins)} SRAM clock pins on core_clk"
+                  + (f", missing {' '.join(missing)}" if missing else ""))
+        check(not extra, f"{mode} {corner}: no arrival at a pin outside the layout's SRAMs"
+              + (f", found {' '.join(extra)}" if extra else ""))
+
+# Hold buffers against the standard cell area
+hold_path = final / "hold_cells.txt"
+hold = None
+if not hold_path.is_file():
+    fail(f"{hold_path} is missing")
+else:
+    lines = [line for line in hold_path.read_text().splitlines() if line.strip()]
+    hold = HOLD_SHARE.match(lines[0]) if len(lines) == 1 else None
+    if hold is None:
+        fail(f"{hold_path} cannot be read")
+    else:
+        share = float(hold["share"])
+        check(share < HOLD_SHARE_LIMIT_PCT, f"hold buffers {share:.2f}% of the standard cell area, "
+              f"limit under {HOLD_SHARE_LIMIT_PCT}%")
+
+# Write the clock report
+with open(report_file, "w") as report:
+    report.write("Clock report of trq_chip\n\n")
+    report.write("Arrivals are in ns from the clock's edge at the chip's clock pin, with the routed layout's parasitics.\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'flops':>5} {'SRAM pins':>9} {'skew':>6} {'insertion':>9}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for clock in CLOCKS[mode]:
+                row = summaries.get((mode, corner, clock))
+                if row:
+                    report.write(f"{mode:<6} {corner:<5} {clock:<9} {row['flops']:>5} {row['pins']:>9} "
+                                 f"{float(row['skew']):6.3f} {float(row['insertion']):9.3f}\n")
+    report.write("\nArrival at every SRAM clock pin\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'pin':<52} {'arrival':>7} {'to mean':>7}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for pin, (clock, arrival, offset) in sorted(arrivals.get((mode, corner), {}).items()):
+                report.write(f"{mode:<6} {corner:<5} {clock:<9} {pin:<52} {arrival:7.3f} {offset:+7.3f}\n")
+    if hold:
+        report.write(f"\nHold buffers: {hold['count']}, {float(hold['area']):.0f} um2 of {float(hold['cells']):.0f} um2 "
+                     f"standard cells, {float(hold['share']):.2f}%\n")
+    if failures:
+        report.write(f"\nFailed: {len(failures)} checks\n")
+        report.writelines(f"  {message}\n" for message in failures)
+print(f"clocks: wrote {report_file}")
+
+if failures:
+    print(f"clocks: FAILED, {len(failures)} checks")
+    sys.exit(1)
+print("clocks: PASS")

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Sign-off of trq_chip, from a clean checkout to the GDS
+set -u
+cd "$(dirname "$0")/.."
+
+flow_build=${FLOW_BUILD:-build/flow}
+final=$flow_build/final
+out=${SIGNOFF_OUT:-build/signoff/trq_chip}
+passed=0
+failed=0
+failures=()
+open=()
+
+# Run one named check and count it, going on after a failure
+check() {
+  local name=$1
+  shift
+  echo "=== check $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== check $name passed in $((SECONDS - start)) s"
+  elif grep -q "^$name " signoff/pending; then
+    open+=("$name")
+    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== check $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Build the layout, its GDS and the clock arrivals at each corner
+check layout make FLOW_BUILD="$flow_build" flow-final
+check clock-report make FLOW_BUILD="$flow_build" clock-report
+
+# Run the sign-off command on the whole configuration
+check signoff signoff run signoff/trq_chip.toml -D flow="$flow_build" --out "$out" ${SIGNOFF_ARGS:-}
+
+# Run the project's own checks of the final layout
+check clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$final/clock_report.txt"
+check clocks-fault make FLOW_BUILD="$flow_build" clocks-fault
+check utilization make FLOW_BUILD="$flow_build" placed-check
+check scan-shift make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift
+check reset-check make FLOW_BUILD="$flow_build" RESET_NETLIST="$final/trq_chip.v" RESET_BUILD=build/reset-final reset-check
+check pad-list make FLOW_BUILD="$flow_build" PAD_DEF="$final/trq_chip.def" PAD_LIST="$final/pad_list.txt" pad-list
+
+echo
+if [ ${#open[@]} -gt 0 ]; then
+  echo "failed but listed in signoff/pending: ${open[*]}"
+fi
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed, ${#open[@]} listed misses"
+[ "$failed" -eq 0 ]
