@@ -1,7 +1,5 @@
 # trq_chip functional mode
 
-source /opt/signoff/sdc.tcl
-
 # Clocks
 create_clock -name core_clk -period 8.6957 [get_ports core_clk]
 create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
@@ -31,31 +29,28 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Receive port
+# Port budgets count from the clock's edge at its pin, as the board sees it, so each path carries its tree's insertion.
 set rx_inputs [get_ports {rx_data[*] rx_valid}]
-set rx_reference [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_reference -max 4.5 $rx_inputs
-set_input_delay {*}$rx_reference -min 1.0 $rx_inputs
+set_input_delay -clock rx_clk -max 4.5 $rx_inputs
+set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 
 # Transmit port
-set tx_reference [at_mean_arrival tx_clk]
 set tx_outputs [get_ports {tx_data[*] tx_valid}]
-set_output_delay {*}$tx_reference -max 13.0 $tx_outputs
-set_output_delay {*}$tx_reference -min -2.0 $tx_outputs
-set_input_delay {*}$tx_reference -max 13.0 [get_ports tx_ready]
-set_input_delay {*}$tx_reference -min 0.0 [get_ports tx_ready]
+set_output_delay -clock tx_clk -max 13.0 $tx_outputs
+set_output_delay -clock tx_clk -min -2.0 $tx_outputs
+set_input_delay -clock tx_clk -max 13.0 [get_ports tx_ready]
+set_input_delay -clock tx_clk -min 0.0 [get_ports tx_ready]
 
 # SPI port
-set spi_reference [at_mean_arrival spi_sclk]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_reference -clock_fall -max 40.0 $spi_inputs
-set_input_delay {*}$spi_reference -clock_fall -min 0.0 $spi_inputs
-set_output_delay {*}$spi_reference -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # Spare input, not read but timed so that no port is left open
-set core_reference [at_mean_arrival core_clk]
-set_input_delay {*}$core_reference -max 4.0 [get_ports spare]
-set_input_delay {*}$core_reference -min 0.0 [get_ports spare]
+set_input_delay -clock core_clk -max 4.0 [get_ports spare]
+set_input_delay -clock core_clk -min 0.0 [get_ports spare]
 
 # Asynchronous pins
 # Bound the reset: it asserts asynchronously and every domain releases it through its own synchronizer.

@@ -1,7 +1,5 @@
 # trq_chip scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # Clock
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
@@ -24,9 +22,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Tester
-set tester_reference [at_mean_arrival core_clk]
+# Budgets count from the core clock's edge at its pin, so each path carries the tree's insertion.
 set tester_inputs [get_ports {scan_en rx_data[*] rx_valid rx_clk tx_clk tx_ready spi_sclk spi_cs_n spi_mosi spare}]
-set_input_delay {*}$tester_reference -max 10.0 $tester_inputs
-set_input_delay {*}$tester_reference -min 0.0 $tester_inputs
-set_output_delay {*}$tester_reference -max 10.0 [all_outputs]
-set_output_delay {*}$tester_reference -min 0.0 [all_outputs]
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 0.0 $tester_inputs
+set_output_delay -clock core_clk -max 10.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]
