@@ -12,6 +12,11 @@ set_clock_uncertainty -setup 0.600 [get_clocks tx_clk]
 set_clock_uncertainty -setup 3.000 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # Test inputs
 # Hold test_mode and scan_en low: the clock muxes pass the functional clocks and the scan flops take their data inputs.
 set_case_analysis 0 [get_ports {test_mode scan_en}]

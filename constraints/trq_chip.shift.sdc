@@ -5,6 +5,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # Test inputs
 # Hold test_mode high: the clock muxes put every flop on core_clk and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
