@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
+include flow/handoff.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 
@@ -13,7 +14,7 @@ RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in
 BENCH_BUILD := build/bench
 
 .PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
-        placed-check clocks-fault
+        placed-check clocks-fault handoff
 
 all: flow
 
@@ -44,6 +45,9 @@ PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
 
 pad-list: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
 	python3 scripts/pad_list.py $(PAD_DEF) $(PAD_LIST)
+
+# Hand-off views of the final layout
+handoff: $(HANDOFF)/handoff.txt
 
 # Sign-off groups that need only the sources
 signoff-function:

@@ -33,6 +33,7 @@ check() {
 # Build the layout, its GDS and the clock arrivals at each corner
 check layout make FLOW_BUILD="$flow_build" flow-final
 check clock-report make FLOW_BUILD="$flow_build" clock-report
+check handoff make FLOW_BUILD="$flow_build" handoff
 
 # Run the sign-off command on the whole configuration
 check signoff signoff run signoff/trq_chip.toml -D flow="$flow_build" --out "$out" ${SIGNOFF_ARGS:-}
