@@ -12,6 +12,29 @@ define_modes
 set_wire_values
 set block [ord::get_db_block]
 
+# Draw each signal port on the bond pad's Metal5 plate
+# The pad placer draws the ports on TopMetal2, the bond pad's top, which holds only the supplies. The bond pad
+# stacks every metal from Metal2 up, so its Metal5 plate is the same pin below the power layers.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x_min y_min x_max y_max
+            if {$layer ne "TopMetal2"} { error "finish: port [$bterm getName] has a shape on $layer" }
+            odb::dbBox_create $bpin $port_layer $x_min $y_min $x_max $y_max
+        }
+        $bpin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "finish: drew $moved signal port shapes on Metal5"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $build_dir/final/trq_chip.odb
 write_def $build_dir/final/trq_chip.def
