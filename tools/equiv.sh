@@ -55,6 +55,17 @@ if ! gatesyn ref --top "$top" --threads "$threads" --all-boxes \
 fi
 echo "equiv: reference findings by kind:" $(cut -d' ' -f1 "$inputs/findings.txt" | sort | uniq -c | tr -s ' ')
 
+# Let an x of the reference take any value where the RTL leaves one open.
+# A read past the end of an array of 5 or 6 entries is x in the reference and any value in the netlist, and
+# under golden_x: free the netlist would have to match every value, also from states that no reset reaches.
+golden_x=free
+open_values='^(x|undriven|full_case|parallel_case) |can pass the end'
+if grep -qE "$open_values" "$inputs/findings.txt"; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so an x of the reference may take any value:"
+    grep -E "$open_values" "$inputs/findings.txt" | sed -e 's/^warning //' -e 's/: simulation gives.*//' -e 's/^/equiv:   /'
+fi
+
 # Copy the netlist and the stages beside it
 echo "equiv: copying $netlist and $stages"
 cp "$netlist" "$inputs/netlist.v"
@@ -74,7 +85,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'rx_clk', 'tx_clk', 'spi_sclk']
 constants: {scan_en: 0, test_mode: 0}
