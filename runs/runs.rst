@@ -29,6 +29,8 @@ R2     ef9ddbd    GDS, seal ring and fill      +0.031       0            +0.002 
                   (sign-off timing, extracted)
 E1     6c0d14f    equivalence of the stitched  (proof)      (proof)      (proof)     (proof)    (none) (proof)          ``e1-equivalence.rst``
                   netlist: inconclusive
+E2     ac0411b    equivalence of the stitched  (proof)      (proof)      (proof)     (proof)    (none) (proof)          ``e1-equivalence.rst``
+                  netlist: equal
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 R1's and R2's slack figures are the sign-off command's on the extracted layout, worst over all clocks, modes and
