@@ -66,10 +66,13 @@ module trq_pack_queue #(
   logic        current_slot;
   logic        current_first;
 
+  // Hold both slots' kept words in one vector each, so that synthesis names their registers as the RTL does.
+  // As two-entry arrays their names differed, and the comparison of the netlist with the RTL could pair them
+  // neither by name nor by behaviour.
   logic [1:0]  kept_valid;
   logic [8:0]  kept_word [2];
-  logic [23:0] kept_data [2];
-  logic [23:0] kept_mask [2];
+  logic [47:0] kept_data;
+  logic [47:0] kept_mask;
 
   logic [43:0] field_mask;
   logic [71:0] data_window;
@@ -245,8 +248,8 @@ module trq_pack_queue #(
       write_mask    = (current_index == 2'd0) ? ({24{1'b1}} >> current_offset) : {24{1'b1}};
       current_final = (current_index == current_payload[1:0] - 2'd1);
     end else if (merge) begin
-      write_data    = window_data | kept_data[current_slot];
-      write_mask    = window_mask | kept_mask[current_slot];
+      write_data    = window_data | kept_data[current_slot*24 +: 24];
+      write_mask    = window_mask | kept_mask[current_slot*24 +: 24];
       current_final = 1'b1;
     end else begin
       write_data    = window_data;
@@ -259,10 +262,10 @@ module trq_pack_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
+      kept_data  <= '0;
+      kept_mask  <= '0;
       for (int s = 0; s < 2; s++) begin
         kept_word[s] <= '0;
-        kept_data[s] <= '0;
-        kept_mask[s] <= '0;
       end
     end else if (clear) begin
       kept_valid <= '0;
@@ -270,11 +273,11 @@ module trq_pack_queue #(
       kept_valid[current_slot] <= keep_low;
       kept_word[current_slot]  <= current_word;
       if (no_write && kept_valid[current_slot]) begin
-        kept_data[current_slot] <= data_window[71:48] | kept_data[current_slot];
-        kept_mask[current_slot] <= mask_window[71:48] | kept_mask[current_slot];
+        kept_data[current_slot*24 +: 24] <= data_window[71:48] | kept_data[current_slot*24 +: 24];
+        kept_mask[current_slot*24 +: 24] <= mask_window[71:48] | kept_mask[current_slot*24 +: 24];
       end else begin
-        kept_data[current_slot] <= data_window[71:48];
-        kept_mask[current_slot] <= mask_window[71:48];
+        kept_data[current_slot*24 +: 24] <= data_window[71:48];
+        kept_mask[current_slot*24 +: 24] <= mask_window[71:48];
       end
     end
   end
