@@ -14,7 +14,7 @@ RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in
 BENCH_BUILD := build/bench
 
 .PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
-        placed-check clocks-fault handoff
+        placed-check clocks-fault handoff pad-list-fault
 
 all: flow
 
@@ -46,12 +46,29 @@ PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
 pad-list: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
 	python3 scripts/pad_list.py $(PAD_DEF) $(PAD_LIST)
 
+# Show that the pad list check fails on the final layout with the places of rx_data[4] and rx_data[5] exchanged
+PAD_FAULT ?= $(dir $(PAD_LIST))pad_fault
+PAD_FAULT_DEF ?= $(call final_view,trq_chip.def)
+
+pad-list-fault: $(PAD_FAULT_DEF)
+	rm -rf $(PAD_FAULT) && mkdir -p $(PAD_FAULT)
+	sed -E '/^ +- u_pad_rx_data_[45]\.u_cell sg13g2_IOPad/{s/rx_data_4\./rx_data_X./;s/rx_data_5\./rx_data_4./;s/rx_data_X\./rx_data_5./}' \
+	    $(PAD_FAULT_DEF) > $(PAD_FAULT)/trq_chip.def
+	test $$(diff $(PAD_FAULT_DEF) $(PAD_FAULT)/trq_chip.def | grep -c '^>') -eq 2
+	@if python3 scripts/pad_list.py $(PAD_FAULT)/trq_chip.def $(PAD_FAULT)/pad_list.txt > $(PAD_FAULT)/check.log 2>&1; then \
+	  echo "pad list: passed rx_data[4] and rx_data[5] exchanged"; exit 1; \
+	elif ! grep -q -F "FAIL rx_data runs [0, 1, 2, 3, 5, 4, 6," $(PAD_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(PAD_FAULT)/check.log; echo "pad list: failed, but not on the rx_data order"; exit 1; \
+	else \
+	  grep "FAIL" $(PAD_FAULT)/check.log; echo "pad list: failed on rx_data[4] and rx_data[5] exchanged, as it must"; \
+	fi
+
 # Hand-off views of the final layout
 handoff: $(HANDOFF)/handoff.txt
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
 # Constraints and taps on the placed layout
 signoff-early: flow-early

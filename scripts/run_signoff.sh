@@ -43,8 +43,11 @@ check clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$fi
 check clocks-fault make FLOW_BUILD="$flow_build" clocks-fault
 check utilization make FLOW_BUILD="$flow_build" placed-check
 check scan-shift make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift
+check scan-shift-fault make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift-fault
 check reset-check make FLOW_BUILD="$flow_build" RESET_NETLIST="$final/trq_chip.v" RESET_BUILD=build/reset-final reset-check
+check reset-check-fault make FLOW_BUILD="$flow_build" RESET_NETLIST="$final/trq_chip.v" RESET_BUILD=build/reset-final reset-check-fault
 check pad-list make FLOW_BUILD="$flow_build" PAD_DEF="$final/trq_chip.def" PAD_LIST="$final/pad_list.txt" pad-list
+check pad-list-fault make FLOW_BUILD="$flow_build" PAD_LIST="$final/pad_list.txt" pad-list-fault
 
 echo
 if [ ${#open[@]} -gt 0 ]; then

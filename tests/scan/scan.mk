@@ -3,8 +3,25 @@
 SCAN_BUILD ?= build/scan
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-fault
 
 # Shift every chain of the stitched netlist from rx_data to tx_data
 scan-shift: $(SCAN_NETLIST)
 	bash tests/scan/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_BUILD) $(FLOW_BUILD)/scan_stitch/chains.txt
+
+# Show that the scan shift check fails on a netlist with chain 5 cut ahead of its output flop
+SCAN_FAULT ?= $(SCAN_BUILD)/cut_chain
+
+scan-shift-fault: $(SCAN_NETLIST)
+	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
+	sed "/^ *sg13g2_sdfrbpq*_[0-9] .u_core\.u_tx\.tx_data\[5\][$$]/,/;/s/\.SCD([^)]*)/.SCD(1'b0)/" $(SCAN_NETLIST) \
+	    > $(SCAN_FAULT)/trq_chip.v
+	test $$(diff $(SCAN_NETLIST) $(SCAN_FAULT)/trq_chip.v | grep -c '^>') -eq 1
+	@if bash tests/scan/run_scan_shift.sh $(SCAN_FAULT)/trq_chip.v $(SCAN_FAULT) $(FLOW_BUILD)/scan_stitch/chains.txt \
+	    > $(SCAN_FAULT)/check.log 2>&1; then \
+	  echo "scan shift: passed a cut chain"; exit 1; \
+	elif ! grep -q "FAIL chain 5 starts at the undriven net 1'b0" $(SCAN_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(SCAN_FAULT)/check.log; echo "scan shift: failed, but not on the cut chain"; exit 1; \
+	else \
+	  grep "FAIL" $(SCAN_FAULT)/check.log; echo "scan shift: failed on the cut chain, as it must"; \
+	fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan chains of the stitched netlist
+# Scan chains of a netlist
 
 import re
 import sys
@@ -9,7 +9,7 @@ from pathlib import Path
 CHAINS = 24
 FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LATCH = re.compile(r"sg13g2_dllrq_\d+$")
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+$")
@@ -46,7 +46,7 @@ class Netlist:
         self.cells, self.driver = read_netlist(path)
 
     def source(self, net):
-        # Follow a net back through buffers and inverters to the instance that drives it
+        # Follow a net back through buffers, delay cells and inverters to the instance that drives it
         inverted = False
         while net in self.driver:
             name, pin = self.driver[net]
@@ -71,7 +71,7 @@ class Netlist:
             cell, pins = self.cells[name]
             if CLOCK_GATE.match(cell):
                 net = pins["CLK"]
-            elif CLOCK_MUX.match(cell) and pins["S"] == "u_pad_test_mode.core":
+            elif CLOCK_MUX.match(cell) and self.source(pins["S"])[:2] == ("u_pad_test_mode.u_cell", "p2c"):
                 net = pins["A1"]
             elif cell == "sg13g2_IOPadIn":
                 return name, inverted
@@ -153,7 +153,10 @@ def main():
 
     # Read the stitch report for comparison
     reported = {}
-    if report and report.exists():
+    if report and not report.exists():
+        print(f"scan chains: FAIL the stitch report {report} is missing")
+        sys.exit(1)
+    if report:
         for line in report.read_text().splitlines():
             fields = line.split(maxsplit=5)
             reported[int(fields[1])] = int(fields[4])
