@@ -41,9 +41,11 @@ module trq_pack_queue #(
   logic [4:0]  entry_offset [DEPTH];
   logic [18:0] entry_field [DEPTH];
   logic [2:0]  entry_record [DEPTH];
-  logic        entry_lead [DEPTH];
-  logic        entry_slot [DEPTH];
-  logic        entry_first [DEPTH];
+  // Hold the one-bit fields as vectors, since the comparison of the netlist with the RTL pairs the bits of a
+  // one-bit array by name with its entries in the opposite order.
+  logic [DEPTH-1:0] entry_lead;
+  logic [DEPTH-1:0] entry_slot;
+  logic [DEPTH-1:0] entry_first;
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH:0]   count;
