@@ -6,12 +6,13 @@ KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 CLOCK_FILES := flow/clock_cells.tcl flow/stage_report.tcl constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
 FINAL := $(FLOW_BUILD)/final
 
-.PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-finish flow-gds clock-report
+.PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-eco flow-finish flow-gds clock-report
 
 flow-final: $(FINAL)/trq_chip.gds $(FINAL)/routed.png
 flow-clock-tree: $(FLOW_BUILD)/clock_tree/trq_chip.odb
 flow-global-route: $(FLOW_BUILD)/global_route/trq_chip.odb
 flow-detail-route: $(FLOW_BUILD)/detail_route/trq_chip.odb
+flow-eco: $(FLOW_BUILD)/eco/trq_chip.odb
 flow-finish: $(FINAL)/trq_chip.def
 flow-gds: $(FINAL)/trq_chip.gds
 
@@ -24,8 +25,17 @@ $(FLOW_BUILD)/global_route/trq_chip.odb: $(FLOW_BUILD)/clock_tree/trq_chip.odb f
 $(FLOW_BUILD)/detail_route/trq_chip.odb: $(FLOW_BUILD)/global_route/trq_chip.odb flow/detail_route.tcl $(CLOCK_FILES) $(SETTINGS)
 	$(call layout,detail_route,$(LAYOUT_CHECKS_detail_route)) 2>&1 | tee $(LOGS)/detail_route.log
 
+# Timing ECO on the routed database, timed with the sign-off extraction of the routes
+$(FLOW_BUILD)/eco/trq_chip.odb: $(FLOW_BUILD)/detail_route/trq_chip.odb flow/eco.tcl $(CLOCK_FILES) $(SETTINGS) $(SIGNOFF_CONFIG)
+	@mkdir -p $(FLOW_BUILD)/eco
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D final=detail_route --only parasitics \
+	    --out $(FLOW_BUILD)/eco/signoff > $(LOGS)/eco_parasitics.log 2>&1 || tail -5 $(LOGS)/eco_parasitics.log
+	test -s $(FLOW_BUILD)/eco/signoff/parasitics/slow_1p08V_125C.spef
+	test -s $(FLOW_BUILD)/eco/signoff/parasitics/fast_1p32V_m40C.spef
+	ECO_PARASITICS=$(FLOW_BUILD)/eco/signoff/parasitics $(call layout,eco,$(LAYOUT_CHECKS_eco),$(LAYOUT_ALLOW_eco)) 2>&1 | tee $(LOGS)/eco.log
+
 # Final database, DEF, netlist, parasitics and timing
-$(FINAL)/trq_chip.def: $(FLOW_BUILD)/detail_route/trq_chip.odb flow/finish.tcl $(CLOCK_FILES) $(SETTINGS)
+$(FINAL)/trq_chip.def: $(FLOW_BUILD)/eco/trq_chip.odb flow/finish.tcl $(CLOCK_FILES) $(SETTINGS)
 	$(call layout,finish,$(LAYOUT_CHECKS_finish)) 2>&1 | tee $(LOGS)/finish.log
 
 $(FINAL)/routed.png: $(FINAL)/trq_chip.def flow/picture.tcl

@@ -7,7 +7,7 @@ file mkdir $build_dir/final
 
 puts "finish: reading the routed design"
 read_kit_corners
-read_db $build_dir/detail_route/trq_chip.odb
+read_db $build_dir/eco/trq_chip.odb
 define_modes
 set_wire_values
 set block [ord::get_db_block]

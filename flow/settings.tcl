@@ -96,7 +96,7 @@ set metal2_adjustment 0.65
 set metal3_adjustment 0.5
 set upper_adjustment 0.15
 set antenna_margin 10
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Power grid
@@ -122,4 +122,7 @@ set clock_max_skew 0.2
 set macro_clock_lead 0.3
 set macro_hold_margin 0.1
 set hold_margin 0.03
+
+# Timing ECO
+set eco_port_margin 0.03
 set scan_enable_buffer sg13g2_buf_8

@@ -1,13 +1,14 @@
 include = "signoff/trq_chip.limits.toml"
 design = "design.json"
 
-# The layout's build folder, which the flow's FLOW_BUILD names
+# The layout's build folder, which the flow's FLOW_BUILD names, and the stage whose layout is judged
 [vars]
 flow = "build/flow"
+final = "final"
 
 [files]
 synth = "$flow/synth/trq_chip.v"
-def = "$flow/final/trq_chip.def"
+def = "$flow/$final/trq_chip.def"
 gds = "$flow/final/trq_chip.gds"
 
 [[mode]]
