@@ -12,13 +12,17 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # and the pad placer makes the supply terminals that the netlist lacks.
 LAYOUT_ALLOW = --allow ODB-9700 --allow ODB-9709 --allow PAD-0033 --allow STA-9719 --allow STA-1556 \
                --allow STA-3526 --allow ANT-9312 --allow DRT-9890
-layout = FLOW_STAGE=flow/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) -exit tools/layout_stage.tcl
+layout = FLOW_STAGE=flow/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) $(3) -exit tools/layout_stage.tcl
+
+# The sign-off extraction that the ECO reads leaves out the nets between the pads and the bond pads
+LAYOUT_ALLOW_eco = --allow STA-3366
 
 # Legal placement is judged at the end of detailed placement only
 LAYOUT_CHECKS_place = placement
 LAYOUT_CHECKS_clock_tree = placement
 LAYOUT_CHECKS_global_route = placement
 LAYOUT_CHECKS_detail_route = placement routed route_violations antennas
+LAYOUT_CHECKS_eco = placement routed route_violations antennas
 
 # Pictures and the floorplan check run in the open tool
 picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
