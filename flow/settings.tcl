@@ -122,7 +122,7 @@ set clock_max_skew 0.2
 set macro_clock_lead 0.3
 set macro_hold_margin 0.1
 set hold_margin 0.03
+set scan_enable_buffer sg13g2_buf_8
 
 # Timing ECO
 set eco_port_margin 0.03
-set scan_enable_buffer sg13g2_buf_8

@@ -34,8 +34,11 @@ check flow make flow-ci
 check equivalence make equiv
 check floorplan-fault make flow-check-fault
 check scan-shift make scan-shift
+check scan-shift-fault make scan-shift-fault
 check reset-check make reset-check
+check reset-check-fault make reset-check-fault
 check pad-list make pad-list
+check pad-list-fault make PAD_FAULT_DEF=build/flow/scan_stitch/trq_chip.def pad-list-fault
 
 echo
 if [ ${#open[@]} -gt 0 ]; then
