@@ -70,7 +70,8 @@ module trq_pack_queue #(
 
   // Hold both slots' kept words in one vector each, so that synthesis names their registers as the RTL does.
   // As two-entry arrays their names differed, and the comparison of the netlist with the RTL could pair them
-  // neither by name nor by behaviour.
+  // neither by name nor by behaviour. Select a slot's part with a mux or a constant range: a part select at
+  // current_slot*24 was read as another slot by the sign-off's RTL reader.
   logic [1:0]  kept_valid;
   logic [8:0]  kept_word [2];
   logic [47:0] kept_data;
@@ -250,8 +251,8 @@ module trq_pack_queue #(
       write_mask    = (current_index == 2'd0) ? ({24{1'b1}} >> current_offset) : {24{1'b1}};
       current_final = (current_index == current_payload[1:0] - 2'd1);
     end else if (merge) begin
-      write_data    = window_data | kept_data[current_slot*24 +: 24];
-      write_mask    = window_mask | kept_mask[current_slot*24 +: 24];
+      write_data    = window_data | (current_slot ? kept_data[47:24] : kept_data[23:0]);
+      write_mask    = window_mask | (current_slot ? kept_mask[47:24] : kept_mask[23:0]);
       current_final = 1'b1;
     end else begin
       write_data    = window_data;
@@ -274,12 +275,16 @@ module trq_pack_queue #(
     end else if (current_valid && current_final && pair_kind) begin
       kept_valid[current_slot] <= keep_low;
       kept_word[current_slot]  <= current_word;
-      if (no_write && kept_valid[current_slot]) begin
-        kept_data[current_slot*24 +: 24] <= data_window[71:48] | kept_data[current_slot*24 +: 24];
-        kept_mask[current_slot*24 +: 24] <= mask_window[71:48] | kept_mask[current_slot*24 +: 24];
-      end else begin
-        kept_data[current_slot*24 +: 24] <= data_window[71:48];
-        kept_mask[current_slot*24 +: 24] <= mask_window[71:48];
+      for (int s = 0; s < 2; s++) begin
+        if (current_slot == 1'(s)) begin
+          if (no_write && kept_valid[s]) begin
+            kept_data[s*24 +: 24] <= data_window[71:48] | kept_data[s*24 +: 24];
+            kept_mask[s*24 +: 24] <= mask_window[71:48] | kept_mask[s*24 +: 24];
+          end else begin
+            kept_data[s*24 +: 24] <= data_window[71:48];
+            kept_mask[s*24 +: 24] <= mask_window[71:48];
+          end
+        end
       end
     end
   end
