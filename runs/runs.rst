@@ -31,7 +31,7 @@ E1     6c0d14f    equivalence of the stitched  (proof)      (proof)      (proof)
                   netlist: inconclusive
 E2     ac0411b    equivalence of the stitched  (proof)      (proof)      (proof)     (proof)    (none) (proof)          ``e1-equivalence.rst``
                   netlist: equal
-W1     ef9ddbd    whole sign-off of R2's GDS:  +0.031       0            +0.002      0          8      1,072,858        ``w1-whole-signoff.rst``
+W1     ef9ddbd    whole sign-off of R2's GDS:  +0.031       0            +0.002      0          37     1,072,858        ``w1-whole-signoff.rst``
                   25 groups pass, 5 fail
 R3     1beb147    GDS, ports timed at the      +0.040       0            +0.060      0          0      1,088,400        ``r3-pin-budgets.rst``
                   pins (sign-off timing)
@@ -40,12 +40,15 @@ R5     2f67ab2    GDS with the ECO stage       -0.034       -0.034       +0.083 
                   (sign-off timing)
 R6     ff8b00e    GDS with the ECO stage       +0.055       0            +0.061      0          0      1,077,534        ``r6-final.rst``
                   (sign-off timing)
+W2     ff8b00e    whole sign-off of R6's GDS:  +0.055       0            +0.061      0          38     1,077,534        ``r6-final.rst``
+                  28 groups pass, drc open
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6 and W1 are the sign-off command's on the extracted layout, worst over all clocks,
 modes and corners; R1's hold miss is transmit output hold at the fast corner, R4's and R5's setup miss is the
 transmit output tx_data[11]. Their DRC count is the router's checker, except in W1 and W2, the whole sign-off runs,
-which ran the kit's decks: W1's eight are fill rules (see the records).
+which ran the kit's decks and count markers: W1's 37 lie on eight rules and W2's 38 on six, all of them fill
+rules (see the records).
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.
