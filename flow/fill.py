@@ -1,4 +1,4 @@
-# Active and poly fill of trq_chip
+# Active, poly and metal fill of trq_chip
 
 import json
 import os
@@ -16,8 +16,21 @@ ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 ACTIV_NOFILL = (1, 23)
 GATPOLY_NOFILL = (5, 23)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+FILLED_METALS = ("Metal2", "Metal3", "Metal4", "Metal5")
+TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 KEEP_OUT = 1.1
 POLY_PIECE = 4.5
+METAL_PIECE = 4.5
+METAL_WIDTH = 1.0
+METAL_SPACE = 0.42
+KIT_SQUARE_SPACE = 1.0
+DENSITY_TILE = 100.0
+METAL_TARGET = 0.4
+TRANS_SPACE = 1.0
+BLOCK_AREA = 1000.0
 
 
 def stop(message):
@@ -52,6 +65,49 @@ def pieces(room, width, space, size):
     cut = (room & grid).sized(-half_width).sized(half_width).merged()
     crowded = cut.space_check(int(space / dbu)).polygons()
     return cut - cut.interacting(crowded)
+
+
+# Sum the material of each tile of the die, by the tile that holds each polygon's centre
+def tile_of(polygon, box, tile):
+    center = polygon.bbox().center()
+    return ((center.x - box.left) // tile, (center.y - box.bottom) // tile)
+
+
+def tile_cover(material, tile):
+    box = chip.bbox()
+    covered = {}
+    for polygon in material.each():
+        key = tile_of(polygon, box, tile)
+        covered[key] = covered.get(key, 0) + polygon.area()
+    return covered
+
+
+def sparse_tiles(covered, share, tile):
+    box = chip.bbox()
+    tiles = pya.Region()
+    for column in range((box.width() + tile - 1) // tile):
+        for row in range((box.height() + tile - 1) // tile):
+            if covered.get((column, row), 0) < share * tile * tile:
+                left = box.left + column * tile
+                bottom = box.bottom + row * tile
+                tiles.insert(pya.Box(left, bottom, left + tile, bottom + tile))
+    return tiles.merged()
+
+
+# Keep an even share of each tile's pieces, enough to bring the tile up to the target
+def top_up(extra, covered, share, tile):
+    box = chip.bbox()
+    candidates = {}
+    for polygon in extra.each():
+        candidates.setdefault(tile_of(polygon, box, tile), []).append(polygon)
+    kept = pya.Region()
+    for key, polygons in candidates.items():
+        need = share * tile * tile - covered.get(key, 0)
+        ratio = min(need / sum(polygon.area() for polygon in polygons), 1.0)
+        for index, polygon in enumerate(polygons):
+            if int((index + 1) * ratio) > int(index * ratio):
+                kept.insert(polygon)
+    return kept
 
 
 # Measure a layer as the kit's density deck does: over the whole chip and in its windows
@@ -159,6 +215,46 @@ elif step == "merge":
     failed = density("Activ", activ, rules["AFil_g"], rules["AFil_g1"], rules["AFil_g2"], rules["AFil_g3"])
     poly = region(layout, top, GATPOLY) + region(layout, top, GATPOLY_FILL)
     failed += density("GatPoly", poly, rules["GFil_g"], 1.0)
+    if failed:
+        stop(f"density outside the kit's limits on {', '.join(failed)}")
+    write(layout)
+
+# Add metal pieces between the routes wherever the kit's metal fill left a tile sparse, then check every metal
+# The kit's fill places fixed squares on a grid, which rarely fit between the routes, so the core's windows
+# stayed under the minimum on Metal2 to Metal5. Pieces keep 1 um from the kit's squares and bring each
+# 100 um tile only up to 40%, which adds as little metal beside the routes as the windows allow.
+elif step == "metal":
+    rules = kit_rules()
+    windows = density_windows(int(rules["MFil_h_w"] / dbu), int(rules["MFil_h_w"] / 2 / dbu))
+    blocked = region(layout, top, TRANS).sized(int(TRANS_SPACE / dbu)) + region(layout, top, NO_METAL_FILL)
+
+    # Keep the pieces out of the SRAMs and pads, so that those macros see no more fill than the kit puts there
+    # The kit's fill places its squares as arrays, which are skipped.
+    for instance in top.each_inst():
+        if not instance.is_regular_array() and BLOCK_AREA / dbu / dbu < instance.bbox().area() < 0.5 * inside.area():
+            blocked.insert(instance.bbox())
+
+    failed = []
+    for name, number in METALS.items():
+        drawn = region(layout, top, (number, 0))
+        fill = region(layout, top, (number, 22))
+        slit = region(layout, top, (number, 24))
+        low, high = (rules["M1_j"], rules["M1_k"]) if name == "Metal1" else (rules["Mn_j"], rules["Mn_k"])
+        if name in FILLED_METALS:
+            tile = int(DENSITY_TILE / dbu)
+            covered = tile_cover((drawn + fill).merged(), tile)
+            room = sparse_tiles(covered, METAL_TARGET, tile) & inside
+            room -= drawn.sized(int(METAL_SPACE / dbu)) + fill.sized(int(KIT_SQUARE_SPACE / dbu))
+            room -= slit + region(layout, top, (number, 23)) + blocked
+            extra = top_up(pieces(room, METAL_WIDTH, METAL_SPACE, METAL_PIECE), covered, METAL_TARGET, tile)
+            top.shapes(layout.layer(number, 22)).insert(extra)
+            fill += extra
+            print(f"fill: {extra.count()} {name} pieces added, {extra.area() * dbu * dbu / 1e6:.3f} mm2")
+        failed += density(name, drawn + fill - slit, low, high, rules["MFil_h"], rules["MFil_k"])
+    for name, number in TOP_METALS.items():
+        material = region(layout, top, (number, 0)) + region(layout, top, (number, 22)) - region(layout, top, (number, 24))
+        low, high = (rules["TM1_c"], rules["TM1_d"]) if name == "TopMetal1" else (rules["TM2_c"], rules["TM2_d"])
+        failed += density(name, material, low, high)
     if failed:
         stop(f"density outside the kit's limits on {', '.join(failed)}")
     write(layout)

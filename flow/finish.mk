@@ -74,6 +74,10 @@ $(FINAL)/trq_chip.active.gds: $(FINAL)/trq_chip.sealed.gds $(FINAL)/trq_chip.cov
 	    -rd output_file=$@ 2>&1 | tee $(LOGS)/fill_merge.log
 
 # Metal fill with the kit's script, about 7 minutes
-$(FINAL)/trq_chip.gds: $(FINAL)/trq_chip.active.gds
+$(FINAL)/trq_chip.metal.gds: $(FINAL)/trq_chip.active.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
 	    -rd output_file=$@ -rd no_activ $< 2>&1 | tee $(LOGS)/fill_metal.log
+
+# Metal pieces between the routes, and the density check of every metal
+$(FINAL)/trq_chip.gds: $(FINAL)/trq_chip.metal.gds flow/fill.py
+	$(KLAYOUT) -b -r flow/fill.py -rd step=metal -rd input_file=$< -rd output_file=$@ 2>&1 | tee $(LOGS)/fill_pieces.log
