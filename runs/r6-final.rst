@@ -98,3 +98,22 @@ The sign-off's antenna group cannot see the nets into the output pads and the bo
 data. A stricter copy of the kit's antenna deck, which takes no credit for a driver that only a higher metal joins
 and counts diodes alone, ran on R6's GDS in 48 minutes and reported no marker. The copy is made at run time from the
 kit's deck and is not kept in the repository.
+
+Metal fill pieces after W2
+--------------------------
+
+Commit 36f4646 adds a last fill step that cuts metal pieces between the routes wherever a 100 um tile of
+Metal2 to Metal5 lies under 40%. On R6's GDS it added 89,579 to 68,565 pieces a layer, and the kit's density
+deck (``run_drc.py --density_only``, 14 minutes) then reported no violation:
+
+========= =========== ================== ====================
+Layer     Chip        Windows, lowest    Windows, highest
+========= =========== ================== ====================
+Metal2    43.24%      36.27%             45.96%
+Metal3    52.52%      38.55%             57.77%
+Metal4    53.19%      38.98%             58.03%
+Metal5    51.64%      34.78%             58.04%
+========= =========== ================== ====================
+
+The limits are 35 to 60% over the chip and 25 to 75% in each 800 um window. The whole sign-off, with its
+other DRC rules, LVS and the extraction of the added metal, has not been run on this GDS.
