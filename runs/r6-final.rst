@@ -104,7 +104,8 @@ Metal fill pieces after W2
 
 Commit 36f4646 adds a last fill step that cuts metal pieces between the routes wherever a 100 um tile of
 Metal2 to Metal5 lies under 40%. On R6's GDS it added 89,579 to 68,565 pieces a layer, and the kit's density
-deck (``run_drc.py --density_only``, 14 minutes) then reported no violation:
+deck (``run_drc.py --density_only``, 14 minutes) then reported no violation. The fill step's own
+measurement:
 
 ========= =========== ================== ====================
 Layer     Chip        Windows, lowest    Windows, highest
