@@ -57,6 +57,21 @@ the current RTL met it ([runs/r3-pin-budgets.rst](runs/r3-pin-budgets.rst)). The
 report reads these outputs about 1.1 ns worse than the sign-off, because the router's extraction prices the
 pad and bond pad pin shapes; the ECO stage therefore times them with the sign-off's extraction.
 
+## Known weaknesses
+
+- The whole `make signoff` has not been run in one go from a clean checkout at the latest commit. Its parts
+  were run on the layout of run R6: the flow, the sign-off command (W2) and each of the project's checks.
+- The hand-off SPEF and the Liberty models come from the router's extraction, which prices the pad and
+  bond pad pin shapes at about 1.6 pF a pad net, so they read the transmit outputs about 1 ns slower than
+  the sign-off does.
+- The equivalence proof lets an unknown value of the RTL take any value in the netlist, so a read past the
+  end of the five-entry queue or the six trackers that the design could reach is not caught by it
+  ([runs/e1-equivalence.rst](runs/e1-equivalence.rst)).
+- The transmit outputs hold +0.055 ns of setup and +0.061 ns of hold; a placement change can move them out
+  of their window, as in runs R4 and R5.
+- The cell count is 1.9 times the planned 29,000, because a lane takes about 10,000 cells against 5,500
+  planned ([runs/p1-four-lanes.rst](runs/p1-four-lanes.rst)).
+
 ## Using the repository
 
 You need the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
