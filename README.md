@@ -69,7 +69,7 @@ pad and bond pad pin shapes; the ECO stage therefore times them with the sign-of
   ([runs/e1-equivalence.rst](runs/e1-equivalence.rst)).
 - The transmit outputs hold +0.055 ns of setup and +0.061 ns of hold; a placement change can move them out
   of their window, as in runs R4 and R5.
-- The cell count is 1.9 times the planned 29,000, because a lane takes about 10,000 cells against 5,500
+- The cell count is 1.9 times the planned 29,000, because a lane takes about 10,900 cells against 5,500
   planned ([runs/p1-four-lanes.rst](runs/p1-four-lanes.rst)).
 
 ## Using the repository
