@@ -52,19 +52,49 @@ def kit_rules():
         return json.load(rules_file)["drc_rules"]
 
 
-# Cut the room into pieces no wider than size, then drop slivers under width and pieces closer than space
-def pieces(room, width, space, size):
-    half_width = int(width / 2 / dbu) + 1
+# Find the largest rectangle on the kit's grid inside the region, with no side shorter than shortest
+def largest_rectangle(region, shortest, grid):
+    best = None
+    for mode in (pya.Polygon.TD_htrapezoids, pya.Polygon.TD_vtrapezoids):
+        for part in region.decompose_trapezoids_to_region(mode).each():
+            if not part.is_box():
+                continue
+            outline = part.bbox()
+            piece = pya.Box(-(-outline.left // grid) * grid, -(-outline.bottom // grid) * grid,
+                            outline.right // grid * grid, outline.top // grid * grid)
+            if piece.width() >= shortest and piece.height() >= shortest and (best is None or piece.area() > best.area()):
+                best = piece
+    return best
+
+
+# Cut the room into rectangles no larger than size, at least width across and space apart
+# Pieces are kept to rectangles because a stepped piece can be narrower across its corner than the kit's
+# deck allows.
+def pieces(room, width, space, size, grid):
+    half_width = round(width / 2 / dbu) + 1
     room = room.sized(-half_width).sized(half_width)
     box = room.bbox()
-    pitch = int((size + space) / dbu)
-    grid = pya.Region()
-    for x in range(box.left, box.right, pitch):
-        for y in range(box.bottom, box.top, pitch):
-            grid.insert(pya.Box(x, y, x + int(size / dbu), y + int(size / dbu)))
-    cut = (room & grid).sized(-half_width).sized(half_width).merged()
-    crowded = cut.space_check(int(space / dbu)).polygons()
-    return cut - cut.interacting(crowded)
+    pitch = round((size + space) / dbu)
+    cells = pya.Region()
+    for x in range(box.left - box.left % grid, box.right, pitch):
+        for y in range(box.bottom - box.bottom % grid, box.top, pitch):
+            cells.insert(pya.Box(x, y, x + round(size / dbu), y + round(size / dbu)))
+    shortest = round(width / dbu)
+    gap = round(space / dbu)
+    rectangles = pya.Region()
+    rectangles.merged_semantics = False
+    for polygon in (room & cells).merged().each():
+        left = pya.Region(polygon)
+        best = largest_rectangle(left, shortest, grid)
+        while best is not None:
+            rectangles.insert(best)
+            left -= pya.Region(best).sized(gap)
+            best = largest_rectangle(left, shortest, grid)
+
+    # Drop every rectangle that another comes nearer than space to, corners touching included
+    reach = rectangles.sized(gap - 1)
+    reach.merged_semantics = False
+    return rectangles.not_interacting(reach.interacting(rectangles, 2))
 
 
 # Sum the material of each tile of the die, by the tile that holds each polygon's centre
@@ -188,6 +218,7 @@ if step == "cover":
 # Copy the active and poly fill that the kit's fill drew on the cover into the layout
 elif step == "merge":
     rules = kit_rules()
+    grid = int(round(rules["grid"] / dbu))
     filled = pya.Layout()
     filled.read(fill_file)
     cover = region(filled, filled.top_cell(), GATPOLY_NOFILL)
@@ -203,7 +234,7 @@ elif step == "merge":
     clearance = int(rules["GFil_d"] / dbu)
     space = int(rules["GFil_c"] / dbu)
     room = inside - cover - activ_fill.sized(clearance) - poly_fill.sized(space)
-    extra = pieces(room, rules["GFil_b"], rules["GFil_c"], POLY_PIECE)
+    extra = pieces(room, rules["GFil_b"], rules["GFil_c"], POLY_PIECE, grid)
     poly_fill += extra
     print(f"fill: {extra.count()} poly pieces added, {extra.area() * dbu * dbu / 1e6:.3f} mm2")
     top.shapes(layout.layer(*ACTIV_FILL)).insert(activ_fill)
@@ -225,6 +256,7 @@ elif step == "merge":
 # 100 um tile only up to 40%, which adds as little metal beside the routes as the windows allow.
 elif step == "metal":
     rules = kit_rules()
+    grid = int(round(rules["grid"] / dbu))
     windows = density_windows(int(rules["MFil_h_w"] / dbu), int(rules["MFil_h_w"] / 2 / dbu))
     blocked = region(layout, top, TRANS).sized(int(TRANS_SPACE / dbu)) + region(layout, top, NO_METAL_FILL)
 
@@ -246,7 +278,7 @@ elif step == "metal":
             room = sparse_tiles(covered, METAL_TARGET, tile) & inside
             room -= drawn.sized(int(METAL_SPACE / dbu)) + fill.sized(int(KIT_SQUARE_SPACE / dbu))
             room -= slit + region(layout, top, (number, 23)) + blocked
-            extra = top_up(pieces(room, METAL_WIDTH, METAL_SPACE, METAL_PIECE), covered, METAL_TARGET, tile)
+            extra = top_up(pieces(room, METAL_WIDTH, METAL_SPACE, METAL_PIECE, grid), covered, METAL_TARGET, tile)
             top.shapes(layout.layer(number, 22)).insert(extra)
             fill += extra
             print(f"fill: {extra.count()} {name} pieces added, {extra.area() * dbu * dbu / 1e6:.3f} mm2")
