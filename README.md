@@ -12,9 +12,9 @@ multipliers and the candidate offsets.
 The design is not signed off. The RTL is frozen at commit ff8b00e. Its routed GDS with seal ring and fill
 (run R6) passes 28 groups of the sign-off command, in both modes and at the slow, typical and fast corners,
 and the verdict is SIGNOFF OPEN: the DRC decks still fail on the metal fill's density and on four poly fill
-pieces (run W2, [runs/r6-final.rst](runs/r6-final.rst)). W2 judged the GDS before the metal fill pieces of
-commit 36f4646, which the flow now adds; with them the kit's density deck passes, and the whole sign-off has
-not been run again. The open items stand in
+pieces (run W2, [runs/r6-final.rst](runs/r6-final.rst)). W2 judged the GDS before the metal fill pieces, which the
+flow now adds as plain rectangles (commits 36f4646 and the next); with them the kit's main deck reports no fill
+marker on R2's rebuilt layout, and the whole sign-off has not been run again. The open items stand in
 [signoff/pending](signoff/pending), and the project's own checks all pass on R6.
 
 ## RTL freeze
@@ -42,7 +42,7 @@ of commit ff8b00e built by the flow of commit 64d8e17; W2 is the whole sign-off 
 | 80 pads, bus order, supply pairs on every side | pad list and floorplan checks pass | R6; ff8b00e |
 | Sustained throughput, one word per receive cycle (goal 100%) | 100% on the workload; 98% on a 384-then-130 pattern, see below | B2, 38e421b; B3, fb3658d |
 | About 29,000 cells, lanes 3 to 5 | 55,164 cells at 3 lanes, 8,612 registers (first synthesis: 49,297 at 3, 60,704 at 4) | R6; P1, S1 |
-| GDS with seal ring and fill, DRC and LVS clean | LVS clean; DRC clean but for fill: Metal2 to Metal5 under 25% in some 800 um windows and Metal2 under 35% overall (34 markers), 4 poly fill pieces under 0.7 um. With the metal pieces of commit 36f4646 the kit's density deck passes on R6's GDS (own run); the whole DRC has not been run with them | W2; ff8b00e |
+| GDS with seal ring and fill, DRC and LVS clean | LVS clean; DRC clean but for fill: Metal2 to Metal5 under 25% in some 800 um windows and Metal2 under 35% overall (34 markers), 4 poly fill pieces under 0.7 um. The current fill's rectangular pieces pass the kit's main deck and the fill-layer extra rules on R2's rebuilt layout (own runs); the whole sign-off DRC has not been run with them | W2; ff8b00e |
 
 The workload reaches the full receive rate since bank sets hold several macroblocks
 ([runs/p3-bank-sets.rst](runs/p3-bank-sets.rst)). A review of that change found patterns that the workload
