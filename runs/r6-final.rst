@@ -118,3 +118,8 @@ Metal5    51.64%      34.78%             58.04%
 
 The limits are 35 to 60% over the chip and 25 to 75% in each 800 um window. The whole sign-off, with its
 other DRC rules, LVS and the extraction of the added metal, has not been run on this GDS.
+
+Those pieces had stepped outlines, which broke the deck's extra rules on the fill layers (GFil.b, M2Fil.a1 to
+M5Fil.a1, M3Fil.b to M5Fil.b). Commit b46c064 cuts them as plain rectangles on the kit's grid. On R2's layout
+rebuilt with it, the kit's main deck reports no fill or density marker and the extra rules on the fill layers
+report none. Neither the extra rules on the whole chip nor the sign-off on R6 have been run with it.
