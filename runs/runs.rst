@@ -44,7 +44,7 @@ W2     ff8b00e    whole sign-off of R6's GDS:  +0.055       0            +0.061 
                   28 groups pass, drc open
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
-The slack figures of R1 to R6 and W1 are the sign-off command's on the extracted layout, worst over all clocks,
+The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
 modes and corners; R1's hold miss is transmit output hold at the fast corner, R4's and R5's setup miss is the
 transmit output tx_data[11]. Their DRC count is the router's checker, except in W1 and W2, the whole sign-off runs,
 which ran the kit's decks and count markers: W1's 37 lie on eight rules and W2's 38 on six, all of them fill
