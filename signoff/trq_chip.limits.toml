@@ -4,8 +4,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned about 29,000 cells; the ceiling is twice that.
-cells = 58000
+# About 55,000 cells at three lanes, as counted at the first synthesis and at
+# RTL freeze (the first plan of 29,000 was corrected); the ceiling is twice that.
+cells = 110000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -115,3 +116,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_rx_throughput_pct"
 min = 100
+
+# Frozen outline: the 80-pad ring round a square core at 53% utilization,
+# a die of 2413.0 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5822570
