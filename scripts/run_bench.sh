@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
-out=build/bench/$simulator
+out=${BENCH_OUT:-build/bench}/$simulator
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out/logs"
 

@@ -1102,20 +1102,27 @@ module trq_chip_tb;
       end
       4'h7: chip_reset();
       4'h8: begin
-        // Bit 1 names the figure of a repeated pattern, so that rx_throughput_pct stays the workload's
+        // Bits 2:1 name the figure of a repeated pattern, so that rx_throughput_pct stays the workload's
         if (command[0]) begin
           window_cycles = 0;
           window_words = 0;
           window_open = 1'b1;
-          window_figure = command[1] ? "pattern_rx_throughput_pct" : "rx_throughput_pct";
+          window_figure = command[2] ? "mixed_rx_throughput_pct" :
+                          command[1] ? "pattern_rx_throughput_pct" : "rx_throughput_pct";
           $display("%t  throughput window opens for %s", $realtime, window_figure);
         end
         else begin
+          longint percent;
           drain_receive();
           window_open = 1'b0;
+          percent = window_cycles == 0 ? 0 : window_words * 100 / window_cycles;
           $display("%t  throughput window closes: %0d words in %0d rx_clk cycles", $realtime, window_words,
                    window_cycles);
-          $display("FIGURE %s %0d", window_figure, window_cycles == 0 ? 0 : window_words * 100 / window_cycles);
+          $display("FIGURE %s %0d", window_figure, percent);
+
+          // Bits 15:8 give the lowest percentage accepted
+          if (percent < longint'(command[15:8]))
+            fail($sformatf("%s is %0d, below its minimum of %0d", window_figure, percent, command[15:8]));
         end
       end
       default: fail($sformatf("unknown command %08h", command));

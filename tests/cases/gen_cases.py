@@ -32,10 +32,12 @@ READY_RANDOM = 2
 READY_STRETCHES = 3
 
 WINDOW_PATTERN = 2
+WINDOW_MIXED = 4
 WAIT_PREVIOUS = 1
 
 PATTERN_FILL_PAIRS = 90
 PATTERN_WINDOW_PAIRS = 60
+MIXED_ROUNDS = 20
 
 KEPT_IDLES = (380, 387, 394, 401, 408, 415)
 
@@ -77,7 +79,7 @@ class Case:
         self.chip = model.Chip(LANES)
         self.lines = [TITLE]
         self.words = 0
-        self.window = None
+        self.windows = []
 
     def note(self, text):
         self.lines.append(f"// {text}")
@@ -128,14 +130,16 @@ class Case:
         self.command(7 << 28)
         self.chip.chip_reset()
 
-    def mark_window(self, on, pattern=False):
-        # Set bit 1 for a repeated pattern's figure, which the bench names apart from the workload's
-        self.command(8 << 28 | (WINDOW_PATTERN if pattern else 0) | int(on))
+    def mark_window(self, on, pattern=False, mixed=False, minimum=0):
+        # Set bit 1 or 2 for a repeated pattern's figure, which the bench names apart from the workload's.
+        # Bits 15:8 of the closing command give the lowest percentage that the bench accepts.
+        kind = (WINDOW_PATTERN if pattern else 0) | (WINDOW_MIXED if mixed else 0)
+        self.command(8 << 28 | minimum << 8 | kind | int(on))
         count = sum(len(records) for records in self.chip.segments)
         if on:
-            self.window = [count, None]
+            self.windows.append([count, None])
         else:
-            self.window[1] = count
+            self.windows[-1][1] = count
 
     def read_known(self, address, data):
         """Read where the case's timing, which the model does not see, decides the outcome."""
@@ -165,8 +169,7 @@ class Case:
         records = [record for segment in self.chip.segments for record in segment]
         print(f"{self.name}: {self.words} words, {len(self.chip.segments)} segments, "
               f"{len(records)} records, {coded_text(records)}")
-        if self.window:
-            first, last = self.window
+        for first, last in self.windows:
             print(f"{self.name}: throughput window holds {last - first} records, "
                   f"{coded_text(records[first:last])}")
 
@@ -340,7 +343,7 @@ def workload():
         case.macroblock(dense(case, 200))
         case.macroblock(sparse(case))
 
-    case.mark_window(False)
+    case.mark_window(False, minimum=100)
     case.wait()
     case.read(STATUS)
     report_backlog(case)
@@ -706,7 +709,24 @@ def alternating():
         pattern_pair(case)
     case.mark_window(False, pattern=True)
     case.wait()
+
+    # A trace that took the newer context first could stall on it, because it sits in the set that the lanes
+    # write, while the older macroblock holds the set that the next header needs. The rate then falls below
+    # the receive rate, so the bench requires 100% here.
+    case.note("sparse, 96, 384, 128 and sparse inputs repeated at exactly half survival, at the full receive rate")
+    case.mark_window(True, mixed=True)
+    for _ in range(MIXED_ROUNDS):
+        mixed_round(case)
+    case.mark_window(False, mixed=True, minimum=100)
+    case.wait()
     return case
+
+
+def mixed_round(case):
+    rng = case.random
+    for count in (6, 96, 384, 128, 6):
+        layout = {number: 64 for number in range(6)} if count == 384 else spread(rng, count, range(6))
+        case.macroblock(half_macroblock(case, layout, False, rng.randint(0, 1), rng.randint(2, 8)))
 
 
 def pattern_pair(case):
