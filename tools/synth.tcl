@@ -6,7 +6,7 @@ set stage_dir [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count $env(SYNTH_THREADS)
 
 # Read the slow corner; the first Liberty file sets the units and the SRAMs come last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -31,7 +31,7 @@ set_port_buffer -none
 
 puts "synthesis: reading [llength $rtl_files] RTL files"
 read_rtl -top trq_chip {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/trq_chip.func.sdc
+read_sdc constraints/trq_chip.func.sdc
 
 # Keep every pad, also those of unread inputs such as scan_en before scan is stitched
 set_dont_touch [get_cells u_pad_*]

@@ -5,7 +5,8 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
 # Synthesis: output folder, stage folder for the equivalence checker, then the RTL
-SYNTHESIZE = $(GATESYN) tools/synth.tcl
+SYNTH_THREADS ?= 8
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl
 
 # Layout stages stop at any guess, such as a constraint that matches nothing.
 # Allowed: two LEF files of the kit end without END LIBRARY or give a pin no direction,
@@ -14,8 +15,9 @@ LAYOUT_ALLOW = --allow ODB-9700 --allow ODB-9709 --allow PAD-0033 --allow STA-97
                --allow STA-3526 --allow ANT-9312 --allow DRT-9890
 layout = FLOW_STAGE=flow/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) $(3) -exit tools/layout_stage.tcl
 
-# The sign-off extraction that the ECO reads leaves out the nets between the pads and the bond pads
-LAYOUT_ALLOW_eco = --allow STA-3366
+# The sign-off extraction, which the ECO, the final timing, the clock report and the timing models read,
+# leaves out the nets between the pads and the bond pads
+LAYOUT_ALLOW_parasitics = --allow STA-3366
 
 # Legal placement is judged at the end of detailed placement only
 LAYOUT_CHECKS_place = placement
