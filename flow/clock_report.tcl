@@ -17,12 +17,18 @@ foreach mode {func shift} {
     define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
 set_mode func
-read_spef $build_dir/final/trq_chip.spef
 set ::clock_tree_built 1
 read_modes
 
-# Write skew, insertion and the arrival at each SRAM clock pin in both modes
+# Read this corner's sign-off extraction into both modes, after the constraints
+set spef $::env(FINAL_PARASITICS)/[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $spef
+}
+
+# Write skew, insertion and the arrival at each SRAM clock pin in both modes, then the transmit output registers
 set summary [open $build_dir/final/clocks_$corner.txt w]
 report_clock_arrivals $summary
+report_transmit_arrivals $summary
 close $summary
 puts "clock report: wrote $build_dir/final/clocks_$corner.txt"

@@ -8,7 +8,7 @@ FINAL := $(FLOW_BUILD)/final
 
 .PHONY: flow-final flow-clock-tree flow-global-route flow-detail-route flow-eco flow-finish flow-gds clock-report
 
-flow-final: $(FINAL)/trq_chip.gds $(FINAL)/routed.png
+flow-final: $(FINAL)/trq_chip.gds $(FINAL)/routed.png $(FINAL)/timing.txt
 flow-clock-tree: $(FLOW_BUILD)/clock_tree/trq_chip.odb
 flow-global-route: $(FLOW_BUILD)/global_route/trq_chip.odb
 flow-detail-route: $(FLOW_BUILD)/detail_route/trq_chip.odb
@@ -32,11 +32,29 @@ $(FLOW_BUILD)/eco/trq_chip.odb: $(FLOW_BUILD)/detail_route/trq_chip.odb flow/eco
 	    --out $(FLOW_BUILD)/eco/signoff > $(LOGS)/eco_parasitics.log 2>&1 || tail -5 $(LOGS)/eco_parasitics.log
 	test -s $(FLOW_BUILD)/eco/signoff/parasitics/slow_1p08V_125C.spef
 	test -s $(FLOW_BUILD)/eco/signoff/parasitics/fast_1p32V_m40C.spef
-	ECO_PARASITICS=$(FLOW_BUILD)/eco/signoff/parasitics $(call layout,eco,$(LAYOUT_CHECKS_eco),$(LAYOUT_ALLOW_eco)) 2>&1 | tee $(LOGS)/eco.log
+	ECO_PARASITICS=$(FLOW_BUILD)/eco/signoff/parasitics $(call layout,eco,$(LAYOUT_CHECKS_eco),$(LAYOUT_ALLOW_parasitics)) 2>&1 | tee $(LOGS)/eco.log
 
-# Final database, DEF, netlist, parasitics and timing
+# Final database, DEF and netlists
 $(FINAL)/trq_chip.def: $(FLOW_BUILD)/eco/trq_chip.odb flow/finish.tcl $(CLOCK_FILES) $(SETTINGS)
 	$(call layout,finish,$(LAYOUT_CHECKS_finish)) 2>&1 | tee $(LOGS)/finish.log
+
+# Sign-off extraction of the final layout, a file for each corner
+# The final timing, the clock report and the hand-off views all read these files, so that they give the sign-off's
+# figures. The router's own extraction prices every metal of the stacked pad and bond pad pins apart, about 1.6 pF
+# on each port net, which made the transmit outputs read 1.1 ns late.
+FINAL_PARASITICS := $(FINAL)/signoff/parasitics
+FINAL_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FINAL_SPEFS := $(FINAL_SPEF_CORNERS:%=$(FINAL_PARASITICS)/%.spef)
+
+$(FINAL_SPEFS) &: $(FINAL)/trq_chip.def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D final=final --only parasitics \
+	    --out $(FINAL)/signoff > $(LOGS)/final_parasitics.log 2>&1 || tail -5 $(LOGS)/final_parasitics.log
+	for spef in $(FINAL_SPEFS); do test -s $$spef || { echo "final parasitics: $$spef is missing"; exit 1; }; done
+
+# Timing of both modes at the slow and the fast corner, and the port slacks
+$(FINAL)/timing.txt: $(FINAL)/trq_chip.def $(FINAL_SPEFS) flow/finish.tcl $(CLOCK_FILES) $(SETTINGS)
+	FINAL_PARASITICS=$(FINAL_PARASITICS) $(call layout,finish,,$(LAYOUT_ALLOW_parasitics)) 2>&1 | \
+	    tee $(LOGS)/final_timing.log
 
 $(FINAL)/routed.png: $(FINAL)/trq_chip.def flow/picture.tcl
 	$(call picture,$<,$@) 2>&1 | tee $(LOGS)/picture_routed.log
@@ -46,9 +64,10 @@ CLOCK_CORNERS := slow typ fast
 
 clock-report: $(CLOCK_CORNERS:%=$(FINAL)/clocks_%.txt)
 
-$(FINAL)/clocks_%.txt: $(FINAL)/trq_chip.def flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS) \
+$(FINAL)/clocks_%.txt: $(FINAL)/trq_chip.def $(FINAL_SPEFS) flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS) \
         constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
-	CORNER=$* $(call layout,clock_report) 2>&1 | tee $(LOGS)/clock_report_$*.log
+	CORNER=$* FINAL_PARASITICS=$(FINAL_PARASITICS) $(call layout,clock_report,,$(LAYOUT_ALLOW_parasitics)) 2>&1 | \
+	    tee $(LOGS)/clock_report_$*.log
 
 # Merge the cells' drawings into the routing
 $(FINAL)/trq_chip.merged.gds: $(FINAL)/trq_chip.def flow/gds.py

@@ -3,13 +3,42 @@
 source flow/settings.tcl
 source flow/stage_report.tcl
 set_thread_count 8
-file mkdir $build_dir/final
+set final_dir $build_dir/final
+file mkdir $final_dir
+read_kit_corners
+
+# Time the final layout with the sign-off extraction, once it has been made from the DEF below
+if {[info exists ::env(FINAL_PARASITICS)]} {
+    puts "finish: timing the final layout"
+    read_db $final_dir/trq_chip.odb
+    define_modes
+    set ::clock_tree_built 1
+    read_modes
+
+    # Read the parasitics after the constraints, so that the board loads reach the port nets
+    # The sign-off extraction holds no parasitics for the nets between a pad and its bond pad, which lie inside
+    # those two cells. The pad's views hold its own metal, and the bond pad adds about 0.08 pF to the board's 10 pF.
+    set parasitics $::env(FINAL_PARASITICS)
+    foreach mode {func shift} {
+        read_spef -corner ${mode}_slow $parasitics/slow_1p08V_125C.spef
+        read_spef -corner ${mode}_fast $parasitics/fast_1p32V_m40C.spef
+    }
+
+    # Write the stage reports, the port slacks and the hold buffer share
+    report_design_area
+    write_stage_reports $final_dir
+    set summary [open $final_dir/ports.txt w]
+    report_port_slacks $summary
+    close $summary
+    set summary [open $final_dir/hold_cells.txt w]
+    report_hold_share [lmap stage {clock_tree global_route} { file join $build_dir $stage }] $summary
+    close $summary
+    puts "finish: wrote the timing reports in $final_dir"
+    return
+}
 
 puts "finish: reading the routed design"
-read_kit_corners
 read_db $build_dir/eco/trq_chip.odb
-define_modes
-set_wire_values
 set block [ord::get_db_block]
 
 # Draw each signal port on the bond pad's Metal5 plate
@@ -35,9 +64,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "finish: drew $moved signal port shapes on Metal5"
 
-# Write the layout before extraction, which drops the router's patches
-write_db $build_dir/final/trq_chip.odb
-write_def $build_dir/final/trq_chip.def
+# Write the layout
+write_db $final_dir/trq_chip.odb
+write_def $final_dir/trq_chip.def
 
 # Write the netlist without the cells that hold no logic
 set physical_only {}
@@ -47,18 +76,9 @@ foreach inst [$block getInsts] {
         dict set physical_only [$master getName] 1
     }
 }
-write_verilog -remove_cells [dict keys $physical_only] $build_dir/final/trq_chip.v
+write_verilog -remove_cells [dict keys $physical_only] $final_dir/trq_chip.v
 puts "finish: wrote the netlist without [join [dict keys $physical_only] {, }]"
 
-# Extract the routed wires and time both modes at both corners
-puts "finish: extracting"
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-write_spef $build_dir/final/trq_chip.spef
-set ::clock_tree_built 1
-read_modes
-report_design_area
-write_stage_reports $build_dir/final
-set summary [open $build_dir/final/hold_cells.txt w]
-report_hold_share [lmap stage {clock_tree global_route} { file join $build_dir $stage }] $summary
-close $summary
-puts "finish: wrote $build_dir/final"
+# Write the netlist for LVS, with every cell and the supply connections
+write_verilog -include_pwr_gnd $final_dir/trq_chip.lvs.v
+puts "finish: wrote $final_dir"

@@ -3,16 +3,20 @@
 HANDOFF ?= $(FLOW_BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF)/run
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FILES := $(addprefix $(HANDOFF)/trq_chip,.gds .v .lef $(HANDOFF_CORNERS:%=_%.lib) .spef .func.sdc .shift.sdc)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/trq_chip,.gds .v .lvs.v .lef $(HANDOFF_CORNERS:%=_%.lib) \
+                 $(HANDOFF_CORNERS:%=_%.spef) .func.sdc .shift.sdc)
+corner_name.slow := slow_1p08V_125C
+corner_name.typ := typ_1p20V_25C
+corner_name.fast := fast_1p32V_m40C
 
 # An existing final view is named by its absolute path, which no rule makes, so that make takes it as it
 # stands and does not rebuild the layout after a later change of the flow's scripts. A missing one is built.
 final_view = $(if $(wildcard $(FINAL)/$(1)),$(abspath $(FINAL)/$(1)),$(FINAL)/$(1))
 
-# The finishing stage writes the database, the netlist and the parasitics beside the DEF
-$(FINAL)/trq_chip.odb $(FINAL)/trq_chip.v $(FINAL)/trq_chip.spef: $(FINAL)/trq_chip.def ;
+# The finishing stage writes the database and both netlists beside the DEF
+$(FINAL)/trq_chip.odb $(FINAL)/trq_chip.v $(FINAL)/trq_chip.lvs.v: $(FINAL)/trq_chip.def ;
 
-# Layout and netlist
+# Layout and netlists
 $(HANDOFF)/trq_chip.gds: $(call final_view,trq_chip.gds)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -21,10 +25,15 @@ $(HANDOFF)/trq_chip.v: $(call final_view,trq_chip.v)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Parasitics of the flow's one extraction, which serve every corner
-$(HANDOFF)/trq_chip.spef: $(call final_view,trq_chip.spef)
+$(HANDOFF)/trq_chip.lvs.v: $(call final_view,trq_chip.lvs.v)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Parasitics of the sign-off extraction, a file for each corner
+$(HANDOFF_CORNERS:%=$(HANDOFF)/trq_chip_%.spef) &: \
+        $(foreach corner,$(HANDOFF_CORNERS),$(call final_view,signoff/parasitics/$(corner_name.$(corner)).spef))
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(FINAL)/signoff/parasitics/$(corner_name.$(corner)).spef $(HANDOFF)/trq_chip_$(corner).spef;)
 
 # Constraints of both modes
 $(HANDOFF)/trq_chip.%.sdc: constraints/trq_chip.%.sdc
@@ -47,24 +56,64 @@ $(HANDOFF_WORK)/trq_chip.func.model.sdc: constraints/trq_chip.func.sdc flow/hand
 	    $< > $@
 
 # Timing model of each corner, one corner a session
-$(HANDOFF)/trq_chip_%.lib: $(call final_view,trq_chip.odb) $(call final_view,trq_chip.spef) \
+$(HANDOFF)/trq_chip_%.lib: $(call final_view,trq_chip.odb) $(HANDOFF)/trq_chip_%.spef \
         $(HANDOFF_WORK)/trq_chip.func.model.sdc flow/handoff.tcl $(SETTINGS)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_WORK)/trq_chip.func.model.sdc $(call layout,handoff) 2>&1 | \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_WORK)/trq_chip.func.model.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/trq_chip_$*.spef $(call layout,handoff,,$(LAYOUT_ALLOW_parasitics)) 2>&1 | \
 	    tee $(HANDOFF_WORK)/timing_$*.log
 
-# List of the views with their sizes
+# List of the views with their corner, source, commit and checksum
 handoff_text.trq_chip.gds := layout with seal ring and fill
 handoff_text.trq_chip.v := flat netlist without physical-only cells
-handoff_text.trq_chip.lef := abstract, every port on its bond pads and every used layer blocked
-handoff_text.trq_chip_slow.lib := timing model, functional mode, slow corner (1.08 V, 125 C)
-handoff_text.trq_chip_typ.lib := timing model, functional mode, typical corner (1.20 V, 25 C)
-handoff_text.trq_chip_fast.lib := timing model, functional mode, fast corner (1.32 V, -40 C)
-handoff_text.trq_chip.spef := parasitics of the one extraction, for every corner
+handoff_text.trq_chip.lvs.v := flat netlist with every cell and the supplies, for LVS
+handoff_text.trq_chip.lef := abstract, every port on its bond pad and every used layer blocked
+handoff_text.trq_chip_slow.lib := timing model, functional mode
+handoff_text.trq_chip_typ.lib := timing model, functional mode
+handoff_text.trq_chip_fast.lib := timing model, functional mode
+handoff_text.trq_chip_slow.spef := parasitics of the sign-off extraction
+handoff_text.trq_chip_typ.spef := parasitics of the sign-off extraction
+handoff_text.trq_chip_fast.spef := parasitics of the sign-off extraction
 handoff_text.trq_chip.func.sdc := constraints of the functional mode
 handoff_text.trq_chip.shift.sdc := constraints of the scan shift mode
+handoff_corner = $(or $(strip $(foreach corner,$(HANDOFF_CORNERS),$(if $(findstring _$(corner).,$(1)),$(corner_name.$(corner))))),all)
 
 $(HANDOFF)/handoff.txt: $(HANDOFF_FILES)
-	{ echo "trq_chip hand-off views, from $(FINAL)"; echo; \
-	  $(foreach file,$^,printf '%-20s %11d bytes  %s\n' $(notdir $(file)) $$(stat -c %s $(file)) '$(handoff_text.$(notdir $(file)))';) \
+	commit=$$(git rev-parse HEAD) && \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-dirty; fi && \
+	{ echo "trq_chip hand-off views"; echo; \
+	  echo "layout  $(abspath $(FINAL))"; echo "commit  $$commit"; echo; \
+	  printf '%-22s %-16s %-64s  %s\n' view corner sha256 content; \
+	  $(foreach file,$^,printf '%-22s %-16s %-64s  %s\n' $(notdir $(file)) $(call handoff_corner,$(notdir $(file))) \
+	      $$(sha256sum $(file) | cut -d ' ' -f 1) '$(handoff_text.$(notdir $(file)))';) \
 	} > $@
 	cat $@
+
+# Sign-off timing of the final layout, whose figures the views must give again when read back
+SIGNOFF_REPORT ?= $(HANDOFF_WORK)/signoff/report.json
+
+$(HANDOFF_WORK)/signoff/report.json: $(call final_view,trq_chip.def) $(SIGNOFF_CONFIG)
+	@mkdir -p $(HANDOFF_WORK)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only parasitics,timing -j 8 --out $(HANDOFF_WORK)/signoff \
+	    > $(HANDOFF_WORK)/signoff.log 2>&1 || tail -5 $(HANDOFF_WORK)/signoff.log
+	test -s $@
+
+.PHONY: handoff-readback handoff-readback-fault
+
+# Read every view back: timing in the static timer against the sign-off, the abstract and the layout in KLayout
+handoff-readback: $(HANDOFF)/handoff.txt $(SIGNOFF_REPORT)
+	python3 scripts/handoff_readback.py $(HANDOFF) $(SIGNOFF_REPORT) $(FINAL)/trq_chip.def --work $(HANDOFF_WORK)/readback \
+	    2>&1 | tee $(HANDOFF_WORK)/readback.log
+
+# Show that the read-back fails with the fast corner's parasitics read at the slow corner
+READBACK_FAULT := $(HANDOFF_WORK)/readback_fault
+
+handoff-readback-fault: $(HANDOFF)/handoff.txt $(SIGNOFF_REPORT)
+	rm -rf $(READBACK_FAULT) && mkdir -p $(READBACK_FAULT)
+	@if python3 scripts/handoff_readback.py $(HANDOFF) $(SIGNOFF_REPORT) $(FINAL)/trq_chip.def --timing-only \
+	    --only func_slow --spef slow=$(HANDOFF)/trq_chip_fast.spef --work $(READBACK_FAULT) > $(READBACK_FAULT)/check.log 2>&1; then \
+	  echo "readback: passed the fast corner's parasitics at the slow corner"; exit 1; \
+	elif ! grep -q "FAIL func slow setup" $(READBACK_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(READBACK_FAULT)/check.log; echo "readback: failed, but not on the slow corner's setup slack"; exit 1; \
+	else \
+	  grep "FAIL" $(READBACK_FAULT)/check.log; echo "readback: failed on the fast corner's parasitics, as it must"; \
+	fi

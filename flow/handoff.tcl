@@ -27,14 +27,12 @@ if {$view eq "abstract"} {
     set_mode func
     define_scene func_$corner -mode func -liberty $libs
 
-    # Read the flow's one extraction at every corner
-    # The platform's rules hold a single model. The kit also has minimum, nominal and maximum rule sets, but their
-    # nominal set gives twice the platform's wire capacitance, so they are not used.
-    read_spef $build_dir/final/trq_chip.spef
-
     # Read the constraints behind the built tree, which propagates the clocks, or the model leaves out the insertion
     set ::clock_tree_built 1
     read_sdc -mode func $::env(HANDOFF_SDC)
+
+    # Read this corner's sign-off extraction after the constraints, so that the board loads reach the port nets
+    read_spef -corner func_$corner $::env(HANDOFF_SPEF)
 
     # Write the timing model of the functional mode
     set model $handoff_dir/trq_chip_$corner.lib

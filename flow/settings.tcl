@@ -7,6 +7,8 @@ set shift_sdc constraints/trq_chip.shift.sdc
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Time the standard cells with the flow platform's views, which the sign-off reads too
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lefs [list \
     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -15,17 +17,17 @@ set cell_lefs [list \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef]
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set typ_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
@@ -96,7 +98,6 @@ set metal2_adjustment 0.65
 set metal3_adjustment 0.5
 set upper_adjustment 0.15
 set antenna_margin 10
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Power grid

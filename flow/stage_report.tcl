@@ -17,6 +17,16 @@ proc scene_names {} {
     lmap scene [sta::scenes] { $scene name }
 }
 
+# Arrival of a clock at its pad's input and output in one scene
+proc clock_pad_arrivals {clock scene} {
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set pad_input [lindex [lmap pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        expr {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+    }] 0]
+    set pad [get_cells -of_objects $pad_input]
+    list [sink_arrival $pad_input $clock $scene] [sink_arrival [get_pins -of_objects $pad -filter "direction == output"] $clock $scene]
+}
+
 # Print skew and insertion of each clock over its flops and SRAM clock pins, in every scene.
 # Insertion counts from the clock pin of the chip, leaving out the board's driver into the bond pad;
 # "after the pad" leaves out the pad cell too.
@@ -24,13 +34,7 @@ proc report_clock_arrivals {file} {
     foreach scene [scene_names] {
         set_scene $scene
         foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-            set port [lindex [get_property [get_clocks $clock] sources] 0]
-            set pad_input [lindex [lmap pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-                expr {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
-            }] 0]
-            set pad [get_cells -of_objects $pad_input]
-            set port_time [sink_arrival $pad_input $clock $scene]
-            set pad_time [sink_arrival [get_pins -of_objects $pad -filter "direction == output"] $clock $scene]
+            lassign [clock_pad_arrivals $clock $scene] port_time pad_time
             set flops {}
             set macros {}
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -57,6 +61,97 @@ proc report_clock_arrivals {file} {
                 puts "clocks: $line"
                 puts $file $line
             }
+        }
+    }
+    set_mode func
+}
+
+# Transmit output registers: the flop behind each transmit data pad and tx_valid's, through the buffers that
+# timing repair may have put in front of the pad
+proc transmit_flops {} {
+    set block [ord::get_db_block]
+    set ports [list tx_valid]
+    for {set k 0} {$k < 24} {incr k} { lappend ports "tx_data\[$k\]" }
+    set flops {}
+    foreach port $ports {
+        set pad_iterm ""
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { set pad_iterm [$inst findITerm c2p] }
+        }
+        if {$pad_iterm eq ""} { error "stage report: $port has no pad" }
+        set net [$pad_iterm getNet]
+        set flop ""
+        while {$flop eq ""} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "stage report: [$net getName] before $port has no driver" }
+            if {[$driver findITerm CLK] ne "NULL"} {
+                set flop $driver
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm A] getNet]
+            } else {
+                error "stage report: $port is driven through [$driver getName], which is no buffer"
+            }
+        }
+        lappend flops [list $port [$flop getName]]
+    }
+    return $flops
+}
+
+# Print the clock arrival range, skew and mean insertion of the transmit output registers, in every scene
+proc report_transmit_arrivals {file} {
+    set pins [lmap item [transmit_flops] { get_pins "[lindex $item 1]/CLK" }]
+    foreach scene [scene_names] {
+        set_scene $scene
+        set found ""
+        foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+            set times [lmap pin $pins { sink_arrival $pin $clock $scene }]
+            if {"" ni $times} {
+                set found $clock
+                break
+            }
+        }
+        if {$found eq ""} { error "stage report: no clock reaches every transmit output register in $scene" }
+        set port_time [lindex [clock_pad_arrivals $found $scene] 0]
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set line [format "%-10s %-8s tx output registers %2d %6.3f .. %6.3f  skew %6.3f  mean insertion %6.3f" \
+            $scene $found [llength $times] $first $last [expr {$last - $first}] [expr {$mean - $port_time}]]
+        puts "clocks: $line"
+        puts $file $line
+    }
+    set_mode func
+}
+
+# Print the worst setup and hold slack of the paths from each input and to each output, in every scene
+proc report_port_slacks {file} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lappend ports [list [$bterm getName] [string tolower [$bterm getIoType]]]
+    }
+    foreach scene [scene_names] {
+        set_scene $scene
+        set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+        foreach item [lsort -index 0 $ports] {
+            lassign $item name direction
+            if {$name in $clock_ports} continue
+            set side [expr {$direction eq "input" ? "-from" : "-to"}]
+            set slacks {}
+            foreach kind {max min} {
+                set paths [find_timing_paths -scenes $scene -path_delay $kind $side [get_ports $name]]
+                if {[llength $paths]} {
+                    lappend slacks [format %8.3f [get_property [lindex $paths 0] slack]]
+                } else {
+                    lappend slacks [format %8s none]
+                }
+            }
+            set line [format "%-10s %-16s %-6s setup %s  hold %s" $scene $name $direction {*}$slacks]
+            puts $file $line
         }
     }
     set_mode func

@@ -12,6 +12,8 @@ HOLD_SHARE_LIMIT_PCT = 8.0
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 CLOCKS = {"func": ("core_clk", "rx_clk", "tx_clk", "spi_sclk"), "shift": ("core_clk",)}
+TRANSMIT_CLOCKS = {"func": "tx_clk", "shift": "core_clk"}
+TRANSMIT_REGISTERS = 25
 
 SUMMARY = re.compile(
     r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+flops\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+(?P<last>-?[\d.]+)"
@@ -20,6 +22,9 @@ SUMMARY = re.compile(
 MACRO_PIN = re.compile(
     r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<pin>\S+/[AB]_CLK)\s+(?P<arrival>-?[\d.]+)"
     r"\s+(?P<offset>[+-][\d.]+) from the flops' mean$")
+TRANSMIT = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+tx output registers\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+"
+    r"(?P<last>-?[\d.]+)\s+skew\s+(?P<skew>-?[\d.]+)\s+mean insertion\s+(?P<insertion>-?[\d.]+)$")
 HOLD_SHARE = re.compile(r"^hold buffers (?P<count>\d+), (?P<area>[\d.]+) um2 of (?P<cells>[\d.]+) um2 standard cells, "
                         r"(?P<share>[\d.]+)%$")
 MACRO = re.compile(r"^- (\S+) (RM_IHPSG13_(1P|2P)_\S+)")
@@ -63,6 +68,7 @@ else:
 # Read each corner's arrivals
 summaries = {}
 arrivals = {}
+transmit = {}
 for corner in CORNERS:
     path = final / f"clocks_{corner}.txt"
     if not path.is_file():
@@ -74,7 +80,8 @@ for corner in CORNERS:
             continue
         summary = SUMMARY.match(line)
         pin = MACRO_PIN.match(line)
-        row = summary or pin
+        registers = TRANSMIT.match(line)
+        row = summary or pin or registers
         if not row:
             fail(f"{path}:{number} cannot be read: {line}")
             continue
@@ -84,6 +91,8 @@ for corner in CORNERS:
         key = (row["mode"], corner, row["clock"])
         if summary:
             summaries[key] = summary.groupdict()
+        elif registers:
+            transmit[(row["mode"], corner)] = registers.groupdict()
         else:
             arrivals.setdefault((row["mode"], corner), {})[pin["pin"]] = (row["clock"], float(pin["arrival"]),
                                                                           float(pin["offset"]))
@@ -102,6 +111,20 @@ for mode in MODES:
                   f"and {row['pins']} SRAM pins, limit {SKEW_LIMIT_NS} ns")
             check(insertion <= INSERTION_LIMIT_NS, f"{mode} {corner} {clock}: insertion {insertion:.3f} ns from the "
                   f"clock pad, limit {INSERTION_LIMIT_NS} ns")
+
+# Skew over the transmit output registers in every mode and corner
+for mode in MODES:
+    for corner in CORNERS:
+        row = transmit.get((mode, corner))
+        if row is None:
+            fail(f"{mode} {corner}: no transmit output register line")
+            continue
+        check(row["clock"] == TRANSMIT_CLOCKS[mode] and int(row["flops"]) == TRANSMIT_REGISTERS,
+              f"{mode} {corner}: {row['flops']} transmit output registers on {row['clock']}, expected "
+              f"{TRANSMIT_REGISTERS} on {TRANSMIT_CLOCKS[mode]}")
+        skew = float(row["skew"])
+        check(skew < SKEW_LIMIT_NS, f"{mode} {corner}: transmit output registers' skew {skew:.3f} ns, "
+              f"limit under {SKEW_LIMIT_NS} ns")
 
 # Every SRAM clock pin reached in every mode and corner
 for mode in MODES:
@@ -145,6 +168,15 @@ with open(report_file, "w") as report:
                 if row:
                     report.write(f"{mode:<6} {corner:<5} {clock:<9} {row['flops']:>5} {row['pins']:>9} "
                                  f"{float(row['skew']):6.3f} {float(row['insertion']):9.3f}\n")
+    report.write("\nTransmit output registers, the flops that drive tx_data and tx_valid\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'flops':>5} {'first':>6} {'last':>6} {'skew':>6} "
+                 f"{'mean insertion':>14}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            row = transmit.get((mode, corner))
+            if row:
+                report.write(f"{mode:<6} {corner:<5} {row['clock']:<9} {row['flops']:>5} {float(row['first']):6.3f} "
+                             f"{float(row['last']):6.3f} {float(row['skew']):6.3f} {float(row['insertion']):14.3f}\n")
     report.write("\nArrival at every SRAM clock pin\n\n")
     report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'pin':<52} {'arrival':>7} {'to mean':>7}\n")
     for mode in MODES:
