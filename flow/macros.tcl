@@ -41,6 +41,7 @@ set lane_gap [expr {$free_height * $lane_share}]
 set lower_y [snap_y [expr {$input_y + $fifo_height + $lower_gap}]]
 set upper_y [snap_y [expr {$lower_y + $bank_height + $lane_gap}]]
 set west_x [snap_x [expr {$core_x0 + $io_band}]]
+set east_x [expr {$core_x0 + $site_width * floor(($core_x1 - $io_band - $fifo_width - $core_x0) / $site_width + 1e-6)}]
 
 # Spread the lanes so that the east strip is one channel wide
 set span [expr {$core_x1 - $io_band - $west_x}]
@@ -52,9 +53,10 @@ if {$lower_gap < $macro_channel || $lanes_east > $core_x1 - $io_band} {
     error "macros: the core is too small for $lanes lanes of banks"
 }
 
-# Place the FIFO SRAMs with their pins toward the logic between them
+# Place the input FIFO SRAM at the south-west by the receive pads and the output FIFO SRAM at the north-east by
+# the transmit pads, each with its pins toward the lanes
 place_macro -macro_name [$input_fifo getName] -location [list $west_x $input_y] -orientation MX -exact
-place_macro -macro_name [$output_fifo getName] -location [list $west_x $output_y] -orientation R0 -exact
+place_macro -macro_name [$output_fifo getName] -location [list $east_x $output_y] -orientation R0 -exact
 
 # Place each lane's banks one above the other, pins facing the lane between them
 foreach bank $banks {
