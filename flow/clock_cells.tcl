@@ -194,3 +194,106 @@ proc drive_pin_at {pin clock nets target prefix} {
     }
     return $arrival
 }
+
+# New buffer between a net and the given pins, centred on a point in microns and fixed there
+proc fixed_buffer {master prefix point source pins} {
+    set cell [drive_pins $master $prefix $point $source $pins CLOCK]
+    set master [$cell getMaster]
+    lassign $point x y
+    place_fixed $cell [expr {$x - [$master getWidth] / 2.0 / $::dbu}] [expr {$y - [$master getHeight] / 2.0 / $::dbu}]
+    return $cell
+}
+
+# Branch of the transmit output registers: a leaf buffer for every few registers along each edge, a buffer
+# for each edge in the middle of its leaves, and a root buffer as far from the two edge buffers by wire, at
+# the place nearest the mux. Sets ::port_pins to each edge's register clock pins.
+proc build_port_branch {source pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x1 [expr {[$core xMax] / double($::dbu)}]
+    set y1 [expr {[$core yMax] / double($::dbu)}]
+    set sides {}
+    foreach pin $pins {
+        lassign [pin_point $pin] x y
+        if {$x1 - $x < $y1 - $y} {
+            dict lappend sides east [list $y $pin]
+        } else {
+            dict lappend sides north [list $x $pin]
+        }
+    }
+    if {[lsort [dict keys $sides]] ne {east north}} { error "clock tree: transmit output registers on [dict keys $sides], not east and north" }
+    set buffers {}
+    set heads {}
+    set ::port_pins {}
+    dict for {side items} $sides {
+        set items [lsort -real -index 0 $items]
+        dict set ::port_pins $side [lmap item $items { lindex $item 1 }]
+        set leaves {}
+        for {set first 0} {$first < [llength $items]} {incr first $::port_leaf_size} {
+            set group [lrange $items $first [expr {$first + $::port_leaf_size - 1}]]
+            set along [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+            set point [expr {$side eq "east" ? [list [expr {$x1 - $::port_leaf_depth}] $along] : [list $along [expr {$y1 - $::port_leaf_depth}]]}]
+            set leaf [fixed_buffer $::port_leaf_buffer tx_port_leaf $point $source [lmap item $group { lindex $item 1 }]]
+            lappend leaves [list $along [$leaf findITerm A]]
+            lappend buffers $leaf
+        }
+        set along [expr {([lindex $leaves 0 0] + [lindex $leaves end 0]) / 2.0}]
+        set point [expr {$side eq "east" ? [list [expr {$x1 - $::port_side_depth}] $along] : [list $along [expr {$y1 - $::port_side_depth}]]}]
+        set head [fixed_buffer $::port_trunk_buffer tx_port_$side $point $source [lmap leaf $leaves { lindex $leaf 1 }]]
+        dict set heads $side $point
+        lappend buffers $head
+    }
+
+    # Root on the points as far from both edge buffers, where the one nearest the mux lies on the east buffer's
+    # axis or the north buffer's
+    lassign [dict get $heads east] east_x east_y
+    lassign [dict get $heads north] north_x north_y
+    lassign [pin_point [driver_pin $source]] mux_x mux_y
+    set root_x [expr {min($east_x, $mux_x)}]
+    set root_y [expr {(2.0 * $root_x - $north_x - $east_x + $north_y + $east_y) / 2.0}]
+    set root_y [expr {min(max($root_y, $east_y), $north_y)}]
+    set loads [lmap buffer $buffers { expr {[[$buffer findITerm A] getNet] eq $source ? [$buffer findITerm A] : [continue]} }]
+    lappend buffers [fixed_buffer $::port_trunk_buffer tx_port_root [list $root_x $root_y] $source $loads]
+    return $buffers
+}
+
+# Delay cell ahead of a fixed buffer, fixed a little further along the same row, on the side away from the
+# macros' keep-outs
+proc delay_ahead {buffer gap step} {
+    set master [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.25 ? "sg13g2_dlygate4sd1_1" : ($gap > 0.15 ? "sg13g2_buf_2" : "sg13g2_buf_4"))}]
+    set input [$buffer findITerm A]
+    lassign [pin_point $input] x y
+    set block [ord::get_db_block]
+    foreach direction {-1 1} {
+        set point [list [expr {$x + $direction * 12.0 * $step}] $y]
+        set free 1
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            set px [expr {round([lindex $point 0] * $::dbu)}]
+            set py [expr {round($y * $::dbu)}]
+            set margin [expr {round(10.0 * $::dbu)}]
+            if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+                set free 0
+            }
+        }
+        if {$free} break
+    }
+    fixed_buffer $master tx_port_delay $point [$input getNet] [list $input]
+}
+
+# Transmit output registers' branch as built: its root, each edge's buffer and the registers on each edge
+proc port_branch {} {
+    set block [ord::get_db_block]
+    set branch {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^tx_port_(root|east|north)_\d+$} [$inst getName] -> part]} { dict set branch $part $inst }
+    }
+    foreach item [transmit_registers] {
+        set flop [lindex $item 0]
+        set pad_box [[lindex $item 1] getBBox]
+        set side [expr {[$pad_box xMin] >= [[$block getCoreArea] xMax] ? "pins_east" : "pins_north"}]
+        dict lappend branch $side [timer_pin [$flop findITerm CLK]]
+    }
+    return $branch
+}
+

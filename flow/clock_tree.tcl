@@ -28,6 +28,10 @@ foreach tree {rx tx spi} {
     dict set mux_inputs $tree [$mux findITerm A1]
 }
 
+# Lift the transmit output registers' dont-touch while their scan enable and clock pins move
+set port_flops [lmap item [transmit_registers] { lindex $item 0 }]
+foreach flop $port_flops { $flop setDoNotTouch 0 }
+
 # Rebuild the scan enable tree
 # Placement left scan_en as strings of up to 25 buffers and inverters. Take out all of them, after checking
 # that every load takes scan_en upright.
@@ -105,13 +109,20 @@ set tree_nets [list [$core_root getName] [[dict get $mux_roots rx] getName] [[di
 puts "clock tree: building the core, receive and SPI trees"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer {*}$tree_options
 
-# Build the transmit tree by hand
-# The output registers line 1.6 mm of the east edge and 1.1 mm of the north edge. A tree that groups them by
-# place reaches them in three levels, where the tree builder's balanced tree took seven and 1.8 ns.
+# Build the transmit output registers' branch at fixed places
+# Their window at the pads is about 0.2 ns wide, so the branch is laid out by rule from the
+# fixed registers and the fixed mux, apart from the rest of the transmit tree, and no change elsewhere moves it.
 set tx_root [dict get $mux_roots tx]
+set port_clocks [lmap flop $port_flops { $flop findITerm CLK }]
+set port_buffers [build_port_branch $tx_root $port_clocks]
+puts "clock tree: the transmit output registers hang on [llength $port_buffers] fixed buffers"
+
+# Build the rest of the transmit tree by hand
+# Its registers lie round the output FIFO at the north-east. A tree that groups them by place reaches them in
+# three levels, where the tree builder's balanced tree took seven and 1.8 ns.
 set tx_loads {}
 foreach iterm [$tx_root getITerms] {
-    if {![$iterm isOutputSignal]} { lappend tx_loads $iterm }
+    if {![$iterm isOutputSignal] && [$iterm getInst] ni $port_buffers} { lappend tx_loads $iterm }
 }
 set tx_buffers [build_buffer_tree tx_clock $tx_root $tx_loads sg13g2_buf_16 CLOCK]
 
@@ -120,6 +131,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "clock tree: tx_clk reaches [llength $tx_loads] registers through [llength $tx_buffers] buffers"
+
+foreach inst [concat $port_flops $port_buffers] { $inst setDoNotTouch 1 }
+foreach pin $port_clocks {
+    set timer [timer_pin $pin]
+    puts [format "clock tree: %-40s tx_clk at %.3f ns" [get_full_name $timer] [sink_arrival $timer tx_clk func_slow]]
+}
 
 # Start the test clock on its own buffer beside the core clock pad, ahead of the core tree
 set core_loads [lmap iterm [$core_root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
@@ -169,7 +186,8 @@ foreach item $macro_clocks {
     set meeting [meeting_clock_pins $macro $port]
     set flops [mean_arrival $meeting $clock]
     set target [expr {$flops - $macro_clock_lead}]
-    set arrival [drive_pin_at $iterm $clock [tree_nets $root] $target macro_clock]
+    set taps [lsearch -all -inline -not -glob [lmap net [tree_nets $root] { $net getName }] tx_port_*]
+    set arrival [drive_pin_at $iterm $clock [lmap name $taps { $block findNet $name }] $target macro_clock]
     puts [format "clock tree: %-45s %s  %3d flops meet it at %.3f ns, pin at %.3f ns" \
         [$macro getName] ${port}_CLK [llength $meeting] $flops $arrival]
 }

@@ -15,9 +15,10 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Time the routes with the sign-off extraction of this layout, a file for each corner
-# The router's own extraction prices the pin shapes of the nets between the pads and the bond pads, so its port
-# timing differs from the sign-off's by up to 0.08 ns; with these files it lies within 0.03 ns.
+# Time the routes with the sign-off extraction of this layout, a file for each corner, as the final timing does
+# The router's own extraction prices every metal of the stacked pad and bond pad pins apart, about 1.6 pF on
+# each port net, where the pad cells' views already hold the pad's own metal. With these files the port slacks
+# lie within 0.05 ns of the sign-off's, which times with the platform's older standard cell views.
 set ::clock_tree_built 1
 read_modes
 set parasitics $::env(ECO_PARASITICS)
@@ -80,6 +81,7 @@ foreach port [lsort [lmap term [$block getBTerms] { expr {[$term getIoType] eq "
         set best {}
         set best_score [expr {min($setup, $hold)}]
         foreach inst [data_path $port] {
+            if {[$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
             foreach size [sizes $master] {
                 if {$size eq $master} continue

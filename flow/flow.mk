@@ -77,3 +77,13 @@ flow-check-fault: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
 	else \
 	  grep -m 1 "check: FAIL" $(FLOW_BUILD)/scan_stitch/turned.log; echo "floorplan check: failed on the turned SRAM, as it must"; \
 	fi
+	perl -pe 's/FIXED \( (\d+) (\d+) \)/"FIXED ( $$1 " . ($$2 + 7560) . " )"/e if /^ +- u_core\.u_tx\.tx_data\\\[5\\\]\S* /' \
+	    $(FLOW_BUILD)/scan_stitch/trq_chip.def > $(FLOW_BUILD)/scan_stitch/moved.def
+	test $$(diff $(FLOW_BUILD)/scan_stitch/trq_chip.def $(FLOW_BUILD)/scan_stitch/moved.def | grep -c '^>') -eq 1
+	@if $(call floorplan_check,$(FLOW_BUILD)/scan_stitch/moved.def) > $(FLOW_BUILD)/scan_stitch/moved.log 2>&1; then \
+	  echo "floorplan check: passed a moved transmit output register"; exit 1; \
+	elif ! grep -q "output register of tx_data_5, is .* off its pad's axis" $(FLOW_BUILD)/scan_stitch/moved.log; then \
+	  grep -m 3 "check: FAIL" $(FLOW_BUILD)/scan_stitch/moved.log; echo "floorplan check: failed, but not on the moved register"; exit 1; \
+	else \
+	  grep "check: FAIL" $(FLOW_BUILD)/scan_stitch/moved.log; echo "floorplan check: failed on the moved transmit output register, as it must"; \
+	fi

@@ -14,6 +14,7 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Time on the placement, so that the router knows the clock nets and the critical ones
 estimate_parasitics -placement
@@ -43,6 +44,39 @@ check_antennas -report_file $build_dir/global_route/antennas.rpt
 # Time on the routes
 estimate_parasitics -global_routing
 read_modes
+
+# Level the transmit output registers' branch on the routes, then delay it to its target
+# The registers' window at the pads is about 0.2 ns wide, and the branch's trunks read up to 0.1 ns later on
+# the routes than on the placement. The north edge's branch, which runs above the output FIFO, reads a
+# further 0.08 ns later once extracted, so it is levelled that much early.
+source flow/clock_cells.tcl
+set new_cells [llength [$block getInsts]]
+set branch [port_branch]
+set port_pins [concat [dict get $branch pins_east] [dict get $branch pins_north]]
+for {set step 1} {$step <= 6} {incr step} {
+    set east [mean_arrival [dict get $branch pins_east] tx_clk]
+    set north [expr {[mean_arrival [dict get $branch pins_north] tx_clk] + $port_north_offset}]
+    set mean [expr {($east * [llength [dict get $branch pins_east]] + $north * [llength [dict get $branch pins_north]]) / [llength $port_pins]}]
+    puts [format "global route: transmit output registers at %.3f ns, east edge %.3f ns, north edge %.3f ns with its offset" $mean $east $north]
+    if {abs($east - $north) >= $port_level_limit} {
+        set buffer [dict get $branch [expr {$east < $north ? "east" : "north"}]]
+        set gap [expr {abs($east - $north)}]
+    } elseif {$mean < $port_clock_target - $port_level_limit} {
+        set buffer [dict get $branch root]
+        set gap [expr {$port_clock_target - $mean}]
+    } else {
+        break
+    }
+    global_route -start_incremental
+    $buffer setDoNotTouch 0
+    set cell [delay_ahead $buffer $gap $step]
+    foreach inst [list $buffer $cell] { $inst setDoNotTouch 1 }
+    puts "global route: [[$cell getMaster] getName] ahead of [$buffer getName]"
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+global_connect
 
 # Repair the hold misses that the routes bring
 puts "global route: repairing hold"

@@ -85,6 +85,10 @@ set ring_space 30.0
 set site_width 0.48
 set row_height 3.78
 set io_band 100.0
+set port_register_depth 15.0
+set port_buffer_depth 2.0
+set port_buffer sg13g2_buf_8
+set port_inner_buffer sg13g2_buf_2
 set macro_halo 20.0
 set macro_channel 70.0
 set lane_share 0.4
@@ -124,6 +128,18 @@ set macro_clock_lead 0.3
 set macro_hold_margin 0.1
 set hold_margin 0.03
 set scan_enable_buffer sg13g2_buf_8
+
+# Transmit output registers' clock branch
+# The target on the routes at the slow corner centres the registers between the 13 ns setup budget and the
+# 2 ns hold at their pads, with no cell but the pad buffer after them.
+set port_leaf_size 4
+set port_leaf_depth 40.0
+set port_side_depth 70.0
+set port_leaf_buffer sg13g2_buf_8
+set port_trunk_buffer sg13g2_buf_16
+set port_clock_target 1.32
+set port_level_limit 0.07
+set port_north_offset 0.08
 
 # Timing ECO
 set eco_port_margin 0.03

@@ -69,7 +69,9 @@ foreach macro $macros {
         }
     } elseif {[regexp {u_outfifo_ram\W+u_macro$} $name]} {
         set wanted R0
-        if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} { fail "$name is not in the north half" }
+        if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax] || [$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+            fail "$name is not at the north-east"
+        }
     } elseif {[llength [set lane [lane_of $macro]]]} {
         set wanted [expr {[lindex $lane 1] == 0 ? "MX" : "R0"}]
         dict lappend bank_x [lindex $lane 0] [list [lindex $lane 1] [$box xMin] [$box yMin]]
@@ -261,6 +263,66 @@ foreach inst $cells {
 if {[llength $lengths] == $scan_chains} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     if {$spread > 2} { fail "chain lengths differ by $spread" } else { pass "$scan_chains chains hold all $flops scan flops, lengths within $spread" }
+}
+
+# Transmit output registers and the transmit clock mux fixed at their depth beside their pads
+proc beside_pad {inst pad depth_wanted} {
+    set box [$inst getBBox]
+    set pad_box [$pad getBBox]
+    set core [$::block getCoreArea]
+    if {[$pad_box xMin] >= [$core xMax]} {
+        set depth [um [expr {[$core xMax] - [$box xMax]}]]
+        set offset [um [expr {([$box yMin] + [$box yMax] - [$pad_box yMin] - [$pad_box yMax]) / 2}]]
+        set slack [expr {$::row_height / 2.0}]
+        set snap [expr {$::site_width / 2.0 + 0.01}]
+    } elseif {[$pad_box yMin] >= [$core yMax]} {
+        set depth [um [expr {[$core yMax] - [$box yMax]}]]
+        set offset [um [expr {([$box xMin] + [$box xMax] - [$pad_box xMin] - [$pad_box xMax]) / 2}]]
+        set slack [expr {$::site_width / 2.0 + 0.01}]
+        set snap [expr {$::row_height / 2.0 + 0.01}]
+    } else {
+        return "on no transmit side"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { return "not fixed" }
+    if {abs($depth - $depth_wanted) > $snap} { return [format "%.2f um deep" $depth] }
+    if {abs($offset) > $slack} { return [format "%.2f um off its pad's axis" $offset] }
+    return ""
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set before $failures
+set port_labels [list tx_valid]
+for {set k 0} {$k < 24} {incr k} { lappend port_labels tx_data_$k }
+foreach label $port_labels {
+    set pad [pad_inst $label]
+    set flop [net_driver [[$pad findITerm c2p] getNet]]
+    if {$flop ne "" && [string match sg13g2_buf_* [[$flop getMaster] getName]]} {
+        set fault [beside_pad $flop $pad $port_buffer_depth]
+        if {$fault ne ""} { fail "[$flop getName], the pad buffer of $label, is $fault" }
+        set flop [net_driver [[$flop findITerm A] getNet]]
+    }
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
+        fail "$label is not driven from a register"
+        continue
+    }
+    set fault [beside_pad $flop $pad $port_register_depth]
+    if {$fault ne ""} { fail "[$flop getName], the output register of $label, is $fault" }
+}
+set tx_mux ""
+foreach inst $cells {
+    if {[regexp {u_tx_clock_mux\W+u_cell$} [$inst getName]]} { set tx_mux $inst }
+}
+if {$tx_mux eq ""} {
+    fail "no transmit clock mux"
+} elseif {[set fault [beside_pad $tx_mux [pad_inst tx_clk] $port_register_depth]] ne ""} {
+    fail "the transmit clock mux is $fault"
+}
+if {$failures == $before} {
+    pass "[llength $port_labels] transmit output registers and the transmit clock mux fixed $port_register_depth um inside the core edge by their pads"
 }
 
 # Routing layers: signals on Metal1 to Metal5 in the flow, and no signal wire above Metal5 in the layout
