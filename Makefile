@@ -14,7 +14,7 @@ RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in
 BENCH_BUILD := build/bench
 
 .PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
-        placed-check clocks-fault handoff pad-list-fault
+        placed-check clocks-fault handoff pad-list-fault antenna-check antenna-check-fault
 
 all: flow
 
@@ -46,6 +46,15 @@ PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
 pad-list: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
 	python3 scripts/pad_list.py $(PAD_DEF) $(PAD_LIST)
 
+# Released pad list of the final layout, written to the committed copy only after its checks pass
+PAD_RELEASE ?= doc/pad_list.txt
+PAD_RELEASE_RUN ?= R7
+
+.PHONY: pad-list-release
+pad-list-release: $(call final_view,trq_chip.def)
+	python3 scripts/pad_list.py --run $(PAD_RELEASE_RUN) $< $(FLOW_BUILD)/pad_list_release.txt
+	cp $(FLOW_BUILD)/pad_list_release.txt $(PAD_RELEASE)
+
 # Show that the pad list check fails on the final layout with the places of rx_data[4] and rx_data[5] exchanged
 PAD_FAULT ?= $(dir $(PAD_LIST))pad_fault
 PAD_FAULT_DEF ?= $(call final_view,trq_chip.def)
@@ -59,6 +68,8 @@ pad-list-fault: $(PAD_FAULT_DEF)
 	  echo "pad list: passed rx_data[4] and rx_data[5] exchanged"; exit 1; \
 	elif ! grep -q -F "FAIL rx_data runs [0, 1, 2, 3, 5, 4, 6," $(PAD_FAULT)/check.log; then \
 	  grep -m 3 "FAIL" $(PAD_FAULT)/check.log; echo "pad list: failed, but not on the rx_data order"; exit 1; \
+	elif ! grep -q -F "FAIL bond pad IO_BOND_u_pad_rx_data_4.u_cell at" $(PAD_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(PAD_FAULT)/check.log; echo "pad list: failed, but not on the moved bond pads"; exit 1; \
 	else \
 	  grep "FAIL" $(PAD_FAULT)/check.log; echo "pad list: failed on rx_data[4] and rx_data[5] exchanged, as it must"; \
 	fi
@@ -93,4 +104,43 @@ clocks-fault: clock-report
 	  echo "clock check: passed a skew of 0.700 ns"; exit 1; \
 	else \
 	  grep "FAIL" $(CLOCK_FAULT)/check.log; echo "clock check: failed on the 0.700 ns skew, as it must"; \
+	fi
+
+# Own antenna check of the final GDS, with the kit's antenna deck made stricter at run time
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_BUILD ?= $(FLOW_BUILD)/antenna
+ANTENNA_GDS ?= $(call final_view,trq_chip.gds)
+ANTENNA_THREADS ?= 8
+
+# Take no credit for a diffusion that only a higher metal joins, and none for a diode on another layer
+antenna-check: $(ANTENNA_GDS)
+	rm -rf $(ANTENNA_BUILD) && mkdir -p $(ANTENNA_BUILD)
+	sed -e "s|^  script_dir = File.expand_path(File.dirname(__FILE__))|  script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" \
+	    -e 's|^    { var => eval(layer.to_s) },|    { "d" => diode, var => eval(layer.to_s) },|' \
+	    -e "s|^    \"put('#{ratio_name}', area(#{var}) / area)\"|    \"put('#{ratio_name}', area(d) > 0.16 ? 0 : area(#{var}) / area)\"|" \
+	    -e "s|put('has_diode', area(d) > 0.16 ? 1 : 0)|put('has_diode', 0)|" \
+	    $(KIT_ANTENNA_DECK) > $(ANTENNA_BUILD)/strict.drc
+	test $$(diff $(KIT_ANTENNA_DECK) $(ANTENNA_BUILD)/strict.drc | grep -c '^>') -eq 4
+	$(KLAYOUT) -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd report=$(abspath $(ANTENNA_BUILD))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    -rd log=$(abspath $(ANTENNA_BUILD))/antenna.log > $(ANTENNA_BUILD)/klayout.log 2>&1
+	grep -q "Executing rule Ant.i" $(ANTENNA_BUILD)/antenna.log
+	test -s $(ANTENNA_BUILD)/antenna.lyrdb
+	@markers=$$(grep -o '<item>' $(ANTENNA_BUILD)/antenna.lyrdb | wc -l); \
+	if [ "$$markers" -ne 0 ]; then echo "antenna: FAIL $$markers markers in $(ANTENNA_BUILD)/antenna.lyrdb"; exit 1; fi; \
+	echo "antenna: ok   no marker in $(ANTENNA_BUILD)/antenna.lyrdb"
+
+# Show that the antenna check fails on one gate under a 50 um Metal2 plate
+ANTENNA_FAULT = $(ANTENNA_BUILD)/fault
+
+antenna-check-fault:
+	rm -rf $(ANTENNA_FAULT) && mkdir -p $(ANTENNA_FAULT)
+	$(KLAYOUT) -b -r scripts/antenna_fault.py -rd output=$(ANTENNA_FAULT)/antenna_fault.gds
+	@if $(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(ANTENNA_FAULT)/antenna_fault.gds \
+	    ANTENNA_BUILD=$(ANTENNA_FAULT)/check > $(ANTENNA_FAULT)/check.log 2>&1; then \
+	  echo "antenna: passed a gate under a 50 um Metal2 plate"; exit 1; \
+	elif ! grep -q "Ant.b_Metal2" $(ANTENNA_FAULT)/check/antenna.lyrdb; then \
+	  tail -3 $(ANTENNA_FAULT)/check.log; echo "antenna: failed, but not on the Metal2 plate"; exit 1; \
+	else \
+	  grep "FAIL" $(ANTENNA_FAULT)/check.log; echo "antenna: failed on the Metal2 plate, as it must"; \
 	fi

@@ -35,6 +35,7 @@ check equivalence make equiv
 check floorplan-fault make flow-check-fault
 check scan-shift make scan-shift
 check scan-shift-fault make scan-shift-fault
+check scan-shift-gate-fault make scan-shift-gate-fault
 check reset-check make reset-check
 check reset-check-fault make reset-check-fault
 check pad-list make pad-list

@@ -35,8 +35,27 @@ check layout make FLOW_BUILD="$flow_build" flow-final
 check clock-report make FLOW_BUILD="$flow_build" clock-report
 check handoff make FLOW_BUILD="$flow_build" handoff
 
+# Start the own antenna check of the final GDS beside the sign-off command, since it takes most of an hour
+antenna_log=$flow_build/logs/antenna_check.log
+antenna_job=""
+if [ -s "$final/trq_chip.gds" ]; then
+  make FLOW_BUILD="$flow_build" ANTENNA_THREADS=${ANTENNA_THREADS:-6} antenna-check > "$antenna_log" 2>&1 &
+  antenna_job=$!
+fi
+antenna_result() {
+  [ -n "$antenna_job" ] || { echo "antenna: no final GDS to check"; return 1; }
+  wait "$antenna_job"
+  local status=$?
+  tail -3 "$antenna_log"
+  return $status
+}
+
 # Run the sign-off command on the whole configuration
 check signoff signoff run signoff/trq_chip.toml -D flow="$flow_build" --out "$out" ${SIGNOFF_ARGS:-}
+
+# Read the hand-off views back against the sign-off run's figures
+check handoff-readback make FLOW_BUILD="$flow_build" SIGNOFF_REPORT="$out/report.json" handoff-readback
+check handoff-readback-fault make FLOW_BUILD="$flow_build" SIGNOFF_REPORT="$out/report.json" handoff-readback-fault
 
 # Run the project's own checks of the final layout
 check clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$final/clock_report.txt"
@@ -44,10 +63,13 @@ check clocks-fault make FLOW_BUILD="$flow_build" clocks-fault
 check utilization make FLOW_BUILD="$flow_build" placed-check
 check scan-shift make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift
 check scan-shift-fault make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift-fault
+check scan-shift-gate-fault make FLOW_BUILD="$flow_build" SCAN_NETLIST="$final/trq_chip.v" SCAN_BUILD=build/scan-final scan-shift-gate-fault
 check reset-check make FLOW_BUILD="$flow_build" RESET_NETLIST="$final/trq_chip.v" RESET_BUILD=build/reset-final reset-check
 check reset-check-fault make FLOW_BUILD="$flow_build" RESET_NETLIST="$final/trq_chip.v" RESET_BUILD=build/reset-final reset-check-fault
 check pad-list make FLOW_BUILD="$flow_build" PAD_DEF="$final/trq_chip.def" PAD_LIST="$final/pad_list.txt" pad-list
 check pad-list-fault make FLOW_BUILD="$flow_build" PAD_LIST="$final/pad_list.txt" pad-list-fault
+check antenna-fault make FLOW_BUILD="$flow_build" antenna-check-fault
+check antenna antenna_result
 
 echo
 if [ ${#open[@]} -gt 0 ]; then

@@ -25,3 +25,22 @@ scan-shift-fault: $(SCAN_NETLIST)
 	else \
 	  grep "FAIL" $(SCAN_FAULT)/check.log; echo "scan shift: failed on the cut chain, as it must"; \
 	fi
+
+# Show that the scan shift check fails on a netlist whose weight word 19 clock gate ignores scan_en
+SCAN_GATE_FAULT ?= $(SCAN_BUILD)/stopped_gate
+
+.PHONY: scan-shift-gate-fault
+
+scan-shift-gate-fault: $(SCAN_NETLIST)
+	rm -rf $(SCAN_GATE_FAULT) && mkdir -p $(SCAN_GATE_FAULT)
+	sed "/^ *sg13g2_slgcp_1 .u_core\.u_rx\.u_matrix\.gen_word\[19\]\.u_clock_gate\.u_cell /,/;/s/\.SCE([^)]*)/.SCE(1'b0)/" \
+	    $(SCAN_NETLIST) > $(SCAN_GATE_FAULT)/trq_chip.v
+	test $$(diff $(SCAN_NETLIST) $(SCAN_GATE_FAULT)/trq_chip.v | grep -c '^>') -eq 1
+	@if bash tests/scan/run_scan_shift.sh $(SCAN_GATE_FAULT)/trq_chip.v $(SCAN_GATE_FAULT) $(FLOW_BUILD)/scan_stitch/chains.txt \
+	    > $(SCAN_GATE_FAULT)/check.log 2>&1; then \
+	  echo "scan shift: passed a clock gate that stops in shift"; exit 1; \
+	elif ! grep -q "scan shift: FAIL, [0-9]* of 24 chains" $(SCAN_GATE_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(SCAN_GATE_FAULT)/check.log; echo "scan shift: failed, but not on the chains"; exit 1; \
+	else \
+	  grep "FAIL" $(SCAN_GATE_FAULT)/check.log; echo "scan shift: failed on the clock gate that stops in shift, as it must"; \
+	fi
