@@ -53,15 +53,20 @@ source flow/clock_cells.tcl
 set new_cells [llength [$block getInsts]]
 set branch [port_branch]
 set port_pins [concat [dict get $branch pins_east] [dict get $branch pins_north]]
+proc port_arrivals {} {
+    set east [mean_arrival [dict get $::branch pins_east] tx_clk]
+    set north [expr {[mean_arrival [dict get $::branch pins_north] tx_clk] + $::port_north_offset}]
+    set mean [expr {($east * [llength [dict get $::branch pins_east]] + $north * [llength [dict get $::branch pins_north]]) / [llength $::port_pins]}]
+    list $mean $east $north
+}
+set root_delay ""
 for {set step 1} {$step <= 6} {incr step} {
-    set east [mean_arrival [dict get $branch pins_east] tx_clk]
-    set north [expr {[mean_arrival [dict get $branch pins_north] tx_clk] + $port_north_offset}]
-    set mean [expr {($east * [llength [dict get $branch pins_east]] + $north * [llength [dict get $branch pins_north]]) / [llength $port_pins]}]
+    lassign [port_arrivals] mean east north
     puts [format "global route: transmit output registers at %.3f ns, east edge %.3f ns, north edge %.3f ns with its offset" $mean $east $north]
     if {abs($east - $north) >= $port_level_limit} {
         set buffer [dict get $branch [expr {$east < $north ? "east" : "north"}]]
         set gap [expr {abs($east - $north)}]
-    } elseif {$mean < $port_clock_target - $port_level_limit} {
+    } elseif {$root_delay eq "" && $mean < $port_clock_target - $port_target_limit} {
         set buffer [dict get $branch root]
         set gap [expr {$port_clock_target - $mean}]
     } else {
@@ -71,10 +76,50 @@ for {set step 1} {$step <= 6} {incr step} {
     $buffer setDoNotTouch 0
     set cell [delay_ahead $buffer $gap $step]
     foreach inst [list $buffer $cell] { $inst setDoNotTouch 1 }
+    if {$buffer eq [dict get $branch root]} { set root_delay $cell }
     puts "global route: [[$cell getMaster] getName] ahead of [$buffer getName]"
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
+}
+
+# Size the delay cell ahead of the root to the target
+# The smallest step of the loop moves the branch by about 0.12 ns, half the window, so the cell takes the
+# size whose arrival on the routes lies nearest the target. Each size is timed on the routes of the first.
+if {$root_delay ne ""} {
+    set root [dict get $branch root]
+    $root_delay setDoNotTouch 0
+    set best ""
+    set best_error 1e9
+    foreach master $port_delay_sizes {
+        replace_cell [$root_delay getName] $master
+        set mean [lindex [port_arrivals] 0]
+        puts [format "global route: %-22s ahead of the root, transmit output registers at %.3f ns" $master $mean]
+        if {abs($mean - $port_clock_target) < $best_error} {
+            set best $master
+            set best_error [expr {abs($mean - $port_clock_target)}]
+        }
+    }
+    replace_cell [$root_delay getName] $best
+    $root_delay setDoNotTouch 1
+
+    # Put the resized cell beside the root again, on the side it took, and route it again
+    global_route -start_incremental
+    set root_box [$root getBBox]
+    set width [expr {[[$root_delay getMaster] getWidth] / double($dbu)}]
+    lassign [$root_delay getLocation] x y
+    if {$x < [$root_box xMin]} {
+        set x [expr {[$root_box xMin] / double($dbu) - 2.0 * $site_width - $width}]
+    } else {
+        set x [expr {[$root_box xMax] / double($dbu) + 2.0 * $site_width}]
+    }
+    place_fixed $root_delay $x [expr {$y / double($dbu)}]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lassign [port_arrivals] mean east north
+    puts [format "global route: %s ahead of the root, transmit output registers at %.3f ns, east edge %.3f ns, north edge %.3f ns" \
+        $best $mean $east $north]
 }
 global_connect
 

@@ -115,6 +115,7 @@ proc place_fixed {inst x y} {
         if {[lindex [$candidate getOrigin] 1] == round($y * $dbu)} { set orient [$candidate getOrient] }
     }
     if {$orient eq ""} { error "queries: no row at y $y for [$inst getName]" }
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM

@@ -137,8 +137,10 @@ set port_leaf_depth 40.0
 set port_side_depth 70.0
 set port_leaf_buffer sg13g2_buf_8
 set port_trunk_buffer sg13g2_buf_16
-set port_clock_target 1.32
+set port_clock_target 1.30
 set port_level_limit 0.07
+set port_target_limit 0.02
+set port_delay_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set port_north_offset 0.08
 
 # Timing ECO
