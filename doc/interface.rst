@@ -79,20 +79,22 @@ intra block without its DC word) is not specified until the next header.
 ``rx_almost_full`` is high while fewer than 64 entries of the input FIFO are free, counting only words
 already written. Words in the chip's receive pipeline (at most 6) and the host's reaction are covered by the
 margin: after ``rx_almost_full`` rises at its pad, the host may send at most 48 more words. It is
-asynchronous, so the host synchronizes it. It is also high while any part of the receive or core path is
-in reset, including the two cycles after ``rst_n`` rises in each domain, and during a receive-path or
-core-path soft reset.
+asynchronous, so the host synchronizes it. It is also high while ``rst_n`` is low and during a
+receive-path or core-path soft reset. After ``rst_n`` rises it stays high until the core domain and then
+the receive domain have left reset, two ``core_clk`` edges and then two ``rx_clk`` edges later. The port
+takes words from the first ``rx_clk`` edge after ``rx_almost_full`` falls.
 
 Outcomes at the receive port:
 
 - A word that arrives while the input FIFO is full is dropped and sets ``STATUS.rx_overflow``. The receive
-  unit then drops every word up to the next header word.
+  unit then drops every word up to the next header word that finds room, which it keeps.
 - A word that arrives while ``rx_almost_full`` is held high for a reset is dropped and sets no status.
 - After the receive path or the core path leaves a soft reset, the receive unit drops every word up to the
   next header word.
-- A header word directly after a header word abandons the first macroblock in the same way.
 - A header word that reaches the lanes while a macroblock is still open (its last-in-macroblock word has
-  not arrived) abandons that macroblock: no record is sent for it, and ``STATUS.mb_abort`` is set.
+  not arrived) abandons that macroblock. No record is sent for it, ``STATUS.mb_abort`` is set, and the new
+  macroblock takes its place.
+- A header word directly after a header word abandons the first macroblock in the same way.
 
 Transmit port
 -------------
@@ -101,7 +103,8 @@ A transfer is a rising edge of ``tx_clk`` at which ``tx_valid`` and ``tx_ready``
 acts on the output registers directly, with no register in between, so a word shown with ``tx_ready`` low is
 held until an edge with ``tx_ready`` high. The multiplexer may hold ``tx_ready`` low for any time. After a
 transfer, the next word is shown on the same edge if it is ready, so the port sends one word per cycle
-while ``tx_ready`` stays high.
+while ``tx_ready`` stays high. The one exception is a soft reset of the core path or the transmit path,
+which withdraws a word that is shown (``tx_valid`` falls without a transfer).
 
 The words carry one continuous bit stream, most significant bit first: bit 23 of a word precedes bit 22,
 and bit 0 precedes bit 23 of the next word. The stream is a sequence of records, one for each macroblock in
@@ -184,10 +187,10 @@ Address     Name        Reset   Fields
 0x49        STATUS      0       bits 2:0 the soft resets still running (as in CONTROL);
                                 bit 4 ``rx_overflow``, bit 5 ``mb_abort``, sticky, write 1 to clear
 0x4A        IRQ_ENABLE  0       bit 4 and bit 5 enable ``irq`` for the STATUS bits of the same place
-0x4B        RECORDS     0       number of records written to the output FIFO since ``rst_n``, modulo
-                                65536; soft resets leave it
+0x4B        RECORDS     0       number of records completed in the output FIFO since ``rst_n``,
+                                modulo 65536, stuffing not counted; soft resets leave it
 0x4C        SCRATCH     0       16 bits that the host may use
-0x4D        ID          0x5100  0x5100 + LANES
+0x4D        ID          0x5103  0x5100 + LANES, with LANES = 3
 =========== =========== ======= ===========================================================
 
 Positions are zigzag positions as the receive words give them. A weight of 0 gives a dequantized
@@ -197,15 +200,47 @@ magnitude of 0 and a requantized low level of 2046 (see the specification, Dequa
 
 Contention and timing of settings:
 
-- A LANE_j write takes effect at the next header that reaches the lanes after the write. Every macroblock
-  is priced and packed with the offsets and multipliers that the lanes latched at its header.
+- A LANE_j write takes effect at the next header that reaches the lanes after the write. A header that
+  reaches the lanes in the same core cycle takes the old value. Every macroblock is priced and packed with
+  the offsets and multipliers that the lanes latched at its header.
 - A weight write takes effect at the next word that the receive unit dequantizes after the write reaches
   the receive domain, at most 16 ``rx_clk`` cycles after the frame ends. A write during traffic can change
   the matrix in the middle of a macroblock. The host should write the matrices while no macroblock is in
-  flight if it wants one matrix for a whole macroblock.
-- A write to CONTROL while a soft reset of the same path is running is ignored. Soft resets of different
-  paths may run together.
+  flight if it wants one matrix for a whole macroblock. Soft resets leave the matrices as they are, and a
+  weight write during a receive-path reset takes effect as usual.
+- A write to CONTROL while a soft reset of the same path is running is ignored. One write may start
+  several paths. A core-path reset flushes both FIFOs, so a receive-path or transmit-path reset that is
+  started while a core-path reset holds that FIFO joins it, and the reverse is true as well. A reset that
+  is started while another reset of the same FIFO is already ending begins once that one has ended. No
+  started reset is lost, and each STATUS bit stays set until its own path is out of reset. The receive and
+  transmit paths have separate FIFOs, so their resets run independently.
 - STATUS bits that are set by hardware in the same cycle as a write of 1 clears them stay set.
+- ``irq`` follows STATUS and IRQ_ENABLE one core cycle later.
+- A read takes its data from the register a few core cycles after the eighth rising edge of its frame, so
+  it sees every write of earlier frames as long as the 200 ns between frames are kept. A read returns 0 if
+  the core has not answered by the sixteenth edge, for example while ``core_clk`` is stopped.
+
+Order inside the chip
+---------------------
+
+The chip's FIFOs and bank sets are shared inside, and their order rules decide what you see at the ports:
+
+- Input and output FIFO. Each side sees the other side's Gray pointer through a two-flop synchronizer,
+  which can only make its full or empty flag late. An entry is therefore never overwritten before it has
+  been read, and never read before it has been written. The packer publishes its write pointer only over
+  complete words, so the transmit side never reads a word that is still being packed.
+- Bank sets. The lanes write a bank set while the trace reads the macroblocks in it. In a cycle in which
+  the lanes write a set, a trace read of that set waits for a later cycle. A header that finds no set with
+  room waits in the core, and the input FIFO fills behind it, so ``rx_almost_full`` can rise although the
+  host keeps to the receive rate. No word is lost.
+- Macroblocks in flight. At most seven macroblocks are between their header and the end of their trace,
+  and an eighth header waits in the same way.
+- Records. Macroblocks can be traced in another order than they arrived, but every record is reserved,
+  written and published in arrival order. The stream therefore holds the records in the order of their
+  headers.
+- Output FIFO full. A record is reserved only when the output FIFO has room for it and for every earlier
+  record. While one waits, headers go only to a free bank set, so that the receive port is held back once
+  both sets are held.
 
 Resets
 ------
@@ -215,8 +250,9 @@ are released by their own two-flop synchronizers. The SPI logic has no synchroni
 idles around a reset: the frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high, and the
 register that holds a finished write by ``rst_n`` alone. Hold ``spi_cs_n`` low or ``spi_sclk`` still while
 ``rst_n`` rises.
-After ``rst_n`` rises, the chip accepts a receive word at the third ``rx_clk`` edge once both the receive
-and the core domains are out of reset, and an SPI frame that starts after ``rst_n`` rises.
+After ``rst_n`` rises, the receive port takes words as given under Receive port, and the SPI port takes
+every frame that starts after ``rst_n`` rises. The transmit domain leaves reset two ``tx_clk`` edges after
+``rst_n`` rises, with ``tx_valid`` low.
 
 The soft resets act on one path each and leave the registers as they are:
 
