@@ -93,6 +93,58 @@ proc build_buffer_tree {prefix source pins master type} {
     return $buffers
 }
 
+# Static net from a driver to pins spread over the die, with no long wire and no weak driver
+# The pins are grouped by place, each within group_reach um of its group's first pin. A root buffer beside
+# the driver feeds every group, and a group further than step um away gets a chain of repeaters on the
+# straight line towards its centre, so that no wire between two of them is longer than step um. The
+# cells and their nets are dont-touch, so that repair neither shrinks them nor strings more cells along.
+proc repeated_tree {prefix source root_point pins root_master master step group_reach} {
+    set root [drive_pins $root_master $prefix $root_point $source {} SIGNAL]
+    set root_net [[$root findITerm X] getNet]
+    set cells [list $root]
+    set groups {}
+    foreach pin $pins {
+        set point [pin_point $pin]
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            set group [lindex $groups $i]
+            if {[distance [lindex $group 0 0] $point] <= $group_reach} {
+                lset groups $i [concat $group [list [list $point $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list [list $point $pin]] }
+    }
+    foreach group $groups {
+        set target [centre [lmap item $group { lindex $item 0 }]]
+        set steps [expr {int(ceil([distance $root_point $target] / double($step)))}]
+        set net $root_net
+        for {set i 1} {$i < $steps} {incr i} {
+            set share [expr {double($i) / $steps}]
+            set along [list [expr {[lindex $root_point 0] + $share * ([lindex $target 0] - [lindex $root_point 0])}] \
+                [expr {[lindex $root_point 1] + $share * ([lindex $target 1] - [lindex $root_point 1])}]]
+            set repeater [new_cell $master $prefix $along]
+            set next [odb::dbNet_create [ord::get_db_block] [$repeater getName]_net]
+            $next setSigType SIGNAL
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $next
+            lappend cells $repeater
+            set net $next
+        }
+        foreach item $group {
+            set pin [lindex $item 1]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+    foreach cell $cells {
+        $cell setDoNotTouch 1
+        [[$cell findITerm X] getNet] setDoNotTouch 1
+    }
+    return $cells
+}
+
 # Nets of a tree below a net, through its buffers
 proc tree_nets {net} {
     set found [list $net]

@@ -70,14 +70,20 @@ foreach net $old_nets { odb::dbNet_destroy $net }
 set scan_buffers [build_buffer_tree scan_enable $scan_root $scan_loads $scan_enable_buffer SIGNAL]
 puts "clock tree: scan_en drives [llength $scan_loads] pins through [llength $scan_buffers] buffers, in place of [llength $old_cells]"
 
-# Drive test_mode from a buffer beside its pad
-# Repair leaves nets under case analysis alone, so the pad drove a long wire with a 1.8 ns edge.
+# Drive test_mode through a repeated tree from a buffer beside its pad
+# Repair leaves nets under case analysis alone, so the pad drove a long wire with a 1.8 ns edge. A single
+# buffer does not serve either: the setup repair after the trees, which sizes all cells together for area,
+# shrank it to sg13g2_buf_1 and strung sixteen more along the net, so that the clock muxes' select pins saw
+# a 3.4 ns edge at the slow corner, over their 2.5 ns limit; kept at sg13g2_buf_16, its 2 mm wires to the
+# clock muxes and the reset muxes were still open to switching neighbours. The tree's cells are dont-touch.
 set test_root [[[$block findInst [pad_cell u_pad_test_mode]] findITerm p2c] getNet]
 set test_loads [lmap iterm [$test_root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
 set kept [lmap iterm $test_loads { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
 foreach inst $kept { $inst setDoNotTouch 0 }
-drive_pins sg13g2_buf_16 test_mode [pin_point [driver_pin $test_root]] $test_root $test_loads SIGNAL
+set test_cells [repeated_tree test_mode $test_root [pin_point [driver_pin $test_root]] $test_loads \
+    sg13g2_buf_16 $test_repeater $test_repeater_step $test_group_reach]
 foreach inst $kept { $inst setDoNotTouch 1 }
+puts "clock tree: test_mode drives [llength $test_loads] pins through [llength $test_cells] dont-touch buffers"
 
 # Take the SRAM clock pins and the test clock inputs off the trees for now
 set macro_clocks {}

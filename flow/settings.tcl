@@ -129,6 +129,11 @@ set macro_hold_margin 0.1
 set hold_margin 0.03
 set scan_enable_buffer sg13g2_buf_8
 
+# test_mode's repeated tree: repeaters at most this far apart, and loads grouped within a reach
+set test_repeater sg13g2_buf_4
+set test_repeater_step 300.0
+set test_group_reach 300.0
+
 # Transmit output registers' clock branch
 # The target on the routes at the slow corner centres the registers between the 13 ns setup budget and the
 # 2 ns hold at their pads, with no cell but the pad buffer after them.
