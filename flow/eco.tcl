@@ -103,6 +103,84 @@ foreach port [lsort [lmap term [$block getBTerms] { expr {[$term getIoType] eq "
         dict set changed [$inst getName] $size
     }
 }
+
+# Worst setup slack at the slow corner and hold slack at the fast corner of the paths into one pin, both modes
+proc pin_slacks {pin} {
+    set setup 1e30
+    set hold 1e30
+    foreach {scene kind} {func_slow max shift_slow max func_fast min shift_fast min} {
+        set paths [find_timing_paths -scenes $scene -path_delay $kind -to $pin]
+        if {![llength $paths]} continue
+        set slack [get_property [lindex $paths 0] slack]
+        if {$kind eq "max"} { set setup [expr {min($setup, $slack)}] } else { set hold [expr {min($hold, $slack)}] }
+    }
+    list $setup $hold
+}
+
+# Hold cells that drive a register's data pin, from the pin back along single-input buffers and delay cells
+proc hold_chain {pin} {
+    regexp {^(.*)/([^/]+)$} [string map {\\ {}} [get_full_name $pin]] -> inst_name pin_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set net [[$inst findITerm $pin_name] getNet]
+    set cells {}
+    while {1} {
+        set driver [driver_pin $net]
+        if {$driver eq ""} { return $cells }
+        set cell [$driver getInst]
+        if {![string match hold* [$cell getName]]} { return $cells }
+        if {![regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [[$cell getMaster] getName]]} { return $cells }
+        lappend cells $cell
+        set net [[$cell findITerm A] getNet]
+    }
+}
+
+# Trim the hold cells ahead of each register whose setup at the slow corner lies under the margin
+# Hold repair pads the short paths into a register, and the same cells then sit on its long paths. Into the
+# transmit registers from tx_ready, whose board hold is 0 ns against a clock branch delayed to centre the
+# outputs, the cells reach 2 ns at the slow corner, and a placement change elsewhere left 50 ps too little
+# setup. Each step takes the one smaller cell that best raises the worse of the register's setup (slow
+# corner) and hold (fast corner), and none is taken that leaves hold under the margin.
+set hold_sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set endpoints {}
+foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+    }
+}
+foreach name [lsort [dict keys $endpoints]] {
+    set pin [dict get $endpoints $name]
+    if {[llength [get_ports -quiet $name]]} continue
+    lassign [pin_slacks $pin] setup hold
+    puts [format "eco: %-40s setup %+.3f ns, hold %+.3f ns, %d hold cells" $name $setup $hold [llength [hold_chain $pin]]]
+    for {set step 0} {$step < 6 && $setup < $margin} {incr step} {
+        set best {}
+        set best_score -1e30
+        foreach inst [hold_chain $pin] {
+            if {[$inst isDoNotTouch]} continue
+            set master [[$inst getMaster] getName]
+            set index [lsearch $hold_sizes $master]
+            if {$index < 0 || $index == [llength $hold_sizes] - 1} continue
+            set size [lindex $hold_sizes $index+1]
+            replace_cell [$inst getName] $size
+            lassign [pin_slacks $pin] trial_setup trial_hold
+            set score [expr {min($trial_setup, $trial_hold)}]
+            if {$trial_hold >= $margin && $trial_setup > $setup + 0.001 && $score > $best_score} {
+                set best [list $inst $size $trial_setup $trial_hold]
+                set best_score $score
+            }
+            replace_cell [$inst getName] $master
+        }
+        if {![llength $best]} break
+        lassign $best inst size setup hold
+        puts [format "eco: %-40s %s from %s to %s: setup %+.3f ns, hold %+.3f ns" $name [$inst getName] \
+            [[$inst getMaster] getName] $size $setup $hold]
+        replace_cell [$inst getName] $size
+        dict set changed [$inst getName] $size
+    }
+}
 puts "eco: [dict size $changed] cells resized"
 
 # Legalize the resized cells alone, then fill the rows again
@@ -149,6 +227,11 @@ set summary [open $build_dir/eco/ports.txt w]
 foreach port [lsort [lmap term [$block getBTerms] { expr {[$term getIoType] eq "OUTPUT" ? [$term getName] : [continue]} }]] {
     lassign [port_slacks $port] setup hold
     puts $summary [format "%-16s setup %+.3f ns  hold %+.3f ns" $port $setup $hold]
+}
+foreach name [lsort [dict keys $endpoints]] {
+    if {[llength [get_ports -quiet $name]]} continue
+    lassign [pin_slacks [dict get $endpoints $name]] setup hold
+    puts $summary [format "%-40s setup %+.3f ns  hold %+.3f ns" $name $setup $hold]
 }
 close $summary
 dict for {name size} $changed { puts "eco: resized $name to $size" }
