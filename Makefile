@@ -126,7 +126,7 @@ antenna-check: $(ANTENNA_GDS)
 	    -rd log=$(abspath $(ANTENNA_BUILD))/antenna.log > $(ANTENNA_BUILD)/klayout.log 2>&1
 	grep -q "Executing rule Ant.i" $(ANTENNA_BUILD)/antenna.log
 	test -s $(ANTENNA_BUILD)/antenna.lyrdb
-	@markers=$$(grep -o '<item>' $(ANTENNA_BUILD)/antenna.lyrdb | wc -l); \
+	@markers=$$({ grep -o '<item>' $(ANTENNA_BUILD)/antenna.lyrdb || true; } | wc -l); \
 	if [ "$$markers" -ne 0 ]; then echo "antenna: FAIL $$markers markers in $(ANTENNA_BUILD)/antenna.lyrdb"; exit 1; fi; \
 	echo "antenna: ok   no marker in $(ANTENNA_BUILD)/antenna.lyrdb"
 
