@@ -91,7 +91,8 @@ signoff:
 # Floorplan, utilization and scan targets on the placed layout, before the trees and fill
 placed-check: $(FLOW_BUILD)/place/check.log
 
-# Show that the clock checks fail on a report with one clock's skew over the limit
+# Show that the clock checks fail on a report with one clock's skew over the limit, and on one without the flops
+# that meet an SRAM clock pin
 CLOCK_FAULT := $(FLOW_BUILD)/final/clock_fault
 
 clocks-fault: clock-report
@@ -104,6 +105,19 @@ clocks-fault: clock-report
 	  echo "clock check: passed a skew of 0.700 ns"; exit 1; \
 	else \
 	  grep "FAIL" $(CLOCK_FAULT)/check.log; echo "clock check: failed on the 0.700 ns skew, as it must"; \
+	fi
+	cp $(FLOW_BUILD)/final/clocks_*.txt $(CLOCK_FAULT)/
+	sed -i -E '0,/^func_slow +core_clk +u_core\.u_outfifo_ram\.u_macro\/A_CLK +meeting flops/{/^func_slow +core_clk +u_core\.u_outfifo_ram\.u_macro\/A_CLK +meeting flops/d}' \
+	    $(CLOCK_FAULT)/clocks_slow.txt
+	test $$(grep -c "meeting flops" $(CLOCK_FAULT)/clocks_slow.txt) -eq $$(( $$(grep -c "meeting flops" $(FLOW_BUILD)/final/clocks_slow.txt) - 1 ))
+	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
+	    > $(CLOCK_FAULT)/check_meeting.log 2>&1; then \
+	  echo "clock check: passed an SRAM clock pin without the flops that meet it"; exit 1; \
+	elif ! grep -q "FAIL func slow: 9 of 10 SRAM clock pins have the flops that meet them timed, missing u_core.u_outfifo_ram.u_macro/A_CLK" \
+	    $(CLOCK_FAULT)/check_meeting.log; then \
+	  grep "FAIL" $(CLOCK_FAULT)/check_meeting.log; echo "clock check: failed, but not on the missing SRAM clock pin"; exit 1; \
+	else \
+	  grep "FAIL" $(CLOCK_FAULT)/check_meeting.log; echo "clock check: failed on the SRAM clock pin without its flops, as it must"; \
 	fi
 
 # Own antenna check of the final GDS, with the kit's antenna deck made stricter at run time

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/clock_cells.tcl
 set_thread_count 4
 set corner $::env(CORNER)
 set libs [set ::${corner}_libs]
@@ -26,9 +27,11 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef
 }
 
-# Write skew, insertion and the arrival at each SRAM clock pin in both modes, then the transmit output registers
+# Write skew, insertion and the arrival at each SRAM clock pin in both modes, then the transmit output registers,
+# then each SRAM clock pin against the flops that meet it
 set summary [open $build_dir/final/clocks_$corner.txt w]
 report_clock_arrivals $summary
 report_transmit_arrivals $summary
+report_macro_meetings $summary
 close $summary
 puts "clock report: wrote $build_dir/final/clocks_$corner.txt"

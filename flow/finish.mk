@@ -64,7 +64,7 @@ CLOCK_CORNERS := slow typ fast
 
 clock-report: $(CLOCK_CORNERS:%=$(FINAL)/clocks_%.txt)
 
-$(FINAL)/clocks_%.txt: $(FINAL)/trq_chip.def $(FINAL_SPEFS) flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS) \
+$(FINAL)/clocks_%.txt: $(FINAL)/trq_chip.def $(FINAL_SPEFS) flow/clock_report.tcl flow/stage_report.tcl flow/clock_cells.tcl $(SETTINGS) \
         constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc
 	CORNER=$* FINAL_PARASITICS=$(FINAL_PARASITICS) $(call layout,clock_report,,$(LAYOUT_ALLOW_parasitics)) 2>&1 | \
 	    tee $(LOGS)/clock_report_$*.log

@@ -66,6 +66,44 @@ proc report_clock_arrivals {file} {
     set_mode func
 }
 
+# Each SRAM clock pin against the flops that meet its port: those that launch into its inputs and those
+# that capture its read data, on the same clock, with their first and last arrival and the pin's offset
+# from their mean. The flops are found once, from the netlist, and timed in every scene.
+proc report_macro_meetings {file} {
+    set meeting {}
+    foreach scene [scene_names] {
+        set_scene $scene
+        foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+                set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+                set time [sink_arrival $pin $clock $scene]
+                if {$time eq ""} continue
+                set name [string map {\\ {}} [get_full_name $pin]]
+                if {![dict exists $meeting $name]} {
+                    dict set meeting $name [meeting_clock_pins $inst [string index [get_name $pin] 0]]
+                }
+                set times {}
+                foreach flop [dict get $meeting $name] {
+                    set flop_time [sink_arrival $flop $clock $scene]
+                    if {$flop_time ne ""} { lappend times $flop_time }
+                }
+                if {![llength $times]} {
+                    set line [format "%-10s %-8s   %-50s meeting flops %4d" $scene $clock $name 0]
+                } else {
+                    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                    set line [format "%-10s %-8s   %-50s meeting flops %4d %6.3f .. %6.3f mean %6.3f  pin %+6.3f from their mean" \
+                        $scene $clock $name [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+                        $mean [expr {$time - $mean}]]
+                }
+                puts "clocks: $line"
+                puts $file $line
+            }
+        }
+    }
+    set_mode func
+}
+
 # Transmit output registers: the flop behind each transmit data pad and tx_valid's, through the buffers that
 # timing repair may have put in front of the pad
 proc transmit_flops {} {

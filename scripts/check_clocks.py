@@ -25,6 +25,9 @@ MACRO_PIN = re.compile(
 TRANSMIT = re.compile(
     r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+tx output registers\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+"
     r"(?P<last>-?[\d.]+)\s+skew\s+(?P<skew>-?[\d.]+)\s+mean insertion\s+(?P<insertion>-?[\d.]+)$")
+MEETING = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<pin>\S+/[AB]_CLK)\s+meeting flops\s+(?P<flops>\d+)"
+    r"(\s+(?P<first>-?[\d.]+) \.\.\s+(?P<last>-?[\d.]+) mean\s+(?P<mean>-?[\d.]+)\s+pin\s+(?P<offset>[+-][\d.]+) from their mean)?$")
 HOLD_SHARE = re.compile(r"^hold buffers (?P<count>\d+), (?P<area>[\d.]+) um2 of (?P<cells>[\d.]+) um2 standard cells, "
                         r"(?P<share>[\d.]+)%$")
 MACRO = re.compile(r"^- (\S+) (RM_IHPSG13_(1P|2P)_\S+)")
@@ -69,6 +72,7 @@ else:
 summaries = {}
 arrivals = {}
 transmit = {}
+meetings = {}
 for corner in CORNERS:
     path = final / f"clocks_{corner}.txt"
     if not path.is_file():
@@ -81,7 +85,8 @@ for corner in CORNERS:
         summary = SUMMARY.match(line)
         pin = MACRO_PIN.match(line)
         registers = TRANSMIT.match(line)
-        row = summary or pin or registers
+        meeting = MEETING.match(line)
+        row = summary or pin or registers or meeting
         if not row:
             fail(f"{path}:{number} cannot be read: {line}")
             continue
@@ -93,6 +98,8 @@ for corner in CORNERS:
             summaries[key] = summary.groupdict()
         elif registers:
             transmit[(row["mode"], corner)] = registers.groupdict()
+        elif meeting:
+            meetings.setdefault((row["mode"], corner), {})[meeting["pin"]] = meeting.groupdict()
         else:
             arrivals.setdefault((row["mode"], corner), {})[pin["pin"]] = (row["clock"], float(pin["arrival"]),
                                                                           float(pin["offset"]))
@@ -141,6 +148,14 @@ for mode in MODES:
         check(not extra, f"{mode} {corner}: no arrival at a pin outside the layout's SRAMs"
               + (f", found {' '.join(extra)}" if extra else ""))
 
+# Every SRAM clock pin against the flops that meet it, in every mode and corner
+for mode in MODES:
+    for corner in CORNERS:
+        rows = meetings.get((mode, corner), {})
+        missing = sorted(pin for pin in macro_pins if pin not in rows or int(rows[pin]["flops"]) == 0)
+        check(not missing, f"{mode} {corner}: {len(macro_pins) - len(missing)} of {len(macro_pins)} SRAM clock pins "
+              f"have the flops that meet them timed" + (f", missing {' '.join(missing)}" if missing else ""))
+
 # Hold buffers against the standard cell area
 hold_path = final / "hold_cells.txt"
 hold = None
@@ -183,6 +198,19 @@ with open(report_file, "w") as report:
         for corner in CORNERS:
             for pin, (clock, arrival, offset) in sorted(arrivals.get((mode, corner), {}).items()):
                 report.write(f"{mode:<6} {corner:<5} {clock:<9} {pin:<52} {arrival:7.3f} {offset:+7.3f}\n")
+    report.write("\nEvery SRAM clock pin against the flops that meet it: those that launch into its port and those that "
+                 "capture its read data,\non the pin's clock, with their first and last arrival and the pin's offset from "
+                 "their mean\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'pin':<52} {'flops':>5} {'first':>6} {'last':>6} "
+                 f"{'pin to mean':>11}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for pin, row in sorted(meetings.get((mode, corner), {}).items()):
+                if int(row["flops"]):
+                    report.write(f"{mode:<6} {corner:<5} {row['clock']:<9} {pin:<52} {row['flops']:>5} "
+                                 f"{float(row['first']):6.3f} {float(row['last']):6.3f} {float(row['offset']):+11.3f}\n")
+                else:
+                    report.write(f"{mode:<6} {corner:<5} {row['clock']:<9} {pin:<52} {0:>5}\n")
     if hold:
         report.write(f"\nHold buffers: {hold['count']}, {float(hold['area']):.0f} um2 of {float(hold['cells']):.0f} um2 "
                      f"standard cells, {float(hold['share']):.2f}%\n")
