@@ -4,13 +4,14 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each fault below was shown with a worked case, and the plan was then changed.
 A second set of cases (R2-1 to R2-6) was found later by reading the plan and the requirements, with
-nothing run. The change that lets a bank set hold several macroblocks was reviewed in the same way by a
-reviewer with no part in it, who worked cases through the specification alone (R3-1 to R3-5).
+nothing run. The change that lets a bank set hold several macroblocks was reviewed in the same way, by working cases
+through the specification alone (R3-1 to R3-5).
 
 The last two columns name the testbench run (``+case=NAME``) or flow run that covers each fault, and its
 state. A fault is marked pass where a run record shows the covering run passing on the frozen RTL (commit
-ff8b00e). Run W2 is the whole sign-off of that RTL, whose bench group passed all twelve testbench runs on
-the RTL and whose gate-level group passed them on both netlists. A fault that no run covers yet would be
+ff8b00e). Runs W2 and W4 are whole sign-offs of that RTL, W4 the closure run of the released layout R8 from
+a clean checkout; in each the bench group passed all twelve testbench runs on the RTL and the gate-level
+group passed them on both netlists. A fault that no run covers yet would be
 marked open, and one whose miss stands in the pending list would be marked listed. No fault is open or
 listed at present.
 
@@ -30,8 +31,8 @@ listed at present.
        A's trace, and the stream runs at 76% of the receive rate.
      - Bank sets are taken by availability and hold several macroblocks each, and the packer writes every
        record at its reserved place.
-     - ``workload`` (DR-01 section, whole run at 100% of the receive rate) and ``alternating``, runs B2, B3
-       and W2
+     - ``workload`` (DR-01 section, whole run at 100% of the receive rate) and ``alternating``, runs B2, B3,
+       W2 and W4
      - pass
    * - DR-02
      - serious
@@ -39,7 +40,7 @@ listed at present.
        only at the end.
      - Survivors carry pair and bit counts, so every length is known when the lanes finish. The packer
        writes each field at its final bit position with the SRAM bit masks.
-     - every testbench run, whose checker compares every record bit with the reference model, run W2
+     - every testbench run, whose checker compares every record bit with the reference model, runs W2 and W4
      - pass
    * - DR-03
      - serious
@@ -47,7 +48,7 @@ listed at present.
      - One continuous bit stream with a 25-bit header and 19-bit pairs. N below 6 leaves at most 8 bits a
        macroblock, which the output FIFO absorbs.
      - ``workload`` (bursts of N = 2 and N = 4 at exactly half survival, 100%) and ``small`` (1,000
-       macroblocks of N = 2), run W2
+       macroblocks of N = 2), runs W2 and W4
      - pass
    * - DR-04
      - serious
@@ -56,21 +57,21 @@ listed at present.
      - Survivor 3 is absorbing and takes the cheaper of old survivors 2 and 3 on a drop, priced a cycle
        early.
      - ``basic`` (twelve level-1 coefficients dropped, and a non-intra block dropped whole with its pattern
-       bit cleared); the survivor loop meets timing in the sign-off's slack group, run W2
+       bit cleared); the survivor loop meets timing in the sign-off's slack group, runs W2 and W4
      - pass
    * - DR-05
      - moderate
      - One trace step every two cycles makes six sparse blocks take 24 cycles against 13 words.
      - Two trace slots issue a read every cycle.
      - ``workload`` (300 macroblocks of one coefficient in each block, 100% in run B2) and ``sparse`` (one
-       of two coefficients coded in each block), run W2
+       of two coefficients coded in each block), runs W2 and W4
      - pass
    * - DR-06
      - serious
      - The SPI reset synchronizer eats the first two edges of the first frame after reset.
      - The frame logic is reset by ``rst_n`` and by ``spi_cs_n`` high, and released when it falls.
      - ``spi`` (a write in the first frame after ``rst_n``, read back) and ``resets`` (the same after a
-       reset in traffic), run W2
+       reset in traffic), runs W2 and W4
      - pass
    * - DR-07
      - serious
@@ -78,7 +79,7 @@ listed at present.
        caused it repeats forever.
      - ``trq_regs`` and the core halves of the handshakes are reset by ``rst_n`` alone, and soft resets are
        self-clearing with status bits.
-     - ``resets`` (core-path reset with records waiting, then an SPI access right after it ends), run W2
+     - ``resets`` (core-path reset with records waiting, then an SPI access right after it ends), runs W2 and W4
      - pass
    * - DR-08
      - serious
@@ -87,20 +88,20 @@ listed at present.
      - Soft resets flush the FIFO by a handshake and clear pointers synchronously. Only ``rst_n`` clears
        them asynchronously.
      - ``resets`` (receive-path reset with the input FIFO part full, no word sent that was not received),
-       on the RTL and on both netlists from random SRAM contents, run W2
+       on the RTL and on both netlists from random SRAM contents, runs W2 and W4
      - pass
    * - DR-09
      - serious
      - Lanes and packer use different scales when the code or an offset changes between them.
      - Lanes latch scale, offset and multiplier at the header, and these travel with the bank set.
-     - ``spi`` (codes 6 then 14, and offset writes while macroblocks wait for the output FIFO), run W2
+     - ``spi`` (codes 6 then 14, and offset writes while macroblocks wait for the output FIFO), runs W2 and W4
      - pass
    * - DR-10
      - moderate
      - Soft-reset bits are scan flops, so shifting can reset a domain in mid-chain.
      - In test mode every domain reset follows ``rst_n`` and soft resets are gated off.
-     - scan shift simulation through all 24 chains of R6's final netlist, with every soft-reset bit set;
-       ``test_mode`` testbench run, run W2
+     - scan shift simulation through all 24 chains of the final netlists of R6 and R8, with every soft-reset bit set;
+       ``test_mode`` testbench run, runs W2 and W4
      - pass
    * - DR-11
      - moderate
@@ -108,8 +109,8 @@ listed at present.
        the first plan).
      - Core at a true 53% of the measured area, die from the pad ring or the core, whichever is larger. The
        frozen outline is a core of 1711.2 x 1712.3 um in a die of 2413.0 um.
-     - floorplan check on the placed layout (54.4%, square core, core ring, pad sides), run R6 and every
-       landing
+     - floorplan check on the placed layout (54.4%, square core, core ring, pad sides), runs R6 and R8 and
+       every landing
      - pass
    * - R2-1
      - serious
@@ -117,7 +118,7 @@ listed at present.
      - The published pointer stays binary in the core domain, and the Gray pointer steps one entry a cycle
        towards it.
      - the packer's assertion that the Gray pointer changes one bit at a time, checked in every testbench
-       run, run W2
+       run, runs W2 and W4
      - pass
    * - R2-2
      - serious
@@ -125,7 +126,7 @@ listed at present.
      - Records are reserved in order, each only when it fits with all earlier ones, and a trace starts only
        once its record is reserved.
      - ``overflow`` and ``spi`` (``tx_ready`` low with dense macroblocks holding both sets) and
-       ``backpressure``, run W2
+       ``backpressure``, runs W2 and W4
      - pass
    * - R2-3
      - serious
@@ -133,14 +134,14 @@ listed at present.
      - A transfer is an edge with ``tx_valid`` and ``tx_ready`` high, and ``tx_ready`` acts on the output
        registers directly.
      - every testbench run, whose checker takes words only on such edges; ``tx_ready`` random in
-       ``resets``, ``alternating`` and ``test_mode``, run W2
+       ``resets``, ``alternating`` and ``test_mode``, runs W2 and W4
      - pass
    * - R2-4
      - serious
      - Stuffing does not fit when fewer than five bits of a word are free.
      - Stuffing is five zero bits, continued into the next word if needed, then zeros to the end of the
        word that holds the fifth bit.
-     - ``merging`` (80 stuffings), ``resets`` (17) and the other runs, run W2. The runs do not count the
+     - ``merging`` (80 stuffings), ``resets`` (17) and the other runs, runs W2 and W4. The runs do not count the
        word offsets at which stuffing starts, so it is not shown that every offset is reached
      - pass
    * - R2-5
@@ -148,7 +149,7 @@ listed at present.
      - The trace reads every dropped coefficient, so long dropped runs limit the rate to about 80%.
      - The decision word holds the skip to the predecessor's last coded input, so the trace reads coded
        inputs only.
-     - ``sparse`` (single-block macroblocks with long dropped runs), run W2. No run measures their rate
+     - ``sparse`` (single-block macroblocks with long dropped runs), runs W2 and W4. No run measures their rate
      - pass
    * - R2-6
      - serious
@@ -156,7 +157,7 @@ listed at present.
      - Input is dropped up to the next header, and the output restarts on a word boundary after three all-
        zero words.
      - ``resets`` (core-path and transmit-path resets in traffic, 8 restart markers, each required by the
-       checker), run W2
+       checker), runs W2 and W4
      - pass
    * - R3-1
      - serious
@@ -166,7 +167,7 @@ listed at present.
      - The packer merges a block's adjacent pairs into whole-word writes (0.83 writes a pair), and both
        slots trace the oldest macroblock first. The pattern then runs at 98%, which the input FIFO absorbs
        for about 40 pairs in a row.
-     - ``alternating`` (figure ``pattern_rx_throughput_pct`` 98 over 60 pairs), runs B3 and W2
+     - ``alternating`` (figure ``pattern_rx_throughput_pct`` 98 over 60 pairs), runs B3, W2 and W4
      - pass
    * - R3-2
      - serious
@@ -175,7 +176,7 @@ listed at present.
      - The reset discards only the queued descriptors and contexts and subtracts them from the counts.
        Macroblocks in the lanes keep theirs.
      - ``resets`` (six transmit-path resets while the lanes work through a backlog of short macroblocks),
-       run W2
+       runs W2 and W4
      - pass
    * - R3-3
      - serious
@@ -183,14 +184,14 @@ listed at present.
        at address 0.
      - ``a3`` is an input number, and the lanes report bank addresses as the macroblock's first address
        plus the input number.
-     - every run with several macroblocks in a set (``small``, ``workload``), run W2
+     - every run with several macroblocks in a set (``small``, ``workload``), runs W2 and W4
      - pass
    * - R3-4
      - moderate
      - A receive-path reset with an idle host leaves a macroblock open, so stuffing never comes and the
        last word of a traced record is held back.
      - The receive-path reset abandons the open macroblock and sets ``mb_abort``.
-     - ``resets`` (receive-path reset inside a macroblock, with the host idle after it), run W2
+     - ``resets`` (receive-path reset inside a macroblock, with the host idle after it), runs W2 and W4
      - pass
    * - R3-5
      - moderate
@@ -201,10 +202,10 @@ listed at present.
      - pass
 
 
-The reviewer also listed statements that two engineers could build differently: the bound on open records,
-the width of the next-address register, a slot whose bank the lanes write in its cycle, an oversized
-macroblock, an abandoning header while a record waits for room, a header held during a receive reset, and
-the stuffing condition. The specification now settles each of them.
+The review of that change also listed statements that two designs could settle differently: the bound on
+open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an
+oversized macroblock, an abandoning header while a record waits for room, a header held during a receive
+reset, and the stuffing condition. The specification now settles each of them.
 
 One alternative to DR-01 was weighed and not taken. Two-port 512x16 banks would let writes and traces
 overlap. In the first plan, with four lanes, they raised the SRAM area from 0.66 to 1.01 mm2 and the die

@@ -1,47 +1,143 @@
 Integration notes
 =================
 
-Papakura-TRQ is a complete chip in an 80-pad ring. This page is for you if you put it on a board between
-the host FPGA and the multiplexer FPGA, or take its views into a larger flow. The ports, words and
-registers are in the interface document.
+Papakura-TRQ is a complete chip in an 80-pad ring on a die of 2413.0 um square. This page is for you if
+you put it on a board between the host FPGA and the multiplexer FPGA, or take its views into a larger
+flow. The ports, words and registers are in the interface document.
 
 Package and pads
 ----------------
 
-Each side has 20 pads: 16 signal pads, one core supply pair (VDD, VSS) at the two middle places, and one
-I/O supply pair (IOVDD at place 5, IOVSS at place 16). The receive bus runs from the north end of the west
-side round the south-west corner, with ``rx_valid`` and ``rx_clk`` at the corner. The transmit bus runs from
-the south end of the east side round the north-east corner, with ``tx_ready`` and ``tx_clk`` at the corner.
-SPI and ``spare`` sit at the east end of the south side; ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``
-and ``irq`` at the west end of the north side. ``make pad-list`` prints the pad list of a layout (pad,
-side, order, cell and signal) and checks it against this order.
+The chip goes into the current 80-lead TQFP. Each side has 20 pads at an 88 um pitch, each with a 70 um
+bond pad outside it. Every side carries one core supply pair (VDD, VSS) at its two middle places and one
+I/O supply pair (IOVDD, IOVSS). The table lists each side in the order in which ``make pad-list`` prints
+it, anticlockwise round the ring from the north end of the west side.
 
-Every output pad is ``sg13g2_IOPadOut16mA`` and is timed into 10 pF. Every input is timed as driven by an
-``sg13g2_buf_8``.
+====== =================== ============================================================================
+Side   Order               Pads
+====== =================== ============================================================================
+west   north to south      ``rx_data[0]`` to ``[3]``, IOVDD, ``rx_data[4]`` to ``[7]``, VDD, VSS,
+                           ``rx_data[8]`` to ``[11]``, IOVSS, ``rx_data[12]``, ``rx_data[13]``,
+                           ``rx_valid``, ``rx_clk``
+south  west to east        ``rx_data[14]`` to ``[17]``, IOVDD, ``rx_data[18]`` to ``[21]``, VDD, VSS,
+                           ``rx_data[22]``, ``rx_data[23]``, ``rx_almost_full``, ``spi_sclk``, IOVSS,
+                           ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``spare``
+east   south to north      ``tx_data[0]`` to ``[3]``, IOVDD, ``tx_data[4]`` to ``[7]``, VDD, VSS,
+                           ``tx_data[8]`` to ``[11]``, IOVSS, ``tx_data[12]``, ``tx_data[13]``,
+                           ``tx_ready``, ``tx_clk``
+north  east to west        ``tx_data[14]`` to ``[17]``, IOVDD, ``tx_data[18]`` to ``[21]``, VDD, VSS,
+                           ``tx_data[22]``, ``tx_data[23]``, ``tx_valid``, ``irq``, IOVSS, ``scan_en``,
+                           ``test_mode``, ``rst_n``, ``core_clk``
+====== =================== ============================================================================
+
+Every output pad is ``sg13g2_IOPadOut16mA`` and is timed into 10 pF. Every input pad is ``sg13g2_IOPadIn``
+and is timed as driven by an ``sg13g2_buf_8``.
+
+The released pad list is ``doc/pad_list.txt``. For every pad it gives the side, the place, the cell, the
+signal, the direction and the centre of the bond pad, in um from the lower left corner of the die. Its
+header names the run and the sha256 of the layout's DEF. The bond pad centres lie 105.0 um inside the die
+edge, and along each side they lie between 368.0 and 2040.0 um at the pad pitch.
+
+``make pad-list`` prints the pad list of a layout and checks it. ``make pad-list-release`` does the same on
+the final layout and copies the list into ``doc/pad_list.txt`` only when every check passes. The checks
+require the following:
+
+- 20 pads a side, and one pad for every signal port.
+- Port directions and pad cells as the interface document gives them.
+- A bond pad straight out from every pad, on the pad's net.
+- The order of the table above, with the core supply pair at the middle of each side.
+
+``make pad-list-fault`` exchanges ``rx_data[4]`` and ``rx_data[5]`` in a copy of the final layout and shows
+the check failing on the bus order and on the moved bond pads.
 
 Board timing
 ------------
 
+Every budget counts from the clock's edge at its own pad.
+
 ============== ===================================================================================
 Interface      Budget at the pads
 ============== ===================================================================================
-receive        ``rx_data`` and ``rx_valid``: 4.5 ns maximum and 1.0 ns minimum input delay, against
-               ``rx_clk`` at its pad
+receive        ``rx_data`` and ``rx_valid``: 4.5 ns maximum and 1.0 ns minimum input delay
+               against ``rx_clk``
 transmit       ``tx_data`` and ``tx_valid``: 13 ns maximum output delay and a 2 ns hold at the
-               multiplexer, against ``tx_clk`` at its pad; ``tx_ready``: 13 ns maximum, 0 ns minimum
-SPI            10 MHz, mode 0; inputs 40 ns after the falling edge at most, ``spi_miso`` launched on
-               the falling edge
-status         ``rx_almost_full`` and ``irq`` are asynchronous: synchronize them
+               multiplexer against ``tx_clk``; ``tx_ready``: 13 ns maximum, 0 ns minimum
+SPI            10 MHz, mode 0; inputs 40 ns after the falling edge at most, ``spi_miso``
+               launched on the falling edge with 40 ns left for the host before the next rising
+               edge
+status         ``rx_almost_full`` and ``irq`` are asynchronous, so synchronize them
 ============== ===================================================================================
+
+The transmit port is the tight one. After a ``tx_clk`` edge at its pad, a new word must be at the
+``tx_data`` pads, driving 10 pF, within 20 - 13 - 0.6 = 6.4 ns at the slow corner (0.6 ns is the clock's
+setup uncertainty). It must also not leave before 2 + 0.05 = 2.05 ns at the fast corner, to hold the
+multiplexer's input. The path runs through the ``tx_clk`` input pad, the transmit clock mux, the clock
+branch, the output register, one buffer and the output pad. The output pad alone takes about 4.5 ns at the
+slow corner and 1.4 ns at the fast one, and the clock's delay at the slow corner is 2.4 to 2.7 times its
+delay at the fast one. Every picosecond of clock delay that helps hold therefore costs about 2.6 ps of
+setup, and the clock must reach the output registers inside a window of about 0.17 ns.
+
+To keep the clock inside that window, the 25 output registers (``tx_data`` and ``tx_valid``) are fixed
+beside their pads, each drives its pad through a fixed buffer and nothing else, and they take the clock
+from a fixed branch of their own. The flow delays the branch to 1.30 ns after the ``tx_clk`` pad at the
+slow corner on the global routes, near the middle of the window. The specification describes this layout under Floorplan and
+Clock trees. The margins of the released layout R8, from the sign-off's timing with 5% OCV on its own
+extraction (run W4), worst over the 25 outputs:
+
+==================== ================================ ================================
+Corner               Setup margin (ns)                Hold margin (ns)
+==================== ================================ ================================
+slow, 1.08 V, 125 C  +0.040 (``tx_data[23]``)         +3.422 (``tx_data[14]``)
+typical, 1.2 V, 25 C +2.497 (``tx_data[3]``)          +1.117 (``tx_data[14]``)
+fast, 1.32 V, -40 C  +3.703 (``tx_data[3]``)          +0.043 (``tx_data[14]``)
+==================== ================================ ================================
+
+The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 40 ps wide on
+the setup side and 43 ps on the hold side.
+
+A board that adds skew between ``tx_clk`` and the data at the multiplexer takes it out of these margins.
+
+Power
+-----
+
+The sign-off measured 75.83 mW on the workload at the typical corner (run W4 on the released layout R8):
+
+========================= ===========
+Part                      Power (mW)
+========================= ===========
+clock network             17.53
+registers                 36.58
+combinational logic       4.64
+SRAMs                     3.27
+pads                      13.81
+total                     75.83
+========================= ===========
+
+Of the total, 51.26 mW is internal power, 24.56 mW switching power and 0.016 mW leakage. The figure rests
+on these conditions:
+
+- The testbench's workload run (``+case=workload +seed=1``) drives the final netlist with the extracted
+  parasitics, in functional mode, at 1.2 V and 25 C for the core and 3.3 V for the pads.
+- The clocks run at their full rates: ``core_clk`` at 8.696 ns, ``rx_clk`` at 10 ns, ``tx_clk`` at 20 ns
+  and ``spi_sclk`` at 100 ns.
+- The activity comes from a simulation without cell delays, so glitches are not counted.
+- The power is the mean over the whole run of 430.5 us. The first 231.6 us hold the reset and the SPI
+  loading of 64 weight words and the lane settings, with no traffic. The traffic then runs for 189.5 us at
+  the full receive rate (18,948 words at exactly half survival, 870 records), with ``tx_ready`` held high.
+  The power under sustained traffic alone was not measured and is higher than this mean.
+- Every output drives 10 pF.
+- The SRAMs' power comes from the kit's typical models.
+
+The static IR drop at this power is 0.57% on VDD and 0.49% on VSS, against the 3% limit.
 
 Bring-up
 --------
 
 1. Hold ``test_mode`` and ``scan_en`` low, and start all four clocks.
-2. Pull ``rst_n`` low, with ``spi_cs_n`` low or ``spi_sclk`` still, then release it.
-3. Read ID (0x4D): it gives 0x5100 plus the number of lanes.
+2. Pull ``rst_n`` low, with ``spi_cs_n`` low or ``spi_sclk`` still, and then release it.
+3. Read ID (0x4D). It gives 0x5103, that is 0x5100 plus the three lanes.
 4. Write the weight matrices, the lanes' offsets and multipliers, and IRQ_ENABLE.
-5. Send macroblocks once ``rx_almost_full`` is low. Stop within 48 words after it rises.
+5. Wait for ``rx_almost_full`` to fall, and send macroblocks. Stop within 48 words after it rises.
 
 The multiplexer reads the transmit stream as records of 25 + 19 M bits. At each record start it takes five
 bits, and five zero bits mean stuffing up to the next word boundary. Three all-zero words mean that the
@@ -50,7 +146,91 @@ chip restarted its output after a soft reset, and the next record starts at the 
 Test
 ----
 
-With ``test_mode`` high every flop is on ``core_clk`` through the test clock muxes, the reset synchronizers
-are bypassed, and the soft resets are off. Hold ``rst_n`` high and shift at 25 MHz with ``scan_en`` high.
-The 24 scan chains enter on ``rx_data[k]`` and leave on ``tx_data[k]``, with lockup latches where a chain
-changes clock tree. ``make scan-shift`` flushes every chain of the stitched netlist.
+With ``test_mode`` high, every flop runs on ``core_clk`` through the test clock muxes, the reset
+synchronizers are bypassed, and the soft resets are off. Hold ``rst_n`` high and ``rx_clk``, ``tx_clk`` and
+``spi_sclk`` low, and shift at 25 MHz with ``scan_en`` high. The 24 chains run from ``rx_data[k]`` to
+``tx_data[k]``. Each chain ends in the transmit output register of its bit, which drives its pad through
+the pad buffer alone, so no mux lies in the output path.
+
+=============================== ===============================================================
+Item                            Value
+=============================== ===============================================================
+chains                          24, ``rx_data[k]`` to ``tx_data[k]``
+flops                           8,612, with 358 or 359 in each chain
+lockup latches                  2 or 3 in each chain, where the chain changes clock tree
+shift clock                     ``core_clk``, 40 ns, 1.2 ns setup uncertainty
+inputs and outputs              10 ns maximum and 0 ns minimum against ``core_clk`` at its pad
+one load                        359 shift cycles, 14.4 us
+slack in run W4                 setup +0.252 ns (slow), hold +0.079 ns (fast)
+=============================== ===============================================================
+
+``scan_en`` is a timed input of the shift mode, so capture cycles at 25 MHz are timed as well. The
+project delivers no test patterns. ``make scan-shift`` shifts ones and then a pseudo-random sequence through
+every chain of the netlist and checks what comes out. It runs on the stitched netlist in ``make test`` and
+on the final netlist in ``make signoff``. Two faulty copies of the netlist show it failing:
+
+- ``make scan-shift-fault`` cuts chain 5 ahead of its last flop.
+- ``make scan-shift-gate-fault`` ties low the scan enable of the clock gate of weight word 19, so that
+  the gate no longer opens in shift. No testbench run on the RTL shows this fault.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the final layout in the hand-off folder (``build/flow/handoff`` by
+default). Every view that holds timing or parasitics comes from the sign-off extraction of that layout,
+one file a corner, so the views give the same figures as the sign-off.
+
+============================= ================================================ =====================================
+View                          How it is made                                   How it is checked
+============================= ================================================ =====================================
+``trq_chip.gds``              the GDS that the sign-off judges: the routed     sign-off DRC and LVS,
+                              layout merged with the kit's cell drawings,      ``make antenna-check``, read-back
+                              seal ring, active, poly and metal fill
+``trq_chip.v``                final netlist without physical-only cells        read-back, scan shift and the
+                                                                               four-state reset check
+``trq_chip.lvs.v``            final netlist with every cell and the supplies   read-back
+``trq_chip.func.sdc``,        copies of the project's constraints, which the   read-back
+``trq_chip.shift.sdc``        sign-off reads as well
+``trq_chip.lef``              abstract of the final layout, every port on its  read-back
+                              bond pad and every used layer blocked
+``trq_chip_slow.lib``,        timing model of the functional mode at each      read-back
+``_typ.lib``, ``_fast.lib``   corner, from the final layout and that corner's
+                              parasitics
+``trq_chip_slow.spef``,       the sign-off's extraction of the final layout    read-back
+``_typ.spef``, ``_fast.spef``
+``handoff.txt``               list of the views with corner, sha256 and        read-back
+                              content, the layout folder and the commit
+============================= ================================================ =====================================
+
+The commit in ``handoff.txt`` is marked ``-dirty`` when the working tree differs from it.
+
+``make handoff-readback`` reads every view back against a sign-off run of the same layout. In
+``make signoff`` that is the whole sign-off run, and on its own the target runs the sign-off's extraction and
+timing alone. The read-back fails on any of these:
+
+- The sign-off run did not judge the final DEF (compared by sha256), or a view differs from its checksum
+  in ``handoff.txt``.
+- For each mode and corner, the static timer reads the netlist, that mode's SDC and that corner's SPEF, one
+  session each. Its worst setup and hold slack must lie within 5 ps of the sign-off's.
+- A timing model does not give the cell ``trq_chip`` with a pin for each signal port of the layout.
+- The abstract or the GDS, read in KLayout, does not have the single top cell ``trq_chip``, the die's box
+  and a pin for every port.
+- The LVS netlist does not hold exactly as many cells as the layout.
+
+``make handoff-readback-fault`` shows the read-back failing when the fast corner's SPEF is read at the slow
+corner. On the released layout (run W4) every view passed the read-back: the twelve checksums matched the
+manifest, the static timer gave the sign-off's worst setup and hold in both modes at all three corners to
+0.1 ps, each timing model held 64 signal pins, the abstract and the GDS gave the top cell, the die's box and
+68 pins, and the LVS netlist held all 175,061 cells of the layout. The planted fault failed with a setup
+difference of 0.086 ns at the slow corner.
+
+The sign-off's antenna group can't judge the nets into the output pads, because the kit's pad and bond
+pad views carry no antenna gate area. ``make antenna-check`` stands in for it on the final GDS. It runs the
+kit's antenna deck, made stricter at run time so that a diffusion joined only by a higher metal earns no
+credit, and fails on any marker. ``make antenna-check-fault`` shows it failing on a gate under a 50 um
+Metal2 plate.
+
+The timing models are written from the functional constraints without the derates, the exceptions that end
+on a clock or a port, and the board's driving cell. Those exceptions bound only the clock crossings and the
+status outputs, so no arc at the ports changes. Each model is written with its corner's libraries alone,
+and takes IOVDD and the temperature of its header from the pad library.

@@ -4,8 +4,9 @@ Papakura-TRQ specification
 Papakura-TRQ requantizes MPEG-2 macroblocks for a broadcast transrater. For each macroblock it tries LANES
 coarser quantizer scales in parallel trellis lanes, keeps the scale with the least rate-weighted cost, and
 sends the requantized run-level pairs as one bit stream. It is built flat in IHP SG13G2 with an 80-pad ring,
-a 115 MHz core clock and 2 + 2 x LANES SRAM macros. LANES is 3 to 5, set at 4. The ports, words,
-registers and resets as seen from outside are in the interface document; this page gives the inside.
+a 115 MHz core clock and 2 + 2 x LANES SRAM macros. LANES is set at 3, which gives eight SRAMs, and the RTL
+takes 3 to 5. The ports, words, registers and resets as seen from outside are in the interface document;
+this page gives the inside.
 
 Data flow
 ---------
@@ -291,8 +292,9 @@ handshake. The SPI read data is held by the core until the SPI side has loaded i
 Resets
 ------
 
-``trq_reset`` holds one synchronizer each for the core, receive and transmit domains, released in that
-order. In test mode each domain reset follows ``rst_n``. The SPI frame logic is reset asynchronously by
+``trq_reset`` holds one synchronizer each for the core, receive and transmit domains. The receive domain is
+released two ``rx_clk`` edges after the core domain, so that the port takes no word while the core is in
+reset, and the transmit domain is released on its own. In test mode each domain reset follows ``rst_n``. The SPI frame logic is reset asynchronously by
 ``rst_n`` or by ``spi_cs_n`` high, and the held SPI write by ``rst_n`` alone. A synchronizer on
 ``spi_sclk``, which only runs during frames, would not release before the first frame, and from a random
 power-up state it might never see its reset edge.
@@ -403,7 +405,9 @@ rate. Its record takes two or three SRAM writes and its trace one read. A stream
 macroblocks therefore runs at the full receive rate, until the output FIFO fills as above. A stream of
 one-coefficient macroblocks (2.3 core cycles each) runs at about 80% of the receive rate, and the input
 FIFO absorbs about 1,000 of them at the full rate. More descriptors do not help there, because the two
-trace contexts and the reservation of one record every two cycles set the same pace.
+trace contexts and the reservation of one record every two cycles set the same pace. This figure is derived
+only, because no testbench run sends one-coefficient macroblocks. The workload's sparse section sends six
+blocks of one coefficient each, and the workload runs at 100% of the receive rate.
 
 The lanes can finish a short macroblock while the trace of a long one is still running. They leave the
 long one's set at the first header that finds the other set free, and fill the other set while both slots
@@ -421,7 +425,8 @@ The testbench measures 98% over 60 such pairs of random content (run ``+case=alt
 While both slots trace a dense macroblock, the macroblocks behind it wait with their descriptors. A burst
 of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. A
 sequence of 384 inputs at half survival and sixty two-coefficient macroblocks runs at 86% of the receive
-rate, and the input FIFO absorbs four such sequences in a row at the full rate.
+rate, and the input FIFO absorbs four such sequences in a row at the full rate. This figure is derived
+only, and no testbench run measures it.
 
 Scan
 ----
@@ -433,29 +438,212 @@ balanced. Lockup latches join chain sections clocked by different trees. In the 
 bypassed, ``rst_n`` is held at 1, and ``scan_en`` is a timed input. Shift runs at 25 MHz, with every signal
 port timed against ``core_clk`` at 10 ns in and 10 ns out.
 
+Size
+----
+
+The first plan counted about 5,500 cells a lane and 7,000 for the rest, which gave 29,000 cells at four
+lanes, and LANES was to be set to come nearest that count. The first synthesis gave 60,704 cells at four
+lanes and 49,297 at three, so LANES is 3. A lane takes about 10,900 cells (eight multiplier-times-length
+products, the reconstruction product, two distortion squares and the requantizer's divider), and the
+selector and packer about 10,300. The planned size is therefore corrected to about 55,000 cells. At RTL
+freeze the netlist holds 55,164 cells and 8,612 registers, and the synthesis of the released layout (run W4)
+55,228 cells with the same registers. The sign-off's cell ceiling is 110,000, twice the corrected size.
+
 Floorplan
 ---------
 
-Twenty 80 um pads a side leave a 1.60 mm opening between the 180 um corner cells, and the kit's 70 um bond
-pads and the seal ring need 140 um outside the pads, so the pad ring gives a 2.24 mm die. The core is
-sized at 53% utilization from the measured area of the cells after scan and the ten macros (0.66 mm2).
-The flow derives it from the synthesized area and prints the numbers; the outline is frozen from those
-numbers at RTL freeze.
+The core is sized from the area measured at RTL freeze, at the specification's 53% utilization. Every flop
+is counted at the size of its scan twin, because scan is inserted after the floorplan.
+
+========================================================== ==================
+Item                                                       Area (um2)
+========================================================== ==================
+Standard cells after synthesis (55,164)                    853,203
+Standard cells after scan                                  978,208
+Two FIFO SRAMs, RM_IHPSG13_2P_512x32, 685.49 x 219.77 um   301,300
+Six lane banks, RM_IHPSG13_1P_512x16, 236.8 x 191.34 um    271,856
+Cells after scan and SRAMs                                 1,551,364
+Core at 53%                                                2,927,102
+========================================================== ==================
+
+A square of 2,927,102 um2 has a side of 1710.9 um. Rounded up to whole sites (0.48 um) and rows (3.78 um),
+the core is 1711.2 x 1712.3 um (2.930 mm2), so the netlist fills 52.9% of it and the placed design, with its
+buffers and repairs, 54.4%.
+
+Each side of the pad ring holds 20 pads of 80 um between two corner cells of 180 um. The kit's 70 um bond
+pads sit outside the pads, and the seal ring takes another 70 um, so the pad cells' inner edge lies 320 um
+inside the die edge. The pads alone would give a die of 2 x 320 + 20 x 80 = 2240 um. The core needs
+1712.3 um plus 30 um on each side for the core ring, so the die is 1712.3 + 2 x (30 + 320) = 2412.3 um,
+rounded up to 2413.0 um (5,822,569 um2). The core therefore sets the die, and the pads are spread at 88 um
+with 8 um fillers between them. The core ring itself needs 16.5 um of the 30 um (see Power).
 
 The SRAM pins all lie on the bottom edge, and the macros are never turned by 90 degrees. Data flows from
-south-west to north-east in four macro rows. The input FIFO SRAM sits at the south-west (flipped, pins up)
-above the receive pads. The lower bank row (bank 0 of every lane, flipped, pins up) and the upper bank row
-(bank 1, pins down) face each other across the lane band, so each lane's logic lies between its two banks.
-The output FIFO SRAM sits in the north row (pins down), clear of the north-east pads that it serves. The
-transmit output registers and the receive capture registers sit within about 100 um of their pads, with no
-macro between. Channels between macros are at least 60 um wide. Metal1 to Metal4 are blocked over the
-SRAMs and Metal5 runs only east and west, so pad signals reach the core round the macros' ends.
+south-west to north-east in four macro rows. A band of 100 um is kept free of macros along every core edge
+for the pad registers. The rows are placed by ``flow/macros.tcl`` from the core outline:
+
+- The input FIFO sits at the west end of the south row, flipped (pins up), above the receive pads.
+- The output FIFO sits at the east end of the north row (pins down), next to the transmit unit at the
+  north-east corner. Its top and east edges keep the 100 um band.
+- Bank 0 of every lane is flipped (pins up) and bank 1 is upright (pins down), so the two bank rows face
+  each other across the lane band, and each lane's logic lies between its own two banks.
+- The height left between the FIFO rows, less the two bank rows, is shared 30%, 40% and 30% between the
+  lower channel, the lane band and the upper channel.
+- The lanes' columns start at the west band and are spread so that the channels between them and the east
+  strip are equally wide.
+
+The macros as placed, at the lower left corner in die coordinates:
+
+===================== ============ ==========================
+SRAM                  Orientation  Lower left corner (um)
+===================== ============ ==========================
+input FIFO            MX           451.2, 453.6
+lane 0 bank 0         MX           451.2, 880.7
+lane 1 bank 0         MX           954.7, 880.7
+lane 2 bank 0         MX           1457.8, 880.7
+lane 0 bank 1         R0           451.2, 1349.5
+lane 1 bank 1         R0           954.7, 1349.5
+lane 2 bank 1         R0           1457.8, 1349.5
+output FIFO           R0           1276.3, 1742.6
+===================== ============ ==========================
+
+The core spans x 350.9 to 2062.1 um and y 351.5 to 2063.9 um. From south to north this leaves 207.4 um
+between the input FIFO and the lower banks, a lane band of 277.4 um, 201.8 um between the upper banks and
+the output FIFO, and 101.5 um above it. The channels between the bank columns are 266.4 um wide, and
+367.5 um lie between the last column and the core's east edge. The script keeps channels of at least
+70 um and a 20 um halo round every SRAM, and the floorplan check requires 60 um.
+
+Up to run R6 the output FIFO sat at the west end of the north row. At the east end the transmit side takes
+17% less wire after detailed placement (46,246 um against 55,564 um in run P5), and the crossings between
+the core and transmit domains keep over 5.8 ns of their 8 ns bound at either end.
+
+The broadcast runs north from the input FIFO through the channels between the lower banks, and the
+selector and packer collect the banks' read data through the channels between the upper banks. Metal1 to
+Metal4 are blocked over the SRAMs, and Metal5 runs only east and west, so pad signals reach the core round
+the macros' ends. Global placement puts the receive capture registers beside their pads.
+
+Transmit output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock must reach the transmit output registers inside a narrow window (see Board timing in the
+integration notes). Their registers, pad buffers and clock branch are therefore placed by rule and fixed,
+so that no change elsewhere in the layout moves them:
+
+- Before global placement, the 25 output registers (``tx_data`` and ``tx_valid``) are found by query from
+  their pads and placed 15 um inside the core edge on their pads' axes. The transmit clock mux is placed
+  the same way beside the ``tx_clk`` pad. The nets into the pads are dont-touch during global placement,
+  so that the timing-driven placer can't buffer them before the scan stitch.
+- After the scan stitch, each register drives its pad through an ``sg13g2_buf_8`` fixed 2 um inside the
+  core edge on the same axis. The pad's input and pin shapes (about 60 fF) would otherwise slow the
+  register's edge to 0.39 ns at the slow corner, which the pad turns into 0.2 ns more delay.
+- Where a register has other loads (``tx_valid`` drives logic inside the chip), they move behind an
+  ``sg13g2_buf_2`` of their own, placed at the register, so that every pad path sees the same load.
+- The registers, the pad buffers and the nets between them are dont-touch, so that repair, hold repair and
+  the ECO leave them alone.
+
+The depths count from the core edge to the cell's outer edge. The floorplan check requires every register,
+pad buffer and the mux fixed at its depth on its pad's axis, to within half a site or row.
+
+Clock trees
+-----------
+
+``flow/clock_tree.tcl`` builds the trees in this order:
+
+1. The 64 gated branches of the weight matrices, so that the receive tree sees their delay.
+2. The core tree from the core clock pad, and the receive and SPI trees from their test clock muxes. The
+   tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and ``_16``, with an
+   ``sg13g2_buf_16`` at the root. In run R6 these trees have two to four levels.
+3. The transmit tree, by hand. The 25 output registers hang on a branch of their own, built from their
+   fixed places and fixed itself. An ``sg13g2_buf_8`` 40 um inside the core edge drives every four
+   registers along an edge, which gives four leaves on the east edge and three on the north edge. An
+   ``sg13g2_buf_16`` 70 um inside each edge, at the middle of its leaves, drives them. The root, another
+   ``sg13g2_buf_16``, takes the point nearest the mux that is equally far by wire from both edge buffers,
+   which lies on the east buffer's axis. The rest of the transmit tree groups
+   its registers round the output FIFO by place, in three levels, where the tree builder's balanced tree
+   took seven levels and 1.8 ns.
+4. The shift clock. A buffer beside the core clock pad drives the test inputs of the three muxes. The
+   receive mux is fed first, because its tree is the deepest below a mux. Delay cells then hold the core
+   tree back until it ends level with the receive tree, and the transmit and SPI muxes are fed so that
+   their trees end level with it too.
+5. The SRAM clock pins, which are taken off the trees at the start. Each pin is driven so that it arrives
+   0.3 ns ahead of the mean arrival of the flops that meet it. This gives the SRAM read path time and cuts
+   hold buffering at the SRAM inputs. The output FIFO's read clock is never tapped from the output
+   registers' branch.
+
+``scan_en`` is rebuilt as a buffer tree in the same step (8,613 pins through 1,233 ``sg13g2_buf_8`` in R6
+and R8),
+because placement had left it as strings of up to 25 buffers. ``test_mode`` reaches its eight loads, the
+select pins of the receive, SPI and transmit clock muxes and of the four domain reset muxes and one gate of
+the reset logic, through a root ``sg13g2_buf_16`` beside its pad and, for each group of loads, a chain of
+``sg13g2_buf_4`` no more than 300 um apart (34 cells in R8). The cells and their nets are dont-touch. Left to
+the timing repair, which resizes every cell at once for area, the root became an ``sg13g2_buf_1`` and the mux
+select pins saw a 3.4 ns edge at the slow corner, over their 2.5 ns limit (run W3). Hold is then repaired in both modes with a
+30 ps margin, and with 100 ps more at the SRAM clock pins, whose inputs need up to 1.03 ns of hold. Hold
+repair adds nothing between the transmit output registers and their pads, because those nets are
+dont-touch, so the transmit outputs' hold rests on the branch's delay.
+
+The output registers' branch is timed again on the global routes, where its trunks read up to 0.1 ns later
+than on the placement. First the two edges are levelled. While the mean arrivals of the east and north
+registers differ by 0.07 ns or more, a delay cell is added ahead of the earlier edge's buffer. For this the
+north edge is read 0.08 ns late, because its wires over the output FIFO gain that much more delay once
+extracted. Each levelling step puts a delay cell, sized to the gap, ahead of the earlier edge's buffer, in
+at most six steps. Once the edges agree, and while the mean arrival of all 25 registers, read the same way,
+lies more than 0.02 ns before 1.30 ns after the ``tx_clk`` pad at the slow corner, one cell is put ahead of
+the root. That cell is then sized among ``sg13g2_buf_16``, ``sg13g2_buf_8``, ``sg13g2_buf_4``,
+``sg13g2_buf_2``, ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1``: each is timed on the routes of the first,
+and the one whose mean arrival lies nearest the target stays, fixed beside the root and routed again. The
+target of 1.30 ns puts the outputs near the middle of their window; the smallest levelling step moves the
+branch by about 0.12 ns, half the window, which is why the root's cell is sized rather than chosen by the
+gap. Every added cell is fixed in the row of the buffer that it feeds, clear of the SRAM halos.
+
+Results of run R8, the released layout, at the slow corner, from the project's clock report (run W4):
+
+=================== ========= ========== ==================== ========================
+Clock               Flops     SRAM pins  Skew (ns, max 0.6)   Insertion (ns, max 3.5)
+=================== ========= ========== ==================== ========================
+core_clk            6,961     8          0.387                2.834
+rx_clk              1,366     1          0.495                1.933
+tx_clk              211       1          0.130                1.143
+spi_sclk            74        0          0.045                0.843
+core_clk, shift     8,612     10         0.525                2.834
+=================== ========= ========== ==================== ========================
+
+The core tree's SRAM clock pins arrive 0.21 to 0.33 ns ahead of the mean of the flops that meet each of them
+(273 to 275 flops for each lane SRAM, whose arrivals spread over 0.08 ns). The output FIFO's read clock
+arrives with the 50 flops that meet it (+0.007 ns). Hold buffers take 724 cells and 9,168 um2, 0.84% of the
+standard-cell area. The clock report gives the 25 transmit output registers a line of their own, and the
+clock check holds their skew under 0.6 ns. In R8 they receive the clock between 1.219 and 1.275 ns at the
+slow corner (skew 0.055 ns) and between 0.509 and 0.537 ns at the fast corner (skew 0.028 ns), counted from
+the clock's ideal edge ahead of the board's driver, whose own delay is left out of the insertion figures.
 
 Power
 -----
 
 Signals route on Metal1 to Metal5. The core ring and the mesh use TopMetal1 (vertical) and TopMetal2
-(horizontal), and the standard-cell rails are on Metal1. Each SRAM's Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) are crossed by Metal5 straps joined up to TopMetal1. Each side's VDD and VSS pads
-feed the ring. The static IR drop must stay within 3% of the supply on each rail (36 mV at the typical corner's 1.2 V)
-at the workload's activity, with the supply pads as the grid's only sources.
+(horizontal), and the standard-cell rails are on Metal1. Each side's VDD and VSS pads, at the two middle
+places of the side, feed the ring.
+
+=============================== =================================================================
+Part                            Size
+=============================== =================================================================
+core ring, VDD and VSS          5 um wide, 2 um apart, 4.5 um from the core, 16.5 um in all
+mesh straps                     2.2 um wide, 75.6 um pitch (20 rows), offset 13.6 um, both top metals
+cell rails                      Metal1, 0.44 um, on every row
+SRAM straps                     Metal5, 2.0 um wide, 20 um pitch, across each SRAM's Metal4 supply
+                                pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), joined up to TopMetal1
+=============================== =================================================================
+
+The static IR drop must stay within 3% of the supply on each rail, 36 mV at the typical corner's 1.2 V,
+with the supply pads as the grid's only sources. The chip is flat, so the whole limit belongs to this grid.
+The whole sign-off W4 measured on run R8, at the workload's 75.83 mW at the typical corner:
+
+======= ============== ==========================================================
+Rail    Drop           Worst place
+======= ============== ==========================================================
+VDD     0.57%, 6.9 mV  a timing repair ``sg13g2_buf_8`` at (1428.4, 1081.5) um
+VSS     0.49%, 5.9 mV  an ``sg13g2_nand2_1`` at (1213.7, 948.5) um
+======= ============== ==========================================================
+
+Of the 75.83 mW the pads draw 13.81 mW, so the core draws about 52 mA, about 13 mA through each VDD pad.
+The pads' own current is left out of this analysis. The 75.83 mW is the mean over the whole workload run,
+of which the traffic takes 189.5 us out of 430.5 us. The drop under sustained traffic alone was not
+measured and will be higher, but the measured drop is under a fifth of the limit.

@@ -42,6 +42,31 @@ R6     ff8b00e    GDS with the ECO stage       +0.055       0            +0.061 
                   (sign-off timing)
 W2     ff8b00e    whole sign-off of R6's GDS:  +0.055       0            +0.061      0          38     1,077,534        ``r6-final.rst``
                   28 groups pass, drc open
+B4     984610a    testbench, 12 runs, and the  (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b4-mutant-tests.rst``
+                  mutant check
+X1     ff8b00e    R6's routed layout timed on  +0.055       0            +0.061      0          0      1,077,534        ``t1-transmit-window.rst``
+                  both extractions
+D1     b46c064    drc group on R6's GDS with   (R6)         (R6)         (R6)        (R6)       0      1,077,534        ``t1-transmit-window.rst``
+                  the current fill
+P5     (note)     detailed placement, output   (placement)  (placement)  (placement) 0          not    (not read)       ``t1-transmit-window.rst``
+                  FIFO at each end of its row                                                   run
+T1     (note)     GDS, output registers fixed  -0.424       (not read)   +0.074      0          0      (not read)       ``t1-transmit-window.rst``
+                  (sign-off extraction)
+T2     (note)     GDS with pad buffers         -0.241       (not read)   +0.062      0          0      (not read)       ``t1-transmit-window.rst``
+                  (sign-off extraction)
+T3     (note)     GDS with the other loads'    +0.134       0            +0.008      0          0      1,090,286        ``t1-transmit-window.rst``
+                  buffers (sign-off timing)
+C1     fc9fb01    make signoff, stopped in     -0.002       -0.002       +0.053      0          0      (not read)       ``t1-transmit-window.rst``
+                  the fill (sign-off timing)
+R7     00d406d    GDS from a clean checkout    +0.017       0            +0.041      0          0      1,085,220        ``w3-w4-clean-signoff.rst``
+                  (sign-off timing)
+W3     00d406d    whole make signoff of R7:    +0.017       0            +0.041      0          0      1,085,220        ``w3-w4-clean-signoff.rst``
+                  27 groups pass, electrical
+                  fails
+R8     0e7b4eb    GDS from a clean checkout    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
+                  (sign-off timing)
+W4     0e7b4eb    whole make signoff of R8:    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
+                  SIGNOFF PASS, 28 groups
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -49,6 +74,15 @@ modes and corners; R1's hold miss is transmit output hold at the fast corner, R4
 transmit output tx_data[11]. Their DRC count is the router's checker, except in W1 and W2, the whole sign-off runs,
 which ran the kit's decks and count markers: W1's 37 lie on eight rules and W2's 38 on six, all of them fill
 rules (see the records).
+
+R7, W3, R8 and W4 are ``make signoff`` runs from a clean checkout; their DRC count is the sign-off's decks'
+markers, and their hold figure the worst over all modes and corners, which is a transmit output at the fast
+corner.
+
+X1 to C1 time the transmit outputs, whose ports set the worst slack; their hold figure is that of the
+transmit outputs at the fast corner, and C1's slack is that of the ECO stage's port report. P5 and T1 to T3
+ran the frozen RTL with the flow as it stood between commits d91bf56 and f5debc8, before those changes were
+committed.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.

@@ -37,7 +37,7 @@ Causes and fixes
 
 The port budgets counted from the registers' mean clock arrival, so every port path left out its tree's
 insertion. They now count from the clock's edge at its pin (commit 536b41d), and the constraints
-propagate the clocks themselves once the tree is built (commit f41faf3), which the budget helper had done
+propagate the clocks themselves once the tree is built (commit f41faf3), which the budget procedure had done
 before. On run R3, the same placement routed again with these constraints, the sdc group passes and slack
 stays met: the transmit outputs have 40 ps of setup at the slow corner and 60 ps of hold at the fast one.
 
