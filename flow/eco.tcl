@@ -118,6 +118,7 @@ proc pin_slacks {pin} {
 }
 
 # Hold cells that drive a register's data pin, from the pin back along single-input buffers and delay cells
+# The walk stops at a cell that drives anything else, since shrinking it would cut hold at pins not timed here.
 proc hold_chain {pin} {
     regexp {^(.*)/([^/]+)$} [string map {\\ {}} [get_full_name $pin]] -> inst_name pin_name
     set inst [[ord::get_db_block] findInst $inst_name]
@@ -126,7 +127,7 @@ proc hold_chain {pin} {
     set cells {}
     while {1} {
         set driver [driver_pin $net]
-        if {$driver eq ""} { return $cells }
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return $cells }
         set cell [$driver getInst]
         if {![string match hold* [$cell getName]]} { return $cells }
         if {![regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [[$cell getMaster] getName]]} { return $cells }
