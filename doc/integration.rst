@@ -225,8 +225,8 @@ manifest, the static timer gave the sign-off's worst setup and hold in both mode
 difference of 0.086 ns at the slow corner.
 
 The sign-off's antenna group can't judge the nets into the output pads, because the kit's pad and bond
-pad views carry no antenna gate area. ``make antenna-check`` stands in for it on the final GDS. It runs the
-kit's antenna deck, made stricter at run time so that a diffusion joined only by a higher metal earns no
+pad views carry no antenna gate area, as its own note says. ``make antenna-check`` stands in for it on the
+final GDS. It runs the kit's antenna deck, made stricter at run time so that a diffusion joined only by a higher metal earns no
 credit, and fails on any marker. ``make antenna-check-fault`` shows it failing on a gate under a 50 um
 Metal2 plate.
 

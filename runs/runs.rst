@@ -63,6 +63,12 @@ R7     00d406d    GDS from a clean checkout    +0.017       0            +0.041 
 W3     00d406d    whole make signoff of R7:    +0.017       0            +0.041      0          0      1,085,220        ``w3-w4-clean-signoff.rst``
                   27 groups pass, electrical
                   fails
+F1     (note)     GDS from R7's placement,     (not read)   (not read)   (not read)  0          0      (not read)       ``w3-w4-clean-signoff.rst``
+                  test_mode on one fixed
+                  buffer: electrical passes
+F2     3e3bc03    GDS from R7's placement,     -0.051       -0.051       +0.043      0          0      (not read)       ``w3-w4-clean-signoff.rst``
+                  test_mode tree: electrical
+                  passes, slack fails
 R8     0e7b4eb    GDS from a clean checkout    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
                   (sign-off timing)
 W4     0e7b4eb    whole make signoff of R8:    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
@@ -75,7 +81,9 @@ transmit output tx_data[11]. Their DRC count is the router's checker, except in 
 which ran the kit's decks and count markers: W1's 37 lie on eight rules and W2's 38 on six, all of them fill
 rules (see the records).
 
-R7, W3, R8 and W4 are ``make signoff`` runs from a clean checkout; their DRC count is the sign-off's decks'
+F1 and F2 ran the flow from the clock tree stage on R7's placement in the working tree, with the sign-off's
+electrical and slack groups alone; F1 sits between commits 00d406d and 3e3bc03 and names no commit. R7, W3,
+R8 and W4 are ``make signoff`` runs from a clean checkout; their DRC count is the sign-off's decks'
 markers, and their hold figure the worst over all modes and corners, which is a transmit output at the fast
 corner.
 

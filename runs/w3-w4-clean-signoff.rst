@@ -38,15 +38,16 @@ timed: the repair shrank the buffer to ``sg13g2_buf_1`` and strung sixteen ``sg1
 one every 100 to 170 um, towards the reset muxes. The 2 mm wires to the three clock muxes were then driven by
 the smallest buffer.
 
-Three layouts were built on R7's placement from the clock tree stage on, in the working tree:
+Three layouts were built on R7's placement from the clock tree stage on, in the working tree, the second and
+third as runs F1 and F2:
 
 ============================================== ============== ============== ==============================
 Layout                                         Electrical     Slack          Layout tool's noise estimate
 ============================================== ============== ============== ==============================
 R7, buffer left to the repair                  fail, 3.435 ns pass           0.83 of the supply on
                                                                              ``test_mode``
-one ``sg13g2_buf_16``, dont-touch with its net 19 of 19 pass  not run        0.82 on ``test_mode``
-repeated tree, dont-touch (commit 3e3bc03)     19 of 19 pass  fail, -0.051   0.73 on another net, none
+F1: one ``sg13g2_buf_16``, dont-touch, net too 19 of 19 pass  not run        0.82 on ``test_mode``
+F2: repeated tree, dont-touch (commit 3e3bc03) 19 of 19 pass  fail, -0.051   0.73 on another net, none
                                                                              on ``test_mode``
 repeated tree and the ECO of commit 9ddc2e4    19 of 19 pass  36 of 36 pass  as above
 (R8)
@@ -195,7 +196,8 @@ Notes of the sign-off that stay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - antenna: "not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70,
-  sg13g2_IOPadOut16mA". The pending row ``trq_chip:antenna`` stays, and the own antenna check stands in.
+  sg13g2_IOPadOut16mA". W4 ran with the pending row ``trq_chip:antenna``, under which nothing failed; commit
+  2493493 takes it off, and the antenna and lock groups pass on R8 without it. The own antenna check stands in.
 - drc: 924 markers of the recommended rule ``Pad.fR`` inside the kit's cells, where a bond pad meets its pad
   cell, are not counted.
 - rtl: 633 of 27,026 compare points rest on 20,000 random cycles, not a proof; only ``scan_en`` = 0 is compared.

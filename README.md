@@ -12,9 +12,9 @@ multipliers and the candidate offsets.
 Release 1.0 is signed off. Run W4, the whole `make signoff` from a clean checkout of commit 0e7b4eb, built
 the layout R8 from the frozen RTL, and the sign-off command gave SIGNOFF PASS for `trq_chip` with 28 groups
 passing, in both modes and at the slow, typical and fast corners, inside the frozen outline. All 18 of the
-project's own checks passed in the same run. One item stays on the pending list, where the sign-off command
-can't judge it: its antenna check does not see the nets into the output pads and the bond pads, and the own
-antenna check stands in for it (see Closed and open).
+project's own checks passed in the same run. The pending list is empty. One blind spot of the sign-off
+command stays open: its antenna check does not see the nets into the output pads and the bond pads, and the
+own antenna check stands in for it (see Closed and open).
 
 ## Release 1.0
 
@@ -26,8 +26,8 @@ antenna check stands in for it (see Closed and open).
   insertion, SRAM clock arrivals and the hold-buffer share, utilization and floorplan, scan shift, the
   four-state reset check, the pad list, the read-back of the hand-off views and the antenna check, each with
   its faulty-input run failing as it must.
-- Open: the pending row `trq_chip:antenna`, for a fault of the sign-off command (reason starting `tool:`);
-  the own antenna check found no marker on W4's GDS. The known weaknesses below stay as they are.
+- Open: the sign-off's antenna group does not judge the pad nets; the own antenna check found no marker on
+  W4's GDS. The known weaknesses below stay as they are.
 - Figures: every figure of this README comes from W4 unless its row names another run; W4 is recorded in
   [runs/w3-w4-clean-signoff.rst](runs/w3-w4-clean-signoff.rst).
 - Hand-off: `make handoff` builds the GDS with seal ring and fill, the flat netlist (with and without the
@@ -86,14 +86,27 @@ A mixed-context section after the workload (`mixed_rx_throughput_pct`) runs at 1
 
 Closed: every target above, by the sign-off command's SIGNOFF PASS and the project's own checks in run W4.
 
-Open, on the pending list [signoff/pending](signoff/pending):
+Open:
 
-| Item | Reason | What stands in |
+| Item | Figure and cause | What stands in |
 |---|---|---|
-| `trq_chip:antenna` | tool: the sign-off's antenna check judges a net only through pins that carry antenna gate area in their LEF, and the kit's pad and bond pad LEFs carry none. W4's antenna group confirms it: "not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70, sg13g2_IOPadOut16mA". | `make antenna-check`: the kit's antenna deck, made stricter at run time so that a diffusion joined only by a higher metal earns no credit, on the final GDS; no marker in W4, and `make antenna-check-fault` shows it failing on a gate under a 50 um Metal2 plate |
+| Antenna rule on the nets into the output pads and the bond pads | The sign-off's antenna check judges a net only through pins that carry antenna gate area in their LEF, and the kit's pad and bond pad LEFs carry none. W4's antenna group passes and notes: "not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70, sg13g2_IOPadOut16mA". | `make antenna-check`: the kit's antenna deck, made stricter at run time so that a diffusion joined only by a higher metal earns no credit, on the final GDS; no marker in W4, and `make antenna-check-fault` shows it failing on a gate under a 50 um Metal2 plate |
 
-The group passes with a note that nothing fails under the row; the row stays until the command can judge
-the pad nets.
+W4 ran with a pending row for this item, `trq_chip:antenna`, under which nothing failed. It was taken off
+after the release (commit 2493493), since a row under which nothing fails must go, and
+[signoff/pending](signoff/pending) is now empty. Without it the antenna and lock groups pass on R8.
+
+## After the release
+
+After the release commit 880a59f, two commits change more than documents. Neither changes the signed-off
+layout:
+
+| Commit | Change | Evidence |
+|---|---|---|
+| 79b62f7 | The ECO stage's walk over the hold cells ahead of a register stops at a cell that drives anything else | rerun on R8's routed database: the same single change, and an ECO DEF identical to W4's (sha256 3dbafdceaccedcb4...) |
+| 2493493 | The pending row `trq_chip:antenna` is taken off | antenna and lock groups pass on R8 without it |
+
+The whole `make signoff` has not been run again at these commits.
 
 ## Known weaknesses
 
