@@ -101,6 +101,43 @@ dict for {tree iterm} $mux_inputs {
     $iterm disconnect
 }
 
+# Take the clock inverters of falling-edge flops off the mux trees
+# The input pads pass a falling edge about 0.5 ns later than a rising one at the slow corner, so a flop that
+# samples on the falling edge (the SPI's miso) arrived 0.49 ns after its domain's mean in R8. Its inverter is
+# driven from the mux output instead, ahead of the tree.
+set inverters {}
+foreach tree {rx spi} {
+    foreach iterm [[dict get $mux_roots $tree] getITerms] {
+        if {[$iterm isOutputSignal] || ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend inverters [list $iterm [dict get $mux_roots $tree]]
+        $iterm disconnect
+    }
+}
+
+# Take the far sinks off the trees for now
+# Three receive capture registers sit beside their pads up to 1.7 mm north of the band along the south edge
+# that holds the rest of the receive tree. The tree builder balanced all of them from its own first branch
+# point, and that point moved from the mux to the middle of the die between R7 and R8 for the same sinks.
+# A sink further from the median of its tree than the given multiple of the median distance, and than the
+# floor, is hung on the built tree instead, like the SRAM clock pins.
+set tree_clocks [list [$core_root getName] core_clk [[dict get $mux_roots rx] getName] rx_clk [[dict get $mux_roots spi] getName] spi_sclk]
+set far_sinks {}
+foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]] {
+    set sinks [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set xs [lsort -real [lmap iterm $sinks { lindex [pin_point $iterm] 0 }]]
+    set ys [lsort -real [lmap iterm $sinks { lindex [pin_point $iterm] 1 }]]
+    set middle [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+    set reaches [lsort -real [lmap iterm $sinks { distance [pin_point $iterm] $middle }]]
+    set reach [expr {max($far_sink_ratio * [lindex $reaches [expr {[llength $reaches] / 2}]], $far_sink_floor)}]
+    foreach iterm $sinks {
+        if {[distance [pin_point $iterm] $middle] <= $reach} continue
+        lappend far_sinks [list $iterm $root [dict get $tree_clocks [$root getName]]]
+        puts [format "clock tree: %s/%s is %.0f um from the middle of its tree, beyond %.0f um" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [distance [pin_point $iterm] $middle] $reach]
+        $iterm disconnect
+    }
+}
+
 # Build the gated branches of the weight matrices first, so that the receive tree sees their delay
 set gated_nets {}
 foreach gate [find_macro sg13g2_slgcp_1 .] {
@@ -110,10 +147,13 @@ set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buff
 puts "clock tree: building [llength $gated_nets] gated branches"
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 
-# Build the receive, SPI and core trees
-set tree_nets [list [$core_root getName] [[dict get $mux_roots rx] getName] [[dict get $mux_roots spi] getName]]
-puts "clock tree: building the core, receive and SPI trees"
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer {*}$tree_options
+# Build the core, receive and SPI trees, one at a time
+# Built in one call, each tree's clustering also followed the others' sinks: taking three registers off the
+# receive tree changed the core tree's leaves from 879 to 1,098.
+foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]] {
+    puts "clock tree: building the tree of [$root getName]"
+    clock_tree_synthesis -clk_nets [list [$root getName]] -root_buf $clock_root_buffer {*}$tree_options
+}
 
 # Build the transmit output registers' branch at fixed places
 # Their window at the pads is about 0.2 ns wide, so the branch is laid out by rule from the
@@ -142,6 +182,24 @@ foreach inst [concat $port_flops $port_buffers] { $inst setDoNotTouch 1 }
 foreach pin $port_clocks {
     set timer [timer_pin $pin]
     puts [format "clock tree: %-40s tx_clk at %.3f ns" [get_full_name $timer] [sink_arrival $timer tx_clk func_slow]]
+}
+
+# Drive the falling-edge inverters from the mux outputs, beside the muxes
+foreach item $inverters {
+    lassign $item iterm root
+    set inst [$iterm getInst]
+    $iterm connect $root
+    lassign [pin_point [driver_pin $root]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts "clock tree: [$inst getName] driven from [$root getName] beside its mux"
+}
+
+# Hang the far sinks on their trees, level with the mean of their flops
+foreach item $far_sinks {
+    lassign $item iterm root clock
+    set flops [mean_arrival [all_registers -clock $clock -edge_triggered -clock_pins] $clock]
+    set arrival [drive_pin_at $iterm $clock [tree_nets $root] $flops far_sink]
+    puts [format "clock tree: %-45s %s at %.3f ns, its flops at %.3f ns" [[$iterm getInst] getName] $clock $arrival $flops]
 }
 
 # Start the test clock on its own buffer beside the core clock pad, ahead of the core tree

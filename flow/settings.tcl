@@ -124,7 +124,9 @@ set clock_fanout 8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.2
-set macro_clock_lead 0.3
+set macro_clock_lead 0.2
+set far_sink_ratio 3.0
+set far_sink_floor 500.0
 set macro_hold_margin 0.1
 set hold_margin 0.03
 set scan_enable_buffer sg13g2_buf_8
