@@ -91,20 +91,26 @@ signoff:
 # Floorplan, utilization and scan targets on the placed layout, before the trees and fill
 placed-check: $(FLOW_BUILD)/place/check.log
 
-# Show that the clock checks fail on a report with one clock's skew over the limit, and on one without the flops
-# that meet an SRAM clock pin
+# Show that the clock checks fail on a report with one clock's skew over the limit, on one without the flops
+# that meet an SRAM clock pin, on a sink whose arrival could not be read and on a sink left out
 CLOCK_FAULT := $(FLOW_BUILD)/final/clock_fault
+CLOCK_FAULT_PIN := u_core.u_spi.miso$$_DFF_NN0_/CLK
 
 clocks-fault: clock-report
 	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
 	cp $(FLOW_BUILD)/final/clocks_*.txt $(FLOW_BUILD)/final/hold_cells.txt $(CLOCK_FAULT)/
-	sed -i -E '0,/^func_slow +rx_clk +flops/s/(^func_slow +rx_clk +flops.*skew +)[0-9.]+/\10.700/' $(CLOCK_FAULT)/clocks_slow.txt
-	grep -q "rx_clk .*skew  0.700" $(CLOCK_FAULT)/clocks_slow.txt
+	late=$$(awk '$$1 == "func_slow" && $$2 == "rx_clk" && ($$3 == "flop" || $$3 == "SRAM") { time = $$4 == "rise" ? $$6 : $$7; \
+	    if (first == "" || time < first) first = time } END { printf "%.6f", first + 0.7 }' $(FLOW_BUILD)/final/clocks_slow.txt) && \
+	awk -v late=$$late '!done && $$1 == "func_slow" && $$2 == "rx_clk" && $$3 == "flop" && $$4 == "rise" { $$6 = late; done = 1 } { print }' \
+	    $(FLOW_BUILD)/final/clocks_slow.txt > $(CLOCK_FAULT)/clocks_slow.txt
+	test $$(diff $(FLOW_BUILD)/final/clocks_slow.txt $(CLOCK_FAULT)/clocks_slow.txt | grep -c '^>') -eq 1
 	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
 	    > $(CLOCK_FAULT)/check.log 2>&1; then \
 	  echo "clock check: passed a skew of 0.700 ns"; exit 1; \
+	elif ! grep -q "FAIL func slow rx_clk: skew 0.700 ns" $(CLOCK_FAULT)/check.log; then \
+	  grep "FAIL" $(CLOCK_FAULT)/check.log; echo "clock check: failed, but not on the 0.700 ns skew"; exit 1; \
 	else \
-	  grep "FAIL" $(CLOCK_FAULT)/check.log; echo "clock check: failed on the 0.700 ns skew, as it must"; \
+	  grep "FAIL func slow rx_clk" $(CLOCK_FAULT)/check.log; echo "clock check: failed on the 0.700 ns skew, as it must"; \
 	fi
 	cp $(FLOW_BUILD)/final/clocks_*.txt $(CLOCK_FAULT)/
 	sed -i -E '0,/^func_slow +core_clk +u_core\.u_outfifo_ram\.u_macro\/A_CLK +meeting flops/{/^func_slow +core_clk +u_core\.u_outfifo_ram\.u_macro\/A_CLK +meeting flops/d}' \
@@ -117,7 +123,30 @@ clocks-fault: clock-report
 	    $(CLOCK_FAULT)/check_meeting.log; then \
 	  grep "FAIL" $(CLOCK_FAULT)/check_meeting.log; echo "clock check: failed, but not on the missing SRAM clock pin"; exit 1; \
 	else \
-	  grep "FAIL" $(CLOCK_FAULT)/check_meeting.log; echo "clock check: failed on the SRAM clock pin without its flops, as it must"; \
+	  grep "FAIL func slow: 9 of 10" $(CLOCK_FAULT)/check_meeting.log; \
+	  echo "clock check: failed on the SRAM clock pin without its flops, as it must"; \
+	fi
+	cp $(FLOW_BUILD)/final/clocks_*.txt $(CLOCK_FAULT)/
+	sed -i -E 's/^(func_slow +spi_sclk +flop +fall +u_core\.u_spi\.miso\S+ +\S+ +)\S+$$/\1none/' $(CLOCK_FAULT)/clocks_slow.txt
+	test $$(grep -c " none$$" $(CLOCK_FAULT)/clocks_slow.txt) -eq 1
+	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
+	    > $(CLOCK_FAULT)/check_unread.log 2>&1; then \
+	  echo "clock check: passed a sink without an arrival"; exit 1; \
+	elif ! grep -q -F 'FAIL func slow spi_sclk: no arrival of the falling edge at $(CLOCK_FAULT_PIN)' $(CLOCK_FAULT)/check_unread.log; then \
+	  grep "FAIL" $(CLOCK_FAULT)/check_unread.log; echo "clock check: failed, but not on the sink without an arrival"; exit 1; \
+	else \
+	  grep -F "FAIL func slow spi_sclk: no arrival" $(CLOCK_FAULT)/check_unread.log; echo "clock check: failed on the sink without an arrival, as it must"; \
+	fi
+	cp $(FLOW_BUILD)/final/clocks_*.txt $(CLOCK_FAULT)/
+	sed -i -E '/^func_slow +spi_sclk +flop +fall +u_core\.u_spi\.miso/d' $(CLOCK_FAULT)/clocks_slow.txt
+	test $$(wc -l < $(CLOCK_FAULT)/clocks_slow.txt) -eq $$(( $$(wc -l < $(FLOW_BUILD)/final/clocks_slow.txt) - 1 ))
+	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
+	    > $(CLOCK_FAULT)/check_dropped.log 2>&1; then \
+	  echo "clock check: passed a report that leaves a sink out"; exit 1; \
+	elif ! grep -q "FAIL func slow spi_sclk: 91 sinks listed of the 92 that the clock reaches" $(CLOCK_FAULT)/check_dropped.log; then \
+	  grep "FAIL" $(CLOCK_FAULT)/check_dropped.log; echo "clock check: failed, but not on the sink left out"; exit 1; \
+	else \
+	  grep "sinks listed" $(CLOCK_FAULT)/check_dropped.log | grep FAIL; echo "clock check: failed on the sink left out, as it must"; \
 	fi
 
 # Own antenna check of the final GDS, with the kit's antenna deck made stricter at run time

@@ -27,11 +27,16 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef
 }
 
-# Write skew, insertion and the arrival at each SRAM clock pin in both modes, then the transmit output registers,
-# then each SRAM clock pin against the flops that meet it
+# Write both source edges' arrival at every sink in both modes, then the transmit output registers, then each
+# SRAM clock pin against the flops that meet it
 set summary [open $build_dir/final/clocks_$corner.txt w]
-report_clock_arrivals $summary
+set unread [report_sink_edges $summary]
 report_transmit_arrivals $summary
 report_macro_meetings $summary
 close $summary
 puts "clock report: wrote $build_dir/final/clocks_$corner.txt"
+
+# Fail on a sink without an arrival, after the report has named it
+if {[llength $unread]} {
+    error "clock report: no arrival of an edge at [llength $unread] sinks: [join $unread {, }]"
+}

@@ -17,31 +17,153 @@ proc scene_names {} {
     lmap scene [sta::scenes] { $scene name }
 }
 
-# Arrival of a clock at its pad's input and output in one scene
-proc clock_pad_arrivals {clock scene} {
+# Input and output pin of a clock's pad cell
+proc clock_pad_pins {clock} {
     set port [lindex [get_property [get_clocks $clock] sources] 0]
     set pad_input [lindex [lmap pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
         expr {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
     }] 0]
     set pad [get_cells -of_objects $pad_input]
-    list [sink_arrival $pad_input $clock $scene] [sink_arrival [get_pins -of_objects $pad -filter "direction == output"] $clock $scene]
+    list $pad_input [get_pins -of_objects $pad -filter "direction == output"]
 }
 
-# Print skew and insertion of each clock over its flops and SRAM clock pins, in every scene.
-# Insertion counts from the clock pin of the chip, leaving out the board's driver into the bond pad;
-# "after the pad" leaves out the pad cell too.
+# Arrival of a clock at its pad's input and output in one scene
+proc clock_pad_arrivals {clock scene} {
+    lassign [clock_pad_pins $clock] pad_input pad_output
+    list [sink_arrival $pad_input $clock $scene] [sink_arrival $pad_output $clock $scene]
+}
+
+# Arrival of the rising and of the falling edge of a clock's source at a pin in one scene, each midway between
+# early and late and counted from that edge at the source; an edge that can't be read is empty
+proc edge_arrivals {pin clock scene} {
+    set waveform [lmap time [[lindex [get_clocks $clock] 0] waveform] { sta::time_sta_ui $time }]
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set found {rise {} fall {}}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+) f (\S+)$} [string trim $line] -> name mark at_rise at_fall]} continue
+        if {$name ne $clock} continue
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set start [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]
+
+        # Take the sense that reaches the pin, which an inverted branch turns over
+        set times {}
+        foreach range [list $at_rise $at_fall] {
+            if {[scan $range %f:%f early late] == 2} { lappend times [expr {($early + $late) / 2.0 - $start}] }
+        }
+        if {[llength $times] > 1} {
+            error "stage report: the $edge edge of $clock reaches [get_full_name $pin] both upright and inverted in $scene"
+        }
+        dict set found $edge [lindex $times 0]
+    }
+    list [dict get $found rise] [dict get $found fall]
+}
+
+# Clock pins that a clock reaches in the current scene, each as {pin name kind edge}: the kind is flop, latch
+# or SRAM, and the edge is the source edge that the pin samples on, or for a latch the one that opens it.
+# all_registers ignores case analysis, so it also lists pins that the mode's clock muxes keep the clock from;
+# those are left out and counted.
+proc clock_sinks {clock} {
+    set latches {}
+    foreach pin [all_registers -level_sensitive -clock $clock -clock_pins] { dict set latches [get_full_name $pin] 1 }
+    set edges {}
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock -clock_pins] { dict lappend edges [get_full_name $pin] $edge }
+    }
+    set sinks {}
+    set unreached 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {$clock ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} {
+            incr unreached
+            continue
+        }
+        set name [get_full_name $pin]
+        if {![dict exists $edges $name] || [llength [dict get $edges $name]] != 1} {
+            error "stage report: $name samples on no single edge of $clock"
+        }
+        if {[dict exists $latches $name]} {
+            set kind latch
+        } elseif {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+            set kind SRAM
+        } else {
+            set kind flop
+        }
+        lappend sinks [list $pin [string map {\\ {}} $name] $kind [dict get $edges $name]]
+    }
+    list $sinks $unreached
+}
+
+# First and last of {name time} pairs, and the spread between them
+proc arrival_range {items} {
+    set sorted [lsort -real -index 1 $items]
+    set first [lindex $sorted 0]
+    set last [lindex $sorted end]
+    list $first $last [expr {[lindex $last 1] - [lindex $first 1]}]
+}
+
+# Write every sink of each clock in every scene with the arrival of both source edges, after a line for the
+# clock's pad, and return the sinks that lack an arrival, which are written as "none".
+# The skew printed at the active edge counts flops and SRAM pins, as the clock check does.
+proc report_sink_edges {file} {
+    set unread {}
+    foreach scene [scene_names] {
+        set_scene $scene
+        foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+            lassign [clock_sinks $clock] sinks unreached
+            lassign [clock_pad_pins $clock] pad_input pad_output
+            set pad_times [concat [edge_arrivals $pad_input $clock $scene] [edge_arrivals $pad_output $clock $scene]]
+            if {"" in $pad_times} { error "stage report: $clock does not reach its own pad in $scene" }
+            puts $file [format "%-10s %-8s pad %s %.6f %.6f %s %.6f %.6f sinks %d unreached %d" $scene $clock \
+                [get_full_name $pad_input] {*}[lrange $pad_times 0 1] [get_full_name $pad_output] {*}[lrange $pad_times 2 3] \
+                [llength $sinks] $unreached]
+
+            # Write each sink, keeping the flops' and SRAM pins' arrivals for the log
+            set counted {rise {} fall {} active {}}
+            foreach sink [lsort -index 1 $sinks] {
+                lassign $sink pin name kind edge
+                lassign [edge_arrivals $pin $clock $scene] rise fall
+                if {$rise eq "" || $fall eq ""} { lappend unread "$name in $scene" }
+                puts $file [format "%-10s %-8s %-5s %-4s %s %s %s" $scene $clock $kind $edge $name \
+                    {*}[lmap time [list $rise $fall] { if {$time eq ""} { string cat none } else { format %.6f $time } }]]
+                if {$kind eq "latch" || $rise eq "" || $fall eq ""} continue
+                dict lappend counted rise [list $name $rise]
+                dict lappend counted fall [list $name $fall]
+                dict lappend counted active [list $name [expr {$edge eq "rise" ? $rise : $fall}]]
+            }
+            if {![llength [dict get $counted active]]} continue
+            set skews [lmap edge {rise fall active} { lindex [arrival_range [dict get $counted $edge]] 2 }]
+            lassign [arrival_range [dict get $counted active]] first last
+            puts [format "clocks: %-10s %-8s %5d sinks, skew %.3f rising, %.3f falling, %.3f active, from %s to %s" \
+                $scene $clock [llength $sinks] {*}$skews [lindex $first 0] [lindex $last 0]]
+        }
+    }
+    set_mode func
+    return $unread
+}
+
+# Print skew and insertion of each clock over its flops and SRAM clock pins, each at the source edge that it
+# samples on, in every scene. Insertion counts from the clock pin of the chip, leaving out the board's driver
+# into the bond pad; "after the pad" leaves out the pad cell too.
 proc report_clock_arrivals {file} {
     foreach scene [scene_names] {
         set_scene $scene
         foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-            lassign [clock_pad_arrivals $clock $scene] port_time pad_time
+            lassign [clock_pad_pins $clock] pad_input pad_output
+            set port_times [edge_arrivals $pad_input $clock $scene]
+            set pad_times [edge_arrivals $pad_output $clock $scene]
             set flops {}
             set macros {}
-            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                set time [sink_arrival $pin $clock $scene]
-                if {$time eq ""} continue
-                if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
-                    lappend macros [list [get_full_name $pin] $time]
+            set insertion {}
+            set after_pad {}
+            foreach sink [lindex [clock_sinks $clock] 0] {
+                lassign $sink pin name kind edge
+                if {$kind eq "latch"} continue
+                set index [expr {$edge eq "rise" ? 0 : 1}]
+                set time [lindex [edge_arrivals $pin $clock $scene] $index]
+                if {$time eq ""} { error "stage report: no arrival of $clock at $name in $scene" }
+                lappend insertion [expr {$time - [lindex $port_times $index]}]
+                lappend after_pad [expr {$time - [lindex $pad_times $index]}]
+                if {$kind eq "SRAM"} {
+                    lappend macros [list $name $time]
                 } else {
                     lappend flops $time
                 }
@@ -49,10 +171,10 @@ proc report_clock_arrivals {file} {
             if {![llength $flops]} continue
             set all [concat $flops [lmap item $macros { lindex $item 1 }]]
             set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-            set last [tcl::mathfunc::max {*}$all]
             set line [format "%-10s %-8s flops %5d %6.3f .. %6.3f mean %6.3f  SRAM pins %2d  skew %6.3f  insertion %6.3f, after the pad %6.3f" \
                 $scene $clock [llength $flops] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $mean \
-                [llength $macros] [expr {$last - [tcl::mathfunc::min {*}$all]}] [expr {$last - $port_time}] [expr {$last - $pad_time}]]
+                [llength $macros] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+                [tcl::mathfunc::max {*}$insertion] [tcl::mathfunc::max {*}$after_pad]]
             puts "clocks: $line"
             puts $file $line
             foreach item [lsort -index 0 $macros] {
@@ -68,25 +190,35 @@ proc report_clock_arrivals {file} {
 
 # Each SRAM clock pin against the flops that meet its port: those that launch into its inputs and those
 # that capture its read data, on the same clock, with their first and last arrival and the pin's offset
-# from their mean. The flops are found once, from the netlist, and timed in every scene.
+# from their mean, each at the edge that it samples on. The flops are found once, from the netlist, and
+# timed in every scene.
 proc report_macro_meetings {file} {
     set meeting {}
     foreach scene [scene_names] {
         set_scene $scene
         foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
-                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-                set time [sink_arrival $pin $clock $scene]
-                if {$time eq ""} continue
-                set name [string map {\\ {}} [get_full_name $pin]]
+            set sinks [lindex [clock_sinks $clock] 0]
+            set edges {}
+            foreach sink $sinks { dict set edges [lindex $sink 1] [lindex $sink 3] }
+            foreach sink $sinks {
+                lassign $sink pin name kind edge
+                if {$kind ne "SRAM"} continue
+                set index [expr {$edge eq "rise" ? 0 : 1}]
+                set time [lindex [edge_arrivals $pin $clock $scene] $index]
+                if {$time eq ""} { error "stage report: no arrival of $clock at $name in $scene" }
                 if {![dict exists $meeting $name]} {
+                    set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
                     dict set meeting $name [meeting_clock_pins $inst [string index [get_name $pin] 0]]
                 }
+
+                # Time each meeting flop at its own edge; one that the pin's clock does not reach fails the report
                 set times {}
                 foreach flop [dict get $meeting $name] {
-                    set flop_time [sink_arrival $flop $clock $scene]
-                    if {$flop_time ne ""} { lappend times $flop_time }
+                    set flop_name [string map {\\ {}} [get_full_name $flop]]
+                    if {![dict exists $edges $flop_name]} { error "stage report: $flop_name meets $name but $clock does not reach it in $scene" }
+                    set flop_time [lindex [edge_arrivals $flop $clock $scene] [expr {[dict get $edges $flop_name] eq "rise" ? 0 : 1}]]
+                    if {$flop_time eq ""} { error "stage report: no arrival of $clock at $flop_name in $scene" }
+                    lappend times $flop_time
                 }
                 if {![llength $times]} {
                     set line [format "%-10s %-8s   %-50s meeting flops %4d" $scene $clock $name 0]

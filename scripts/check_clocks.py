@@ -15,13 +15,12 @@ CLOCKS = {"func": ("core_clk", "rx_clk", "tx_clk", "spi_sclk"), "shift": ("core_
 TRANSMIT_CLOCKS = {"func": "tx_clk", "shift": "core_clk"}
 TRANSMIT_REGISTERS = 25
 
-SUMMARY = re.compile(
-    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+flops\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+(?P<last>-?[\d.]+)"
-    r" mean\s+(?P<mean>-?[\d.]+)\s+SRAM pins\s+(?P<pins>\d+)\s+skew\s+(?P<skew>-?[\d.]+)"
-    r"\s+insertion\s+(?P<insertion>-?[\d.]+), after the pad\s+(?P<after_pad>-?[\d.]+)$")
-MACRO_PIN = re.compile(
-    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<pin>\S+/[AB]_CLK)\s+(?P<arrival>-?[\d.]+)"
-    r"\s+(?P<offset>[+-][\d.]+) from the flops' mean$")
+PAD = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+pad\s+(?P<input>\S+)\s+(?P<input_rise>-?[\d.]+)\s+(?P<input_fall>-?[\d.]+)"
+    r"\s+(?P<output>\S+)\s+(?P<output_rise>-?[\d.]+)\s+(?P<output_fall>-?[\d.]+)\s+sinks\s+(?P<sinks>\d+)\s+unreached\s+(?P<unreached>\d+)$")
+SINK = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<kind>flop|latch|SRAM)\s+(?P<edge>rise|fall)\s+(?P<pin>\S+)"
+    r"\s+(?P<rise>-?[\d.]+|none)\s+(?P<fall>-?[\d.]+|none)$")
 TRANSMIT = re.compile(
     r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+tx output registers\s+(?P<flops>\d+)\s+(?P<first>-?[\d.]+) \.\.\s+"
     r"(?P<last>-?[\d.]+)\s+skew\s+(?P<skew>-?[\d.]+)\s+mean insertion\s+(?P<insertion>-?[\d.]+)$")
@@ -69,8 +68,8 @@ else:
     check(len(macro_pins) > 0, "the layout holds SRAM clock pins")
 
 # Read each corner's arrivals
-summaries = {}
-arrivals = {}
+pads = {}
+sinks = {}
 transmit = {}
 meetings = {}
 for corner in CORNERS:
@@ -82,11 +81,11 @@ for corner in CORNERS:
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue
-        summary = SUMMARY.match(line)
-        pin = MACRO_PIN.match(line)
+        pad = PAD.match(line)
+        sink = SINK.match(line)
         registers = TRANSMIT.match(line)
         meeting = MEETING.match(line)
-        row = summary or pin or registers or meeting
+        row = pad or sink or registers or meeting
         if not row:
             fail(f"{path}:{number} cannot be read: {line}")
             continue
@@ -94,30 +93,70 @@ for corner in CORNERS:
             fail(f"{path}:{number} is of corner {row['corner']}")
             continue
         key = (row["mode"], corner, row["clock"])
-        if summary:
-            summaries[key] = summary.groupdict()
+        if pad:
+            pads[key] = pad.groupdict()
+        elif sink:
+            sinks.setdefault(key, []).append(sink.groupdict())
         elif registers:
             transmit[(row["mode"], corner)] = registers.groupdict()
-        elif meeting:
-            meetings.setdefault((row["mode"], corner), {})[meeting["pin"]] = meeting.groupdict()
         else:
-            arrivals.setdefault((row["mode"], corner), {})[pin["pin"]] = (row["clock"], float(pin["arrival"]),
-                                                                          float(pin["offset"]))
+            meetings.setdefault((row["mode"], corner), {})[meeting["pin"]] = meeting.groupdict()
 
-# Skew and insertion of every clock in every mode and corner
+
+def arrival(sink, edge):
+    return float(sink[sink["edge"] if edge == "active" else edge])
+
+
+def spread(rows, edge, pad):
+    """First and last sink at one edge, with skew, insertion and the insertion after the pad"""
+    timed = sorted(((arrival(sink, edge), sink["pin"]) for sink in rows), key=lambda item: (item[0], item[1]))
+    start = {side: {"rise": float(pad[f"{side}_rise"]), "fall": float(pad[f"{side}_fall"])} for side in ("input", "output")}
+    delays = {side: max(arrival(sink, edge) - start[side][sink["edge"] if edge == "active" else edge] for sink in rows)
+              for side in ("input", "output")}
+    return {"first": timed[0], "last": timed[-1], "skew": timed[-1][0] - timed[0][0],
+            "mean": sum(time for time, _ in timed) / len(timed), "insertion": delays["input"], "after_pad": delays["output"]}
+
+
+# Every sink with both arrivals, and the sink count that the layout tool gave
+figures = {}
+latches = {}
 for mode in MODES:
     for corner in CORNERS:
         for clock in CLOCKS[mode]:
-            row = summaries.get((mode, corner, clock))
-            if row is None:
-                fail(f"{mode} {corner} {clock}: no arrivals reported")
+            key = (mode, corner, clock)
+            pad = pads.get(key)
+            rows = sinks.get(key, [])
+            if pad is None:
+                fail(f"{mode} {corner} {clock}: no pad line, so no arrivals reported")
                 continue
-            skew = float(row["skew"])
-            insertion = float(row["insertion"])
-            check(skew <= SKEW_LIMIT_NS, f"{mode} {corner} {clock}: skew {skew:.3f} ns over {row['flops']} flops "
-                  f"and {row['pins']} SRAM pins, limit {SKEW_LIMIT_NS} ns")
-            check(insertion <= INSERTION_LIMIT_NS, f"{mode} {corner} {clock}: insertion {insertion:.3f} ns from the "
-                  f"clock pad, limit {INSERTION_LIMIT_NS} ns")
+            check(len(rows) == int(pad["sinks"]), f"{mode} {corner} {clock}: {len(rows)} sinks listed of the "
+                  f"{pad['sinks']} that the clock reaches")
+            unread = [f"the {'rising' if edge == 'rise' else 'falling'} edge at {sink['pin']}"
+                      for sink in rows for edge in ("rise", "fall") if sink[edge] == "none"]
+            for item in unread:
+                fail(f"{mode} {corner} {clock}: no arrival of {item}")
+            read = [sink for sink in rows if "none" not in (sink["rise"], sink["fall"])]
+            counted = [sink for sink in read if sink["kind"] in ("flop", "SRAM")]
+            if not counted:
+                fail(f"{mode} {corner} {clock}: no flop or SRAM clock pin with an arrival")
+                continue
+            figures[key] = {edge: spread(counted, edge, pad) for edge in ("rise", "fall", "active")}
+            figures[key]["flops"] = sum(sink["kind"] == "flop" for sink in counted)
+            figures[key]["pins"] = sum(sink["kind"] == "SRAM" for sink in counted)
+            figures[key]["falling"] = sum(sink["edge"] == "fall" for sink in counted)
+            timed = [sink for sink in read if sink["kind"] in ("flop", "latch")]
+            latches[key] = {"latches": sum(sink["kind"] == "latch" for sink in read), **spread(timed, "active", pad)}
+
+# Skew and insertion of every clock in every mode and corner, at the edge that each flop and SRAM pin samples on
+for key, row in figures.items():
+    mode, corner, clock = key
+    active = row["active"]
+    check(active["skew"] <= SKEW_LIMIT_NS,
+          f"{mode} {corner} {clock}: skew {active['skew']:.3f} ns over {row['flops']} flops and {row['pins']} SRAM pins "
+          f"at their active edges, from {active['first'][1]} to {active['last'][1]}, limit {SKEW_LIMIT_NS} ns")
+    check(active["insertion"] <= INSERTION_LIMIT_NS,
+          f"{mode} {corner} {clock}: insertion {active['insertion']:.3f} ns from the clock pad at the active edges, "
+          f"limit {INSERTION_LIMIT_NS} ns")
 
 # Skew over the transmit output registers in every mode and corner
 for mode in MODES:
@@ -134,6 +173,14 @@ for mode in MODES:
               f"limit under {SKEW_LIMIT_NS} ns")
 
 # Every SRAM clock pin reached in every mode and corner
+arrivals = {}
+for (mode, corner, clock), rows in sinks.items():
+    flops = [arrival(sink, "active") for sink in rows if sink["kind"] == "flop" and "none" not in (sink["rise"], sink["fall"])]
+    mean = sum(flops) / len(flops) if flops else 0.0
+    for sink in rows:
+        if sink["kind"] == "SRAM" and "none" not in (sink["rise"], sink["fall"]):
+            time = arrival(sink, "active")
+            arrivals.setdefault((mode, corner), {})[sink["pin"]] = (clock, time, time - mean)
 for mode in MODES:
     for corner in CORNERS:
         reached = set(arrivals.get((mode, corner), {}))
@@ -174,15 +221,43 @@ else:
 # Write the clock report
 with open(report_file, "w") as report:
     report.write("Clock report of trq_chip\n\n")
-    report.write("Arrivals are in ns from the clock's edge at the chip's clock pin, with the routed layout's parasitics.\n\n")
-    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'flops':>5} {'SRAM pins':>9} {'skew':>6} {'insertion':>9}\n")
+    report.write("Arrivals are in ns, midway between early and late, each counted from its own edge at the clock's pin of the "
+                 "chip,\nwith the routed layout's parasitics. Insertion counts from the clock pad's input. Each corner's "
+                 "clocks_CORNER.txt\nholds the arrival of both edges at every sink.\n\n")
+    report.write("Skew and insertion over the flops and SRAM clock pins of each clock, at the rising and the falling edge of "
+                 "its source,\nand at the edge that each pin samples on (active), which the limits of "
+                 f"{SKEW_LIMIT_NS} ns and {INSERTION_LIMIT_NS} ns judge. The column\n\"falling\" counts the pins that "
+                 "sample on the falling edge.\n\n")
+    report.write(f"{'':<25} {'':>5} {'':>4} {'':>7} {'skew':^20} {'insertion':^20}\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<12} {'flops':>5} {'SRAM':>4} {'falling':>7} "
+                 f"{'rise':>6} {'fall':>6} {'active':>6} {'rise':>6} {'fall':>6} {'active':>6}\n")
     for mode in MODES:
         for corner in CORNERS:
             for clock in CLOCKS[mode]:
-                row = summaries.get((mode, corner, clock))
+                row = figures.get((mode, corner, clock))
                 if row:
-                    report.write(f"{mode:<6} {corner:<5} {clock:<9} {row['flops']:>5} {row['pins']:>9} "
-                                 f"{float(row['skew']):6.3f} {float(row['insertion']):9.3f}\n")
+                    report.write(f"{mode:<6} {corner:<5} {clock:<12} {row['flops']:>5} {row['pins']:>4} {row['falling']:>7} "
+                                 + " ".join(f"{row[edge]['skew']:6.3f}" for edge in ("rise", "fall", "active")) + " "
+                                 + " ".join(f"{row[edge]['insertion']:6.3f}" for edge in ("rise", "fall", "active")) + "\n")
+    report.write("\nFirst and last sink at the active edge\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'first':<60} {'arrival':>7} {'last':<60} {'arrival':>7}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for clock in CLOCKS[mode]:
+                row = figures.get((mode, corner, clock))
+                if row:
+                    (first, first_pin), (last, last_pin) = row["active"]["first"], row["active"]["last"]
+                    report.write(f"{mode:<6} {corner:<5} {clock:<9} {first_pin:<60} {first:7.3f} {last_pin:<60} {last:7.3f}\n")
+    report.write("\nLockup latches, at the edge that opens them, with the flops and without the SRAM pins, as the sign-off "
+                 "counts its\nclock figures; these are not judged\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'latches':>7} {'skew':>6} {'mean':>6} {'first':<60} {'last'}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for clock in CLOCKS[mode]:
+                row = latches.get((mode, corner, clock))
+                if row:
+                    report.write(f"{mode:<6} {corner:<5} {clock:<9} {row['latches']:>7} {row['skew']:6.3f} {row['mean']:6.3f} "
+                                 f"{row['first'][1]:<60} {row['last'][1]}\n")
     report.write("\nTransmit output registers, the flops that drive tx_data and tx_valid\n\n")
     report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'flops':>5} {'first':>6} {'last':>6} {'skew':>6} "
                  f"{'mean insertion':>14}\n")
@@ -192,7 +267,7 @@ with open(report_file, "w") as report:
             if row:
                 report.write(f"{mode:<6} {corner:<5} {row['clock']:<9} {row['flops']:>5} {float(row['first']):6.3f} "
                              f"{float(row['last']):6.3f} {float(row['skew']):6.3f} {float(row['insertion']):14.3f}\n")
-    report.write("\nArrival at every SRAM clock pin\n\n")
+    report.write("\nArrival at every SRAM clock pin, against the mean of its clock's flops, both at the active edge\n\n")
     report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'pin':<52} {'arrival':>7} {'to mean':>7}\n")
     for mode in MODES:
         for corner in CORNERS:
@@ -200,7 +275,7 @@ with open(report_file, "w") as report:
                 report.write(f"{mode:<6} {corner:<5} {clock:<9} {pin:<52} {arrival:7.3f} {offset:+7.3f}\n")
     report.write("\nEvery SRAM clock pin against the flops that meet it: those that launch into its port and those that "
                  "capture its read data,\non the pin's clock, with their first and last arrival and the pin's offset from "
-                 "their mean\n\n")
+                 "their mean, at the active edge\n\n")
     report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'pin':<52} {'flops':>5} {'first':>6} {'last':>6} "
                  f"{'pin to mean':>11}\n")
     for mode in MODES:
