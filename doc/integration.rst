@@ -97,6 +97,13 @@ the setup side and 43 ps on the hold side.
 
 A board that adds skew between ``tx_clk`` and the data at the multiplexer takes it out of these margins.
 
+Clock skew inside the chip is the spread of the clock arrivals over every flop and SRAM clock pin of one
+clock, each pin timed at the edge of the clock's source on which it samples, in each mode and at each corner.
+Insertion is the latest such arrival after the clock pad's input. The specification gives the definition
+and the 0.6 ns and 3.5 ns limits under Clock trees, and ``make clock-report`` with
+``scripts/check_clocks.py`` measures them. The sign-off's ``clock_skew_ns`` counts the scan lockup latches
+and leaves out the SRAM pins, so do not read it against these limits.
+
 Power
 -----
 

@@ -595,6 +595,21 @@ target of 1.30 ns puts the outputs near the middle of their window; the smallest
 branch by about 0.12 ns, half the window, which is why the root's cell is sized rather than chosen by the
 gap. Every added cell is fixed in the row of the buffer that it feeds, clear of the SRAM halos.
 
+Skew and insertion are measured as the requirements count them, over every flop and every SRAM clock pin of
+one clock together, in each mode and at each corner. Each pin is timed at the edge of the clock's source on
+which it samples. That is the rising edge for every pin but the SPI output flop ``u_core.u_spi.miso``, which
+samples on the falling edge through an inverter. An arrival lies midway between the early and the late
+arrival with 5% OCV and counts from its own edge at the chip's clock pin. Skew is the latest arrival less the
+earliest, and insertion is the latest arrival less that edge's arrival at the clock pad's input. The 0.6 ns
+and 3.5 ns limits judge these figures at every corner. The sampling edge is used because a pin acts on that
+edge alone, and the two edges do not travel alike. The clock input pad passes a falling edge about 0.56 ns
+later than a rising one at the slow corner, so a rising-edge figure hides that much of miso's offset from
+the other SPI flops. The lockup latches of the scan chains are neither flops nor SRAM pins and are left out. The
+clock report lists them, and the shift mode's setup and hold checks time them. Note that the sign-off's
+``clock_skew_ns`` counts flops and latches without the SRAM pins, so it is another figure (0.805 ns against
+0.973 ns on R8, both in shift mode at the slow corner, run K1). The table below was measured at the rising
+edge alone, before this definition, and run K1 gives R8's figures by it.
+
 Results of run R8, the released layout, at the slow corner, from the project's clock report (run W4):
 
 =================== ========= ========== ==================== ========================
