@@ -169,6 +169,20 @@ proc mean_arrival {pins clock} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# Midpoint between the first and the last register of a clock at the slow corner, each timed at the source
+# edge that it samples on
+proc active_midrange {clock} {
+    set times {}
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+            lassign [edge_arrivals $pin $clock func_slow] rise fall
+            set time [expr {$edge eq "rise" ? $rise : $fall}]
+            if {$time ne ""} { lappend times $time }
+        }
+    }
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
 # Clock pins of the flops that launch into one port of an SRAM or capture its read data
 proc meeting_clock_pins {macro port} {
     set name [$macro getName]

@@ -233,11 +233,16 @@ while {[set core_latency [mean_arrival $core_flops core_clk]] < $shift_latency -
 }
 puts [format "clock tree: core flops at %.3f ns behind %d delay cells" $core_latency $delay_cells]
 
-# Feed the transmit and SPI muxes so that their trees end level with the core tree in shift
+# Feed the transmit and SPI muxes so that their trees straddle the core tree in shift
+# Each tree is centred by its first and last register at the edge that each samples on: miso's falling edge
+# reaches it about 0.3 ns after the SPI's rising-edge flops even from the mux output, and centring by the mean
+# left it 0.27 ns late against the core tree.
 foreach tree {tx spi} {
-    set below [below_mux $tree]
+    set clock [dict get {tx tx_clk spi spi_sclk} $tree]
+    set mux [[dict get $mux_inputs $tree] getInst]
+    set below [expr {[active_midrange $clock] - [sink_arrival [timer_pin [$mux findITerm A0]] $clock func_slow]}]
     set arrival [drive_pin_at [dict get $mux_inputs $tree] core_clk [tree_nets $test_root] [expr {$core_latency - $below}] test_clock]
-    puts [format "clock tree: %s mux fed at %.3f ns, its flops %.3f ns later" $tree $arrival $below]
+    puts [format "clock tree: %s mux fed at %.3f ns, the middle of its registers %.3f ns later" $tree $arrival $below]
 }
 dict for {tree iterm} $mux_inputs { [$iterm getInst] setDoNotTouch 1 }
 
