@@ -36,6 +36,10 @@ module trq_chip_tb;
   localparam int CANDIDATE_DONE = 2;
   localparam int CANDIDATE_CUT = 3;
 
+  localparam int MARK_WINDOW = 0;
+  localparam int MARK_TRAFFIC = 1;
+  localparam int MARK_IDLE = 2;
+
   localparam logic [6:0] ADDRESS_CONTROL = 7'h48;
   localparam logic [6:0] ADDRESS_STATUS = 7'h49;
   localparam logic [6:0] ADDRESS_IRQ_ENABLE = 7'h4A;
@@ -127,6 +131,12 @@ module trq_chip_tb;
   string window_figure = "rx_throughput_pct";
   longint window_cycles = 0;
   longint window_words = 0;
+  bit host_held_seen = 1'b0;
+
+  // traffic and idle marks
+  bit traffic_armed = 1'b0;
+  bit receive_quiet = 1'b0;
+  realtime last_transfer_at = 0.0;
 
   // transmit sink
   event tx_sample;
@@ -311,9 +321,15 @@ module trq_chip_tb;
         window_words++;
     end
 
-    // pick this cycle's word
+    // note the first time almost-full holds the host
+    if (started && rst_n === 1'b1 && rx_pending && !rx_forced && host_stop === 1'b1 && !host_held_seen) begin
+      host_held_seen = 1'b1;
+      $display("%t  rx_almost_full holds the host for the first time, after %0d words", $realtime, rx_words_sent);
+    end
+
+    // Hold rx_data still in an idle section, so that it shows the chip's own idle activity
     rx_random = next_random(rx_random);
-    word = rx_random[23:0];
+    word = receive_quiet ? rx_data : rx_random[23:0];
     if (send) begin
       word = rx_next;
       rx_pending = 1'b0;
@@ -324,6 +340,13 @@ module trq_chip_tb;
     #(DRIVE_DELAY);
     rx_valid = send;
     rx_data = word;
+
+    // mark the traffic's first word
+    if (send && traffic_armed) begin
+      traffic_armed = 1'b0;
+      $display("%t  first word of the traffic sent", $realtime);
+      $display("FIGURE traffic_start_ns %0d", longint'($floor($realtime)));
+    end
   end
 
   // A forced word goes out even while the host is stopped, to overflow the input FIFO
@@ -372,6 +395,7 @@ module trq_chip_tb;
         stream_words.push_back(tx_data);
         stream_stamps.push_back(marker_target);
         words_received++;
+        last_transfer_at = $realtime + SAMPLE_LEAD;
         note_progress();
         parse_stream();
       end
@@ -979,6 +1003,78 @@ module trq_chip_tb;
     tail_open = 1'b0;
   endfunction
 
+  // figure marks
+
+  function automatic string window_name(input logic [2:0] figure);
+    case (figure)
+      3'd0: return "rx_throughput_pct";
+      3'd1: return "pattern_rx_throughput_pct";
+      3'd2: return "mixed_rx_throughput_pct";
+      default: return "";
+    endcase
+  endfunction
+
+  // Bits 3:1 name the figure of a repeated pattern, so that rx_throughput_pct stays the workload's
+  task automatic mark_window(input logic [31:0] command);
+    longint percent;
+    if (command[0]) begin
+      window_cycles = 0;
+      window_words = 0;
+      window_open = 1'b1;
+      window_figure = window_name(command[3:1]);
+      if (window_figure == "")
+        fail($sformatf("unknown throughput figure in %08h", command));
+      $display("%t  throughput window opens for %s", $realtime, window_figure);
+      return;
+    end
+    drain_receive();
+    window_open = 1'b0;
+    percent = window_cycles == 0 ? 0 : window_words * 100 / window_cycles;
+    $display("%t  throughput window closes: %0d words in %0d rx_clk cycles", $realtime, window_words,
+             window_cycles);
+    $display("FIGURE %s %0d", window_figure, percent);
+
+    // Bits 15:8 give the lowest percentage accepted
+    if (percent < longint'(command[15:8]))
+      fail($sformatf("%s is %0d, below its minimum of %0d", window_figure, percent, command[15:8]));
+  endtask
+
+  // The start mark arms the receive host, which marks the next word that it sends
+  task automatic mark_traffic(input bit first);
+    if (first) begin
+      traffic_armed = 1'b1;
+      return;
+    end
+    if (words_received == 0) begin
+      fail("traffic ends before any word left the transmit port");
+      return;
+    end
+    $display("%t  last word of the traffic left the transmit port at %0.1f ns", $realtime, last_transfer_at);
+    $display("FIGURE traffic_end_ns %0d", longint'($ceil(last_transfer_at)));
+  endtask
+
+  // Every clock runs and nothing is sent: spi_sclk toggles with spi_cs_n high
+  task automatic idle_section(input int periods);
+    drain_receive();
+    spi_claim();
+    if ($realtime < spi_free_at)
+      #(spi_free_at - $realtime);
+    receive_quiet = 1'b1;
+    $display("%t  idle section of %0d spi_sclk periods", $realtime, periods);
+    $display("FIGURE idle_start_ns %0d", longint'($ceil($realtime)));
+    repeat (periods) begin
+      spi_sclk = 1'b1;
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+      #(SPI_HALF);
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($floor($realtime)));
+    $display("%t  idle section ends", $realtime);
+    receive_quiet = 1'b0;
+    spi_busy = 1'b0;
+    note_progress();
+  endtask
+
   // commands
 
   task automatic wait_segment(input int segment, input int needed);
@@ -1102,28 +1198,12 @@ module trq_chip_tb;
       end
       4'h7: chip_reset();
       4'h8: begin
-        // Bits 2:1 name the figure of a repeated pattern, so that rx_throughput_pct stays the workload's
-        if (command[0]) begin
-          window_cycles = 0;
-          window_words = 0;
-          window_open = 1'b1;
-          window_figure = command[2] ? "mixed_rx_throughput_pct" :
-                          command[1] ? "pattern_rx_throughput_pct" : "rx_throughput_pct";
-          $display("%t  throughput window opens for %s", $realtime, window_figure);
-        end
-        else begin
-          longint percent;
-          drain_receive();
-          window_open = 1'b0;
-          percent = window_cycles == 0 ? 0 : window_words * 100 / window_cycles;
-          $display("%t  throughput window closes: %0d words in %0d rx_clk cycles", $realtime, window_words,
-                   window_cycles);
-          $display("FIGURE %s %0d", window_figure, percent);
-
-          // Bits 15:8 give the lowest percentage accepted
-          if (percent < longint'(command[15:8]))
-            fail($sformatf("%s is %0d, below its minimum of %0d", window_figure, percent, command[15:8]));
-        end
+        case (int'(command[5:4]))
+          MARK_WINDOW: mark_window(command);
+          MARK_TRAFFIC: mark_traffic(command[0]);
+          MARK_IDLE: idle_section(int'(command[27:16]));
+          default: fail($sformatf("unknown mark %08h", command));
+        endcase
       end
       default: fail($sformatf("unknown command %08h", command));
     endcase

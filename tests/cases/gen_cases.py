@@ -31,13 +31,17 @@ READY_LOW = 0
 READY_RANDOM = 2
 READY_STRETCHES = 3
 
-WINDOW_PATTERN = 2
-WINDOW_MIXED = 4
+WINDOW_WORKLOAD = 0
+WINDOW_PATTERN = 1
+WINDOW_MIXED = 2
+MARK_TRAFFIC = 1
+MARK_IDLE = 2
 WAIT_PREVIOUS = 1
 
 PATTERN_FILL_PAIRS = 90
 PATTERN_WINDOW_PAIRS = 60
 MIXED_ROUNDS = 20
+IDLE_SPI_PERIODS = 200
 
 KEPT_IDLES = (380, 387, 394, 401, 408, 415)
 
@@ -130,16 +134,22 @@ class Case:
         self.command(7 << 28)
         self.chip.chip_reset()
 
-    def mark_window(self, on, pattern=False, mixed=False, minimum=0):
-        # Set bit 1 or 2 for a repeated pattern's figure, which the bench names apart from the workload's.
+    def mark_window(self, on, figure=WINDOW_WORKLOAD, minimum=0):
+        # Bits 3:1 name a repeated pattern's figure, which the bench names apart from the workload's.
         # Bits 15:8 of the closing command give the lowest percentage that the bench accepts.
-        kind = (WINDOW_PATTERN if pattern else 0) | (WINDOW_MIXED if mixed else 0)
-        self.command(8 << 28 | minimum << 8 | kind | int(on))
+        self.command(8 << 28 | minimum << 8 | figure << 1 | int(on))
         count = sum(len(records) for records in self.chip.segments)
         if on:
             self.windows.append([count, None])
         else:
             self.windows[-1][1] = count
+
+    def mark_traffic(self, first):
+        self.command(8 << 28 | MARK_TRAFFIC << 4 | int(first))
+
+    def idle_section(self, periods):
+        # The bench runs spi_sclk for the given periods with spi_cs_n high, and sends nothing
+        self.command(8 << 28 | periods << 16 | MARK_IDLE << 4)
 
     def read_known(self, address, data):
         """Read where the case's timing, which the model does not see, decides the outcome."""
@@ -318,6 +328,7 @@ def workload():
     workload_settings(case, matrices=True)
     case.tx_ready(READY_HIGH)
     case.mark_window(True)
+    case.mark_traffic(True)
 
     case.note("dense macroblocks")
     for _ in range(30):
@@ -345,8 +356,12 @@ def workload():
 
     case.mark_window(False, minimum=100)
     case.wait()
+    case.mark_traffic(False)
     case.read(STATUS)
     report_backlog(case)
+
+    case.note("idle with every clock running")
+    case.idle_section(IDLE_SPI_PERIODS)
     return case
 
 
@@ -704,20 +719,20 @@ def alternating():
     case.tx_ready(READY_HIGH)
     for _ in range(PATTERN_FILL_PAIRS):
         pattern_pair(case)
-    case.mark_window(True, pattern=True)
+    case.mark_window(True, WINDOW_PATTERN)
     for _ in range(PATTERN_WINDOW_PAIRS):
         pattern_pair(case)
-    case.mark_window(False, pattern=True)
+    case.mark_window(False, WINDOW_PATTERN)
     case.wait()
 
     # A trace that took the newer context first could stall on it, because it sits in the set that the lanes
     # write, while the older macroblock holds the set that the next header needs. The rate then falls below
     # the receive rate, so the bench requires 100% here.
     case.note("sparse, 96, 384, 128 and sparse inputs repeated at exactly half survival, at the full receive rate")
-    case.mark_window(True, mixed=True)
+    case.mark_window(True, WINDOW_MIXED)
     for _ in range(MIXED_ROUNDS):
         mixed_round(case)
-    case.mark_window(False, mixed=True, minimum=100)
+    case.mark_window(False, WINDOW_MIXED, minimum=100)
     case.wait()
     return case
 
