@@ -79,9 +79,9 @@
       "+case=backpressure +seed=1",
       "+case=overflow +seed=1",
       "+case=alternating +seed=1",
+      "+case=burst +seed=1",
+      "+case=short +seed=1",
       "+case=sparse +seed=1",
-      "+case=small +seed=1",
-      "+case=abandon +seed=1",
       "+case=merging +seed=1",
       "+case=test_mode +seed=1 +test_mode=1"
     ]

@@ -1010,6 +1010,8 @@ module trq_chip_tb;
       3'd0: return "rx_throughput_pct";
       3'd1: return "pattern_rx_throughput_pct";
       3'd2: return "mixed_rx_throughput_pct";
+      3'd3: return "pattern_burst_rx_throughput_pct";
+      3'd4: return "pattern_short_rx_throughput_pct";
       default: return "";
     endcase
   endfunction

@@ -34,6 +34,8 @@ READY_STRETCHES = 3
 WINDOW_WORKLOAD = 0
 WINDOW_PATTERN = 1
 WINDOW_MIXED = 2
+WINDOW_BURST = 3
+WINDOW_SHORT = 4
 MARK_TRAFFIC = 1
 MARK_IDLE = 2
 WAIT_PREVIOUS = 1
@@ -41,7 +43,17 @@ WAIT_PREVIOUS = 1
 PATTERN_FILL_PAIRS = 90
 PATTERN_WINDOW_PAIRS = 60
 MIXED_ROUNDS = 20
+BURST_LENGTH = 60
+BURST_FILL_SEQUENCES = 8
+BURST_WINDOW_SEQUENCES = 20
+SHORT_FILL_MACROBLOCKS = 1500
+SHORT_WINDOW_MACROBLOCKS = 1500
 IDLE_SPI_PERIODS = 200
+
+# Both patterns run below the receive rate, so their windows require the measured rate, which a slower
+# descriptor release or reservation would lower
+BURST_MINIMUM = 84
+SHORT_MINIMUM = 76
 
 KEPT_IDLES = (380, 387, 394, 401, 408, 415)
 
@@ -155,6 +167,11 @@ class Case:
         """Read where the case's timing, which the model does not see, decides the outcome."""
         self.command(4 << 28 | address << 16 | data)
 
+    def section(self, seed):
+        # Reseed, so that a section joined from another run sends exactly what that run sent
+        self.random.seed(seed)
+        return len(self.chip.segments[-1])
+
     def price(self, macroblock):
         return model.price_words(self.chip.registers, macroblock.words())
 
@@ -191,10 +208,10 @@ def coded_text(records):
     return f"coded {coded} of {total} coefficients ({share:.1f}%)"
 
 
-def report_backlog(case):
+def report_backlog(case, first=0):
     """Print the peak output backlog for words in at the full receive rate, 12 bits out for each."""
     backlog = peak = 0
-    for record in case.chip.segments[-1]:
+    for record in case.chip.segments[-1][first:]:
         backlog = max(0, backlog + len(record.bits()) - 12 * (1 + len(record.entries)))
         peak = max(peak, backlog)
     print(f"{case.name}: output backlog at the full receive rate peaks at {peak} bits "
@@ -694,6 +711,7 @@ def overflow():
     traffic(case, 2)
     case.wait()
     case.read(STATUS)
+    abandon_section(case)
     return case
 
 
@@ -750,6 +768,60 @@ def pattern_pair(case):
         case.macroblock(half_macroblock(case, layout, rng.random() < 0.3, rng.randint(0, 1), rng.randint(2, 8)))
 
 
+def burst():
+    case = Case("burst", 1313)
+    workload_settings(case)
+    case.tx_ready(READY_HIGH)
+
+    # The input FIFO absorbs the first sequences at the full rate, so the window opens once it has filled
+    case.note("384 inputs and a burst of sixty two-coefficient macroblocks, repeated at exactly half survival")
+    for _ in range(BURST_FILL_SEQUENCES):
+        burst_sequence(case)
+    case.mark_window(True, WINDOW_BURST)
+    for _ in range(BURST_WINDOW_SEQUENCES):
+        burst_sequence(case)
+    case.mark_window(False, WINDOW_BURST, minimum=BURST_MINIMUM)
+    case.wait()
+    report_backlog(case)
+    return case
+
+
+def burst_sequence(case):
+    rng = case.random
+    case.macroblock(half_macroblock(case, {number: 64 for number in range(6)}, rng.random() < 0.3,
+                                    rng.randint(0, 1), rng.randint(2, 8)))
+    for _ in range(BURST_LENGTH):
+        case.macroblock(small(case, 2))
+
+
+def short():
+    case = Case("short", 1414)
+    workload_settings(case)
+    case.tx_ready(READY_HIGH)
+
+    # With one input, at most half survive only where nothing is coded, so every record is a bare header
+    case.note("one-coefficient macroblocks that no lane codes, more than the input FIFO absorbs")
+    for _ in range(SHORT_FILL_MACROBLOCKS):
+        case.macroblock(single_dropped(case))
+    case.mark_window(True, WINDOW_SHORT)
+    for _ in range(SHORT_WINDOW_MACROBLOCKS):
+        case.macroblock(single_dropped(case))
+    case.mark_window(False, WINDOW_SHORT, minimum=SHORT_MINIMUM)
+    case.wait()
+    report_backlog(case)
+    return case
+
+
+def single_dropped(case, tries=100):
+    rng = case.random
+    for _ in range(tries):
+        block = [(rng.randrange(64), signed(rng, 1))]
+        macroblock = Macroblock(False, rng.randint(0, 1), rng.randint(2, 8), {rng.randint(0, 5): block})
+        if not case.price(macroblock).pairs:
+            return macroblock
+    raise RuntimeError(f"{case.name}: no one-coefficient macroblock that every lane drops")
+
+
 def sparse_case():
     case = Case("sparse", 808)
     rng = case.random
@@ -773,11 +845,12 @@ def sparse_case():
     runs = [pair.run for segment in case.chip.segments for record in segment[150:]
             for pair in record.pairs]
     print(f"sparse: longest run in the single-block macroblocks is {max(runs)}")
+    small_section(case)
     return case
 
 
-def small_case():
-    case = Case("small", 909)
+def small_section(case):
+    first = case.section(909)
     workload_settings(case)
     case.tx_ready(READY_HIGH)
     case.note("DR-03: a burst of two-coefficient macroblocks at exactly half survival")
@@ -787,12 +860,11 @@ def small_case():
     for _ in range(250):
         case.macroblock(small(case, 4))
     case.wait()
-    report_backlog(case)
-    return case
+    report_backlog(case, first)
 
 
-def abandon():
-    case = Case("abandon", 1010)
+def abandon_section(case):
+    case.section(1010)
     rng = case.random
     case.tx_ready(READY_HIGH)
     case.write(IRQ_ENABLE, 0x20)
@@ -828,7 +900,6 @@ def abandon():
     case.read(STATUS)
     case.write(STATUS, 0x20)
     case.read(STATUS)
-    return case
 
 
 def all_coded(case, counts, code):
@@ -897,8 +968,8 @@ def test_mode():
     return case
 
 
-CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, sparse_case,
-         small_case, abandon, merging, test_mode)
+CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, burst, short, sparse_case,
+         merging, test_mode)
 
 
 def main():
