@@ -402,12 +402,18 @@ A macroblock holds its descriptor from its header until its trace ends. For a tw
 that is about 21 core cycles, 15 of them in the lanes, so the seven descriptors let the lanes start a
 macroblock every 3 core cycles, against the 3.45 that a two-coefficient macroblock takes at the full receive
 rate. Its record takes two or three SRAM writes and its trace one read. A stream of two-coefficient
-macroblocks therefore runs at the full receive rate, until the output FIFO fills as above. A stream of
-one-coefficient macroblocks (2.3 core cycles each) runs at about 80% of the receive rate, and the input
-FIFO absorbs about 1,000 of them at the full rate. More descriptors do not help there, because the two
-trace contexts and the reservation of one record every two cycles set the same pace. This figure is derived
-only, because no testbench run sends one-coefficient macroblocks. The workload's sparse section sends six
-blocks of one coefficient each, and the workload runs at 100% of the receive rate.
+macroblocks therefore runs at the full receive rate, until the output FIFO fills as above.
+
+One-coefficient macroblocks take 2.3 core cycles each at the full receive rate. At most half survive only
+where the coefficient is dropped, so each record is a bare 25-bit header and the transmit port keeps up.
+A stream of them was derived to run at about 80% of the receive rate. Run B5 measures 76% (figure
+``pattern_short_rx_throughput_pct``, 1,500 macroblocks once the input FIFO has filled), one macroblock every
+3.0 core cycles. The selector reserves one record every three core cycles, not every two. In the cycle of a
+grant its candidate is still the oldest waiting context, which is the one just granted, so its next request
+goes out a cycle later. A descriptor then comes free every three cycles, and the header behind the seventh
+waits for it. The input FIFO absorbs 957 such macroblocks at the full rate before ``rx_almost_full`` first
+holds the host. The workload's sparse section sends six blocks of one coefficient each, and the workload
+runs at 100% of the receive rate.
 
 The lanes can finish a short macroblock while the trace of a long one is still running. They leave the
 long one's set at the first header that finds the other set free, and fill the other set while both slots
@@ -424,9 +430,13 @@ The testbench measures 98% over 60 such pairs of random content (run ``+case=alt
 
 While both slots trace a dense macroblock, the macroblocks behind it wait with their descriptors. A burst
 of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. A
-sequence of 384 inputs at half survival and sixty two-coefficient macroblocks runs at 86% of the receive
-rate, and the input FIFO absorbs four such sequences in a row at the full rate. This figure is derived
-only, and no testbench run measures it.
+sequence of 384 inputs at half survival and sixty two-coefficient macroblocks was derived to run at 86% of
+the receive rate. Run B5 measures 84% over 20 such sequences once the input FIFO has filled (figure
+``pattern_burst_rx_throughput_pct``), 767 core cycles a sequence against the 650 of its 565 words at the full
+receive rate. The lanes wait 201 cycles a sequence for a descriptor. Of these, 190 fall while the dense
+macroblock holds its descriptor, which its 192 reads keep for about 200 cycles after its grant, as derived.
+The other 11 follow it, because the short macroblocks queued behind it are reserved at one every three
+cycles. The input FIFO absorbs 4.5 sequences (2,558 words) at the full rate.
 
 Scan
 ----

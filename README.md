@@ -77,8 +77,8 @@ run below it:
 | Pattern | Rate of the receive port | How it is known |
 |---|---|---|
 | 384-coefficient and 130-coefficient macroblocks alternating, at half survival | 98% | measured: testbench run `+case=alternating`, figure `pattern_rx_throughput_pct` 98 over 60 pairs, in W4's bench group (first in run B3) |
-| a 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones | 86%; the input FIFO absorbs four such sequences in a row at the full rate | derived only; no testbench run measures it |
-| a stream of 1-coefficient macroblocks | about 80%; the input FIFO absorbs about 1,000 of them at the full rate | derived only; no testbench run sends them |
+| a 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones, at half survival | 84% (86% derived); the input FIFO absorbs 4.5 such sequences in a row at the full rate | measured: run B5, `+case=burst`, figure `pattern_burst_rx_throughput_pct` 84 over 20 sequences ([runs/b5-throughput-patterns.rst](runs/b5-throughput-patterns.rst)) |
+| a stream of 1-coefficient macroblocks that no lane codes | 76% (about 80% derived); the input FIFO absorbs 957 of them at the full rate | measured: run B5, `+case=short`, figure `pattern_short_rx_throughput_pct` 76 over 1,500 macroblocks |
 
 A mixed-context section after the workload (`mixed_rx_throughput_pct`) runs at 100% in W4.
 
@@ -110,9 +110,11 @@ The whole `make signoff` has not been run again at these commits.
 
 ## Known weaknesses
 
-- Throughput: two of the three patterns that run below the receive rate are derived in the specification
-  and not measured: a 384-coefficient macroblock followed by a burst of sixty 2-coefficient ones (86%), and a
-  stream of 1-coefficient macroblocks (about 80%). Only the alternating pattern (98%) is measured.
+- Throughput: the two short-macroblock patterns run below their derived rates (run B5). A 384-coefficient
+  macroblock followed by sixty 2-coefficient ones reaches 84% against 86%, and a stream of 1-coefficient
+  macroblocks 76% against about 80%. The selector reserves one record every three core cycles, where the
+  specification counted two, so descriptors come free more slowly. The RTL is frozen and this stays as
+  measured.
 - Power: the 75.83 mW is the mean over the whole workload run, whose first 231.6 us hold the reset and the
   SPI loading without traffic. The power and the IR drop under sustained traffic alone were not measured
   and are higher. Glitch power and the pads' own current are left out.
