@@ -76,6 +76,9 @@ W4     0e7b4eb    whole make signoff of R8:    +0.040       0            +0.043 
 K1     f6c83e9    clock report of R8 by source (R8)         (R8)         (R8)        (R8)       (R8)   (R8)             ``k1-clock-edges.rst``
                   edge: SPI and shift skew
                   fail
+B5     448d373    testbench, 12 runs, with the (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b5-throughput-patterns.rst``
+                  burst and one-coefficient
+                  patterns
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,

@@ -31,13 +31,29 @@ READY_LOW = 0
 READY_RANDOM = 2
 READY_STRETCHES = 3
 
-WINDOW_PATTERN = 2
-WINDOW_MIXED = 4
+WINDOW_WORKLOAD = 0
+WINDOW_PATTERN = 1
+WINDOW_MIXED = 2
+WINDOW_BURST = 3
+WINDOW_SHORT = 4
+MARK_TRAFFIC = 1
+MARK_IDLE = 2
 WAIT_PREVIOUS = 1
 
 PATTERN_FILL_PAIRS = 90
 PATTERN_WINDOW_PAIRS = 60
 MIXED_ROUNDS = 20
+BURST_LENGTH = 60
+BURST_FILL_SEQUENCES = 8
+BURST_WINDOW_SEQUENCES = 20
+SHORT_FILL_MACROBLOCKS = 1500
+SHORT_WINDOW_MACROBLOCKS = 1500
+IDLE_SPI_PERIODS = 200
+
+# Both patterns run below the receive rate, so their windows require the measured rate, which a slower
+# descriptor release or reservation would lower
+BURST_MINIMUM = 84
+SHORT_MINIMUM = 76
 
 KEPT_IDLES = (380, 387, 394, 401, 408, 415)
 
@@ -130,20 +146,31 @@ class Case:
         self.command(7 << 28)
         self.chip.chip_reset()
 
-    def mark_window(self, on, pattern=False, mixed=False, minimum=0):
-        # Set bit 1 or 2 for a repeated pattern's figure, which the bench names apart from the workload's.
+    def mark_window(self, on, figure=WINDOW_WORKLOAD, minimum=0):
+        # Bits 3:1 name a repeated pattern's figure, which the bench names apart from the workload's.
         # Bits 15:8 of the closing command give the lowest percentage that the bench accepts.
-        kind = (WINDOW_PATTERN if pattern else 0) | (WINDOW_MIXED if mixed else 0)
-        self.command(8 << 28 | minimum << 8 | kind | int(on))
+        self.command(8 << 28 | minimum << 8 | figure << 1 | int(on))
         count = sum(len(records) for records in self.chip.segments)
         if on:
             self.windows.append([count, None])
         else:
             self.windows[-1][1] = count
 
+    def mark_traffic(self, first):
+        self.command(8 << 28 | MARK_TRAFFIC << 4 | int(first))
+
+    def idle_section(self, periods):
+        # The bench runs spi_sclk for the given periods with spi_cs_n high, and sends nothing
+        self.command(8 << 28 | periods << 16 | MARK_IDLE << 4)
+
     def read_known(self, address, data):
         """Read where the case's timing, which the model does not see, decides the outcome."""
         self.command(4 << 28 | address << 16 | data)
+
+    def section(self, seed):
+        # Reseed, so that a section joined from another run sends exactly what that run sent
+        self.random.seed(seed)
+        return len(self.chip.segments[-1])
 
     def price(self, macroblock):
         return model.price_words(self.chip.registers, macroblock.words())
@@ -181,10 +208,10 @@ def coded_text(records):
     return f"coded {coded} of {total} coefficients ({share:.1f}%)"
 
 
-def report_backlog(case):
+def report_backlog(case, first=0):
     """Print the peak output backlog for words in at the full receive rate, 12 bits out for each."""
     backlog = peak = 0
-    for record in case.chip.segments[-1]:
+    for record in case.chip.segments[-1][first:]:
         backlog = max(0, backlog + len(record.bits()) - 12 * (1 + len(record.entries)))
         peak = max(peak, backlog)
     print(f"{case.name}: output backlog at the full receive rate peaks at {peak} bits "
@@ -318,6 +345,7 @@ def workload():
     workload_settings(case, matrices=True)
     case.tx_ready(READY_HIGH)
     case.mark_window(True)
+    case.mark_traffic(True)
 
     case.note("dense macroblocks")
     for _ in range(30):
@@ -345,8 +373,12 @@ def workload():
 
     case.mark_window(False, minimum=100)
     case.wait()
+    case.mark_traffic(False)
     case.read(STATUS)
     report_backlog(case)
+
+    case.note("idle with every clock running")
+    case.idle_section(IDLE_SPI_PERIODS)
     return case
 
 
@@ -679,6 +711,7 @@ def overflow():
     traffic(case, 2)
     case.wait()
     case.read(STATUS)
+    abandon_section(case)
     return case
 
 
@@ -704,20 +737,20 @@ def alternating():
     case.tx_ready(READY_HIGH)
     for _ in range(PATTERN_FILL_PAIRS):
         pattern_pair(case)
-    case.mark_window(True, pattern=True)
+    case.mark_window(True, WINDOW_PATTERN)
     for _ in range(PATTERN_WINDOW_PAIRS):
         pattern_pair(case)
-    case.mark_window(False, pattern=True)
+    case.mark_window(False, WINDOW_PATTERN)
     case.wait()
 
     # A trace that took the newer context first could stall on it, because it sits in the set that the lanes
     # write, while the older macroblock holds the set that the next header needs. The rate then falls below
     # the receive rate, so the bench requires 100% here.
     case.note("sparse, 96, 384, 128 and sparse inputs repeated at exactly half survival, at the full receive rate")
-    case.mark_window(True, mixed=True)
+    case.mark_window(True, WINDOW_MIXED)
     for _ in range(MIXED_ROUNDS):
         mixed_round(case)
-    case.mark_window(False, mixed=True, minimum=100)
+    case.mark_window(False, WINDOW_MIXED, minimum=100)
     case.wait()
     return case
 
@@ -733,6 +766,60 @@ def pattern_pair(case):
     rng = case.random
     for layout in ({number: 64 for number in range(6)}, {0: 64, 1: 64, 2: 2}):
         case.macroblock(half_macroblock(case, layout, rng.random() < 0.3, rng.randint(0, 1), rng.randint(2, 8)))
+
+
+def burst():
+    case = Case("burst", 1313)
+    workload_settings(case)
+    case.tx_ready(READY_HIGH)
+
+    # The input FIFO absorbs the first sequences at the full rate, so the window opens once it has filled
+    case.note("384 inputs and a burst of sixty two-coefficient macroblocks, repeated at exactly half survival")
+    for _ in range(BURST_FILL_SEQUENCES):
+        burst_sequence(case)
+    case.mark_window(True, WINDOW_BURST)
+    for _ in range(BURST_WINDOW_SEQUENCES):
+        burst_sequence(case)
+    case.mark_window(False, WINDOW_BURST, minimum=BURST_MINIMUM)
+    case.wait()
+    report_backlog(case)
+    return case
+
+
+def burst_sequence(case):
+    rng = case.random
+    case.macroblock(half_macroblock(case, {number: 64 for number in range(6)}, rng.random() < 0.3,
+                                    rng.randint(0, 1), rng.randint(2, 8)))
+    for _ in range(BURST_LENGTH):
+        case.macroblock(small(case, 2))
+
+
+def short():
+    case = Case("short", 1414)
+    workload_settings(case)
+    case.tx_ready(READY_HIGH)
+
+    # With one input, at most half survive only where nothing is coded, so every record is a bare header
+    case.note("one-coefficient macroblocks that no lane codes, more than the input FIFO absorbs")
+    for _ in range(SHORT_FILL_MACROBLOCKS):
+        case.macroblock(single_dropped(case))
+    case.mark_window(True, WINDOW_SHORT)
+    for _ in range(SHORT_WINDOW_MACROBLOCKS):
+        case.macroblock(single_dropped(case))
+    case.mark_window(False, WINDOW_SHORT, minimum=SHORT_MINIMUM)
+    case.wait()
+    report_backlog(case)
+    return case
+
+
+def single_dropped(case, tries=100):
+    rng = case.random
+    for _ in range(tries):
+        block = [(rng.randrange(64), signed(rng, 1))]
+        macroblock = Macroblock(False, rng.randint(0, 1), rng.randint(2, 8), {rng.randint(0, 5): block})
+        if not case.price(macroblock).pairs:
+            return macroblock
+    raise RuntimeError(f"{case.name}: no one-coefficient macroblock that every lane drops")
 
 
 def sparse_case():
@@ -758,11 +845,12 @@ def sparse_case():
     runs = [pair.run for segment in case.chip.segments for record in segment[150:]
             for pair in record.pairs]
     print(f"sparse: longest run in the single-block macroblocks is {max(runs)}")
+    small_section(case)
     return case
 
 
-def small_case():
-    case = Case("small", 909)
+def small_section(case):
+    first = case.section(909)
     workload_settings(case)
     case.tx_ready(READY_HIGH)
     case.note("DR-03: a burst of two-coefficient macroblocks at exactly half survival")
@@ -772,12 +860,11 @@ def small_case():
     for _ in range(250):
         case.macroblock(small(case, 4))
     case.wait()
-    report_backlog(case)
-    return case
+    report_backlog(case, first)
 
 
-def abandon():
-    case = Case("abandon", 1010)
+def abandon_section(case):
+    case.section(1010)
     rng = case.random
     case.tx_ready(READY_HIGH)
     case.write(IRQ_ENABLE, 0x20)
@@ -813,7 +900,6 @@ def abandon():
     case.read(STATUS)
     case.write(STATUS, 0x20)
     case.read(STATUS)
-    return case
 
 
 def all_coded(case, counts, code):
@@ -882,8 +968,8 @@ def test_mode():
     return case
 
 
-CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, sparse_case,
-         small_case, abandon, merging, test_mode)
+CASES = (workload, basic, spi, resets, backpressure, overflow, alternating, burst, short, sparse_case,
+         merging, test_mode)
 
 
 def main():
