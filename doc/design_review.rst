@@ -47,8 +47,8 @@ listed at present.
      - N = 64, M = 32 with a two-word header fills the output FIFO and accepts 95.6% of the rate.
      - One continuous bit stream with a 25-bit header and 19-bit pairs. N below 6 leaves at most 8 bits a
        macroblock, which the output FIFO absorbs.
-     - ``workload`` (bursts of N = 2 and N = 4 at exactly half survival, 100%) and ``small`` (1,000
-       macroblocks of N = 2), runs W2 and W4
+     - ``workload`` (bursts of N = 2 and N = 4 at exactly half survival, 100%) and the small-macroblock
+       section of ``sparse`` (1,000 macroblocks of N = 2), runs W2 and W4 and, with that section, B5
      - pass
    * - DR-04
      - serious
@@ -184,7 +184,8 @@ listed at present.
        at address 0.
      - ``a3`` is an input number, and the lanes report bank addresses as the macroblock's first address
        plus the input number.
-     - every run with several macroblocks in a set (``small``, ``workload``), runs W2 and W4
+     - every run with several macroblocks in a set (``sparse`` with its small-macroblock section,
+       ``workload``), runs W2 and W4 and B5
      - pass
    * - R3-4
      - moderate
