@@ -364,7 +364,7 @@ transmit            FIFO read, register beside the macro, output register       
 =================== ============================================================= ===========
 
 The SRAMs' clock-to-output is 6.25 to 6.56 ns at the slow corner, so each read data bus goes straight into
-a flop beside its macro. The macros' clock pins are balanced about 0.3 ns ahead of the flops that meet
+a flop beside its macro. The macros' clock pins are balanced about 0.2 ns ahead of the flops that meet
 them, which gives that read path time and eases hold at the SRAM inputs (address hold 0.85 ns, data hold up
 to 1.03 ns at the slow corner).
 
@@ -559,10 +559,22 @@ Clock trees
 ``flow/clock_tree.tcl`` builds the trees in this order:
 
 1. The 64 gated branches of the weight matrices, so that the receive tree sees their delay.
-2. The core tree from the core clock pad, and the receive and SPI trees from their test clock muxes. The
-   tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and ``_16``, with an
-   ``sg13g2_buf_16`` at the root. In run R6 these trees have two to four levels.
-3. The transmit tree, by hand. The 25 output registers hang on a branch of their own, built from their
+2. The core tree from the core clock pad, then the receive and the SPI trees from their test clock muxes,
+   each in a call of its own. The tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and
+   ``_16``, with an ``sg13g2_buf_16`` at the root. Built in one call, each tree's clustering also followed
+   the other trees' sinks: taking three registers off the receive tree changed the core tree's leaves from
+   879 to 1,098.
+3. Before these trees are built, a sink that lies further from the median point of its tree than three times
+   the median distance, and more than 500 um, is taken off. These are the capture registers of
+   ``rx_data[0]`` to ``rx_data[2]``, beside their pads up to 1.7 mm north of the band along the south edge
+   that holds the rest of the receive tree. With them on the tree, the builder's first branch point moved
+   from the mux to the middle of the die between R7 and R8, and the receive tree came out 0.34 ns deeper for
+   the same wire and buffers. They are hung on the built tree like the SRAM pins, level with the mean of the
+   tree's flops.
+4. The inverter that clocks ``u_core.u_spi.miso`` on the falling edge is taken off the SPI tree and driven
+   from the SPI mux output, beside the mux. The input pads pass a falling edge about 0.5 ns later than a
+   rising one at the slow corner, so on a leaf of the tree miso sampled 0.49 ns after the other SPI flops.
+5. The transmit tree, by hand. The 25 output registers hang on a branch of their own, built from their
    fixed places and fixed itself. An ``sg13g2_buf_8`` 40 um inside the core edge drives every four
    registers along an edge, which gives four leaves on the east edge and three on the north edge. An
    ``sg13g2_buf_16`` 70 um inside each edge, at the middle of its leaves, drives them. The root, another
@@ -570,13 +582,16 @@ Clock trees
    which lies on the east buffer's axis. The rest of the transmit tree groups
    its registers round the output FIFO by place, in three levels, where the tree builder's balanced tree
    took seven levels and 1.8 ns.
-4. The shift clock. A buffer beside the core clock pad drives the test inputs of the three muxes. The
+6. The shift clock. A buffer beside the core clock pad drives the test inputs of the three muxes. The
    receive mux is fed first, because its tree is the deepest below a mux. Delay cells then hold the core
-   tree back until it ends level with the receive tree, and the transmit and SPI muxes are fed so that
-   their trees end level with it too.
-5. The SRAM clock pins, which are taken off the trees at the start. Each pin is driven so that it arrives
-   0.3 ns ahead of the mean arrival of the flops that meet it. This gives the SRAM read path time and cuts
-   hold buffering at the SRAM inputs. The output FIFO's read clock is never tapped from the output
+   tree back until it ends level with the receive tree. The transmit and SPI muxes are fed so that the
+   middle of each tree's first and last register, each timed at the edge on which it samples, meets the
+   core tree. Fed by the mean of its rising-edge flops, the SPI tree left miso 0.27 ns after the core tree.
+7. The SRAM clock pins, which are taken off the trees at the start. Each pin is driven so that it arrives
+   0.2 ns ahead of the mean arrival of the flops that meet it. This gives the SRAM read path time and cuts
+   hold buffering at the SRAM inputs. The lead was 0.3 ns up to R8, where after routing the pins lay 0.21
+   to 0.41 ns ahead of their flops and set the receive and shift skews. The core's setup slack of 1.2 ns
+   covers the 0.1 ns that the read paths lose. The output FIFO's read clock is never tapped from the output
    registers' branch.
 
 ``scan_en`` is rebuilt as a buffer tree in the same step (8,613 pins through 1,233 ``sg13g2_buf_8`` in R6
