@@ -100,3 +100,8 @@ reason = "FIFO pointers are Gray-coded and move one step a cycle; flush requests
 scheme = "qualified"
 from = ["u_core.u_spi.write_address", "u_core.u_spi.write_data", "u_core.u_spi.command_address", "u_core.u_regs.read_data"]
 reason = "the SPI write is held from the frame's last edge until the next frame ends, and is taken once its toggle has passed a synchronizer; the read address is held while the synchronized request is up, and the read data while the synchronized acknowledge is up"
+
+# Power and IR drop of sustained traffic alone, which sets the supply design, without the reset and SPI loading
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
