@@ -100,35 +100,141 @@ A board that adds skew between ``tx_clk`` and the data at the multiplexer takes 
 Power
 -----
 
-The sign-off measured 75.83 mW on the workload at the typical corner (run W4 on the released layout R8):
+Plan the core supply for the traffic figures. The sign-off command's power and IR groups measured them in
+run Q1 on the released layout R8, with the testbench's workload on the final netlist and the extracted
+parasitics. The release run will refresh them.
 
-========================= ===========
-Part                      Power (mW)
-========================= ===========
-clock network             17.53
-registers                 36.58
-combinational logic       4.64
-SRAMs                     3.27
-pads                      13.81
-total                     75.83
-========================= ===========
+============================ ============ ============ ============ ==============
+Part (mW)                    Whole run    Traffic      Idle         Traffic, fast
+============================ ============ ============ ============ ==============
+clock network                17.53        17.51        17.51        21.77
+registers                    36.58        39.08        37.92        47.19
+combinational logic          4.64         9.24         1.53         11.25
+SRAMs                        3.27         14.92        0.11         19.16
+pads                         13.81        30.69        0.15         36.81
+total                        75.83        111.44       57.22        136.17
+core supply current (mA)     51.7         67.3         47.6         75.3
+============================ ============ ============ ============ ==============
 
-Of the total, 51.26 mW is internal power, 24.56 mW switching power and 0.016 mW leakage. The figure rests
-on these conditions:
+The whole run is the mean over all 430.5 us of the workload, as the sign-off of run W4 gave it. Q1 measured
+it again with the same result. The other columns use these windows:
 
-- The testbench's workload run (``+case=workload +seed=1``) drives the final netlist with the extracted
-  parasitics, in functional mode, at 1.2 V and 25 C for the core and 3.3 V for the pads.
-- The clocks run at their full rates: ``core_clk`` at 8.696 ns, ``rx_clk`` at 10 ns, ``tx_clk`` at 20 ns
-  and ``spi_sclk`` at 100 ns.
-- The activity comes from a simulation without cell delays, so glitches are not counted.
-- The power is the mean over the whole run of 430.5 us. The first 231.6 us hold the reset and the SPI
-  loading of 64 weight words and the lane settings, with no traffic. The traffic then runs for 189.5 us at
-  the full receive rate (18,948 words at exactly half survival, 870 records), with ``tx_ready`` held high.
-  The power under sustained traffic alone was not measured and is higher than this mean.
-- Every output drives 10 pF.
-- The SRAMs' power comes from the kit's typical models.
+- Traffic runs from 231.6 to 424.2 us (192.6 us). It starts with the first received word and ends with the
+  last record out of the transmit port. In that time 18,948 words arrive at the full receive rate, at exactly
+  half survival, and 870 records leave with ``tx_ready`` held high. The sign-off configuration names this
+  window by the testbench's figures ``traffic_start_ns`` and ``traffic_end_ns``, so ``power_mw`` and
+  ``ir_drop_pct`` of a whole sign-off run are the traffic figures. Q1 gave the same times as numbers, since
+  the testbench did not yet print those figures.
+- Idle runs from 427.6 to 430.2 us, after the last SPI read. All four clocks run, and nothing is sent or
+  received. ``spi_sclk`` is still in this window, so the figure leaves out the SPI clock. The testbench's idle
+  section, marked by the figures ``idle_start_ns`` and ``idle_end_ns``, toggles ``spi_sclk`` with
+  ``spi_cs_n`` high, and ``make power-idle`` measures that section once the testbench prints them. The 2.6 us
+  window is short, but only the clocks toggle in it.
+- Traffic, fast repeats the traffic window at the fast corner (1.32 V, -40 C for the cells, 3.6 V for the
+  pads). The SRAMs take the kit's fast model, which is given at -55 C.
 
-The static IR drop at this power is 0.57% on VDD and 0.49% on VSS, against the 3% limit.
+Every column but the last is at the typical corner (1.2 V, 25 C for the core and 3.3 V for the pads). The clocks run
+at their full rates, every output drives 10 pF, and the activity comes from a simulation without cell
+delays, so glitches are not counted. The pad power is drawn mostly from the I/O supply by the output drivers.
+The core supply current is the solver's total for VDD, that is the power without the pads divided by the
+core voltage. At idle the clocks alone draw half of the traffic power, since the registers' clock pins
+account for most of it.
+
+IR drop
+~~~~~~~
+
+The static drop at the traffic power stays under a quarter of the 3% limit on each rail. The four core
+supply pads of each rail are the only sources, and they are ideal.
+
+====== ===================== ===================== =========================================================
+Rail   Traffic, typical      Traffic, fast         Worst place at the typical corner
+====== ===================== ===================== =========================================================
+VDD    0.73%, 8.75 mV        0.74%, 9.8 mV         clock buffer ``clkbuf_4_1_0_u_pad_core_clk_core`` at
+                                                   (765.4, 899.1) um
+VSS    0.62%, 7.38 mV        0.63%, 8.26 mV        ``_069116_`` at (1213.7, 948.5) um
+====== ===================== ===================== =========================================================
+
+Over the whole run the drop was 0.57% on VDD and 0.49% on VSS (run W4), and at idle 0.54% and 0.47% (Q1).
+The pads' own current is left out. IOVDD and IOVSS are not analysed, since they feed no logic cell or SRAM.
+
+Current density
+~~~~~~~~~~~~~~~
+
+``make current-density`` holds every segment and via of the VDD and VSS grid to the DC limit of the
+technology LEF (mA per um of width for a metal, mA per cut for a via). It reads the current of each
+segment from the IR run of a sign-off run and its width or cut count from the final layout. In Q1 every
+segment passed at the traffic power at both corners. The worst use on each layer, over both rails:
+
+=========== ================= ================== ================== ======================================
+Layer       Limit             Traffic, typical   Traffic, fast      Worst place
+=========== ================= ================== ================== ======================================
+Metal1      1 mA/um           46.0%              51.3%              cell rail at the ring, (337.1, 1134.0)
+Via1        0.4 mA per cut    27.6%              30.8%              rail to ring stack, one cut counted
+Metal2      2 mA/um           1.4%               1.6%               via landing in that stack
+Via2 to     0.4 mA per cut    28.2%              32.2%              SRAM strap via, one cut counted
+Via4
+Metal3 to   2 mA/um           9.4%               10.5%              pad ring bus beside ``u_pad_vdd_w``
+Metal5
+TopVia1     1.4 mA per cut    8.7%               10.0%              SRAM strap to the mesh
+TopMetal1   15 mA/um          5.7%               6.4%               pad ring bus in ``u_pad_vss_e``
+TopVia2     10 mA per cut     26.2%              29.3%              ring crossing at the east VSS pad
+TopMetal2   16 mA/um          4.1%               4.6%               mesh strap at the west ring
+=========== ================= ================== ================== ======================================
+
+The kit states no current limit for its supply pad cells, so the metal of each supply pad and its bond pad
+is held to the LEF rule as well. The east and west pads carry about three times the current of the north and
+south pads:
+
+=========== ==================== ==================== =====================================
+Pad         Traffic, typical     Traffic, fast        Worst use in the pad's metal (fast)
+=========== ==================== ==================== =====================================
+VDD east    25.7 mA              28.8 mA              6.6%
+VDD west    25.3 mA              28.3 mA              6.3%
+VDD north   7.9 mA               8.8 mA               1.7%
+VDD south   8.4 mA               9.4 mA               2.0%
+VSS east    26.7 mA              29.8 mA              11.3%
+VSS west    26.5 mA              29.6 mA              7.3%
+VSS north   7.0 mA               7.9 mA               1.6%
+VSS south   7.1 mA               8.0 mA               1.5%
+=========== ==================== ==================== =====================================
+
+The check rests on these rules:
+
+- A segment takes the width of the widest supply shape that holds both of its ends, measured across its
+  direction, as the IR solver does. Where it crosses several abutting shapes, such as the pad ring's bus, it
+  takes the narrowest section along its length.
+- The solver takes a via that is wider than its node pitch one cut at a time, and the check counts a single
+  cut for each of its segments. The via figures are therefore upper bounds.
+- The solver joins all pin shapes of a cell through one ideal node, so some rail current appears to flow
+  through the thin Metal1 inside standard-cell pins. About 32,500 such segments on each rail are listed and
+  not judged. The worst reaches 89% of the Metal1 limit at the fast corner (0.143 mA in 0.16 um). Every
+  segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
+- The pad's own internal metal between its bond side and its core side is not in the IR network, so it is
+  not checked.
+
+The check fails on a line of the IR files that it can't read, on a layer without a limit, on a segment that
+lies on no supply shape, and when the currents into the supply pads differ by more than 1% from the solver's
+total. ``make current-density-fault`` plants TopVia2 currents ten times over and a segment away from every
+supply shape in a copy of the IR files, and shows the check failing on both.
+
+Measuring
+~~~~~~~~~
+
+============================== ===============================================================================
+Command                        What it does
+============================== ===============================================================================
+``make power-traffic``         traffic power and IR drop at the typical corner, as the sign-off gives them
+``make power-idle``            the same for the idle window
+``make power-fast``            the traffic window at the fast corner
+``make current-density``       the current density check on a sign-off run (``DENSITY_RUN``, by default the
+                               whole sign-off's folder)
+``make current-density-fast``  ``make power-fast``, then the check on its IR files
+============================== ===============================================================================
+
+The first three run ``scripts/power_measure.py``. It copies the sign-off configuration into ``build/power``
+with only the window or the corner of ``[power]`` changed, runs the sign-off's power and IR groups on it, and
+prints their figures with the window and corner used. Give ``POWER_TRAFFIC`` or ``POWER_IDLE`` as
+``FROM:TO`` in ns to measure a window of your own. These targets read the final layout and never build it.
 
 Bring-up
 --------

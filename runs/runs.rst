@@ -73,6 +73,9 @@ R8     0e7b4eb    GDS from a clean checkout    +0.040       0            +0.043 
                   (sign-off timing)
 W4     0e7b4eb    whole make signoff of R8:    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
                   SIGNOFF PASS, 28 groups
+Q1     (note)     power and IR groups on R8:   (R8)         (R8)         (R8)        (R8)       (R8)   1,096,141        ``q1-traffic-power.rst``
+                  traffic, idle and fast
+                  corner; current density
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -91,6 +94,10 @@ X1 to C1 time the transmit outputs, whose ports set the worst slack; their hold 
 transmit outputs at the fast corner, and C1's slack is that of the ECO stage's port report. P5 and T1 to T3
 ran the frozen RTL with the flow as it stood between commits d91bf56 and f5debc8, before those changes were
 committed.
+
+Q1 ran the sign-off's power and ir groups alone on R8's layout, with the measurement script of commit c86d265 and
+the current density check of commit 614796c. It gave the traffic and idle windows as times and names no commit of
+its own. Its figures are in its record.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.
