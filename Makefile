@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
 include flow/handoff.mk
+include flow/power.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 

@@ -57,6 +57,11 @@ check signoff signoff run signoff/trq_chip.toml -D flow="$flow_build" --out "$ou
 check handoff-readback make FLOW_BUILD="$flow_build" SIGNOFF_REPORT="$out/report.json" handoff-readback
 check handoff-readback-fault make FLOW_BUILD="$flow_build" SIGNOFF_REPORT="$out/report.json" handoff-readback-fault
 
+# Check the power grid's current density at the sign-off run's traffic power, and at the fast corner's
+check current-density make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density
+check current-density-fault make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density-fault
+check current-density-fast make FLOW_BUILD="$flow_build" current-density-fast
+
 # Run the project's own checks of the final layout
 check clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$final/clock_report.txt"
 check clocks-fault make FLOW_BUILD="$flow_build" clocks-fault
