@@ -58,3 +58,8 @@ equiv: $(STITCHED_NETLIST)
 
 # Leave the default goal to the top Makefile
 .DEFAULT_GOAL := $(goal_before_equiv)
+
+# The router's estimate of coupling noise on the nets ahead of set and reset pins, by peeling its report:
+# stage, output file, then a folder of extracted parasitics and allowed messages where the stage is routed
+noise_estimate = NOISE_STAGE=$(1) NOISE_ESTIMATES=$(2) NOISE_PARASITICS=$(3) $(LAYPNR) --no-guess $(LAYOUT_ALLOW) $(4) \
+                 -exit tools/noise_estimates.tcl
