@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/queries.tcl
 source flow/stage_report.tcl
+source flow/quiet_nets.tcl
 set_thread_count 8
 file mkdir $build_dir/global_route
 
@@ -27,6 +28,10 @@ read_modes
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+
+# Set the rules of the reset and select nets before they are routed
+quiet_nets
+detailed_placement
 
 puts "global route: routing"
 global_route -guide_file $build_dir/global_route/trq_chip.guide \

@@ -150,3 +150,10 @@ set port_north_offset 0.08
 
 # Timing ECO
 set eco_port_margin 0.03
+
+# Quiet nets: reset and test mode select nets get twice the spacing, those whose pins span this far a buffer
+# of this size at least, and the reset muxes keep the RTL's size
+set quiet_reach 100.0
+set quiet_spacing *2
+set quiet_buffer_size 8
+set quiet_mux sg13g2_mux2_2
