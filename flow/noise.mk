@@ -1,4 +1,36 @@
 # Coupling noise on the reset and select nets
 
+NOISE_BUILD ?= $(FLOW_BUILD)/noise
+
+.PHONY: noise-nets
+
+# An existing stage's file is read as it stands, as the hand-off views read the final layout
+noise_view = $(if $(wildcard $(1)),$(abspath $(1)),$(1))
+NOISE_SPEFS = $(foreach spef,$(FINAL_SPEFS),$(call noise_view,$(spef)))
+
 # The global route stage sets the rules of these nets before it routes them
 $(FLOW_BUILD)/global_route/trq_chip.odb: flow/quiet_nets.tcl
+
+# Every net ahead of a set or reset pin or a test mux select, with its route, its couplings in the final
+# layout's extraction and the router's own estimates at global routing and on that extraction
+noise-nets: $(NOISE_BUILD)/listing.txt
+
+$(NOISE_BUILD)/nets.tsv: $(call final_view,trq_chip.def) scripts/noise_nets.tcl flow/quiet_nets.tcl
+	@mkdir -p $(NOISE_BUILD)
+	NOISE_DEF=$< NOISE_NETS=$@ $(OPENROAD) -exit -no_init scripts/noise_nets.tcl 2>&1 | tee $(NOISE_BUILD)/nets.log
+	test -s $@
+
+$(NOISE_BUILD)/estimates_global_route.tsv: $(call noise_view,$(FLOW_BUILD)/global_route/trq_chip.odb) tools/noise_estimates.tcl
+	@mkdir -p $(NOISE_BUILD)
+	$(call noise_estimate,global_route,$@) 2>&1 | tee $(NOISE_BUILD)/estimates_global_route.log
+
+$(NOISE_BUILD)/estimates_final.tsv: $(call final_view,trq_chip.odb) $(NOISE_SPEFS) tools/noise_estimates.tcl
+	@mkdir -p $(NOISE_BUILD)
+	$(call noise_estimate,final,$@,$(FINAL_PARASITICS),$(LAYOUT_ALLOW_parasitics)) 2>&1 | tee $(NOISE_BUILD)/estimates_final.log
+
+$(NOISE_BUILD)/listing.txt: $(NOISE_BUILD)/nets.tsv $(NOISE_BUILD)/estimates_global_route.tsv \
+        $(NOISE_BUILD)/estimates_final.tsv $(NOISE_SPEFS) scripts/noise_table.py
+	python3 scripts/noise_table.py --nets $< --def $(call final_view,trq_chip.def) \
+	    --spef $(FINAL_PARASITICS)/slow_1p08V_125C.spef \
+	    --estimates global_route=$(NOISE_BUILD)/estimates_global_route.tsv \
+	    --estimates final=$(NOISE_BUILD)/estimates_final.tsv --out $(NOISE_BUILD)/table.tsv --listing $@
