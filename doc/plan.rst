@@ -321,6 +321,60 @@ kept. The broadcast unit and the lanes go on, and the queue takes their descript
 set that holds the tail of such a macroblock stays held until it is traced after the reset. A core-path
 reset clears every count with the rest of the datapath.
 
+Coupling noise on reset and select nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset net rests high in mission mode, and the select nets of the test clock muxes and the reset muxes rest
+low. An edge on a neighbouring wire couples a glitch onto such a net. Where the glitch crosses the threshold
+of a ``RESET_B`` pin for long enough, the register is reset and no retry brings its state back. At a clock
+mux select pin it passes a core clock edge into the receive, transmit or SPI tree. The nets in question are
+every net in front of a set or reset pin, back to the registers and pads that drive them, and the
+``test_mode`` nets to the seven mux select pins (1,658 nets in run R8).
+
+``make noise-threshold`` simulates these pins at the three corners (``mos_ss`` at 1.08 V and 125 C, ``mos_tt``
+at 1.2 V and 25 C, ``mos_ff`` at 1.32 V and -40 C). The netlist uses the scan flops ``sg13g2_sdfrbpq_1`` and
+``_2``, which also make the reset synchronizers, the lockup latches ``sg13g2_dllrq_1``, whose ``RESET_B`` is
+tied high, and ``sg13g2_mux2_1`` and ``_2`` for the muxes. Each pin
+rests in both states that matter (clock low and high for the flops, the latch open and closed, the mux
+output low and high) and takes a triangular glitch of a given width at half height, or a level held for
+5 ns. The height is bisected to 1/128 of the supply. A flop or latch has flipped when its output ends below
+half the supply, and a mux when its output crosses half the supply. The least height that flips the pin, in
+either state and at any corner, is given here as a share of the supply. None means that no height up to the
+full supply flips it.
+
+======================== ========= ========= ========= ========= ==========
+Pin                      50 ps     100 ps    200 ps    400 ps    held
+======================== ========= ========= ========= ========= ==========
+sg13g2_sdfrbpq_1 RESET_B none      0.977     0.797     0.688     0.516
+sg13g2_sdfrbpq_2 RESET_B none      0.977     0.797     0.688     0.516
+sg13g2_dllrq_1 RESET_B   none      0.844     0.703     0.625     0.500
+sg13g2_mux2_1 S          none      0.812     0.680     0.617     0.500
+sg13g2_mux2_2 S          none      0.852     0.688     0.617     0.500
+======================== ========= ========= ========= ========= ==========
+
+The fast corner gives the least height at every width, and the held level differs by no more than one step
+of the bisection between the corners.
+
+The layout tool's estimate gives a glitch's height but not its width, so the limit starts from the held
+level. A glitch on these nets must stay under 0.35 of the supply at every corner. The margin of 0.15 of the
+supply covers the static IR drop that each rail may lose (3% on each, so 0.06 between the pin's supply and
+its ground), the mismatch of the pin's input transistors, which the runs leave out (about 50 mV, 0.05 of the
+slow corner's supply), and 0.04 for the error of the estimate. Where a glitch's width is known, the table
+applies to it with the same margin.
+
+The sign-off does not judge coupling noise, so the layout keeps these nets quiet by rule. Before global
+routing every such net gets twice the spacing of its layer, the reset muxes return to ``sg13g2_mux2_2`` with
+``sg13g2_buf_8`` behind them, and every buffer that drives such a net over 100 um of pins becomes at least
+an ``sg13g2_buf_8``. These cells are dont-touch. ``make noise-nets`` lists the nets of the final layout with
+their routes, their couplings in the sign-off's extraction and the layout tool's estimates. A net meets the
+limit when its coupling in that extraction is under 0.35 of its whole capacitance, which bounds the glitch
+whatever its driver does, and the layout tool's estimate does not name it. The layout tool names a net only
+from about 0.6 of the supply, so its estimate alone cannot show the limit met.
+
+The decks include the kit's SPICE view of the cells, because the simulator cannot take the transistor
+cards of the kit's CDL onto its subcircuit models. The script checks that the two views hold the same
+transistors before it simulates.
+
 Memories
 --------
 

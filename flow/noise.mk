@@ -1,8 +1,10 @@
 # Coupling noise on the reset and select nets
 
 NOISE_BUILD ?= $(FLOW_BUILD)/noise
+NOISE_THRESHOLD_BUILD ?= build/noise_threshold
+NOISE_JOBS ?= 2
 
-.PHONY: noise-nets
+.PHONY: noise-nets noise-threshold noise-threshold-fault
 
 # An existing stage's file is read as it stands, as the hand-off views read the final layout
 noise_view = $(if $(wildcard $(1)),$(abspath $(1)),$(1))
@@ -34,3 +36,19 @@ $(NOISE_BUILD)/listing.txt: $(NOISE_BUILD)/nets.tsv $(NOISE_BUILD)/estimates_glo
 	    --spef $(FINAL_PARASITICS)/slow_1p08V_125C.spef \
 	    --estimates global_route=$(NOISE_BUILD)/estimates_global_route.tsv \
 	    --estimates final=$(NOISE_BUILD)/estimates_final.tsv --out $(NOISE_BUILD)/table.tsv --listing $@
+
+# Glitch thresholds of the set, reset and select pins at the three corners, simulated with the kit's models
+noise-threshold:
+	python3 scripts/noise_threshold.py --out $(NOISE_THRESHOLD_BUILD) --jobs $(NOISE_JOBS)
+
+# Show that the threshold run fails when the simulator finds no models
+noise-threshold-fault:
+	rm -rf $(NOISE_THRESHOLD_BUILD)/fault && mkdir -p $(NOISE_THRESHOLD_BUILD)/fault
+	@if python3 scripts/noise_threshold.py --out $(NOISE_THRESHOLD_BUILD)/fault --jobs 1 \
+	    --models $(abspath $(NOISE_THRESHOLD_BUILD))/fault/missing.lib > $(NOISE_THRESHOLD_BUILD)/fault/run.log 2>&1; then \
+	  echo "noise threshold: passed without models"; exit 1; \
+	elif ! grep -q "FAIL ngspice failed or gave no result" $(NOISE_THRESHOLD_BUILD)/fault/run.log; then \
+	  tail -3 $(NOISE_THRESHOLD_BUILD)/fault/run.log; echo "noise threshold: failed, but not on the simulator"; exit 1; \
+	else \
+	  grep "FAIL" $(NOISE_THRESHOLD_BUILD)/fault/run.log; echo "noise threshold: failed without models, as it must"; \
+	fi
