@@ -73,6 +73,9 @@ R8     0e7b4eb    GDS from a clean checkout    +0.040       0            +0.043 
                   (sign-off timing)
 W4     0e7b4eb    whole make signoff of R8:    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
                   SIGNOFF PASS, 28 groups
+N1     adb4f5e    final views from R8's clock  +0.033       0            +0.046      0          0      1,099,543        ``n1-reset-noise.rst``
+                  trees, quiet reset and
+                  select nets (sign-off slack)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
