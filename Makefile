@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/noise.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 

@@ -82,6 +82,9 @@ B5     448d373    testbench, 12 runs, with the (RTL)        (RTL)        (RTL)  
 Q1     (note)     power and IR groups on R8:   (R8)         (R8)         (R8)        (R8)       (R8)   1,096,141        ``q1-traffic-power.rst``
                   traffic, idle and fast
                   corner; current density
+N1     adb4f5e    final views from R8's clock  +0.033       0            +0.046      0          0      1,099,543        ``n1-reset-noise.rst``
+                  trees, quiet reset and
+                  select nets (sign-off slack)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
