@@ -653,7 +653,9 @@ and R8),
 because placement had left it as strings of up to 25 buffers. ``test_mode`` reaches its eight loads, the
 select pins of the receive, SPI and transmit clock muxes and of the four domain reset muxes and one gate of
 the reset logic, through a root ``sg13g2_buf_16`` beside its pad and, for each group of loads, a chain of
-``sg13g2_buf_4`` no more than 300 um apart (34 cells in R8). The cells and their nets are dont-touch. Left to
+``sg13g2_buf_8`` no more than 300 um apart (34 cells). With ``sg13g2_buf_4`` repeaters, as up to R8, the layout
+tool still named ``test_mode_1261_net`` at 0.63 of the supply once the spacing rule of the reset and select
+nets was in (run N1). The cells and their nets are dont-touch. Left to
 the timing repair, which resizes every cell at once for area, the root became an ``sg13g2_buf_1`` and the mux
 select pins saw a 3.4 ns edge at the slow corner, over their 2.5 ns limit (run W3). Hold is then repaired in both modes with a
 30 ps margin, and with 100 ps more at the SRAM clock pins, whose inputs need up to 1.03 ns of hold. Hold

@@ -132,7 +132,7 @@ set hold_margin 0.03
 set scan_enable_buffer sg13g2_buf_8
 
 # test_mode's repeated tree: repeaters at most this far apart, and loads grouped within a reach
-set test_repeater sg13g2_buf_4
+set test_repeater sg13g2_buf_8
 set test_repeater_step 300.0
 set test_group_reach 300.0
 
