@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--estimates", action="append", default=[], help="STAGE=FILE")
     parser.add_argument("--out", required=True)
     parser.add_argument("--listing", required=True)
+    parser.add_argument("--limit", type=float, default=0.35, help="greatest coupled share of a net's capacitance")
     arguments = parser.parse_args()
 
     nets = read_nets(arguments.nets)
@@ -269,6 +270,26 @@ def main():
     exposed = [row for row in rows if row["next_track_um"] > 0]
     print(f"noise table: {len(exposed)} nets run beside switching nets on the next track, "
           f"{sum(row['next_track_um'] for row in rows):.0f} um in all")
+
+    # Judge each net by its coupled share and by the layout tool's estimates
+    faults = []
+    for row in rows:
+        share = row["coupled_fF"] / row["total_fF"] if row["total_fF"] > 0 else 1.0
+        if share >= arguments.limit:
+            faults.append(f"{row['net']} has {share:.2f} of its {row['total_fF']:.1f} fF coupled, "
+                          f"at least {arguments.limit:.2f}")
+        for stage in stages:
+            if row[f"estimate_{stage}"] is not None:
+                faults.append(f"{row['net']} is named at {stage}, {row[f'estimate_{stage}']:.2f} of the supply")
+    worst = max(rows, key=lambda row: row["coupled_fF"] / row["total_fF"] if row["total_fF"] > 0 else 1.0)
+    print(f"noise table: worst coupled share {worst['coupled_fF'] / worst['total_fF']:.3f} on {worst['net']}, "
+          f"limit {arguments.limit:.2f}")
+    for text in faults[:20]:
+        print(f"noise table: FAIL {text}")
+    if faults:
+        fail(f"{len(faults)} faults on the reset and select nets")
+    print(f"noise table: ok   all {len(rows)} reset and select nets under {arguments.limit:.2f} of their capacitance "
+          f"coupled, and none named by the layout tool")
 
 
 if __name__ == "__main__":

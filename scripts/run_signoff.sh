@@ -62,6 +62,12 @@ check current-density make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-d
 check current-density-fault make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density-fault
 check current-density-fast make FLOW_BUILD="$flow_build" current-density-fast
 
+# Judge the reset and select nets against coupling noise, and simulate the pins' glitch thresholds
+check noise-nets make FLOW_BUILD="$flow_build" noise-nets
+check noise-nets-fault make FLOW_BUILD="$flow_build" noise-nets-fault
+check noise-threshold make noise-threshold
+check noise-threshold-fault make noise-threshold-fault
+
 # Run the project's own checks of the final layout
 check clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$final/clock_report.txt"
 check clocks-fault make FLOW_BUILD="$flow_build" clocks-fault
