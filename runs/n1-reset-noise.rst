@@ -8,10 +8,9 @@ electrical groups. Synthesis, placement and the clock trees are R8's. The GDS wa
 Before: R8
 ----------
 
-At global routing the layout tool warned of nets that a switching neighbour could flip::
-
-    [WARNING RSZ-9971] Switching neighbours could flip 4 net(s) ahead of set or reset pins: _010709_ may
-        move by 0.73 of the supply. Stronger drivers, buffers or space for the wires cure it.
+At global routing the layout tool warned that a switching neighbour could flip four nets ahead of set or
+reset pins, the worst of them ``_010709_`` by 0.73 of the supply (the tools' README names the message in
+its section Coupling noise estimates).
 
 The warning names only the worst net. ``make noise-nets`` lists every one, with its route in the final
 layout and its couplings in the sign-off's extraction. On R8 it found 1,658 nets ahead of the 8,678 set
