@@ -366,10 +366,17 @@ The sign-off does not judge coupling noise, so the layout keeps these nets quiet
 routing every such net gets twice the spacing of its layer, the reset muxes return to ``sg13g2_mux2_2`` with
 ``sg13g2_buf_8`` behind them, and every buffer that drives such a net over 100 um of pins becomes at least
 an ``sg13g2_buf_8``. These cells are dont-touch. ``make noise-nets`` lists the nets of the final layout with
-their routes, their couplings in the sign-off's extraction and the layout tool's estimates. A net meets the
-limit when its coupling in that extraction is under 0.35 of its whole capacitance, which bounds the glitch
-whatever its driver does, and the layout tool's estimate does not name it. The layout tool names a net only
-from about 0.6 of the supply, so its estimate alone cannot show the limit met.
+their routes, their couplings in the sign-off's extraction and the layout tool's estimates, and fails on a
+net that misses the limit. A net meets it when the layout tool's estimate does not name it and one of two
+bounds on its glitch lies under 0.35 of the supply. The first is its coupling in that extraction as a share
+of its whole capacitance, which holds whatever its driver does. The second holds for a driven net: the charge
+that an edge injects through the couplings, drained by the driver, gives at most R Cc / t of the supply. R
+is the driver's output resistance, the steepest slope of its delay over the load in the slow corner's
+Liberty. Cc is the net's whole coupling, and t the fastest output edge of any cell in the fast corner's
+Liberty (6.2 ps). A short net on a strong driver needs the second bound. In run R10 the 2.2 um net
+``net10446`` from an ``sg13g2_buf_1`` has 0.27 of its 0.57 fF coupled, 0.46 of its capacitance, while the
+buffer's 4.36 kOhm holds it to 0.19 of the supply. The layout tool names a net only from about 0.6 of the
+supply, so its estimate alone cannot show the limit met.
 
 The decks include the kit's SPICE view of the cells, because the simulator cannot take the transistor
 cards of the kit's CDL onto its subcircuit models. The script checks that the two views hold the same

@@ -3,6 +3,8 @@
 NOISE_BUILD ?= $(FLOW_BUILD)/noise
 NOISE_THRESHOLD_BUILD ?= build/noise_threshold
 NOISE_JOBS ?= 2
+NOISE_LIBERTY := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 --edge-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 .PHONY: noise-nets noise-nets-fault noise-threshold noise-threshold-fault
 
@@ -35,7 +37,7 @@ $(NOISE_BUILD)/listing.txt: $(NOISE_BUILD)/nets.tsv $(NOISE_BUILD)/estimates_glo
 	python3 scripts/noise_table.py --nets $< --def $(call final_view,trq_chip.def) \
 	    --spef $(FINAL_PARASITICS)/slow_1p08V_125C.spef \
 	    --estimates global_route=$(NOISE_BUILD)/estimates_global_route.tsv \
-	    --estimates final=$(NOISE_BUILD)/estimates_final.tsv --out $(NOISE_BUILD)/table.tsv --listing $@
+	    --estimates final=$(NOISE_BUILD)/estimates_final.tsv $(NOISE_LIBERTY) --out $(NOISE_BUILD)/table.tsv --listing $@
 
 # Show that the listing fails on a net that an estimate names, and on a coupled share at the limit
 NOISE_FAULT ?= $(NOISE_BUILD)/fault
@@ -47,11 +49,11 @@ noise-nets-fault: $(NOISE_BUILD)/nets.tsv $(NOISE_SPEFS) scripts/noise_table.py
 	test $$(wc -l < $(NOISE_FAULT)/estimates.tsv) -eq 2
 	@if python3 scripts/noise_table.py --nets $(NOISE_BUILD)/nets.tsv --def $(call final_view,trq_chip.def) \
 	    --spef $(FINAL_PARASITICS)/slow_1p08V_125C.spef --estimates planted=$(NOISE_FAULT)/estimates.tsv \
-	    --limit 0.0 --out $(NOISE_FAULT)/table.tsv --listing $(NOISE_FAULT)/listing.txt > $(NOISE_FAULT)/check.log 2>&1; then \
+	    $(NOISE_LIBERTY) --limit 0.0 --out $(NOISE_FAULT)/table.tsv --listing $(NOISE_FAULT)/listing.txt > $(NOISE_FAULT)/check.log 2>&1; then \
 	  echo "noise table: passed a named net and a limit of 0"; exit 1; \
 	elif ! grep -q "is named at planted, 0.70 of the supply" $(NOISE_FAULT)/check.log; then \
 	  tail -3 $(NOISE_FAULT)/check.log; echo "noise table: failed, but not on the named net"; exit 1; \
-	elif ! grep -q "coupled, at least 0.00" $(NOISE_FAULT)/check.log; then \
+	elif ! grep -q "holds it to [0-9.]*, at least 0.00" $(NOISE_FAULT)/check.log; then \
 	  tail -3 $(NOISE_FAULT)/check.log; echo "noise table: failed, but not on the coupled share"; exit 1; \
 	else \
 	  grep -m 3 "FAIL" $(NOISE_FAULT)/check.log; echo "noise table: failed on the named net and the coupled share, as it must"; \

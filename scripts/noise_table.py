@@ -174,6 +174,48 @@ def read_spef(path, wanted):
     return found
 
 
+def liberty_cells(path):
+    with open(path) as channel:
+        text = channel.read()
+    starts = [(match.group(1), match.start()) for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text)]
+    if not starts:
+        fail(f"{path} holds no cells")
+    ends = [start for _, start in starts[1:]] + [len(text)]
+    return {name: text[start:end] for (name, start), end in zip(starts, ends)}
+
+
+def table_rows(body):
+    values = re.search(r"values\s*\((.*?)\)\s*;", body, re.S)
+    if not values:
+        return []
+    return [[float(item) for item in row.split(",")] for row in re.findall(r'"([^"]*)"', values.group(1))]
+
+
+# Output resistance of a cell in kOhm: the steepest slope of its delay over the load at the least input slew
+def drive_resistance(cells, master):
+    if master not in cells:
+        return None
+    slopes = []
+    for match in re.finditer(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\}", cells[master], re.S):
+        loads = re.search(r'index_2\s*\(\s*"([^"]*)"', match.group(1))
+        rows = table_rows(match.group(1))
+        if not loads or not rows:
+            continue
+        loads = [float(item) for item in loads.group(1).split(",")]
+        slopes.append((rows[0][-1] - rows[0][0]) / (loads[-1] - loads[0]))
+    return max(slopes) if slopes else None
+
+
+# Fastest output edge of any cell, in ns
+def fastest_edge(cells):
+    times = [value for body in cells.values()
+             for match in re.finditer(r"(?:rise|fall)_transition\s*\([^)]*\)\s*\{(.*?)\}", body, re.S)
+             for row in table_rows(match.group(1)) for value in row]
+    if not times:
+        fail("the edge library holds no transition tables")
+    return min(times)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--nets", required=True)
@@ -182,7 +224,9 @@ def main():
     parser.add_argument("--estimates", action="append", default=[], help="STAGE=FILE")
     parser.add_argument("--out", required=True)
     parser.add_argument("--listing", required=True)
-    parser.add_argument("--limit", type=float, default=0.35, help="greatest coupled share of a net's capacitance")
+    parser.add_argument("--limit", type=float, default=0.35, help="greatest glitch as a share of the supply")
+    parser.add_argument("--liberty", required=True, help="slow corner library, for the drivers' resistance")
+    parser.add_argument("--edge-liberty", required=True, help="fast corner library, for the fastest edge")
     arguments = parser.parse_args()
 
     nets = read_nets(arguments.nets)
@@ -271,25 +315,39 @@ def main():
     print(f"noise table: {len(exposed)} nets run beside switching nets on the next track, "
           f"{sum(row['next_track_um'] for row in rows):.0f} um in all")
 
-    # Judge each net by its coupled share and by the layout tool's estimates
+    # Judge each net by its coupled share, or where that is over the limit, by the glitch that its driver allows
+    # The second bound is the charge that the fastest edge of the kit injects through the couplings, drained by
+    # the driver's resistance at the slow corner: R * Cc / t of the supply.
+    cells = liberty_cells(arguments.liberty)
+    edge = fastest_edge(liberty_cells(arguments.edge_liberty))
+    print(f"noise table: fastest edge {edge * 1000:.1f} ps, from {arguments.edge_liberty}")
     faults = []
     for row in rows:
         share = row["coupled_fF"] / row["total_fF"] if row["total_fF"] > 0 else 1.0
         if share >= arguments.limit:
-            faults.append(f"{row['net']} has {share:.2f} of its {row['total_fF']:.1f} fF coupled, "
-                          f"at least {arguments.limit:.2f}")
+            resistance = drive_resistance(cells, row["master"])
+            if resistance is None or resistance <= 0:
+                faults.append(f"{row['net']} has {share:.2f} of its {row['total_fF']:.1f} fF coupled, "
+                              f"at least {arguments.limit:.2f}, and its driver {row['master']} has no delay table")
+            else:
+                held = resistance * row["coupled_fF"] * 1e-3 / edge
+                print(f"noise table: {row['net']} has {share:.2f} of its {row['total_fF']:.2f} fF coupled; its driver "
+                      f"{row['master']} ({resistance:.2f} kOhm) holds it to {held:.3f} of the supply")
+                if held >= arguments.limit:
+                    faults.append(f"{row['net']} has {share:.2f} of its {row['total_fF']:.1f} fF coupled and its "
+                                  f"driver holds it to {held:.2f}, at least {arguments.limit:.2f}")
         for stage in stages:
             if row[f"estimate_{stage}"] is not None:
                 faults.append(f"{row['net']} is named at {stage}, {row[f'estimate_{stage}']:.2f} of the supply")
     worst = max(rows, key=lambda row: row["coupled_fF"] / row["total_fF"] if row["total_fF"] > 0 else 1.0)
     print(f"noise table: worst coupled share {worst['coupled_fF'] / worst['total_fF']:.3f} on {worst['net']}, "
-          f"limit {arguments.limit:.2f}")
-    for text in faults[:20]:
+          f"limit {arguments.limit:.2f} of the supply")
+    for text in faults:
         print(f"noise table: FAIL {text}")
     if faults:
         fail(f"{len(faults)} faults on the reset and select nets")
-    print(f"noise table: ok   all {len(rows)} reset and select nets under {arguments.limit:.2f} of their capacitance "
-          f"coupled, and none named by the layout tool")
+    print(f"noise table: ok   all {len(rows)} reset and select nets under {arguments.limit:.2f} of the supply by their "
+          f"couplings, and none named by the layout tool")
 
 
 if __name__ == "__main__":
