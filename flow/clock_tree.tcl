@@ -185,10 +185,14 @@ foreach pin $port_clocks {
 }
 
 # Drive the falling-edge inverters from the mux outputs, beside the muxes
+# The inverter drives the long wire to its flop, so it takes a strong size and keeps it: the setup repair had
+# shrunk it to sg13g2_inv_1 for area, and miso's clock pin saw a 161 ps edge at the typical corner.
 foreach item $inverters {
     lassign $item iterm root
     set inst [$iterm getInst]
+    $inst swapMaster [[ord::get_db] findMaster $falling_inverter]
     $iterm connect $root
+    $inst setDoNotTouch 1
     lassign [pin_point [driver_pin $root]] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     puts "clock tree: [$inst getName] driven from [$root getName] beside its mux"

@@ -127,6 +127,7 @@ set clock_max_skew 0.2
 set macro_clock_lead 0.2
 set far_sink_ratio 3.0
 set far_sink_floor 500.0
+set falling_inverter sg13g2_inv_8
 set macro_hold_margin 0.1
 set hold_margin 0.03
 set scan_enable_buffer sg13g2_buf_8
