@@ -61,6 +61,7 @@ check handoff-readback-fault make FLOW_BUILD="$flow_build" SIGNOFF_REPORT="$out/
 check current-density make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density
 check current-density-fault make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density-fault
 check current-density-fast make FLOW_BUILD="$flow_build" current-density-fast
+check power-idle make FLOW_BUILD="$flow_build" power-idle
 
 # Judge the reset and select nets against coupling noise, and simulate the pins' glitch thresholds
 check noise-nets make FLOW_BUILD="$flow_build" noise-nets
