@@ -85,6 +85,20 @@ Q1     (note)     power and IR groups on R8:   (R8)         (R8)         (R8)   
 N1     adb4f5e    final views from R8's clock  +0.033       0            +0.046      0          0      1,099,543        ``n1-reset-noise.rst``
                   trees, quiet reset and
                   select nets (sign-off slack)
+W4a    d5d7a0d    whole make signoff from a    +0.040       0            +0.043      0          0      1,096,141        ``w3-w4-clean-signoff.rst``
+                  clean checkout: SIGNOFF
+                  PASS, W4 repeated
+K2     1fd678e    clock tree stage on R8's     (trees)      (trees)      (trees)     (trees)    (none) (not read)       ``k2-receive-tree.rst``
+                  placement, four ways
+R9     45e2ad7    final views from R8's        +0.043       0            +0.043      0          0      (not read)       ``k2-receive-tree.rst``
+                  placement, new trees
+                  (sign-off timing)
+R10    e46ae3c    GDS from the floorplan,      +0.041       0            +0.041      0          0      1,092,839        ``k2-receive-tree.rst``
+                  quiet nets: clocks group
+                  fails on miso's slew
+R11    6546a79    final views from the         +0.044       0            +0.043      0          0      (not read)       ``k2-receive-tree.rst``
+                  floorplan: slack, clocks
+                  and electrical pass
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -107,6 +121,13 @@ committed.
 Q1 ran the sign-off's power and ir groups alone on R8's layout, with the measurement script of commit c86d265 and
 the current density check of commit 614796c. It gave the traffic and idle windows as times and names no commit of
 its own. Its figures are in its record.
+
+W4a is the whole ``make signoff`` of commit d5d7a0d from a clean checkout, which covers the two commits after
+release 1.0. It gave SIGNOFF PASS with all 18 own checks passing and repeated W4's figures exactly (setup
++0.039714 ns, hold +0.042768 ns, 75.8345 mW, IR drop 0.574%, 55,228 cells, die 5,822,569 um2) in about 78
+minutes. Its logs are not kept with this repository. K2 ran the clock tree stage alone; its figures are the tree
+builder's and are in its record. R9 and R11 stopped at the final views and the sign-off's extraction, without
+the GDS. R10 took the GDS, but no decks were run on it.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.

@@ -204,3 +204,14 @@ Notes of the sign-off that stay
 - mutants: 28 of 30 caught and 2 proved equivalent; survivors 22 and 31, explained in run B4.
 - power: activity from a run without cell delays, so glitch power is left out; ir: the pads' own current is
   left out, and the supplies are ideal at the four pads of each rail.
+
+W4a: commit d5d7a0d
+-------------------
+
+Two commits followed the release commit and changed more than documents: 79b62f7, which stops the ECO's
+walk over the hold cells ahead of a register at a cell that drives anything else, and 2493493, which takes
+the pending row ``trq_chip:antenna`` off. W4a is the whole ``make signoff`` of commit d5d7a0d from a clean
+checkout. It gave SIGNOFF PASS with 28 groups and all 18 own checks passing, in about 78 minutes, and
+repeated W4's figures exactly: setup +0.039714 ns, hold +0.042768 ns, 75.8345 mW, IR drop 0.574%, 55,228
+cells and a die of 5,822,569 um2. Both commits are therefore covered by a whole run. Its logs are not kept
+with this repository.
