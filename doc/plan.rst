@@ -334,10 +334,12 @@ every net in front of a set or reset pin, back to the registers and pads that dr
 ``make noise-threshold`` simulates these pins at the three corners (``mos_ss`` at 1.08 V and 125 C, ``mos_tt``
 at 1.2 V and 25 C, ``mos_ff`` at 1.32 V and -40 C). The netlist uses the scan flops ``sg13g2_sdfrbpq_1`` and
 ``_2``, which also make the reset synchronizers, the lockup latches ``sg13g2_dllrq_1``, whose ``RESET_B`` is
-tied high, and ``sg13g2_mux2_1`` and ``_2`` for the muxes. Each pin
-rests in both states that matter (clock low and high for the flops, the latch open and closed, the mux
-output low and high) and takes a triangular glitch of a given width at half height, or a level held for
-5 ns. The height is bisected to 1/128 of the supply. A flop or latch has flipped when its output ends below
+tied high, and ``sg13g2_mux2_1`` and ``_2`` for the muxes. The nets also drive the inputs of the reset
+tree's and the ``test_mode`` tree's buffers (``sg13g2_buf_1``, ``_2``, ``_8`` and ``_16``) and the reset
+muxes' selected data input ``A0``, and a buffer that switches passes a glitch on at full swing, so these
+inputs are simulated too. Each pin rests in both states that matter (clock low and high for the flops, the
+latch open and closed, the mux output low and high, a data input high and low) and takes a triangular
+glitch of a given width at half height, or a level held for 5 ns. The height is bisected to 1/128 of the supply. A flop or latch has flipped when its output ends below
 half the supply, and a mux when its output crosses half the supply. The least height that flips the pin, in
 either state and at any corner, is given here as a share of the supply. None means that no height up to the
 full supply flips it.
@@ -350,10 +352,16 @@ sg13g2_sdfrbpq_2 RESET_B none      0.977     0.797     0.688     0.516
 sg13g2_dllrq_1 RESET_B   none      0.844     0.703     0.625     0.500
 sg13g2_mux2_1 S          none      0.812     0.680     0.617     0.500
 sg13g2_mux2_2 S          none      0.852     0.688     0.617     0.500
+sg13g2_mux2_2 A0         none      0.883     0.734     0.648     0.500
+sg13g2_buf_1 A           0.883     0.742     0.648     0.594     0.500
+sg13g2_buf_2 A           0.930     0.773     0.672     0.609     0.500
+sg13g2_buf_8 A           0.898     0.758     0.672     0.609     0.500
+sg13g2_buf_16 A          0.883     0.750     0.664     0.609     0.500
 ======================== ========= ========= ========= ========= ==========
 
 The fast corner gives the least height at every width, and the held level differs by no more than one step
-of the bisection between the corners.
+of the bisection between the corners. The run fails when any threshold lies under the limit below with its
+margin.
 
 The layout tool's estimate gives a glitch's height but not its width, so the limit starts from the held
 level. A glitch on these nets must stay under 0.35 of the supply at every corner. The margin of 0.15 of the

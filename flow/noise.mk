@@ -2,7 +2,7 @@
 
 NOISE_BUILD ?= $(FLOW_BUILD)/noise
 NOISE_THRESHOLD_BUILD ?= build/noise_threshold
-NOISE_JOBS ?= 2
+NOISE_JOBS ?= 4
 NOISE_LIBERTY := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  --edge-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 

@@ -22,6 +22,11 @@ PINS = [
     ("sg13g2_dllrq_1", "RESET_B", ("open", "closed")),
     ("sg13g2_mux2_1", "S", ("output low", "output high")),
     ("sg13g2_mux2_2", "S", ("output low", "output high")),
+    ("sg13g2_mux2_2", "A0", ("rest high", "rest low")),
+    ("sg13g2_buf_1", "A", ("rest high", "rest low")),
+    ("sg13g2_buf_2", "A", ("rest high", "rest low")),
+    ("sg13g2_buf_8", "A", ("rest high", "rest low")),
+    ("sg13g2_buf_16", "A", ("rest high", "rest low")),
 ]
 
 # Glitch widths at half height in ps; 0 stands for a level held for 5 ns
@@ -113,6 +118,20 @@ def deck(cell, pin, state, corner, width_ps, height, spice, models):
             lines.append(f"Xcell q clk d reset scd sce vdd 0 {cell}")
         lines.append("Cload q 0 5f")
         measure = f"meas tran result FIND v(q) AT={end_time(width_ps) - 0.1e-9:.4e}"
+    elif state in ("rest high", "rest low"):
+        # Rest the data input at a rail and glitch it towards the other one; a mux selects it with S low
+        rest = supply if state == "rest high" else 0.0
+        peak = rest - low if state == "rest high" else low
+        lines.append(pwl("Vinput", "a", [(0, rest)] + glitch_points(rest, peak, width_ps)))
+        if pin == "A0":
+            lines.append(f"Vother a1 0 {supply - rest}")
+            lines.append("Vselect s 0 0")
+            lines.append(f"Xcell x a a1 s vdd 0 {cell}")
+        else:
+            lines.append(f"Xcell x a vdd 0 {cell}")
+        lines.append("Cload x 0 5f")
+        kind = "MIN" if state == "rest high" else "MAX"
+        measure = f"meas tran result {kind} v(x) FROM={GLITCH_AT - 1e-9:.4e} TO={end_time(width_ps):.4e}"
     else:
         # Select the low input at rest, so that a rising glitch on S turns the output towards the other one
         first, second = (0, supply) if state == "output low" else (supply, 0)
@@ -146,6 +165,8 @@ def simulate(folder, name, text):
 def flipped(pin, state, value, supply):
     if pin == "RESET_B":
         return value < supply / 2
+    if state in ("rest high", "rest low"):
+        return value < supply / 2 if state == "rest high" else value > supply / 2
     return value > supply / 2 if state == "output low" else value < supply / 2
 
 
@@ -173,6 +194,8 @@ def main():
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", ""))
     parser.add_argument("--models", default=None, help="model library; the kit's low-voltage MOS corners by default")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--limit", type=float, default=0.35, help="the specification's glitch limit, a share of the supply")
+    parser.add_argument("--margin", type=float, default=0.15, help="the margin that the limit keeps under the least held level")
     arguments = parser.parse_args()
 
     kit = os.path.join(arguments.pdk_root, "ihp-sg13g2")
@@ -219,7 +242,20 @@ def main():
     with open(table) as channel:
         print(channel.read(), end="")
     held = [share for (cell, pin, state, corner, width), share in results.items() if width == 0 and share is not None]
+    if not held:
+        print("noise threshold: FAIL no held level flips any pin")
+        sys.exit(1)
     print(f"noise threshold: least held level that flips a pin {min(held):.3f} of the supply, written to {table}")
+
+    # Check that the limit keeps its margin under every pin's threshold
+    low = [(share, key) for key, share in results.items() if share is not None and share < arguments.limit + arguments.margin]
+    for share, (cell, pin, state, corner, width) in sorted(low):
+        print(f"noise threshold: FAIL {cell} {pin} {state}, {corner}, {'held' if width == 0 else f'{width} ps'}: "
+              f"{share:.3f} of the supply, under the limit {arguments.limit:.2f} with its margin {arguments.margin:.2f}")
+    if low:
+        sys.exit(1)
+    print(f"noise threshold: ok   every threshold at or above {arguments.limit + arguments.margin:.2f} of the supply, "
+          f"the limit {arguments.limit:.2f} with its margin")
 
 
 if __name__ == "__main__":
