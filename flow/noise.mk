@@ -63,7 +63,7 @@ noise-nets-fault: $(NOISE_BUILD)/nets.tsv $(NOISE_SPEFS) scripts/noise_table.py
 noise-threshold:
 	python3 scripts/noise_threshold.py --out $(NOISE_THRESHOLD_BUILD) --jobs $(NOISE_JOBS)
 
-# Show that the threshold run fails when the simulator finds no models
+# Show that the threshold run fails when the simulator finds no models, and on a limit too near the thresholds
 noise-threshold-fault:
 	rm -rf $(NOISE_THRESHOLD_BUILD)/fault && mkdir -p $(NOISE_THRESHOLD_BUILD)/fault
 	@if python3 scripts/noise_threshold.py --out $(NOISE_THRESHOLD_BUILD)/fault --jobs 1 \
@@ -73,4 +73,12 @@ noise-threshold-fault:
 	  tail -3 $(NOISE_THRESHOLD_BUILD)/fault/run.log; echo "noise threshold: failed, but not on the simulator"; exit 1; \
 	else \
 	  grep "FAIL" $(NOISE_THRESHOLD_BUILD)/fault/run.log; echo "noise threshold: failed without models, as it must"; \
+	fi
+	@if python3 scripts/noise_threshold.py --out $(NOISE_THRESHOLD_BUILD)/fault/limit --jobs $(NOISE_JOBS) \
+	    --pin sg13g2_buf_1:A --limit 0.40 > $(NOISE_THRESHOLD_BUILD)/fault/limit.log 2>&1; then \
+	  echo "noise threshold: passed a limit of 0.40 with a margin of 0.15"; exit 1; \
+	elif ! grep -q "FAIL sg13g2_buf_1 A .*held: 0.500 of the supply, under the limit 0.40" $(NOISE_THRESHOLD_BUILD)/fault/limit.log; then \
+	  tail -3 $(NOISE_THRESHOLD_BUILD)/fault/limit.log; echo "noise threshold: failed, but not on the held level"; exit 1; \
+	else \
+	  grep -m 2 "FAIL" $(NOISE_THRESHOLD_BUILD)/fault/limit.log; echo "noise threshold: failed on a limit of 0.40, as it must"; \
 	fi

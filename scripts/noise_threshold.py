@@ -196,6 +196,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=float, default=0.35, help="the specification's glitch limit, a share of the supply")
     parser.add_argument("--margin", type=float, default=0.15, help="the margin that the limit keeps under the least held level")
+    parser.add_argument("--pin", action="append", default=[], help="CELL:PIN to simulate alone; all pins by default")
     arguments = parser.parse_args()
 
     kit = os.path.join(arguments.pdk_root, "ihp-sg13g2")
@@ -206,10 +207,15 @@ def main():
     os.makedirs(folder, exist_ok=True)
     shutil.copy(os.path.join(kit, "libs.tech/ngspice/.spiceinit"), os.path.join(folder, ".spiceinit"))
 
+    pins = [item for item in PINS if not arguments.pin or f"{item[0]}:{item[1]}" in arguments.pin]
+    if len(pins) != (len(arguments.pin) if arguments.pin else len(PINS)):
+        print(f"noise threshold: FAIL unknown pins among {', '.join(arguments.pin)}")
+        sys.exit(1)
+
     try:
         check_views(cdl, spice)
         tasks = [(folder, cell, pin, state, corner, width, spice, models)
-                 for cell, pin, states in PINS for state in states for corner in CORNERS for width in WIDTHS]
+                 for cell, pin, states in pins for state in states for corner in CORNERS for width in WIDTHS]
         print(f"noise threshold: {len(tasks)} searches of {STEPS + 1} runs on {arguments.jobs} jobs")
         results = {}
         pool = concurrent.futures.ThreadPoolExecutor(arguments.jobs)
@@ -231,7 +237,7 @@ def main():
     with open(table, "w") as channel:
         header = f"{'cell':<18} {'pin':<8} {'corner':<6} " + " ".join(f"{'held' if width == 0 else f'{width} ps':>8}" for width in WIDTHS)
         channel.write(header + "\n")
-        for cell, pin, states in PINS:
+        for cell, pin, states in pins:
             for corner in CORNERS:
                 cells = []
                 for width in WIDTHS:
