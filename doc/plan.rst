@@ -474,7 +474,9 @@ rate. Its record takes two or three SRAM writes and its trace one read. A stream
 macroblocks therefore runs at the full receive rate, until the output FIFO fills as above.
 
 One-coefficient macroblocks take 2.3 core cycles each at the full receive rate. At most half survive only
-where the coefficient is dropped, so each record is a bare 25-bit header and the transmit port keeps up.
+where the coefficient is dropped, so each record is a bare 25-bit header. At the full receive rate that is 25
+bits out against 24 bits of time in, so the transmit port alone would hold such a stream to 96%. At the
+measured pace below a macroblock brings 31 bits of time, and the transmit port keeps up.
 A stream of them was derived to run at about 80% of the receive rate. Run B5 measures 76% (figure
 ``pattern_short_rx_throughput_pct``, 1,500 macroblocks once the input FIFO has filled), one macroblock every
 3.0 core cycles. The selector reserves one record every three core cycles, not every two. In the cycle of a
@@ -627,23 +629,19 @@ Clock trees
 
 ``flow/clock_tree.tcl`` builds the trees in this order:
 
-1. The 64 gated branches of the weight matrices, so that the receive tree sees their delay.
-2. The core tree from the core clock pad, then the receive and the SPI trees from their test clock muxes,
+1. The SRAM clock pins, the inverter that clocks ``u_core.u_spi.miso`` and the far sinks are taken off the
+   trees. A far sink lies further from the median point of its tree than three times the median distance,
+   and more than 500 um. These are the capture registers of ``rx_data[0]`` to ``rx_data[2]``, beside their
+   pads up to 1.7 mm north of the band along the south edge that holds the rest of the receive tree. With
+   them on the tree, the builder's first branch point moved from the mux to the middle of the die between R7
+   and R8, and the receive tree came out 0.34 ns deeper for the same wire and buffers.
+2. The 64 gated branches of the weight matrices, so that the receive tree sees their delay.
+3. The core tree from the core clock pad, then the receive and the SPI trees from their test clock muxes,
    each in a call of its own. The tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and
    ``_16``, with an ``sg13g2_buf_16`` at the root. Built in one call, each tree's clustering also followed
    the other trees' sinks: taking three registers off the receive tree changed the core tree's leaves from
    879 to 1,098.
-3. Before these trees are built, a sink that lies further from the median point of its tree than three times
-   the median distance, and more than 500 um, is taken off. These are the capture registers of
-   ``rx_data[0]`` to ``rx_data[2]``, beside their pads up to 1.7 mm north of the band along the south edge
-   that holds the rest of the receive tree. With them on the tree, the builder's first branch point moved
-   from the mux to the middle of the die between R7 and R8, and the receive tree came out 0.34 ns deeper for
-   the same wire and buffers. They are hung on the built tree like the SRAM pins, level with the mean of the
-   tree's flops.
-4. The inverter that clocks ``u_core.u_spi.miso`` on the falling edge is taken off the SPI tree and driven
-   from the SPI mux output, beside the mux. The input pads pass a falling edge about 0.5 ns later than a
-   rising one at the slow corner, so on a leaf of the tree miso sampled 0.49 ns after the other SPI flops.
-5. The transmit tree, by hand. The 25 output registers hang on a branch of their own, built from their
+4. The transmit tree, by hand. The 25 output registers hang on a branch of their own, built from their
    fixed places and fixed itself. An ``sg13g2_buf_8`` 40 um inside the core edge drives every four
    registers along an edge, which gives four leaves on the east edge and three on the north edge. An
    ``sg13g2_buf_16`` 70 um inside each edge, at the middle of its leaves, drives them. The root, another
@@ -651,17 +649,25 @@ Clock trees
    which lies on the east buffer's axis. The rest of the transmit tree groups
    its registers round the output FIFO by place, in three levels, where the tree builder's balanced tree
    took seven levels and 1.8 ns.
-6. The shift clock. A buffer beside the core clock pad drives the test inputs of the three muxes. The
+5. The inverter of miso, an ``sg13g2_inv_8`` fixed beside the SPI mux and driven from its output. The clock
+   input pads pass a falling edge about 0.56 ns later than a rising one at the slow corner, so on a leaf of
+   the tree miso sampled 0.49 ns after the other SPI flops. The inverter keeps its size because the setup
+   repair had shrunk it to ``sg13g2_inv_1``, which gave miso's clock pin a 161 ps edge (run R10).
+6. The far sinks, each hung on its built tree like an SRAM pin, level with the mean arrival of the tree's
+   flops.
+7. The shift clock. A buffer beside the core clock pad drives the test inputs of the three muxes. The
    receive mux is fed first, because its tree is the deepest below a mux. Delay cells then hold the core
-   tree back until it ends level with the receive tree. The transmit and SPI muxes are fed so that the
-   middle of each tree's first and last register, each timed at the edge on which it samples, meets the
-   core tree. Fed by the mean of its rising-edge flops, the SPI tree left miso 0.27 ns after the core tree.
-7. The SRAM clock pins, which are taken off the trees at the start. Each pin is driven so that it arrives
-   0.2 ns ahead of the mean arrival of the flops that meet it. This gives the SRAM read path time and cuts
-   hold buffering at the SRAM inputs. The lead was 0.3 ns up to R8, where after routing the pins lay 0.21
-   to 0.41 ns ahead of their flops and set the receive and shift skews. The core's setup slack of 1.2 ns
-   covers the 0.1 ns that the read paths lose. The output FIFO's read clock is never tapped from the output
-   registers' branch.
+   tree back until the mean arrival of its flops is no more than 0.2 ns before that of the receive tree's flops.
+   The transmit and SPI muxes are fed so that the middle of each tree's first and last register, each
+   timed at the edge on which it samples, meets the mean arrival of the core tree's flops. Fed by the mean
+   of its rising-edge flops, the SPI tree left miso 0.27 ns after the core tree.
+8. The SRAM clock pins. Each pin is driven so that it arrives 0.2 ns ahead of the mean arrival of the flops
+   that meet it. This gives the SRAM read path time and cuts hold buffering at the SRAM inputs. The lead was
+   0.3 ns up to R8, where after routing the pins lay 0.21 to 0.41 ns ahead of their flops and set the
+   receive and shift skews. The core's setup slack of 1.2 ns covers the 0.1 ns that the read paths lose.
+   The output FIFO's read clock is never tapped from the output registers' branch, and the rest of the
+   transmit tree, three levels deep, has no tap early enough for the lead, so that pin arrives with its
+   flops.
 
 ``scan_en`` is rebuilt as a buffer tree in the same step (8,613 pins through 1,233 ``sg13g2_buf_8`` in R6
 and R8),
@@ -695,7 +701,9 @@ Skew and insertion are measured as the requirements count them, over every flop 
 one clock together, in each mode and at each corner. Each pin is timed at the edge of the clock's source on
 which it samples. That is the rising edge for every pin but the SPI output flop ``u_core.u_spi.miso``, which
 samples on the falling edge through an inverter. An arrival lies midway between the early and the late
-arrival with 5% OCV and counts from its own edge at the chip's clock pin. Skew is the latest arrival less the
+arrival, as the sign-off takes it, and counts from its own edge at the chip's clock pin. The 5% derates are
+symmetric, so this is the arrival without them; they act on every pair of launching and capturing registers
+in the setup and hold checks, which pass at every corner. Skew is the latest arrival less the
 earliest, and insertion is the latest arrival less that edge's arrival at the clock pad's input. The 0.6 ns
 and 3.5 ns limits judge these figures at every corner. The sampling edge is used because a pin acts on that
 edge alone, and the two edges do not travel alike. The clock input pad passes a falling edge about 0.56 ns
