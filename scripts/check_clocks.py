@@ -7,6 +7,7 @@ from pathlib import Path
 
 # Targets of the specification, Clocks and timing
 SKEW_LIMIT_NS = 0.6
+DERATE = 0.05
 INSERTION_LIMIT_NS = 3.5
 HOLD_SHARE_LIMIT_PCT = 8.0
 CORNERS = ("slow", "typ", "fast")
@@ -239,6 +240,20 @@ with open(report_file, "w") as report:
                     report.write(f"{mode:<6} {corner:<5} {clock:<12} {row['flops']:>5} {row['pins']:>4} {row['falling']:>7} "
                                  + " ".join(f"{row[edge]['skew']:6.3f}" for edge in ("rise", "fall", "active")) + " "
                                  + " ".join(f"{row[edge]['insertion']:6.3f}" for edge in ("rise", "fall", "active")) + "\n")
+    report.write("\nSkew with the derates at the active edge, not judged: the late arrival of the last pin less the early "
+                 f"arrival of the first,\nestimated as {1 + DERATE:.2f} and {1 - DERATE:.2f} times their midway arrivals, "
+                 "with no credit for the clock path that they share\n\n")
+    report.write(f"{'mode':<6} {'corner':<5} {'clock':<12} {'midway':>6} {'derated':>7}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for clock in CLOCKS[mode]:
+                row = figures.get((mode, corner, clock))
+                if row:
+                    active = row["active"]
+                    derated = (1 + DERATE) * active["last"][0] - (1 - DERATE) * active["first"][0]
+                    report.write(f"{mode:<6} {corner:<5} {clock:<12} {active['skew']:6.3f} {derated:7.3f}\n")
+                    print(f"clocks: note {mode} {corner} {clock}: skew {derated:.3f} ns with the derates on the whole "
+                          f"path, against {active['skew']:.3f} ns midway")
     report.write("\nFirst and last sink at the active edge\n\n")
     report.write(f"{'mode':<6} {'corner':<5} {'clock':<9} {'first':<60} {'arrival':>7} {'last':<60} {'arrival':>7}\n")
     for mode in MODES:
