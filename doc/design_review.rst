@@ -5,15 +5,21 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each fault below was shown with a worked case, and the plan was then changed.
 A second set of cases (R2-1 to R2-6) was found later by reading the plan and the requirements, with
 nothing run. The change that lets a bank set hold several macroblocks was reviewed in the same way, by working cases
-through the specification alone (R3-1 to R3-5).
+through the specification alone (R3-1 to R3-5). The changes of release 1.1 to the clock trees, the skew
+definition, the rules of the reset and select nets and the throughput figures were reviewed in the same way,
+by working cases through the requirements and the specification alone (R4-1 to R4-8).
 
 The last two columns name the testbench run (``+case=NAME``) or flow run that covers each fault, and its
 state. A fault is marked pass where a run record shows the covering run passing on the frozen RTL (commit
-ff8b00e). Runs W2 and W4 are whole sign-offs of that RTL, W4 the closure run of the released layout R8 from
-a clean checkout; in each the bench group passed all twelve testbench runs on the RTL and the gate-level
-group passed them on both netlists. A fault that no run covers yet would be
-marked open, and one whose miss stands in the pending list would be marked listed. No fault is open or
-listed at present.
+ff8b00e). Runs W2, W4 and W6 are whole sign-offs of that RTL, W4 and W6 the closure runs of release 1.0
+(layout R8) and release 1.1 (layout R12) from a clean checkout; in each the bench group passed all twelve
+testbench runs on the RTL and the gate-level group passed them on both netlists. The rows name W2 and W4,
+whose bench the earlier rows were written against; W6 ran the bench of release 1.1, in which the former
+runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
+that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
+listed. No fault is open or
+listed at present. Two faults of release 1.1 (R4-2 and R4-6) are marked no change, with the reason in their
+fix column.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +208,69 @@ listed at present.
      - specification, Selector and trace (text, no test)
      - pass
 
+   * - R4-1
+     - serious
+     - R8, the layout the specification called released, gives 0.973 ns of shift skew at the sampling edges
+       (run K1), over the 0.6 ns limit, while its table still showed 0.525 ns.
+     - Release 1.1's layout is built by the new steps and measured by the sampling-edge definition, and the
+       specification's table gives its figures.
+     - the clock check on the release run's layout, run W6
+     - pass
+   * - R4-2
+     - moderate
+     - An arrival midway between early and late is the arrival without the 5% derate. With the late arrival of
+       the last pin against the early arrival of the first, and no credit for the shared path, R8's shift skew
+       would read about 0.68 ns.
+     - None to the definition, which takes the arrival as the sign-off does and judges the tree. The derates
+       act on each pair of registers in the setup and hold checks, which pass at every corner. The clock
+       report gives the derated estimate beside the judged figure, and the README lists it.
+     - the clock report of run W6 (estimate, not judged)
+     - no change
+   * - R4-3
+     - serious
+     - R8 has ``sg13g2_buf_4`` repeaters in the ``test_mode`` tree, and with the spacing rule the layout tool
+       still names ``test_mode_1261_net`` at 0.63 of the supply (run N1), over the 0.35 limit.
+     - ``sg13g2_buf_8`` repeaters (commit 4a7c2a8), and every reset and select net judged by ``make noise-nets``
+       on the released layout.
+     - ``make noise-nets``, run W6
+     - pass
+   * - R4-4
+     - moderate
+     - The nets also drive buffer inputs and the reset muxes' data inputs, which pass a glitch on at full
+       swing, and only ``RESET_B`` and ``S`` pins were simulated.
+     - ``sg13g2_buf_1``, ``_2``, ``_8`` and ``_16`` A and ``sg13g2_mux2_2`` A0 are simulated too, and the run
+       fails on a threshold under the limit with its margin (commits e18ea50, 87c9daa).
+     - ``make noise-threshold`` and ``make noise-threshold-fault``, run W6
+     - pass
+   * - R4-5
+     - minor
+     - A tie cell has no delay arc, so the driver's bound has no resistance to work with.
+     - A net whose coupled share is over the limit and whose driver has no delay table fails.
+     - ``make noise-nets-fault`` (a tie-driven net at a limit of 0)
+     - pass
+   * - R4-6
+     - minor
+     - The coupled share ignores the wire's resistance: the far end of a long resistive branch sees mostly its
+       own capacitance.
+     - None in this release. The release run's worst coupled share is small against the limit; the
+       weakness is listed in the README.
+     - listed in the README
+     - no change
+   * - R4-7
+     - minor
+     - One-coefficient macroblocks bring 24 bits of time at the full receive rate against a 25-bit record, so
+       the statement that the transmit port keeps up holds only at the measured pace.
+     - The specification gives the 96% that the transmit port alone allows, and why it keeps up at 76%.
+     - specification, Throughput (text, no test)
+     - pass
+   * - R4-8
+     - minor
+     - The clock tree steps were numbered out of order, the pads' falling-edge offset was given as 0.5 and
+       0.56 ns, the output FIFO's read clock did not get the 0.2 ns lead, and the shift step did not say what
+       meets what.
+     - The steps follow the stage's order, with one offset, the exception and the reference points stated.
+     - specification, Clock trees (text, no test)
+     - pass
 
 The review of that change also listed statements that two designs could settle differently: the bound on
 open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an

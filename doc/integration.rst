@@ -81,19 +81,19 @@ To keep the clock inside that window, the 25 output registers (``tx_data`` and `
 beside their pads, each drives its pad through a fixed buffer and nothing else, and they take the clock
 from a fixed branch of their own. The flow delays the branch to 1.30 ns after the ``tx_clk`` pad at the
 slow corner on the global routes, near the middle of the window. The specification describes this layout under Floorplan and
-Clock trees. The margins of the released layout R8, from the sign-off's timing with 5% OCV on its own
-extraction (run W4), worst over the 25 outputs:
+Clock trees. The margins of the layout of release 1.1, R12, from the sign-off's timing with 5% OCV on its own
+extraction (run W6), worst over the 25 outputs:
 
 ==================== ================================ ================================
 Corner               Setup margin (ns)                Hold margin (ns)
 ==================== ================================ ================================
-slow, 1.08 V, 125 C  +0.040 (``tx_data[23]``)         +3.422 (``tx_data[14]``)
-typical, 1.2 V, 25 C +2.497 (``tx_data[3]``)          +1.117 (``tx_data[14]``)
-fast, 1.32 V, -40 C  +3.703 (``tx_data[3]``)          +0.043 (``tx_data[14]``)
+slow, 1.08 V, 125 C  +0.044 (``tx_data[10]``)         +3.423 (``tx_data[14]``)
+typical, 1.2 V, 25 C +2.495 (``tx_data[11]``)         +1.117 (``tx_data[14]``)
+fast, 1.32 V, -40 C  +3.702 (``tx_data[11]``)         +0.043 (``tx_data[14]``)
 ==================== ================================ ================================
 
-The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 40 ps wide on
-the setup side and 43 ps on the hold side.
+The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 44 ps wide on
+the setup side and 43 ps on the hold side. Release 1.0 (R8, run W4) had 40 and 43 ps.
 
 A board that adds skew between ``tx_clk`` and the data at the multiplexer takes it out of these margins.
 
@@ -108,60 +108,61 @@ Power
 -----
 
 Plan the core supply for the traffic figures. The sign-off command's power and IR groups measured them in
-run Q1 on the released layout R8, with the testbench's workload on the final netlist and the extracted
-parasitics. The release run will refresh them.
+run W6 on R12, the layout of release 1.1, with the testbench's workload on the final netlist and the
+sign-off's extracted parasitics.
 
-============================ ============ ============ ============ ==============
-Part (mW)                    Whole run    Traffic      Idle         Traffic, fast
-============================ ============ ============ ============ ==============
-clock network                17.53        17.51        17.51        21.77
-registers                    36.58        39.08        37.92        47.19
-combinational logic          4.64         9.24         1.53         11.25
-SRAMs                        3.27         14.92        0.11         19.16
-pads                         13.81        30.69        0.15         36.81
-total                        75.83        111.44       57.22        136.17
-core supply current (mA)     51.7         67.3         47.6         75.3
-============================ ============ ============ ============ ==============
+============================ ============ ============ ==============
+Part (mW)                    Traffic      Idle         Traffic, fast
+============================ ============ ============ ==============
+clock network                15.50        15.53        19.23
+registers                    39.03        37.32        47.18
+combinational logic          9.18         0.59         11.18
+SRAMs                        14.92        0.00         19.16
+pads                         30.68        0.02         36.80
+total                        109.31       53.46        133.54
+core supply current (mA)     65.5         44.5         73.3
+============================ ============ ============ ==============
 
-The whole run is the mean over all 430.5 us of the workload, as the sign-off of run W4 gave it. Q1 measured
-it again with the same result. The other columns use these windows:
+The columns use these windows of the workload run, which lasts 450.7 us:
 
-- Traffic runs from 231.6 to 424.2 us (192.6 us). It starts with the first received word and ends with the
-  last record out of the transmit port. In that time 18,948 words arrive at the full receive rate, at exactly
-  half survival, and 870 records leave with ``tx_ready`` held high. The sign-off configuration names this
-  window by the testbench's figures ``traffic_start_ns`` and ``traffic_end_ns``, so ``power_mw`` and
-  ``ir_drop_pct`` of a whole sign-off run are the traffic figures. Q1 gave the same times as numbers, since
-  the testbench did not yet print those figures.
-- Idle runs from 427.6 to 430.2 us, after the last SPI read. All four clocks run, and nothing is sent or
-  received. ``spi_sclk`` is still in this window, so the figure leaves out the SPI clock. The testbench's idle
-  section, marked by the figures ``idle_start_ns`` and ``idle_end_ns``, toggles ``spi_sclk`` with
-  ``spi_cs_n`` high, and ``make power-idle`` measures that section once the testbench prints them. The 2.6 us
-  window is short, but only the clocks toggle in it.
+- Traffic runs from 231.625 to 424.227 us (192.6 us). It starts with the first received word and ends with
+  the last record out of the transmit port. In that time 18,948 words arrive at the full receive rate, at
+  exactly half survival, and 870 records leave with ``tx_ready`` held high. The testbench prints the window
+  as the figures ``traffic_start_ns`` and ``traffic_end_ns``, and the sign-off configuration takes its power
+  window from them, so ``power_mw`` and ``ir_drop_pct`` of a whole sign-off run are the traffic figures.
+  The first 231.6 us, the reset and the SPI loading, carry no traffic and are left out.
+- Idle runs from 427.677 to 447.676 us (20.0 us), marked by the figures ``idle_start_ns`` and
+  ``idle_end_ns``. All four clocks run, ``spi_sclk`` toggling with ``spi_cs_n`` high, and nothing is sent or
+  received. ``make power-idle`` measures it.
 - Traffic, fast repeats the traffic window at the fast corner (1.32 V, -40 C for the cells, 3.6 V for the
-  pads). The SRAMs take the kit's fast model, which is given at -55 C.
+  pads), by ``make power-fast``. The SRAMs take the kit's fast model, which is given at -55 C.
 
-Every column but the last is at the typical corner (1.2 V, 25 C for the core and 3.3 V for the pads). The clocks run
-at their full rates, every output drives 10 pF, and the activity comes from a simulation without cell
-delays, so glitches are not counted. The pad power is drawn mostly from the I/O supply by the output drivers.
-The core supply current is the solver's total for VDD, that is the power without the pads divided by the
-core voltage. At idle the clocks alone draw half of the traffic power, since the registers' clock pins
+Every column but the last is at the typical corner (1.2 V, 25 C for the core and 3.3 V for the pads). The
+clocks run at their full rates, every output drives 10 pF, and the activity comes from a simulation without
+cell delays, so glitches are not counted. The pad power is drawn mostly from the I/O supply by the output
+drivers. The core supply current is the solver's total for VDD, that is the power without the pads divided
+by the core voltage. At idle the clocks alone draw half of the traffic power, since the registers' clock pins
 account for most of it.
+
+Release 1.0 gave 75.83 mW at the typical corner as the mean over its whole workload run (run W4, layout R8),
+which held 231.6 us without traffic. Run Q1 measured R8 by the windows above: 111.44 mW under traffic,
+57.22 mW idle (without the SPI clock) and 136.17 mW under traffic at the fast corner.
 
 IR drop
 ~~~~~~~
 
-The static drop at the traffic power stays under a quarter of the 3% limit on each rail. The four core
-supply pads of each rail are the only sources, and they are ideal.
+The static drop stays under a quarter of the 3% limit on each rail. The four core supply pads of each rail
+are the only sources, and they are ideal.
 
-====== ===================== ===================== =========================================================
-Rail   Traffic, typical      Traffic, fast         Worst place at the typical corner
-====== ===================== ===================== =========================================================
-VDD    0.73%, 8.75 mV        0.74%, 9.8 mV         clock buffer ``clkbuf_4_1_0_u_pad_core_clk_core`` at
-                                                   (765.4, 899.1) um
-VSS    0.62%, 7.38 mV        0.63%, 8.26 mV        ``_069116_`` at (1213.7, 948.5) um
-====== ===================== ===================== =========================================================
+====== ===================== ===================== ===================== ===============================================
+Rail   Traffic, typical      Idle, typical         Traffic, fast         Worst place under traffic
+====== ===================== ===================== ===================== ===============================================
+VDD    0.71%, 8.56 mV        0.50%, 6.03 mV        0.73%, 9.57 mV        register
+                                                                         ``u_core.gen_lane[1].u_lane.u_requant``
+                                                                         ``.high_tag[7]`` at (718.6, 1012.6) um
+VSS    0.60%, 7.20 mV        0.46%, 5.52 mV        0.61%, 8.04 mV        ``_056915_`` at (1219.9, 1379.4) um
+====== ===================== ===================== ===================== ===============================================
 
-Over the whole run the drop was 0.57% on VDD and 0.49% on VSS (run W4), and at idle 0.54% and 0.47% (Q1).
 The pads' own current is left out. IOVDD and IOVSS are not analysed, since they feed no logic cell or SRAM.
 
 Current density
@@ -169,23 +170,25 @@ Current density
 
 ``make current-density`` holds every segment and via of the VDD and VSS grid to the DC limit of the
 technology LEF (mA per um of width for a metal, mA per cut for a via). It reads the current of each
-segment from the IR run of a sign-off run and its width or cut count from the final layout. In Q1 every
-segment passed at the traffic power at both corners. The worst use on each layer, over both rails:
+segment from the IR run of a sign-off run and its width or cut count from the final layout. In run W6 all
+747,486 segments and vias of both rails passed at the traffic power at both corners. The worst use on each
+layer, over both rails:
 
 =========== ================= ================== ================== ======================================
 Layer       Limit             Traffic, typical   Traffic, fast      Worst place
 =========== ================= ================== ================== ======================================
-Metal1      1 mA/um           46.0%              51.3%              cell rail at the ring, (337.1, 1134.0)
-Via1        0.4 mA per cut    27.6%              30.8%              rail to ring stack, one cut counted
-Metal2      2 mA/um           1.4%               1.6%               via landing in that stack
-Via2 to     0.4 mA per cut    28.2%              32.2%              SRAM strap via, one cut counted
-Via4
-Metal3 to   2 mA/um           9.4%               10.5%              pad ring bus beside ``u_pad_vdd_w``
+Metal1      1 mA/um           42.3%              47.3%              VDD cell rail at the ring,
+                                                                    (337.1, 1141.6)
+Via1        0.4 mA per cut    25.4%              28.4%              rail to ring stack, one cut counted
+Metal2      2 mA/um           1.3%               1.5%               via landing in that stack
+Via2 to     0.4 mA per cut    27.7%              31.7%              Via4 of an SRAM strap, one cut
+Via4                                                                counted, (477.2, 647.9)
+Metal3 to   2 mA/um           9.2%               10.3%              pad ring bus beside ``u_pad_vdd_w``
 Metal5
-TopVia1     1.4 mA per cut    8.7%               10.0%              SRAM strap to the mesh
-TopMetal1   15 mA/um          5.7%               6.4%               pad ring bus in ``u_pad_vss_e``
-TopVia2     10 mA per cut     26.2%              29.3%              ring crossing at the east VSS pad
-TopMetal2   16 mA/um          4.1%               4.6%               mesh strap at the west ring
+TopVia1     1.4 mA per cut    8.6%               9.8%               SRAM strap to the mesh
+TopMetal1   15 mA/um          5.5%               6.2%               pad ring bus in ``u_pad_vss_e``
+TopVia2     10 mA per cut     25.6%              28.5%              ring crossing at the east VSS pad
+TopMetal2   16 mA/um          4.0%               4.5%               mesh strap at the west ring
 =========== ================= ================== ================== ======================================
 
 The kit states no current limit for its supply pad cells, so the metal of each supply pad and its bond pad
@@ -195,14 +198,14 @@ south pads:
 =========== ==================== ==================== =====================================
 Pad         Traffic, typical     Traffic, fast        Worst use in the pad's metal (fast)
 =========== ==================== ==================== =====================================
-VDD east    25.7 mA              28.8 mA              6.6%
-VDD west    25.3 mA              28.3 mA              6.3%
-VDD north   7.9 mA               8.8 mA               1.7%
-VDD south   8.4 mA               9.4 mA               2.0%
-VSS east    26.7 mA              29.8 mA              11.3%
-VSS west    26.5 mA              29.6 mA              7.3%
-VSS north   7.0 mA               7.9 mA               1.6%
-VSS south   7.1 mA               8.0 mA               1.5%
+VDD east    25.0 mA              28.0 mA              6.4%
+VDD west    24.6 mA              27.5 mA              6.1%
+VDD north   7.7 mA               8.6 mA               1.7%
+VDD south   8.2 mA               9.2 mA               2.0%
+VSS east    26.0 mA              29.0 mA              11.0%
+VSS west    25.8 mA              28.8 mA              7.1%
+VSS north   6.8 mA               7.6 mA               1.6%
+VSS south   7.0 mA               7.8 mA               1.5%
 =========== ==================== ==================== =====================================
 
 The check rests on these rules:
@@ -213,16 +216,16 @@ The check rests on these rules:
 - The solver takes a via that is wider than its node pitch one cut at a time, and the check counts a single
   cut for each of its segments. The via figures are therefore upper bounds.
 - The solver joins all pin shapes of a cell through one ideal node, so some rail current appears to flow
-  through the thin Metal1 inside standard-cell pins. About 32,500 such segments on each rail are listed and
-  not judged. The worst reaches 89% of the Metal1 limit at the fast corner (0.143 mA in 0.16 um). Every
-  segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
+  through the thin Metal1 inside standard-cell pins. In W6, 32,250 such segments on VDD and 33,689 on VSS
+  are listed and not judged. The worst reaches 82.4% of the Metal1 limit at the fast corner (0.132 mA in
+  0.16 um). Every segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
 - The pad's own internal metal between its bond side and its core side is not in the IR network, so it is
   not checked.
 
 The check fails on a line of the IR files that it can't read, on a layer without a limit, on a segment that
 lies on no supply shape, and when the currents into the supply pads differ by more than 1% from the solver's
 total. ``make current-density-fault`` plants TopVia2 currents ten times over and a segment away from every
-supply shape in a copy of the IR files, and shows the check failing on both.
+supply shape in a copy of the IR files, and shows the check failing on both (run W6: 23 over, 1 unmatched).
 
 Measuring
 ~~~~~~~~~
@@ -274,7 +277,7 @@ lockup latches                  2 or 3 in each chain, where the chain changes cl
 shift clock                     ``core_clk``, 40 ns, 1.2 ns setup uncertainty
 inputs and outputs              10 ns maximum and 0 ns minimum against ``core_clk`` at its pad
 one load                        359 shift cycles, 14.4 us
-slack in run W4                 setup +0.252 ns (slow), hold +0.079 ns (fast)
+slack in run W6                 setup +1.022 ns (slow), hold +0.083 ns (fast)
 =============================== ===============================================================
 
 ``scan_en`` is a timed input of the shift mode, so capture cycles at 25 MHz are timed as well. The
@@ -331,11 +334,11 @@ timing alone. The read-back fails on any of these:
 - The LVS netlist does not hold exactly as many cells as the layout.
 
 ``make handoff-readback-fault`` shows the read-back failing when the fast corner's SPEF is read at the slow
-corner. On the released layout (run W4) every view passed the read-back: the twelve checksums matched the
-manifest, the static timer gave the sign-off's worst setup and hold in both modes at all three corners to
-0.1 ps, each timing model held 64 signal pins, the abstract and the GDS gave the top cell, the die's box and
-68 pins, and the LVS netlist held all 175,061 cells of the layout. The planted fault failed with a setup
-difference of 0.086 ns at the slow corner.
+corner. On the layout of release 1.1 (R12, run W6) every view passed the read-back: the twelve checksums
+matched the manifest, the static timer gave the sign-off's worst setup and hold in both modes at all three
+corners to 0.1 ps, each timing model held 64 signal pins, the abstract and the GDS gave the top cell, the
+die's box and 68 pins, and the LVS netlist held all 175,565 cells of the layout. The planted fault failed
+with a setup difference of 0.082 ns at the slow corner.
 
 The sign-off's antenna group can't judge the nets into the output pads, because the kit's pad and bond
 pad views carry no antenna gate area, as its own note says. ``make antenna-check`` stands in for it on the

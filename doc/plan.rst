@@ -329,7 +329,8 @@ low. An edge on a neighbouring wire couples a glitch onto such a net. Where the 
 of a ``RESET_B`` pin for long enough, the register is reset and no retry brings its state back. At a clock
 mux select pin it passes a core clock edge into the receive, transmit or SPI tree. The nets in question are
 every net in front of a set or reset pin, back to the registers and pads that drive them, and the
-``test_mode`` nets to the seven mux select pins (1,658 nets in run R8).
+``test_mode`` nets to the seven mux select pins (1,634 nets on R12, the layout of release 1.1, in run W6;
+1,658 on R8).
 
 ``make noise-threshold`` simulates these pins at the three corners (``mos_ss`` at 1.08 V and 125 C, ``mos_tt``
 at 1.2 V and 25 C, ``mos_ff`` at 1.32 V and -40 C). The netlist uses the scan flops ``sg13g2_sdfrbpq_1`` and
@@ -384,7 +385,10 @@ Liberty. Cc is the net's whole coupling, and t the fastest output edge of any ce
 Liberty (6.2 ps). A short net on a strong driver needs the second bound. In run R10 the 2.2 um net
 ``net10446`` from an ``sg13g2_buf_1`` has 0.27 of its 0.57 fF coupled, 0.46 of its capacitance, while the
 buffer's 4.36 kOhm holds it to 0.19 of the supply. The layout tool names a net only from about 0.6 of the
-supply, so its estimate alone cannot show the limit met.
+supply, so its estimate alone cannot show the limit met. On R12 (run W6) the layout tool names none of the
+1,634 nets at global routing or on the final layout, 157 of them run beside a switching net on the next
+track for 92 um in all, and the largest coupled share of any net is 0.067 (``scan_lockup_42_high``), so the
+first bound meets the limit for every net. On R8 it was 0.62.
 
 The decks include the kit's SPICE view of the cells, because the simulator cannot take the transistor
 cards of the kit's CDL onto its subcircuit models. The script checks that the two views hold the same
@@ -527,8 +531,8 @@ lanes, and LANES was to be set to come nearest that count. The first synthesis g
 lanes and 49,297 at three, so LANES is 3. A lane takes about 10,900 cells (eight multiplier-times-length
 products, the reconstruction product, two distortion squares and the requantizer's divider), and the
 selector and packer about 10,300. The planned size is therefore corrected to about 55,000 cells. At RTL
-freeze the netlist holds 55,164 cells and 8,612 registers, and the synthesis of the released layout (run W4)
-55,228 cells with the same registers. The sign-off's cell ceiling is 110,000, twice the corrected size.
+freeze the netlist holds 55,164 cells and 8,612 registers, and the synthesis of releases 1.0 and 1.1 (runs W4
+and W6) 55,228 cells with the same registers. The sign-off's cell ceiling is 110,000, twice the corrected size.
 
 Floorplan
 ---------
@@ -711,28 +715,34 @@ later than a rising one at the slow corner, so a rising-edge figure hides that m
 the other SPI flops. The lockup latches of the scan chains are neither flops nor SRAM pins and are left out. The
 clock report lists them, and the shift mode's setup and hold checks time them. Note that the sign-off's
 ``clock_skew_ns`` counts flops and latches without the SRAM pins, so it is another figure (0.805 ns against
-0.973 ns on R8, both in shift mode at the slow corner, run K1). The table below was measured at the rising
-edge alone, before this definition, and run K1 gives R8's figures by it.
+0.973 ns on R8, both in shift mode at the slow corner, run K1; 0.775 ns against 0.386 ns on R12, where the
+latest lockup latch opens 0.775 ns after the earliest flop).
 
-Results of run R8, the released layout, at the slow corner, from the project's clock report (run W4):
+Results of run R12, the layout of release 1.1, from the project's clock report in run W6, skew / insertion in
+ns at the sampling edge, with R8 (release 1.0, run K1) beside the slow corner:
 
-=================== ========= ========== ==================== ========================
-Clock               Flops     SRAM pins  Skew (ns, max 0.6)   Insertion (ns, max 3.5)
-=================== ========= ========== ==================== ========================
-core_clk            6,961     8          0.387                2.834
-rx_clk              1,366     1          0.495                1.933
-tx_clk              211       1          0.130                1.143
-spi_sclk            74        0          0.045                0.843
-core_clk, shift     8,612     10         0.525                2.834
-=================== ========= ========== ==================== ========================
+=================== ========= ========== ============== ============== ============== ==============
+Clock               Flops     SRAM pins  R8, slow       R12, slow      R12, typical   R12, fast
+=================== ========= ========== ============== ============== ============== ==============
+core_clk            6,961     8          0.387 / 2.834  0.291 / 2.526  0.200 / 1.602  0.158 / 1.084
+rx_clk              1,366     1          0.495 / 1.933  0.346 / 1.637  0.236 / 1.054  0.165 / 0.715
+tx_clk              211       1          0.130 / 1.143  0.136 / 1.143  0.092 / 0.725  0.068 / 0.482
+spi_sclk            74        0          0.625 / 1.436  0.163 / 1.101  0.105 / 0.710  0.045 / 0.450
+core_clk, shift     8,612     10         0.973 / 3.295  0.386 / 2.535  0.257 / 1.614  0.180 / 1.084
+=================== ========= ========== ============== ============== ============== ==============
 
-The core tree's SRAM clock pins arrive 0.21 to 0.33 ns ahead of the mean of the flops that meet each of them
-(273 to 275 flops for each lane SRAM, whose arrivals spread over 0.08 ns). The output FIFO's read clock
-arrives with the 50 flops that meet it (+0.007 ns). Hold buffers take 724 cells and 9,168 um2, 0.84% of the
-standard-cell area. The clock report gives the 25 transmit output registers a line of their own, and the
-clock check holds their skew under 0.6 ns. In R8 they receive the clock between 1.219 and 1.275 ns at the
-slow corner (skew 0.055 ns) and between 0.509 and 0.537 ns at the fast corner (skew 0.028 ns), counted from
-the clock's ideal edge ahead of the board's driver, whose own delay is left out of the insertion figures.
+Every skew of R12 lies under 0.45 ns at every corner. The input FIFO's write clock sets the receive skew and
+the shift skew: it arrives 0.284 ns ahead of the 55 flops that meet it at the slow corner, where 0.2 ns was
+aimed at on the placement. The other SRAM clock pins of the core tree arrive 0.163 to 0.265 ns ahead of the
+flops that meet them (273 to 275 flops for each lane SRAM, whose arrivals spread over 0.05 ns), and the
+output FIFO's read clock 0.025 ns after its 50 flops. With the 5% derates on the whole clock path and no
+credit for the shared part, the shift skew at the slow corner would read 0.633 ns; the clock report gives
+this estimate beside each judged figure, and it is not judged. Hold buffers take 660 cells and 8,205 um2,
+0.75% of the standard-cell area. The clock report gives the 25 transmit output registers a line of their
+own, and the clock check holds their skew under 0.6 ns. In R12 they receive the clock between 1.220 and
+1.275 ns at the slow corner (skew 0.055 ns) and between 0.509 and 0.537 ns at the fast corner (skew 0.027 ns),
+counted from the clock's ideal edge ahead of the board's driver, whose own delay is left out of the insertion
+figures.
 
 Power
 -----
@@ -753,16 +763,17 @@ SRAM straps                     Metal5, 2.0 um wide, 20 um pitch, across each SR
 
 The static IR drop must stay within 3% of the supply on each rail, 36 mV at the typical corner's 1.2 V,
 with the supply pads as the grid's only sources. The chip is flat, so the whole limit belongs to this grid.
-The whole sign-off W4 measured on run R8, at the workload's 75.83 mW at the typical corner:
+Run W6 measured R12 at the typical corner over the workload's traffic window, 109.31 mW with the pads:
 
-======= ============== ==========================================================
+======= ============== ==============================================================================
 Rail    Drop           Worst place
-======= ============== ==========================================================
-VDD     0.57%, 6.9 mV  a timing repair ``sg13g2_buf_8`` at (1428.4, 1081.5) um
-VSS     0.49%, 5.9 mV  an ``sg13g2_nand2_1`` at (1213.7, 948.5) um
-======= ============== ==========================================================
+======= ============== ==============================================================================
+VDD     0.71%, 8.6 mV  register ``u_core.gen_lane[1].u_lane.u_requant.high_tag[7]`` at (718.6, 1012.6) um
+VSS     0.60%, 7.2 mV  ``_056915_`` at (1219.9, 1379.4) um
+======= ============== ==============================================================================
 
-Of the 75.83 mW the pads draw 13.81 mW, so the core draws about 52 mA, about 13 mA through each VDD pad.
-The pads' own current is left out of this analysis. The 75.83 mW is the mean over the whole workload run,
-of which the traffic takes 189.5 us out of 430.5 us. The drop under sustained traffic alone was not
-measured and will be higher, but the measured drop is under a fifth of the limit.
+Of the 109.31 mW the pads draw 30.68 mW, so the core draws 65.5 mA, 25 mA through each east and west VDD pad
+and 8 mA through each north and south one. The pads' own current is left out of this analysis. At the fast
+corner the traffic draws 133.54 mW and the drop is 0.73% on VDD and 0.61% on VSS. The drop stays under a
+quarter of the limit. The integration notes (Power) give the idle figures and the current density of the
+grid, which ``make current-density`` holds to the technology LEF's limits.

@@ -99,6 +99,11 @@ R10    e46ae3c    GDS from the floorplan,      +0.041       0            +0.041 
 R11    6546a79    final views from the         +0.044       0            +0.043      0          0      (not read)       ``k2-receive-tree.rst``
                   floorplan: slack, clocks
                   and electrical pass
+R12    7697790    GDS from a clean checkout    +0.044       0            +0.043      0          0      1,092,051        ``w6-release-1-1.rst``
+                  (sign-off timing)
+W6     7697790    whole make signoff of R12:   +0.044       0            +0.043      0          0      1,092,051        ``w6-release-1-1.rst``
+                  SIGNOFF PASS, 29 groups,
+                  26 steps pass
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -128,6 +133,13 @@ release 1.0. It gave SIGNOFF PASS with all 18 own checks passing and repeated W4
 minutes. Its logs are not kept with this repository. K2 ran the clock tree stage alone; its figures are the tree
 builder's and are in its record. R9 and R11 stopped at the final views and the sign-off's extraction, without
 the GDS. R10 took the GDS, but no decks were run on it.
+
+R12 and W6 are ``make signoff`` of commit 7697790 from a clean checkout, the release run of release 1.1. R12's
+final DEF is byte for byte R11's (sha256 e33aaa3106b031f7). W5, a rehearsal of commit ec67f43 from a clean
+checkout, was stopped in the sign-off command to take the fixes of the release review (R4-1 to R4-8) and gave
+no verdict; it decided nothing and has no row. Two earlier starts of W6 on the same commit were cut off when
+the machine stopped, one in the DRC decks and one in the own checks after the sign-off command's SIGNOFF
+PASS. Their final DEFs equal R12's and the figures they printed equal W6's; their logs are not kept.
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.
