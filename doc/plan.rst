@@ -715,8 +715,9 @@ later than a rising one at the slow corner, so a rising-edge figure hides that m
 the other SPI flops. The lockup latches of the scan chains are neither flops nor SRAM pins and are left out. The
 clock report lists them, and the shift mode's setup and hold checks time them. Note that the sign-off's
 ``clock_skew_ns`` counts flops and latches without the SRAM pins, so it is another figure (0.805 ns against
-0.973 ns on R8, both in shift mode at the slow corner, run K1; 0.775 ns against 0.386 ns on R12, where the
-latest lockup latch opens 0.775 ns after the earliest flop).
+0.973 ns on R8, both in shift mode at the slow corner, run K1; 0.775 ns on R12 from the receive clock in
+``func`` at the slow corner, where the lockup latch ``scan_lockup_54`` opens 0.775 ns after the capture
+register ``u_core.u_rx.data_captured[0]``, against that clock's 0.346 ns, run W6).
 
 Results of run R12, the layout of release 1.1, from the project's clock report in run W6, skew / insertion in
 ns at the sampling edge, with R8 (release 1.0, run K1) beside the slow corner:

@@ -104,12 +104,40 @@ core_clk, shift  0.386 / 2.535     0.257 / 1.614     0.180 / 1.084
 Every skew is at or under 0.45 ns at every corner. On R8 (run K1) the slow corner gave 0.387, 0.495, 0.130,
 0.625 and 0.973 ns. The derated estimate, not judged, reaches 0.633 ns in shift at the slow corner (0.542,
 0.506, 0.256 and 0.277 ns for the core, receive, transmit and SPI clocks in ``func``). The sign-off's
-``clock_skew_ns`` is 0.775 ns: the clock report's lockup-latch table gives the same 0.775 ns in shift at the
-slow corner, from the capture register ``u_core.u_rx.data_captured[0]`` to ``scan_lockup_54``, whose gate
-opens on the falling edge. The same table gives 0.777 ns for ``rx_clk`` in ``func`` at the slow corner, 2 ps
-over the sign-off's figure, which the sign-off does not break down by clock; the difference was not traced.
-The 25 transmit output registers spread over 0.055 ns (slow) and 0.027 ns (fast). Hold buffers take 660 cells
-and 8,205 um2, 0.75% of the standard-cell area.
+``clock_skew_ns`` (0.775 ns) is read back by its sinks below. The 25 transmit output registers spread over
+0.055 ns (slow) and 0.027 ns (fast). Hold buffers take 660 cells and 8,205 um2, 0.75% of the standard-cell
+area.
+
+The sign-off's clock_skew_ns
+----------------------------
+
+After the run, the sinks of the sign-off's timing records in W6's build folder
+(``timing/MODE/CORNER/sta.tsv`` under the sign-off's log folder) were read and their spread taken per clock,
+mode and corner, as run K1 did for W4. The largest, 0.775054 ns, equals the recorded ``clock_skew_ns``
+(0.7750540 ns) and comes from the receive clock in ``func`` at the slow corner::
+
+    sink  rx_clk  u_core.u_rx.data_captured[0]$_DFF_PN0_/CLK   1.593501
+    sink  rx_clk  scan_lockup_54/GATE_N                        2.368555
+
+The same pair in shift gives 0.7736 ns, 1.4 ps less. Skew / mean in ns at the slow corner, flops and
+latches at their active edge without the SRAM pins:
+
+=================== =================================== =======================
+Clock, mode (slow)  Clock report, lockup-latch table    W6 sign-off sinks
+=================== =================================== =======================
+core_clk, func      0.633 / 2.627                       0.633 / 2.627
+rx_clk              0.777 / 1.740                       0.775 / 1.740
+tx_clk              0.136 / 1.175                       0.136 / 1.175
+spi_sclk            0.645 / 1.187                       0.643 / 1.187
+core_clk, shift     0.775 / 2.621                       0.774 / 2.621
+=================== =================================== =======================
+
+Over all 17,356 sinks that the sign-off lists at the slow corner (8,612 flops and 66 latches in each mode),
+the clock report's arrival at the active edge lies between 0.4 ps earlier and 1.3 ps later than the
+sign-off's at the flops, and between 0.2 ps earlier and 2.8 ps later at the latch enables
+(``scan_lockup_45/GATE_N`` the most). Both timers read the same extraction; why they differ at the latch
+enables was not traced further. The release 1.1 documents first gave the shift figure as the sign-off's; the
+commit that added this section corrected that.
 
 Power, IR drop and current density
 ----------------------------------

@@ -75,6 +75,15 @@ patterns below their derived rates, the narrow transmit window, the derated skew
 latches outside the skew figure, the bounds of the coupling check, the cell-pin segments of the current
 density check, mutants 22 and 31, the equivalence proof's unknowns, the `Pad.fR` markers and the cell count.
 
+### Corrected after the tag
+
+The documents at `v1.1` gave the sign-off's `clock_skew_ns` of 0.775 ns as the spread of the shift mode at
+the slow corner. Read back by its sinks from W6's timing records, it is the receive clock's spread in `func`
+at the slow corner, between `u_core.u_rx.data_captured[0]` and the lockup latch `scan_lockup_54` (the shift
+mode's is 0.774 ns). A documents-only commit after the tag corrected the README, the specification (Clock
+trees) and the record of W6, which now compares the clock report with the sign-off's sinks clock by clock.
+No file that builds the design changed, so W6 covers it.
+
 ## Release 1.0
 
 Run W4, the whole `make signoff` from a clean checkout of commit 0e7b4eb, built the layout R8 and gave
@@ -175,11 +184,14 @@ Open:
   shift skew at the slow corner is 0.633 ns, over the 0.6 ns limit; it is not judged, since the derates
   act on each register pair in the setup and hold checks, which pass.
 - The scan lockup latches are neither flops nor SRAM pins and are left out of the skew figure. With them the
-  sign-off's `clock_skew_ns` reads 0.775 ns, the clock report's spread over flops and latches in shift at the
-  slow corner, because the clock input pads pass a falling edge about 0.56 ns later than a rising one. The
-  clock report gives 0.777 ns by the same count for the receive clock in `func`, 2 ps over the sign-off's
-  figure; the sign-off reports no figure for each clock, and the difference was not traced. The shift mode's setup and hold
-  checks time them and pass.
+  sign-off's `clock_skew_ns` reads 0.775 ns: in the sign-off's timing records of W6 it is the receive clock in `func`
+  at the slow corner, from the capture register `u_core.u_rx.data_captured[0]` (1.594 ns) to the lockup
+  latch `scan_lockup_54`, which the falling edge opens (2.369 ns), because the clock input pads pass a
+  falling edge about 0.56 ns later than a rising one. The clock report's lockup-latch table gives 0.777 ns
+  for the same pair; over all 17,356 sinks at the slow corner its arrivals lie within 1.3 ps of the
+  sign-off's at the flops and within 2.8 ps at the latch enables, a difference between the two timers on
+  the same extraction whose cause was not traced further (record of W6). The shift mode's setup and hold
+  checks time the latches and pass.
 - The SRAM clock pins arrive 0.163 to 0.284 ns ahead of the flops that meet them after routing (the input
   FIFO's write clock the most), against the 0.2 ns aimed at on the placement; they are not levelled again on
   the routes, and the input FIFO's write clock sets the receive and shift skews.
