@@ -17,9 +17,8 @@ testbench runs on the RTL and the gate-level group passed them on both netlists.
 whose bench the earlier rows were written against; W6 ran the bench of release 1.1, in which the former
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
-listed. No fault is open or
-listed at present. Two faults of release 1.1 (R4-2 and R4-6) are marked no change, with the reason in their
-fix column.
+listed. No fault is open or listed at present. Two faults of release 1.1 (R4-2 and R4-6) are marked no
+change, with the reason in their fix column.
 
 .. list-table::
    :header-rows: 1

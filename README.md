@@ -145,7 +145,8 @@ final netlist with the sign-off's extraction: 109.31 mW under sustained traffic 
 `power_mw`, over the workload's traffic window), 53.46 mW idle with every clock running, and 133.54 mW
 under the same traffic at the fast corner. The static drop under traffic is 0.71% on VDD and 0.60% on VSS
 against 3%. Every segment and via of the core supply grid and every core supply pad passes the technology
-LEF's DC current limit at the traffic power of both corners; the worst use is 42.3% at the typical corner and 47.3% at the fast corner, on a Metal1 cell rail where it meets the core ring.
+LEF's DC current limit at the traffic power of both corners; the worst use is 42.3% at the typical corner
+and 47.3% at the fast corner, on a Metal1 cell rail where it meets the core ring.
 
 ## Coupling noise on the reset and select nets
 
