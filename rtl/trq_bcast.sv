@@ -3,6 +3,7 @@
 module trq_bcast (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        sync_clear,
   input  logic        flush,
   output logic        ram_read,

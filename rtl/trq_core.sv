@@ -202,6 +202,7 @@ module trq_core #(
   trq_rx u_rx (
     .clk                (rx_clock),
     .rst_n              (rx_rst_n),
+    .test_mode          (test_mode),
     .reset_released     (rx_released),
     .scan_en            (scan_en),
     .rx_valid           (rx_valid),
@@ -235,6 +236,7 @@ module trq_core #(
   trq_bcast u_bcast (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .sync_clear         (core_clear),
     .flush              (in_flush),
     .ram_read           (in_read),
@@ -260,6 +262,7 @@ module trq_core #(
     ) u_lane (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .test_mode      (test_mode),
       .sync_clear     (core_clear),
       .in_valid       (broadcast_valid),
       .in_entry       (broadcast_entry),
@@ -292,6 +295,7 @@ module trq_core #(
   ) u_select (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .sync_clear           (core_clear),
     .out_flush            (out_flush),
     .set_free             (set_free),
@@ -343,6 +347,7 @@ module trq_core #(
   trq_pack u_pack (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .sync_clear           (core_clear),
     .out_flush            (out_flush),
     .ram_write            (out_write),
@@ -395,6 +400,7 @@ module trq_core #(
   trq_tx u_tx (
     .clk                (tx_clock),
     .rst_n              (tx_rst_n),
+    .test_mode          (test_mode),
     .tx_ready           (tx_ready),
     .tx_data            (tx_data),
     .tx_valid           (tx_valid),

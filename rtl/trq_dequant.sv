@@ -3,6 +3,7 @@
 module trq_dequant (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        in_valid,
   input  logic [31:0] in_entry,

@@ -7,6 +7,7 @@ module trq_lane
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        sync_clear,
   input  logic        in_valid,
   input  logic [31:0] in_entry,
@@ -123,6 +124,7 @@ module trq_lane
   ) u_requant (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .sync_clear    (sync_clear),
     .in_valid      (in_valid),
     .in_magnitude  (magnitude),
@@ -156,6 +158,7 @@ module trq_lane
   trq_lane_distortion u_distortion (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .sync_clear          (sync_clear),
     .in_item             (requant_item),
     .in_position         (requant_position),
@@ -185,6 +188,7 @@ module trq_lane
   trq_lane_price u_price (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .sync_clear         (sync_clear),
     .in_item            (distortion_item),
     .in_position        (distortion_position),
@@ -216,6 +220,7 @@ module trq_lane
   trq_lane_survivors u_survivors (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .sync_clear        (sync_clear),
     .in_item           (branch_item),
     .in_branch         (branch_cost),

@@ -5,6 +5,7 @@ module trq_lane_price
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_mode,
   input  logic           sync_clear,
   input  trq_lane_item_t in_item,
   input  logic [5:0]     in_position,

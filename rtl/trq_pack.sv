@@ -6,6 +6,7 @@ module trq_pack #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        sync_clear,
   input  logic        out_flush,
   output logic        ram_write,
@@ -210,6 +211,7 @@ module trq_pack #(
   trq_pack_run u_run (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (clear),
     .pair_valid   (pair_valid),
     .pair_slot    (pair_slot),
@@ -237,6 +239,7 @@ module trq_pack #(
   trq_pack_queue #(.DEPTH(DEPTH)) u_queue (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .clear             (clear),
     .push              (field_valid),
     .push_word         (field_word),

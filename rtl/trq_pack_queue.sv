@@ -5,6 +5,7 @@ module trq_pack_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        push,
   input  logic [8:0]  push_word,

@@ -3,6 +3,7 @@
 module trq_pack_run (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        pair_valid,
   input  logic        pair_slot,
@@ -128,6 +129,7 @@ module trq_pack_run (
   trq_requant #(.TAG_WIDTH(TAG_WIDTH)) u_requant (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .sync_clear    (clear),
     .in_valid      (word_valid),
     .in_magnitude  (word_entry[17:7]),

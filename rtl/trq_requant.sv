@@ -5,6 +5,7 @@ module trq_requant #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 sync_clear,
   input  logic                 in_valid,
   input  logic [10:0]          in_magnitude,

@@ -3,6 +3,7 @@
 module trq_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        reset_released,
   input  logic        scan_en,
   input  logic        rx_valid,
@@ -205,6 +206,7 @@ module trq_rx (
   trq_dequant u_dequant (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (flushing),
     .in_valid     (parsed_valid),
     .in_entry     (parsed_entry),

@@ -6,6 +6,7 @@ module trq_select #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                sync_clear,
   input  logic                out_flush,
   output logic [1:0]          set_free,

@@ -3,6 +3,7 @@
 module trq_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        tx_ready,
   output logic [23:0] tx_data,
   output logic        tx_valid,
