@@ -17,9 +17,9 @@ check() {
   if "$@"; then
     passed=$((passed + 1))
     echo "=== check $name passed in $((SECONDS - start)) s"
-  elif grep -q "^$name " signoff/pending; then
+  elif grep -q "^$name " tb/pending; then
     open+=("$name")
-    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in signoff/pending"
+    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in tb/pending"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -43,7 +43,7 @@ check pad-list-fault make PAD_FAULT_DEF=build/flow/scan_stitch/trq_chip.def pad-
 
 echo
 if [ ${#open[@]} -gt 0 ]; then
-  echo "failed but listed in signoff/pending: ${open[*]}"
+  echo "failed but listed in tb/pending: ${open[*]}"
 fi
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

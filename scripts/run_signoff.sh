@@ -20,9 +20,9 @@ check() {
   if "$@"; then
     passed=$((passed + 1))
     echo "=== check $name passed in $((SECONDS - start)) s"
-  elif grep -q "^$name " signoff/pending; then
+  elif grep -q "^$name " tb/pending; then
     open+=("$name")
-    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in signoff/pending"
+    echo "=== check $name FAILED in $((SECONDS - start)) s, a miss listed in tb/pending"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -85,7 +85,7 @@ check antenna antenna_result
 
 echo
 if [ ${#open[@]} -gt 0 ]; then
-  echo "failed but listed in signoff/pending: ${open[*]}"
+  echo "failed but listed in tb/pending: ${open[*]}"
 fi
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
