@@ -15,7 +15,7 @@ SHELL := /bin/bash
 RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_BUILD := build/bench
 
-.PHONY: all test bench bench-sim cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
+.PHONY: all test bench bench-sim duty cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
         placed-check clocks-fault handoff pad-list-fault antenna-check antenna-check-fault
 
 all: flow
@@ -36,6 +36,10 @@ cases-check:
 # Testbench on the RTL in Verilator, every run of design.json
 bench:
 	bash scripts/run_bench.sh verilator
+
+# Load duty of every register of the core in the workload's traffic and idle windows
+duty:
+	python3 scripts/register_duty.py --work build/duty --out build/duty/duty.tsv
 
 # Testbench on the RTL in the four-state simulator
 bench-sim:
