@@ -154,6 +154,18 @@ clocks-fault: clock-report
 	else \
 	  grep "sinks listed" $(CLOCK_FAULT)/check_dropped.log | grep FAIL; echo "clock check: failed on the sink left out, as it must"; \
 	fi
+	cp $(FLOW_BUILD)/final/clocks_*.txt $(CLOCK_FAULT)/
+	sed -i -E '0,/^func_slow +\S+ +gate /s/^(func_slow +\S+ +gate +\S+ +fanout +[0-9]+ +arrival +\S+ +setup +)\S+/\1-0.100000/' \
+	    $(CLOCK_FAULT)/clocks_slow.txt
+	test $$(grep -c " setup -0.100000 " $(CLOCK_FAULT)/clocks_slow.txt) -eq 1
+	@if python3 scripts/check_clocks.py $(CLOCK_FAULT) $(FLOW_BUILD)/final/trq_chip.def $(CLOCK_FAULT)/clock_report.txt \
+	    > $(CLOCK_FAULT)/check_gate.log 2>&1; then \
+	  echo "clock check: passed a clock gate whose enable misses its setup"; exit 1; \
+	elif ! grep -q "FAIL func slow: enable checks met, worst setup -0.100 ns" $(CLOCK_FAULT)/check_gate.log; then \
+	  grep "FAIL" $(CLOCK_FAULT)/check_gate.log; echo "clock check: failed, but not on the clock gate's enable"; exit 1; \
+	else \
+	  grep "FAIL func slow: enable" $(CLOCK_FAULT)/check_gate.log; echo "clock check: failed on the clock gate's enable, as it must"; \
+	fi
 
 # Own antenna check of the final GDS, with the kit's antenna deck made stricter at run time
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc

@@ -27,16 +27,17 @@ foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef
 }
 
-# Write both source edges' arrival at every sink in both modes, then the transmit output registers, then each
-# SRAM clock pin against the flops that meet it
+# Write both source edges' arrival at every sink in both modes, then the transmit output registers, each
+# SRAM clock pin against the flops that meet it, and each clock gate
 set summary [open $build_dir/final/clocks_$corner.txt w]
 set unread [report_sink_edges $summary]
 report_transmit_arrivals $summary
 report_macro_meetings $summary
+lappend unread {*}[report_clock_gates $summary]
 close $summary
 puts "clock report: wrote $build_dir/final/clocks_$corner.txt"
 
 # Fail on a sink without an arrival, after the report has named it
 if {[llength $unread]} {
-    error "clock report: no arrival of an edge at [llength $unread] sinks: [join $unread {, }]"
+    error "clock report: no arrival or enable check at [llength $unread] sinks or gates: [join $unread {, }]"
 }

@@ -28,6 +28,18 @@ foreach tree {rx tx spi} {
     dict set mux_inputs $tree [$mux findITerm A1]
 }
 
+# Move each clock gate to the middle of its registers, ahead of the test_mode tree that reaches its test pin
+# The legalizer settles the gates at the end of the stage.
+set gates [find_macro sg13g2_slgcp_1 .]
+foreach gate $gates {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set middle [centre [lmap iterm $loads { pin_point $iterm }]]
+    set master [$gate getMaster]
+    $gate setLocation [expr {round([lindex $middle 0] * $dbu - [$master getWidth] / 2)}] \
+        [expr {round([lindex $middle 1] * $dbu - [$master getHeight] / 2)}]
+}
+puts "clock tree: [llength $gates] clock gates moved to the middle of their registers"
+
 # Lift the transmit output registers' dont-touch while their scan enable and clock pins move
 set port_flops [lmap item [transmit_registers] { lindex $item 0 }]
 foreach flop $port_flops { $flop setDoNotTouch 0 }
@@ -138,11 +150,18 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
     }
 }
 
-# Build the gated branches of the weight matrices first, so that the receive tree sees their delay
+# Give each clock gate one buffer beside it
+# The kit's gate has drive strength 1, so it drives a single buffer and the tree builder spreads that
+# buffer's net over the registers.
 set gated_nets {}
 foreach gate [find_macro sg13g2_slgcp_1 .] {
-    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set buffer [drive_pins $gate_buffer clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
+    lappend gated_nets [[[$buffer findITerm X] getNet] getName]
 }
+
+# Build the gated branches first, so that the trees above them see their delay
 set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none]
 puts "clock tree: building [llength $gated_nets] gated branches"
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options

@@ -1,7 +1,10 @@
 # Reset and select nets kept quiet
 
-# Nets ahead of every set and reset pin and every test mux select pin, each with its roles (reset, select)
-# The walk goes back through the logic in front of a pin and stops at registers, latches, pads and SRAMs.
+# Nets ahead of every set and reset pin, every test mux select pin and every clock gate's test pin, each with
+# its roles (reset, select, test)
+# The walk goes back through the logic in front of a pin and stops at registers, latches, pads and SRAMs. From
+# a gate's test pin it follows buffers and inverters alone, so that it takes the test_mode tree and not the
+# scan enable tree behind the weight matrices' gates.
 proc quiet_net_roles {} {
     set block [ord::get_db_block]
     set roles [dict create]
@@ -13,6 +16,9 @@ proc quiet_net_roles {} {
         }
         if {[regexp {_clock_mux\W+u_cell$|u_reset\W+u_\w+_mux\W+u_cell$} [$inst getName]]} {
             lappend starts [list [$inst findITerm S] select]
+        }
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend starts [list [$inst findITerm SCE] test]
         }
     }
     foreach start $starts {
@@ -26,6 +32,7 @@ proc quiet_net_roles {} {
             dict lappend roles $name $role
             foreach pin [$net getITerms] {
                 if {![$pin isOutputSignal] || [quiet_walk_stops [$pin getInst]]} continue
+                if {$role eq "test" && ![regexp {^sg13g2_(buf|inv)_} [[[$pin getInst] getMaster] getName]]} continue
                 foreach input [[$pin getInst] getITerms] {
                     if {[$input isInputSignal]} { lappend nets [$input getNet] }
                 }
@@ -110,5 +117,5 @@ proc quiet_nets {} {
             if {[$iterm isOutputSignal]} { incr resized [quiet_buffer [$iterm getInst] [format "on %s, pins over %.0f um" $name $span]] }
         }
     }
-    puts "quiet nets: [dict size $roles] reset and select nets get twice the spacing, $resized drivers resized"
+    puts "quiet nets: [dict size $roles] reset, select and gate test nets get twice the spacing, $resized drivers resized"
 }

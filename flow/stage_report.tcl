@@ -427,3 +427,65 @@ proc report_hold_share {folders file} {
     puts "hold: $line"
     puts $file $line
 }
+
+# Worst slack of the checks at a pin in one scene, setup or hold, or empty where no path ends there
+proc pin_check_slack {pin kind scene} {
+    set paths [find_timing_paths -to $pin -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -scenes $scene \
+        -group_path_count 1]
+    if {![llength $paths]} { return "" }
+    get_property [lindex $paths 0] slack
+}
+
+# Every clock gate with the registers below it, the arrival of its clock at the gate and the worst setup and
+# hold slack of its enable check, in every scene
+proc report_clock_gates {file} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+    }
+    set gates [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $gates]
+
+    # Count the registers below each gate, through the buffers of its branch
+    set fanouts {}
+    foreach inst $gates {
+        set count 0
+        foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr count }
+            }
+        }
+        dict set fanouts [$inst getName] $count
+    }
+
+    set unread {}
+    foreach scene [scene_names] {
+        set_scene $scene
+        foreach inst $gates {
+            set name [$inst getName]
+            set clock_pin [timer_pin [$inst findITerm CLK]]
+            set enable_pin [timer_pin [$inst findITerm GATE]]
+            set clocks [lmap reaching [get_property $clock_pin clocks] { get_name $reaching }]
+            if {[llength $clocks] != 1} {
+                lappend unread "$name in $scene"
+                set line [format "%-10s %-8s gate %s fanout %d arrival none setup none hold none" $scene - [string map {\\ {}} $name] \
+                    [dict get $fanouts $name]]
+            } else {
+                set clock [lindex $clocks 0]
+                set arrival [lindex [edge_arrivals $clock_pin $clock $scene] 0]
+                set setup [pin_check_slack $enable_pin setup $scene]
+                set hold [pin_check_slack $enable_pin hold $scene]
+                foreach value [list $arrival $setup $hold] {
+                    if {$value eq ""} { lappend unread "$name in $scene" }
+                }
+                set line [format "%-10s %-8s gate %s fanout %d arrival %s setup %s hold %s" $scene $clock [string map {\\ {}} $name] \
+                    [dict get $fanouts $name] {*}[lmap value [list $arrival $setup $hold] {
+                        if {$value eq ""} { string cat none } else { format %.6f $value } }]]
+            }
+            puts $file $line
+        }
+        puts [format "clocks: %-10s %d clock gates listed" $scene [llength $gates]]
+    }
+    set_mode func
+    return $unread
+}

@@ -28,9 +28,13 @@ TRANSMIT = re.compile(
 MEETING = re.compile(
     r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>\w+)\s+(?P<pin>\S+/[AB]_CLK)\s+meeting flops\s+(?P<flops>\d+)"
     r"(\s+(?P<first>-?[\d.]+) \.\.\s+(?P<last>-?[\d.]+) mean\s+(?P<mean>-?[\d.]+)\s+pin\s+(?P<offset>[+-][\d.]+) from their mean)?$")
+GATE = re.compile(
+    r"^(?P<mode>\w+)_(?P<corner>\w+)\s+(?P<clock>[\w-]+)\s+gate\s+(?P<gate>\S+)\s+fanout\s+(?P<fanout>\d+)\s+"
+    r"arrival\s+(?P<arrival>-?[\d.]+|none)\s+setup\s+(?P<setup>-?[\d.]+|none)\s+hold\s+(?P<hold>-?[\d.]+|none)$")
 HOLD_SHARE = re.compile(r"^hold buffers (?P<count>\d+), (?P<area>[\d.]+) um2 of (?P<cells>[\d.]+) um2 standard cells, "
                         r"(?P<share>[\d.]+)%$")
 MACRO = re.compile(r"^- (\S+) (RM_IHPSG13_(1P|2P)_\S+)")
+CLOCK_GATE = re.compile(r"^- (\S+) sg13g2_slgcp_1\b")
 
 failures = []
 
@@ -53,8 +57,9 @@ final = Path(sys.argv[1])
 def_file = Path(sys.argv[2])
 report_file = Path(sys.argv[3])
 
-# List every SRAM clock pin of the layout
+# List every SRAM clock pin and every clock gate of the layout
 macro_pins = set()
+clock_gates = set()
 if not def_file.is_file():
     fail(f"{def_file} is missing")
 else:
@@ -65,7 +70,10 @@ else:
             macro_pins.add(f"{name}/A_CLK")
             if match.group(3) == "2P":
                 macro_pins.add(f"{name}/B_CLK")
-    print(f"clocks: the layout holds {len(macro_pins)} SRAM clock pins")
+        match = CLOCK_GATE.match(line.strip())
+        if match:
+            clock_gates.add(match.group(1).replace("\\", ""))
+    print(f"clocks: the layout holds {len(macro_pins)} SRAM clock pins and {len(clock_gates)} clock gates")
     check(len(macro_pins) > 0, "the layout holds SRAM clock pins")
 
 # Read each corner's arrivals
@@ -73,6 +81,7 @@ pads = {}
 sinks = {}
 transmit = {}
 meetings = {}
+gates = {}
 for corner in CORNERS:
     path = final / f"clocks_{corner}.txt"
     if not path.is_file():
@@ -86,7 +95,8 @@ for corner in CORNERS:
         sink = SINK.match(line)
         registers = TRANSMIT.match(line)
         meeting = MEETING.match(line)
-        row = pad or sink or registers or meeting
+        gate = GATE.match(line)
+        row = pad or sink or registers or meeting or gate
         if not row:
             fail(f"{path}:{number} cannot be read: {line}")
             continue
@@ -100,6 +110,8 @@ for corner in CORNERS:
             sinks.setdefault(key, []).append(sink.groupdict())
         elif registers:
             transmit[(row["mode"], corner)] = registers.groupdict()
+        elif gate:
+            gates.setdefault((row["mode"], corner), {})[gate["gate"]] = gate.groupdict()
         else:
             meetings.setdefault((row["mode"], corner), {})[meeting["pin"]] = meeting.groupdict()
 
@@ -204,6 +216,25 @@ for mode in MODES:
         check(not missing, f"{mode} {corner}: {len(macro_pins) - len(missing)} of {len(macro_pins)} SRAM clock pins "
               f"have the flops that meet them timed" + (f", missing {' '.join(missing)}" if missing else ""))
 
+# Every clock gate with its clock's arrival and its enable check met, in every mode and corner
+for mode in MODES:
+    for corner in CORNERS:
+        rows = gates.get((mode, corner), {})
+        missing = sorted(gate for gate in clock_gates if gate not in rows)
+        extra = sorted(gate for gate in rows if gate not in clock_gates)
+        unread = sorted(gate for gate, row in rows.items() if "none" in (row["arrival"], row["setup"], row["hold"]))
+        check(not missing and not extra and not unread,
+              f"{mode} {corner}: {len(rows)} of {len(clock_gates)} clock gates listed with an arrival and both enable checks"
+              + (f", missing {' '.join(missing[:5])}" if missing else "") + (f", not in the layout {' '.join(extra[:5])}" if extra else "")
+              + (f", unread {' '.join(unread[:5])}" if unread else ""))
+        read = [row for row in rows.values() if "none" not in (row["setup"], row["hold"])]
+        if read:
+            setup = min(read, key=lambda row: float(row["setup"]))
+            hold = min(read, key=lambda row: float(row["hold"]))
+            check(float(setup["setup"]) >= 0 and float(hold["hold"]) >= 0,
+                  f"{mode} {corner}: enable checks met, worst setup {float(setup['setup']):.3f} ns at {setup['gate']}, "
+                  f"worst hold {float(hold['hold']):.3f} ns at {hold['gate']}")
+
 # Hold buffers against the standard cell area
 hold_path = final / "hold_cells.txt"
 hold = None
@@ -301,6 +332,18 @@ with open(report_file, "w") as report:
                                  f"{float(row['first']):6.3f} {float(row['last']):6.3f} {float(row['offset']):+11.3f}\n")
                 else:
                     report.write(f"{mode:<6} {corner:<5} {row['clock']:<9} {pin:<52} {0:>5}\n")
+    report.write("\nEvery clock gate in func mode: its clock, the registers below it, the arrival of its clock at the gate "
+                 "and the worst\nsetup and hold slack of its enable check, at every corner\n\n")
+    report.write(f"{'gate':<60} {'clock':<8} {'fanout':>6} " + " ".join(f"{'at ' + corner:>9}" for corner in CORNERS)
+                 + " " + " ".join(f"{kind + ' ' + corner:>11}" for corner in CORNERS for kind in ("setup", "hold")) + "\n")
+    for gate in sorted(clock_gates):
+        rows = [gates.get(("func", corner), {}).get(gate) for corner in CORNERS]
+        if None in rows:
+            report.write(f"{gate:<60} not listed at every corner\n")
+            continue
+        report.write(f"{gate:<60} {rows[0]['clock']:<8} {rows[0]['fanout']:>6} "
+                     + " ".join(f"{row['arrival']:>9.9}" for row in rows) + " "
+                     + " ".join(f"{row[kind]:>11.9}" for row in rows for kind in ("setup", "hold")) + "\n")
     if hold:
         report.write(f"\nHold buffers: {hold['count']}, {float(hold['area']):.0f} um2 of {float(hold['cells']):.0f} um2 "
                      f"standard cells, {float(hold['share']):.2f}%\n")

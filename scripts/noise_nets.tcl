@@ -1,4 +1,4 @@
-# Reset and select nets of trq_chip
+# Reset, select and clock gate test nets of trq_chip
 
 source flow/settings.tcl
 source flow/quiet_nets.tcl
@@ -11,7 +11,7 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Find the nets ahead of the set, reset and test mux select pins
+# Find the nets ahead of the set, reset, test mux select and clock gate test pins
 set roles [quiet_net_roles]
 proc is_select {iterm} {
     expr {[[$iterm getMTerm] getName] eq "S" && [regexp {_clock_mux\W+u_cell$|u_reset\W+u_\w+_mux\W+u_cell$} [[$iterm getInst] getName]]}
@@ -19,17 +19,26 @@ proc is_select {iterm} {
 proc is_reset {iterm} {
     expr {[[$iterm getMTerm] getName] in {RESET_B SET_B}}
 }
+proc is_test {iterm} {
+    expr {[[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"}
+}
 set async_pins 0
 set select_pins 0
+set test_pins 0
 dict for {name role} $roles {
     foreach iterm [[$block findNet $name] getITerms] {
         incr async_pins [is_reset $iterm]
         incr select_pins [is_select $iterm]
+        incr test_pins [is_test $iterm]
     }
 }
-puts "noise nets: $async_pins set and reset pins, $select_pins mux select pins"
+set gates [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_slgcp_1]]
+puts "noise nets: $async_pins set and reset pins, $select_pins mux select pins, $test_pins of $gates clock gate test pins"
 if {$select_pins != 7} {
     error "noise nets: expected the select pins of three clock muxes and four reset muxes"
+}
+if {$test_pins != $gates} {
+    error "noise nets: expected the test pins of all $gates clock gates"
 }
 
 # Sum each net's drawn wire by layer, in um

@@ -292,10 +292,11 @@ def main():
                 cells.append("-" if value is None else f"{value:.2f}" if isinstance(value, float) else str(value))
             channel.write("\t".join(cells) + "\n")
 
-    # Write the listing of the flagged, the test_mode and the longest reset nets
+    # Write the listing of the flagged and the select nets, and the longest reset and gate test nets
     focus = [row for row in rows if row["net"] in flagged or "select" in row["role"]]
-    focus += [row for row in sorted(rows, key=lambda row: -float(row["length_um"]))
-              if row not in focus and row["role"] == "reset"][:10]
+    for role in ("reset", "test"):
+        focus += [row for row in sorted(rows, key=lambda row: -float(row["length_um"]))
+                  if row not in focus and row["role"] == role][:10]
     with open(arguments.listing, "w") as channel:
         head = f"{'net':<34} {'role':<12} {'driver master':<16} {'um':>6} {'fF':>6} {'cc fF':>6} {'next':>6} {'2nd':>6} " + \
                " ".join(f"{stage[:12]:>12}" for stage in stages)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Glitch thresholds of the reset and select pins"""
+"""Glitch thresholds of the reset, select and clock gate test pins"""
 
 import argparse
 import concurrent.futures
@@ -27,6 +27,7 @@ PINS = [
     ("sg13g2_buf_2", "A", ("rest high", "rest low")),
     ("sg13g2_buf_8", "A", ("rest high", "rest low")),
     ("sg13g2_buf_16", "A", ("rest high", "rest low")),
+    ("sg13g2_slgcp_1", "SCE", ("enable low",)),
 ]
 
 # Glitch widths at half height in ps; 0 stands for a level held for 5 ns
@@ -118,6 +119,17 @@ def deck(cell, pin, state, corner, width_ps, height, spice, models):
             lines.append(f"Xcell q clk d reset scd sce vdd 0 {cell}")
         lines.append("Cload q 0 5f")
         measure = f"meas tran result FIND v(q) AT={end_time(width_ps) - 0.1e-9:.4e}"
+    elif pin == "SCE":
+        # Hold the enable low and raise the clock at the glitch's peak, or in the middle of a held level
+        # The gate's latch is open while the clock is low and closes on its rising edge, so a glitch that is
+        # still high there passes one clock edge to the gated registers.
+        rise = GLITCH_AT + (EDGE + HELD / 2 if width_ps == 0 else width_ps * 1e-12)
+        lines.append(pwl("Vtest", "sce", [(0, 0)] + glitch_points(0, low, width_ps)))
+        lines.append(f"Vclock clk 0 PWL(0 0 1n 0 1.05n {supply} 3n {supply} 3.05n 0 {rise - EDGE:.4e} 0 {rise:.4e} {supply})")
+        lines.append("Venable gate 0 0")
+        lines.append(f"Xcell gclk clk gate sce vdd 0 {cell}")
+        lines.append("Cload gclk 0 5f")
+        measure = f"meas tran result MAX v(gclk) FROM={rise:.4e} TO={end_time(width_ps):.4e}"
     elif state in ("rest high", "rest low"):
         # Rest the data input at a rail and glitch it towards the other one; a mux selects it with S low
         rest = supply if state == "rest high" else 0.0
@@ -163,6 +175,8 @@ def simulate(folder, name, text):
 
 
 def flipped(pin, state, value, supply):
+    if pin == "SCE":
+        return value > supply / 2
     if pin == "RESET_B":
         return value < supply / 2
     if state in ("rest high", "rest low"):
