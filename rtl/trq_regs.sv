@@ -51,6 +51,10 @@ module trq_regs #(
   logic [15:0] scratch;
   logic [15:0] register_value;
   logic [2:0]  running;
+  logic        settings_clk;
+  logic        records_clk;
+  logic        read_clk;
+  logic        read_load;
 
   logic        rx_pending;
   logic        rx_owner;
@@ -91,9 +95,17 @@ module trq_regs #(
 
   assign write_strobe = write_toggle_sync ^ write_seen;
 
+  // Clock the written registers only on a write
+  trq_clock_gate u_clock_gate_settings (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (test_mode),
+    .gated_clk   (settings_clk)
+  );
+
   // Lane settings
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge settings_clk or negedge rst_n) begin
       if (!rst_n) begin
         offset[j] <= 5'(j);
         lambda[j] <= 8'd16;
@@ -108,7 +120,7 @@ module trq_regs #(
   end
 
   // Plain registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
       scratch <= '0;
@@ -122,7 +134,15 @@ module trq_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count records
+  trq_clock_gate u_clock_gate_records (
+    .clk         (clk),
+    .enable      (record_done),
+    .test_enable (test_mode),
+    .gated_clk   (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
     if (!rst_n) begin
       records <= '0;
     end else if (record_done) begin
@@ -306,11 +326,27 @@ module trq_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_acknowledge <= 1'b0;
-      read_data <= '0;
     end else if (!read_request_sync) begin
       read_acknowledge <= 1'b0;
     end else if (!read_acknowledge) begin
       read_acknowledge <= 1'b1;
+    end
+  end
+
+  // Load the read data once per request
+  assign read_load = read_request_sync & ~read_acknowledge;
+
+  trq_clock_gate u_clock_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read_load) begin
       read_data <= register_value;
     end
   end
