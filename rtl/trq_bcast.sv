@@ -52,6 +52,9 @@ module trq_bcast (
   logic        abandon;
   logic        coefficient;
   logic        issue;
+  logic        fetch_clk;
+  logic        broadcast_load;
+  logic        broadcast_clk;
 
   // Synchronize the write pointer and decode it
   trq_sync #(.WIDTH(10)) u_write_pointer_sync (
@@ -71,8 +74,15 @@ module trq_bcast (
     end
   end
 
-  // Capture the macro output with nothing in between
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Capture the macro output with nothing in between; it changes only in the cycle after a read
+  trq_clock_gate u_clock_gate_fetch (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_data <= '0;
     end else begin
@@ -195,14 +205,12 @@ module trq_bcast (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_entry <= '0;
       out_set   <= 1'b0;
       mb_start  <= 1'b0;
       mb_abort  <= 1'b0;
       mb_drop   <= 1'b0;
     end else if (sync_clear) begin
       out_valid <= 1'b0;
-      out_entry <= '0;
       out_set   <= 1'b0;
       mb_start  <= 1'b0;
       mb_abort  <= 1'b0;
@@ -214,13 +222,33 @@ module trq_bcast (
       mb_drop   <= mb_open;
     end else begin
       out_valid <= send_held || send_fetch;
-      out_entry <= send_held ? {4'b1000, held_header, 21'd0} : fetch_data;
       mb_start  <= start;
       mb_abort  <= abandon;
       mb_drop   <= 1'b0;
       if (start) begin
         out_set <= start_set;
       end
+    end
+  end
+
+  // Broadcast entry. The lanes read it only with out_valid, so its clock runs only where out_valid can
+  // rise (a fetched or held entry) or a clear comes, and between words it keeps the last one sent.
+  assign broadcast_load = fetch_valid | held_valid | sync_clear;
+
+  trq_clock_gate u_clock_gate_broadcast (
+    .clk         (clk),
+    .enable      (broadcast_load),
+    .test_enable (test_mode),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_entry <= '0;
+    end else if (sync_clear) begin
+      out_entry <= '0;
+    end else if (!flush) begin
+      out_entry <= send_held ? {4'b1000, held_header, 21'd0} : fetch_data;
     end
   end
 
