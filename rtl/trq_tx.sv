@@ -37,6 +37,7 @@ module trq_tx (
   logic [1:0]  marker_count;
   logic        load;
   logic        pop;
+  logic        captured_clk;
 
   // Follow the core's flush request
   trq_sync u_flush_sync (
@@ -106,8 +107,15 @@ module trq_tx (
     end
   end
 
-  // Register the read data beside the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register the read data beside the macro; it changes only in the cycle after a read
+  trq_clock_gate u_clock_gate_captured (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (captured_clk)
+  );
+
+  always_ff @(posedge captured_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
     end else begin
@@ -140,8 +148,18 @@ module trq_tx (
     end
   end
 
+  // Clock each entry on its own write
   for (genvar n = 0; n < DEPTH; n++) begin : gen_queue
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic queue_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (captured_valid & (queue_write == 2'(n))),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue[n] <= '0;
       end else if (captured_valid && queue_write == 2'(n)) begin
