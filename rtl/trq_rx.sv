@@ -39,9 +39,12 @@ module trq_rx (
   logic [4:0]  code;
   logic [6:0]  header_scale;
 
+  logic        macroblock_load;
+  logic        macroblock_clk;
   logic        intra;
   logic [6:0]  scale;
 
+  logic        parsed_clk;
   logic        parsed_valid;
   logic [31:0] parsed_entry;
   logic [11:0] parsed_level;
@@ -149,11 +152,20 @@ module trq_rx (
   end
 
   // Keep the macroblock parameters of the last header
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign macroblock_load = accepted & is_header;
+
+  trq_clock_gate u_clock_gate_macroblock (
+    .clk         (clk),
+    .enable      (macroblock_load),
+    .test_enable (test_mode),
+    .gated_clk   (macroblock_clk)
+  );
+
+  always_ff @(posedge macroblock_clk or negedge rst_n) begin
     if (!rst_n) begin
       intra <= 1'b0;
       scale <= 7'd2;
-    end else if (accepted && is_header) begin
+    end else if (macroblock_load) begin
       intra <= data_captured[22];
       scale <= header_scale;
     end
@@ -171,13 +183,27 @@ module trq_rx (
     .weight        (weight)
   );
 
-  // Form the entry around the magnitude that the dequantizer fills in
+  // Clock the parsed word only when a word is accepted, since the dequantizer takes it only with parsed_valid
+  trq_clock_gate u_clock_gate_parsed (
+    .clk         (clk),
+    .enable      (accepted),
+    .test_enable (test_mode),
+    .gated_clk   (parsed_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parsed_valid <= 1'b0;
-      parsed_entry <= '0;
     end else begin
       parsed_valid <= accepted;
+    end
+  end
+
+  // Form the entry around the magnitude that the dequantizer fills in
+  always_ff @(posedge parsed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parsed_entry <= '0;
+    end else begin
       if (is_header) begin
         parsed_entry <= {1'b1, 3'b000, data_captured[22:21], code, 21'd0};
       end else begin
@@ -187,7 +213,7 @@ module trq_rx (
   end
 
   // Pass intra DC through the multiplier as m x 32 x 1 / 32, so that it needs no path of its own; a header passes zero
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parsed_clk or negedge rst_n) begin
     if (!rst_n) begin
       parsed_level <= '0;
       parsed_weight <= '0;
