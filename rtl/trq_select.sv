@@ -281,22 +281,34 @@ module trq_select #(
     end
   end
 
-  // Queue each winner in arrival order
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Queue each winner in arrival order, each entry on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_queue
+    logic entry_write;
+    logic queue_clk;
+
+    assign entry_write = lane_mb_done && (queue_write == INDEX_WIDTH'(i));
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue[i] <= '0;
+      end else if (entry_write) begin
+        queue[i] <= '{set:         lane_mb_set,
+                      lane:        winner,
+                      code:        winner_code,
+                      scale:       winner_scale,
+                      intra:       winner_intra,
+                      bits:        winner_bits,
+                      pairs:       winner_pairs,
+                      block_pairs: winner_block_pairs,
+                      block_last:  winner_block_last};
       end
-    end else if (lane_mb_done) begin
-      queue[queue_write] <= '{set:         lane_mb_set,
-                              lane:        winner,
-                              code:        winner_code,
-                              scale:       winner_scale,
-                              intra:       winner_intra,
-                              bits:        winner_bits,
-                              pairs:       winner_pairs,
-                              block_pairs: winner_block_pairs,
-                              block_last:  winner_block_last};
     end
   end
 
