@@ -250,6 +250,16 @@ module trq_select #(
   logic [1:0]       busy_on;
   logic [1:0]       trace_done;
 
+  logic             descriptor_enable;
+  logic             descriptor_clk;
+  logic             length_clk;
+  logic             record_clk;
+  logic             start_clk;
+  logic             context_enable;
+  logic             context_clk;
+  logic             ticket_enable;
+  logic             ticket_clk;
+
   // Pick the macroblock's winner
   trq_select_winner #(.LANES(LANES)) u_winner (
     .lane_cost        (lane_mb_cost),
@@ -355,7 +365,18 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the counters' clock for every count, release, flush and clear
+  assign ticket_enable = mb_start || mb_drop || lane_mb_done || out_flush || sync_clear
+                         || (context_state[0] == CONTEXT_TRACE) || (context_state[1] == CONTEXT_TRACE);
+
+  trq_clock_gate u_clock_gate_ticket (
+    .clk         (clk),
+    .enable      (ticket_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ticket_clk)
+  );
+
+  always_ff @(posedge ticket_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
         pending[b] <= '0;
@@ -397,7 +418,17 @@ module trq_select #(
   end
 
   // Take the queued winner into its context
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign descriptor_enable = (queue_count != '0)
+                             && ((context_state[0] == CONTEXT_EMPTY) || (context_state[1] == CONTEXT_EMPTY));
+
+  trq_clock_gate u_clock_gate_descriptor (
+    .clk         (clk),
+    .enable      (descriptor_enable),
+    .test_enable (test_mode),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_set   <= '0;
       context_intra <= '0;
@@ -442,7 +473,14 @@ module trq_select #(
 
   assign length_split = divide_24(length_bits);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trq_clock_gate u_clock_gate_length (
+    .clk         (clk),
+    .enable      (length_stage_valid || descriptor_enable || sync_clear),
+    .test_enable (test_mode),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_length_valid <= '0;
       for (int c = 0; c < 2; c++) begin
@@ -517,11 +555,6 @@ module trq_select #(
     if (!rst_n) begin
       record_request       <= 1'b0;
       record_stuff         <= 1'b0;
-      record_header        <= '0;
-      record_length_word   <= '0;
-      record_length_offset <= '0;
-      record_pairs         <= '0;
-      request_context      <= 1'b0;
     end else if (sync_clear || flush_start) begin
       record_request       <= 1'b0;
       record_stuff         <= 1'b0;
@@ -529,18 +562,39 @@ module trq_select #(
       if (candidate_valid && candidate_ready) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b0;
-        record_header        <= {context_code[candidate_context], context_pattern[candidate_context],
-                                 context_bits[candidate_context]};
-        record_length_word   <= candidate_length_word;
-        record_length_offset <= candidate_length_offset;
-        record_pairs         <= context_pairs[candidate_context];
-        request_context      <= candidate_context;
       end else if (idle && idle_count == 5'(IDLE_CYCLES - 1)) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b1;
       end else begin
         record_request       <= 1'b0;
       end
+    end
+  end
+
+  // Load the fields of a new request only while a context waits for one
+  trq_clock_gate u_clock_gate_record (
+    .clk         (clk),
+    .enable      (((context_state[0] == CONTEXT_WAIT) || (context_state[1] == CONTEXT_WAIT))
+                  && (!record_request || record_grant)),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_header        <= '0;
+      record_length_word   <= '0;
+      record_length_offset <= '0;
+      record_pairs         <= '0;
+      request_context      <= 1'b0;
+    end else if (!sync_clear && !flush_start && (!record_request || record_grant)
+                 && candidate_valid && candidate_ready) begin
+      record_header        <= {context_code[candidate_context], context_pattern[candidate_context],
+                               context_bits[candidate_context]};
+      record_length_word   <= candidate_length_word;
+      record_length_offset <= candidate_length_offset;
+      record_pairs         <= context_pairs[candidate_context];
+      request_context      <= candidate_context;
     end
   end
 
@@ -586,7 +640,18 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Run the trace state while a context holds a macroblock or one waits in the queue
+  assign context_enable = (context_state[0] != CONTEXT_EMPTY) || (context_state[1] != CONTEXT_EMPTY)
+                          || (queue_count != '0) || sync_clear;
+
+  trq_clock_gate u_clock_gate_context (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_mode),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_priming <= '0;
       for (int c = 0; c < 2; c++) begin
@@ -735,14 +800,11 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
-        context_state[c]        <= CONTEXT_EMPTY;
-        context_blocks_left[c]  <= '0;
-        context_start_word[c]   <= '0;
-        context_start_offset[c] <= '0;
-        context_tag[c]          <= '0;
+        context_state[c]       <= CONTEXT_EMPTY;
+        context_blocks_left[c] <= '0;
       end
       context_fresh <= '0;
     end else if (sync_clear) begin
@@ -769,7 +831,27 @@ module trq_select #(
         end else if (issue && !continuing && take_context == 1'(c)) begin
           context_fresh[c] <= 1'b0;
         end
+      end
+    end
+  end
 
+  // Keep the granted record's place
+  trq_clock_gate u_clock_gate_start (
+    .clk         (clk),
+    .enable      (record_grant && record_request && !record_stuff),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        context_start_word[c]   <= '0;
+        context_start_offset[c] <= '0;
+        context_tag[c]          <= '0;
+      end
+    end else if (!sync_clear) begin
+      for (int c = 0; c < 2; c++) begin
         if (granted[c]) begin
           context_start_word[c]   <= record_start_word;
           context_start_offset[c] <= record_start_offset;
