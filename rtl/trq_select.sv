@@ -259,6 +259,7 @@ module trq_select #(
   logic             context_clk;
   logic             ticket_enable;
   logic             ticket_clk;
+  logic             tracing;
 
   // Pick the macroblock's winner
   trq_select_winner #(.LANES(LANES)) u_winner (
@@ -697,15 +698,40 @@ module trq_select #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn          <= 1'b0;
-      slot_context  <= '0;
-      slot_bank     <= '0;
-      slot_intra    <= '0;
-      slot_last     <= '0;
-      slot_first    <= '0;
-      slot_lead     <= '0;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
+      turn <= 1'b0;
+    end else if (sync_clear) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  // Open each slot's clock in its own turn while it or a context has work, and for a flush or clear
+  assign tracing = (context_state[0] == CONTEXT_TRACE) || (context_state[1] == CONTEXT_TRACE) || record_grant;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic slot_enable;
+    logic slot_clk;
+
+    assign slot_enable = ((slot_left[s] != 7'd0) || slot_inflight[s] || tracing)
+                         && ((turn == 1'(s)) || sync_clear || out_flush);
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_context[s]    <= 1'b0;
+        slot_bank[s]       <= 1'b0;
+        slot_intra[s]      <= 1'b0;
+        slot_last[s]       <= 1'b0;
+        slot_first[s]      <= 1'b0;
+        slot_lead[s]       <= 1'b0;
+        slot_inflight[s]   <= 1'b0;
         slot_left[s]       <= '0;
         slot_lane[s]       <= '0;
         slot_scale[s]      <= '0;
@@ -714,49 +740,38 @@ module trq_select #(
         slot_saved[s]      <= '0;
         slot_end_word[s]   <= '0;
         slot_end_offset[s] <= '0;
-      end
-    end else if (sync_clear) begin
-      turn          <= 1'b0;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_left[s] <= '0;
-      end
-    end else if (flush_start) begin
-      turn          <= !turn;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_left[s] <= '0;
-      end
-    end else begin
-      turn <= !turn;
+      end else if (sync_clear || flush_start) begin
+        slot_inflight[s] <= 1'b0;
+        slot_left[s]     <= '0;
+      end else if (turn == 1'(s)) begin
+        if (slot_inflight[s]) begin
+          slot_saved[s] <= fresh_address;
+        end
 
-      if (slot_inflight[turn]) begin
-        slot_saved[turn] <= fresh_address;
-      end
+        slot_inflight[s] <= issue;
 
-      slot_inflight[turn] <= issue;
-
-      if (issue) begin
-        slot_address[turn] <= trace_address;
-        if (continuing) begin
-          slot_left[turn]       <= slot_left[turn] - 7'd1;
-          slot_end_word[turn]   <= slot_back[13:5];
-          slot_end_offset[turn] <= slot_back[4:0];
-          slot_last[turn]       <= 1'b0;
-          slot_first[turn]      <= (slot_left[turn] == 7'd1);
-        end else begin
-          slot_left[turn]       <= take_count - 7'd1;
-          slot_context[turn]    <= take_context;
-          slot_bank[turn]       <= context_set[take_context];
-          slot_lane[turn]       <= context_lane[take_context];
-          slot_scale[turn]      <= context_scale[take_context];
-          slot_intra[turn]      <= context_intra[take_context];
-          slot_tag[turn]        <= granted[take_context] ? record_tag : context_tag[take_context];
-          slot_end_word[turn]   <= take_end[13:5];
-          slot_end_offset[turn] <= take_end[4:0];
-          slot_last[turn]       <= 1'b1;
-          slot_first[turn]      <= (take_count == 7'd1);
-          slot_lead[turn]       <= context_fresh[take_context];
+        if (issue) begin
+          slot_address[s] <= trace_address;
+          if (continuing) begin
+            slot_left[s]       <= slot_left[s] - 7'd1;
+            slot_end_word[s]   <= slot_back[13:5];
+            slot_end_offset[s] <= slot_back[4:0];
+            slot_last[s]       <= 1'b0;
+            slot_first[s]      <= (slot_left[s] == 7'd1);
+          end else begin
+            slot_left[s]       <= take_count - 7'd1;
+            slot_context[s]    <= take_context;
+            slot_bank[s]       <= context_set[take_context];
+            slot_lane[s]       <= context_lane[take_context];
+            slot_scale[s]      <= context_scale[take_context];
+            slot_intra[s]      <= context_intra[take_context];
+            slot_tag[s]        <= granted[take_context] ? record_tag : context_tag[take_context];
+            slot_end_word[s]   <= take_end[13:5];
+            slot_end_offset[s] <= take_end[4:0];
+            slot_last[s]       <= 1'b1;
+            slot_first[s]      <= (take_count == 7'd1);
+            slot_lead[s]       <= context_fresh[take_context];
+          end
         end
       end
     end
