@@ -641,7 +641,9 @@ module trq_select #(
     end
   end
 
-  // Run the trace state while a context holds a macroblock or one waits in the queue
+  // Run the trace state while a context holds a macroblock or one waits in the queue. An empty context has no
+  // blocks left and is not priming, so nothing here changes while the clock is stopped, and a queued macroblock
+  // starts it again.
   assign context_enable = (context_state[0] != CONTEXT_EMPTY) || (context_state[1] != CONTEXT_EMPTY)
                           || (queue_count != '0) || sync_clear;
 
@@ -706,7 +708,8 @@ module trq_select #(
     end
   end
 
-  // Open each slot's clock in its own turn while it or a context has work, and for a flush or clear
+  // Open each slot's clock in its own turn while it or a context has work, and for a flush or clear. A grant
+  // counts as work because the trace may start in the cycle that it arrives.
   assign tracing = (context_state[0] == CONTEXT_TRACE) || (context_state[1] == CONTEXT_TRACE) || record_grant;
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
@@ -865,9 +868,9 @@ module trq_select #(
         context_start_offset[c] <= '0;
         context_tag[c]          <= '0;
       end
-    end else if (!sync_clear) begin
+    end else begin
       for (int c = 0; c < 2; c++) begin
-        if (granted[c]) begin
+        if (granted[c] && !sync_clear) begin
           context_start_word[c]   <= record_start_word;
           context_start_offset[c] <= record_start_offset;
           context_tag[c]          <= record_tag;
