@@ -250,6 +250,17 @@ module trq_select #(
   logic [1:0]       busy_on;
   logic [1:0]       trace_done;
 
+  logic             descriptor_enable;
+  logic             descriptor_clk;
+  logic             length_clk;
+  logic             record_clk;
+  logic             start_clk;
+  logic             context_enable;
+  logic             context_clk;
+  logic             ticket_enable;
+  logic             ticket_clk;
+  logic             tracing;
+
   // Pick the macroblock's winner
   trq_select_winner #(.LANES(LANES)) u_winner (
     .lane_cost        (lane_mb_cost),
@@ -281,22 +292,34 @@ module trq_select #(
     end
   end
 
-  // Queue each winner in arrival order
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Queue each winner in arrival order, each entry on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_queue
+    logic entry_write;
+    logic queue_clk;
+
+    assign entry_write = lane_mb_done && (queue_write == INDEX_WIDTH'(i));
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue[i] <= '0;
+      end else if (entry_write) begin
+        queue[i] <= '{set:         lane_mb_set,
+                      lane:        winner,
+                      code:        winner_code,
+                      scale:       winner_scale,
+                      intra:       winner_intra,
+                      bits:        winner_bits,
+                      pairs:       winner_pairs,
+                      block_pairs: winner_block_pairs,
+                      block_last:  winner_block_last};
       end
-    end else if (lane_mb_done) begin
-      queue[queue_write] <= '{set:         lane_mb_set,
-                              lane:        winner,
-                              code:        winner_code,
-                              scale:       winner_scale,
-                              intra:       winner_intra,
-                              bits:        winner_bits,
-                              pairs:       winner_pairs,
-                              block_pairs: winner_block_pairs,
-                              block_last:  winner_block_last};
     end
   end
 
@@ -343,7 +366,18 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the counters' clock for every count, release, flush and clear
+  assign ticket_enable = mb_start || mb_drop || lane_mb_done || out_flush || sync_clear
+                         || (context_state[0] == CONTEXT_TRACE) || (context_state[1] == CONTEXT_TRACE);
+
+  trq_clock_gate u_clock_gate_ticket (
+    .clk         (clk),
+    .enable      (ticket_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ticket_clk)
+  );
+
+  always_ff @(posedge ticket_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
         pending[b] <= '0;
@@ -385,7 +419,17 @@ module trq_select #(
   end
 
   // Take the queued winner into its context
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign descriptor_enable = (queue_count != '0)
+                             && ((context_state[0] == CONTEXT_EMPTY) || (context_state[1] == CONTEXT_EMPTY));
+
+  trq_clock_gate u_clock_gate_descriptor (
+    .clk         (clk),
+    .enable      (descriptor_enable),
+    .test_enable (test_mode),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_set   <= '0;
       context_intra <= '0;
@@ -430,7 +474,14 @@ module trq_select #(
 
   assign length_split = divide_24(length_bits);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trq_clock_gate u_clock_gate_length (
+    .clk         (clk),
+    .enable      (length_stage_valid || descriptor_enable || sync_clear),
+    .test_enable (test_mode),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_length_valid <= '0;
       for (int c = 0; c < 2; c++) begin
@@ -505,11 +556,6 @@ module trq_select #(
     if (!rst_n) begin
       record_request       <= 1'b0;
       record_stuff         <= 1'b0;
-      record_header        <= '0;
-      record_length_word   <= '0;
-      record_length_offset <= '0;
-      record_pairs         <= '0;
-      request_context      <= 1'b0;
     end else if (sync_clear || flush_start) begin
       record_request       <= 1'b0;
       record_stuff         <= 1'b0;
@@ -517,18 +563,39 @@ module trq_select #(
       if (candidate_valid && candidate_ready) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b0;
-        record_header        <= {context_code[candidate_context], context_pattern[candidate_context],
-                                 context_bits[candidate_context]};
-        record_length_word   <= candidate_length_word;
-        record_length_offset <= candidate_length_offset;
-        record_pairs         <= context_pairs[candidate_context];
-        request_context      <= candidate_context;
       end else if (idle && idle_count == 5'(IDLE_CYCLES - 1)) begin
         record_request       <= 1'b1;
         record_stuff         <= 1'b1;
       end else begin
         record_request       <= 1'b0;
       end
+    end
+  end
+
+  // Load the fields of a new request only while a context waits for one
+  trq_clock_gate u_clock_gate_record (
+    .clk         (clk),
+    .enable      (((context_state[0] == CONTEXT_WAIT) || (context_state[1] == CONTEXT_WAIT))
+                  && (!record_request || record_grant)),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_header        <= '0;
+      record_length_word   <= '0;
+      record_length_offset <= '0;
+      record_pairs         <= '0;
+      request_context      <= 1'b0;
+    end else if (!sync_clear && !flush_start && (!record_request || record_grant)
+                 && candidate_valid && candidate_ready) begin
+      record_header        <= {context_code[candidate_context], context_pattern[candidate_context],
+                               context_bits[candidate_context]};
+      record_length_word   <= candidate_length_word;
+      record_length_offset <= candidate_length_offset;
+      record_pairs         <= context_pairs[candidate_context];
+      request_context      <= candidate_context;
     end
   end
 
@@ -574,7 +641,20 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Run the trace state while a context holds a macroblock or one waits in the queue. An empty context has no
+  // blocks left and is not priming, so nothing here changes while the clock is stopped, and a queued macroblock
+  // starts it again.
+  assign context_enable = (context_state[0] != CONTEXT_EMPTY) || (context_state[1] != CONTEXT_EMPTY)
+                          || (queue_count != '0) || sync_clear;
+
+  trq_clock_gate u_clock_gate_context (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_mode),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       context_priming <= '0;
       for (int c = 0; c < 2; c++) begin
@@ -620,15 +700,41 @@ module trq_select #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn          <= 1'b0;
-      slot_context  <= '0;
-      slot_bank     <= '0;
-      slot_intra    <= '0;
-      slot_last     <= '0;
-      slot_first    <= '0;
-      slot_lead     <= '0;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
+      turn <= 1'b0;
+    end else if (sync_clear) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  // Open each slot's clock in its own turn while it or a context has work, and for a flush or clear. A grant
+  // counts as work because the trace may start in the cycle that it arrives.
+  assign tracing = (context_state[0] == CONTEXT_TRACE) || (context_state[1] == CONTEXT_TRACE) || record_grant;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic slot_enable;
+    logic slot_clk;
+
+    assign slot_enable = ((slot_left[s] != 7'd0) || slot_inflight[s] || tracing)
+                         && ((turn == 1'(s)) || sync_clear || out_flush);
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_context[s]    <= 1'b0;
+        slot_bank[s]       <= 1'b0;
+        slot_intra[s]      <= 1'b0;
+        slot_last[s]       <= 1'b0;
+        slot_first[s]      <= 1'b0;
+        slot_lead[s]       <= 1'b0;
+        slot_inflight[s]   <= 1'b0;
         slot_left[s]       <= '0;
         slot_lane[s]       <= '0;
         slot_scale[s]      <= '0;
@@ -637,49 +743,38 @@ module trq_select #(
         slot_saved[s]      <= '0;
         slot_end_word[s]   <= '0;
         slot_end_offset[s] <= '0;
-      end
-    end else if (sync_clear) begin
-      turn          <= 1'b0;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_left[s] <= '0;
-      end
-    end else if (flush_start) begin
-      turn          <= !turn;
-      slot_inflight <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_left[s] <= '0;
-      end
-    end else begin
-      turn <= !turn;
+      end else if (sync_clear || flush_start) begin
+        slot_inflight[s] <= 1'b0;
+        slot_left[s]     <= '0;
+      end else if (turn == 1'(s)) begin
+        if (slot_inflight[s]) begin
+          slot_saved[s] <= fresh_address;
+        end
 
-      if (slot_inflight[turn]) begin
-        slot_saved[turn] <= fresh_address;
-      end
+        slot_inflight[s] <= issue;
 
-      slot_inflight[turn] <= issue;
-
-      if (issue) begin
-        slot_address[turn] <= trace_address;
-        if (continuing) begin
-          slot_left[turn]       <= slot_left[turn] - 7'd1;
-          slot_end_word[turn]   <= slot_back[13:5];
-          slot_end_offset[turn] <= slot_back[4:0];
-          slot_last[turn]       <= 1'b0;
-          slot_first[turn]      <= (slot_left[turn] == 7'd1);
-        end else begin
-          slot_left[turn]       <= take_count - 7'd1;
-          slot_context[turn]    <= take_context;
-          slot_bank[turn]       <= context_set[take_context];
-          slot_lane[turn]       <= context_lane[take_context];
-          slot_scale[turn]      <= context_scale[take_context];
-          slot_intra[turn]      <= context_intra[take_context];
-          slot_tag[turn]        <= granted[take_context] ? record_tag : context_tag[take_context];
-          slot_end_word[turn]   <= take_end[13:5];
-          slot_end_offset[turn] <= take_end[4:0];
-          slot_last[turn]       <= 1'b1;
-          slot_first[turn]      <= (take_count == 7'd1);
-          slot_lead[turn]       <= context_fresh[take_context];
+        if (issue) begin
+          slot_address[s] <= trace_address;
+          if (continuing) begin
+            slot_left[s]       <= slot_left[s] - 7'd1;
+            slot_end_word[s]   <= slot_back[13:5];
+            slot_end_offset[s] <= slot_back[4:0];
+            slot_last[s]       <= 1'b0;
+            slot_first[s]      <= (slot_left[s] == 7'd1);
+          end else begin
+            slot_left[s]       <= take_count - 7'd1;
+            slot_context[s]    <= take_context;
+            slot_bank[s]       <= context_set[take_context];
+            slot_lane[s]       <= context_lane[take_context];
+            slot_scale[s]      <= context_scale[take_context];
+            slot_intra[s]      <= context_intra[take_context];
+            slot_tag[s]        <= granted[take_context] ? record_tag : context_tag[take_context];
+            slot_end_word[s]   <= take_end[13:5];
+            slot_end_offset[s] <= take_end[4:0];
+            slot_last[s]       <= 1'b1;
+            slot_first[s]      <= (take_count == 7'd1);
+            slot_lead[s]       <= context_fresh[take_context];
+          end
         end
       end
     end
@@ -723,14 +818,11 @@ module trq_select #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
-        context_state[c]        <= CONTEXT_EMPTY;
-        context_blocks_left[c]  <= '0;
-        context_start_word[c]   <= '0;
-        context_start_offset[c] <= '0;
-        context_tag[c]          <= '0;
+        context_state[c]       <= CONTEXT_EMPTY;
+        context_blocks_left[c] <= '0;
       end
       context_fresh <= '0;
     end else if (sync_clear) begin
@@ -757,8 +849,28 @@ module trq_select #(
         end else if (issue && !continuing && take_context == 1'(c)) begin
           context_fresh[c] <= 1'b0;
         end
+      end
+    end
+  end
 
-        if (granted[c]) begin
+  // Keep the granted record's place
+  trq_clock_gate u_clock_gate_start (
+    .clk         (clk),
+    .enable      (record_grant && record_request && !record_stuff),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        context_start_word[c]   <= '0;
+        context_start_offset[c] <= '0;
+        context_tag[c]          <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (granted[c] && !sync_clear) begin
           context_start_word[c]   <= record_start_word;
           context_start_offset[c] <= record_start_offset;
           context_tag[c]          <= record_tag;
