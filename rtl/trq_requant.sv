@@ -59,8 +59,18 @@ module trq_requant #(
   logic [14:0]          start_step;
   logic                 start_limit;
   logic [TAG_WIDTH-1:0] start_tag;
+  logic                 start_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock each stage only while a slot enters or leaves it. No stage reads the data of an empty slot, so
+  // those registers may hold.
+  trq_clock_gate u_clock_gate_start (
+    .clk         (clk),
+    .enable      (in_valid | start_valid),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid     <= 1'b0;
       start_remainder <= '0;
@@ -96,8 +106,16 @@ module trq_requant #(
   logic [4:0]           high_quotient;
   logic                 high_limit;
   logic [TAG_WIDTH-1:0] high_tag;
+  logic                 high_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trq_clock_gate u_clock_gate_high (
+    .clk         (clk),
+    .enable      (start_valid | high_valid),
+    .test_enable (test_mode),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
     if (!rst_n) begin
       high_valid     <= 1'b0;
       high_remainder <= '0;
@@ -135,8 +153,16 @@ module trq_requant #(
   logic [8:0]           low_quotient;
   logic                 low_limit;
   logic [TAG_WIDTH-1:0] low_tag;
+  logic                 low_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trq_clock_gate u_clock_gate_low (
+    .clk         (clk),
+    .enable      (high_valid | low_valid),
+    .test_enable (test_mode),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_valid     <= 1'b0;
       low_remainder <= '0;
@@ -172,7 +198,16 @@ module trq_requant #(
   assign quotient = {low_quotient, last_quotient};
 
   // Clamp the level
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+
+  trq_clock_gate u_clock_gate_output (
+    .clk         (clk),
+    .enable      (low_valid | out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid     <= 1'b0;
       out_level_low <= '0;
