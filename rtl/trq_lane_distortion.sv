@@ -34,10 +34,20 @@ module trq_lane_distortion
   logic [10:0]    product_level;
   logic [14:0]    product_step;
   logic [15:0]    product;
+  logic           product_clk;
+
+  // Clock each stage only while a slot enters or leaves it. No stage reads the data of an empty slot, so
+  // those registers may hold.
+  trq_clock_gate u_clock_gate_product (
+    .clk         (clk),
+    .enable      (in_item.coefficient | in_item.header | product_item.coefficient | product_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
 
   // Keep 16 bits of the product. It stays below 65536 because the level came from dividing the magnitude by
   // the step.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_item      <= '0;
       product_position  <= '0;
@@ -95,9 +105,17 @@ module trq_lane_distortion
   logic [5:0]     error_level_high;
   logic [10:0]    error_low;
   logic [10:0]    error_high;
+  logic           error_clk;
+
+  trq_clock_gate u_clock_gate_error (
+    .clk         (clk),
+    .enable      (product_item.coefficient | product_item.header | error_item.coefficient | error_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (error_clk)
+  );
 
   // Cut the levels to 6 bits. Levels above 40 are escapes in every row, so 63 stands for all of them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_item       <= '0;
       error_position   <= '0;
@@ -124,7 +142,16 @@ module trq_lane_distortion
   assign low_square  = error_low * error_low;
   assign high_square = error_high * error_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic square_clk;
+
+  trq_clock_gate u_clock_gate_square (
+    .clk         (clk),
+    .enable      (error_item.coefficient | error_item.header | out_item.coefficient | out_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_item            <= '0;
       out_position        <= '0;
