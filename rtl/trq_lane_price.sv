@@ -37,7 +37,16 @@ module trq_lane_price
   trq_lane_parameters_t header_parameters;
 
   // Keep the positions of the last four coefficients
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic previous_clk;
+
+  trq_clock_gate u_clock_gate_previous (
+    .clk         (clk),
+    .enable      (in_item.coefficient),
+    .test_enable (test_mode),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         previous[k] <= '0;
@@ -97,8 +106,18 @@ module trq_lane_price
   logic [5:0]  price_third_position;
   logic [4:0]  price_length_low  [RUNS];
   logic [4:0]  price_length_high [RUNS];
+  logic        price_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock each stage only while a slot enters or leaves it. No stage reads the data of an empty slot, so
+  // those registers may hold.
+  trq_clock_gate u_clock_gate_price (
+    .clk         (clk),
+    .enable      (in_item.coefficient | in_item.header | price_item.coefficient | price_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (price_clk)
+  );
+
+  always_ff @(posedge price_clk or negedge rst_n) begin
     if (!rst_n) begin
       price_item            <= '0;
       price_final           <= 1'b0;
@@ -127,7 +146,16 @@ module trq_lane_price
   // Take the multiplier from each passing header
   assign header_parameters = trq_lane_parameters_t'(price_item.payload);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic lambda_clk;
+
+  trq_clock_gate u_clock_gate_lambda (
+    .clk         (clk),
+    .enable      (price_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda <= '0;
     end else if (price_item.header) begin
@@ -168,7 +196,16 @@ module trq_lane_price
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic branch_clk;
+
+  trq_clock_gate u_clock_gate_branch (
+    .clk         (clk),
+    .enable      (price_item.coefficient | price_item.header | out_item.coefficient | out_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (branch_clk)
+  );
+
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_item           <= '0;
       out_level_choice   <= '0;
