@@ -172,7 +172,17 @@ module trq_lane_survivors
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the survivors on coefficients and headers only
+  logic survivor_clk;
+
+  trq_clock_gate u_clock_gate_survivor (
+    .clk         (clk),
+    .enable      (in_item.coefficient | in_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (survivor_clk)
+  );
+
+  always_ff @(posedge survivor_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         valid[k] <= 1'b0;
@@ -203,8 +213,18 @@ module trq_lane_survivors
     end
   end
 
-  // Hold the decision for the bank write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the decision for the bank write. This stage and the next clock only while a slot enters or leaves
+  // them. No stage reads the data of an empty slot, so those registers may hold.
+  logic write_clk;
+
+  trq_clock_gate u_clock_gate_write (
+    .clk         (clk),
+    .enable      (in_item.coefficient | in_item.header | write_item.coefficient | write_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_item     <= '0;
       write_address  <= '0;
@@ -246,18 +266,42 @@ module trq_lane_survivors
 
   assign end_pick = best_survivor(valid, end_cost);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the multiplier from each passing header
+  logic lambda_clk;
+
+  trq_clock_gate u_clock_gate_lambda (
+    .clk         (clk),
+    .enable      (write_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lambda      <= '0;
+      lambda <= '0;
+    end else if (write_item.header) begin
+      lambda <= header_parameters.lambda;
+    end
+  end
+
+  // Register the chosen end
+  logic block_clk;
+
+  trq_clock_gate u_clock_gate_block (
+    .clk         (clk),
+    .enable      (write_item.coefficient | write_item.header | block_item.coefficient | block_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_item  <= '0;
       block_cost  <= '0;
       block_pairs <= '0;
       block_bits  <= '0;
       block_last  <= '0;
     end else begin
-      if (write_item.header) begin
-        lambda <= header_parameters.lambda;
-      end
       block_item  <= lane_item_cleared(write_item, sync_clear);
       block_cost  <= end_cost[end_pick];
       block_pairs <= pairs[end_pick];
