@@ -76,16 +76,32 @@ module trq_lane
   logic [6:0] scale;
   logic       intra;
   logic       expect_first;
+  logic       scale_clk;
+
+  trq_clock_gate u_clock_gate_scale (
+    .clk         (clk),
+    .enable      (in_valid & header),
+    .test_enable (test_mode),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale <= '0;
+      intra <= 1'b0;
+    end else begin
+      if (in_valid && header) begin
+        scale <= quantiser_scale(code, q_scale_type);
+        intra <= intra_flag;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale        <= '0;
-      intra        <= 1'b0;
       expect_first <= 1'b1;
     end else begin
       if (in_valid && header) begin
-        scale        <= quantiser_scale(code, q_scale_type);
-        intra        <= intra_flag;
         expect_first <= 1'b1;
       end else if (in_valid) begin
         expect_first <= block_end;
@@ -259,8 +275,16 @@ module trq_lane
   logic [8:0] mb_base;
   logic       pointer_set;
   logic       pointer_open;
+  logic       bank_pointer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trq_clock_gate u_clock_gate_bank_pointer (
+    .clk         (clk),
+    .enable      (sync_clear | write_item.header | write_item.coefficient),
+    .test_enable (test_mode),
+    .gated_clk   (bank_pointer_clk)
+  );
+
+  always_ff @(posedge bank_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_pointer <= '0;
       mb_base      <= '0;
@@ -348,29 +372,64 @@ module trq_lane
   assign block_record     = trq_lane_record_t'(block_item.payload);
   assign block_done       = block_item.coefficient && block_record.block_end;
 
+  // Flag the end of the macroblock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mb_done        <= 1'b0;
+      mb_done <= 1'b0;
+    end else begin
+      mb_done <= block_done && block_record.macroblock_end;
+    end
+  end
+
+  // Latch the macroblock's parameters at its header
+  logic parameters_clk;
+
+  trq_clock_gate u_clock_gate_parameters (
+    .clk         (clk),
+    .enable      (block_item.header),
+    .test_enable (test_mode),
+    .gated_clk   (parameters_clk)
+  );
+
+  always_ff @(posedge parameters_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_code  <= '0;
+      mb_scale <= '0;
+      mb_intra <= 1'b0;
+    end else begin
+      if (block_item.header) begin
+        mb_code  <= block_parameters.code;
+        mb_scale <= quantiser_scale(block_parameters.code, block_parameters.q_scale_type);
+        mb_intra <= block_item.intra;
+      end
+    end
+  end
+
+  // Clear the totals at the header and add each block at its end
+  logic totals_clk;
+
+  trq_clock_gate u_clock_gate_totals (
+    .clk         (clk),
+    .enable      (block_item.header | block_done),
+    .test_enable (test_mode),
+    .gated_clk   (totals_clk)
+  );
+
+  always_ff @(posedge totals_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mb_set         <= 1'b0;
       mb_cost        <= '0;
       mb_bits        <= '0;
       mb_pairs       <= '0;
       mb_pattern     <= '0;
-      mb_code        <= '0;
-      mb_scale       <= '0;
-      mb_intra       <= 1'b0;
       mb_block_pairs <= '0;
       mb_block_last  <= '0;
     end else begin
-      mb_done <= block_done && block_record.macroblock_end;
       if (block_item.header) begin
         mb_cost        <= '0;
         mb_bits        <= '0;
         mb_pairs       <= '0;
         mb_pattern     <= '0;
-        mb_code        <= block_parameters.code;
-        mb_scale       <= quantiser_scale(block_parameters.code, block_parameters.q_scale_type);
-        mb_intra       <= block_item.intra;
         mb_block_pairs <= '0;
         mb_block_last  <= '0;
       end
