@@ -344,16 +344,35 @@ module trq_lane
 
   // Register both banks' outputs at the macros, then pick the traced one
   logic [1:0] trace_set_delay;
+  logic [1:0] read_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_data[0]    <= '0;
-      bank_data[1]    <= '0;
       trace_set_delay <= '0;
+      read_delay      <= '0;
     end else begin
-      bank_data[0]    <= bank_output[0];
-      bank_data[1]    <= bank_output[1];
       trace_set_delay <= {trace_set_delay[0], trace_set};
+      read_delay      <= {read_bank[1], read_bank[0]};
+    end
+  end
+
+  // Capture a bank's output only in the cycle after its read, the one cycle in which the selector uses it
+  for (genvar b = 0; b < 2; b++) begin : gen_bank_data
+    logic bank_data_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (read_delay[b]),
+      .test_enable (test_mode),
+      .gated_clk   (bank_data_clk)
+    );
+
+    always_ff @(posedge bank_data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_data[b] <= '0;
+      end else begin
+        bank_data[b] <= bank_output[b];
+      end
     end
   end
 
