@@ -34,8 +34,43 @@ module trq_dequant (
   logic [22:0] scaled;
   logic [10:0] magnitude;
 
+  logic        stage_a_clk;
+  logic        stage_b_clk;
+  logic        stage_c_clk;
+  logic        output_clk;
+
+  // Clock each stage only while a word enters or leaves it. No stage reads the data of an empty slot, so
+  // those registers may hold.
+  trq_clock_gate u_clock_gate_stage_a (
+    .clk         (clk),
+    .enable      (in_valid | valid_a),
+    .test_enable (test_mode),
+    .gated_clk   (stage_a_clk)
+  );
+
+  trq_clock_gate u_clock_gate_stage_b (
+    .clk         (clk),
+    .enable      (valid_a | valid_b),
+    .test_enable (test_mode),
+    .gated_clk   (stage_b_clk)
+  );
+
+  trq_clock_gate u_clock_gate_stage_c (
+    .clk         (clk),
+    .enable      (valid_b | valid_c),
+    .test_enable (test_mode),
+    .gated_clk   (stage_c_clk)
+  );
+
+  trq_clock_gate u_clock_gate_output (
+    .clk         (clk),
+    .enable      (valid_c | out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
   // Multiply by each half of the weight
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a <= 1'b0;
       tag_a <= '0;
@@ -54,7 +89,7 @@ module trq_dequant (
   // Add the halves; clamp at 2^16, which saturates whatever the scale
   assign weighted_sum = {4'd0, weighted_low} + {weighted_high, 4'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_b <= 1'b0;
       tag_b <= '0;
@@ -69,7 +104,7 @@ module trq_dequant (
   end
 
   // Multiply by each part of the scale
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_c_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_c <= 1'b0;
       tag_c <= '0;
@@ -87,7 +122,7 @@ module trq_dequant (
   assign scaled = {3'd0, scaled_low} + {scaled_high, 4'd0};
   assign magnitude = (|scaled[22:16]) ? 11'd2047 : scaled[15:5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_entry <= '0;
