@@ -61,24 +61,30 @@ module trq_requant #(
   logic [TAG_WIDTH-1:0] start_tag;
   logic                 start_clk;
 
-  // Clock each stage only while a slot enters or leaves it. No stage reads the data of an empty slot, so
-  // those registers may hold.
+  // Load each stage's data only from a valid slot. The valids stay on the free clock, and no stage reads
+  // the data of an empty slot.
   trq_clock_gate u_clock_gate_start (
     .clk         (clk),
-    .enable      (in_valid | start_valid),
+    .enable      (in_valid),
     .test_enable (test_mode),
     .gated_clk   (start_clk)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= in_valid && !sync_clear;
+    end
+  end
+
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_valid     <= 1'b0;
       start_remainder <= '0;
       start_step      <= '0;
       start_limit     <= 1'b0;
       start_tag       <= '0;
     end else begin
-      start_valid     <= in_valid && !sync_clear;
       start_remainder <= dividend;
       start_step      <= step;
       start_limit     <= too_large;
@@ -110,21 +116,27 @@ module trq_requant #(
 
   trq_clock_gate u_clock_gate_high (
     .clk         (clk),
-    .enable      (start_valid | high_valid),
+    .enable      (start_valid),
     .test_enable (test_mode),
     .gated_clk   (high_clk)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= start_valid && !sync_clear;
+    end
+  end
+
   always_ff @(posedge high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_valid     <= 1'b0;
       high_remainder <= '0;
       high_step      <= '0;
       high_quotient  <= '0;
       high_limit     <= 1'b0;
       high_tag       <= '0;
     end else begin
-      high_valid     <= start_valid && !sync_clear;
       high_remainder <= high_remainder_next;
       high_step      <= start_step;
       high_quotient  <= high_quotient_next;
@@ -157,21 +169,27 @@ module trq_requant #(
 
   trq_clock_gate u_clock_gate_low (
     .clk         (clk),
-    .enable      (high_valid | low_valid),
+    .enable      (high_valid),
     .test_enable (test_mode),
     .gated_clk   (low_clk)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= high_valid && !sync_clear;
+    end
+  end
+
   always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_valid     <= 1'b0;
       low_remainder <= '0;
       low_step      <= '0;
       low_quotient  <= '0;
       low_limit     <= 1'b0;
       low_tag       <= '0;
     end else begin
-      low_valid     <= high_valid && !sync_clear;
       low_remainder <= low_remainder_next;
       low_step      <= high_step;
       low_quotient  <= {high_quotient, low_quotient_next};
@@ -202,19 +220,25 @@ module trq_requant #(
 
   trq_clock_gate u_clock_gate_output (
     .clk         (clk),
-    .enable      (low_valid | out_valid),
+    .enable      (low_valid),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= low_valid && !sync_clear;
+    end
+  end
+
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid     <= 1'b0;
       out_level_low <= '0;
       out_step      <= '0;
       out_tag       <= '0;
     end else begin
-      out_valid     <= low_valid && !sync_clear;
       out_level_low <= (low_limit || quotient > LEVEL_LIMIT) ? LEVEL_LIMIT : quotient;
       out_step      <= low_step;
       out_tag       <= low_tag;
