@@ -17,7 +17,7 @@ DENSITY_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13
 current_density = python3 scripts/check_current_density.py $(1) $(DENSITY_DEF) $(DENSITY_TECH_LEF) $(DENSITY_LEFS) \
                   --work $(2)
 
-.PHONY: power-traffic power-idle power-fast current-density current-density-fast current-density-fault
+.PHONY: power-traffic power-idle power-fast power-breakdown current-density current-density-fast current-density-fault
 
 # Traffic and idle power at the typical corner, and traffic power at the fast corner, by the sign-off's groups
 power-traffic:
@@ -29,6 +29,12 @@ power-idle:
 power-fast:
 	python3 scripts/power_measure.py fast --window $(POWER_TRAFFIC) --corner fast --flow $(FLOW_BUILD) \
 	    --jobs $(POWER_JOBS)
+
+# Traffic and idle power by unit and part, from the sign-off's per-instance tables of the two runs above
+power-breakdown:
+	python3 scripts/power_breakdown.py --def $(FLOW_BUILD)/final/trq_chip.def \
+	    --window traffic=build/power/traffic/signoff/power/instances.tsv \
+	    --window idle=build/power/idle/signoff/power/instances.tsv --out build/power/breakdown.tsv
 
 # Current density at the sign-off run's power, which is the traffic's at the typical corner
 current-density:

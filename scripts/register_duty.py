@@ -62,13 +62,14 @@ def list_registers(design, work):
             return None
         return min(candidates, key=lambda name: (-name.count("."), len(name)))
 
+    # Name each flop by the register that the front end says drives it, else by the net that holds its output
     registers = {}
-    for cell in module["cells"].values():
+    for cell_name, cell in module["cells"].items():
         if "ff" not in cell["type"]:
             continue
         clock = own_name(cell["connections"]["CLK"][0]) or "?"
         for bit in cell["connections"]["Q"]:
-            name = own_name(bit) or "?"
+            name = cell_name[len("$driver$"):] if cell_name.startswith("$driver$") else own_name(bit) or "?"
             entry = registers.setdefault(name, {"bits": 0, "clock": clock})
             entry["bits"] += 1
     return registers
@@ -139,6 +140,20 @@ def main():
     # Map codes to registers, gated clocks and domain clocks
     with open(dump) as handle:
         signals = read_header(handle)
+        # Take a struct's fields and a vector's slices together, as the trace holds each as one value
+        def resolve(name):
+            name = re.sub(r"\[\d+:\d+\]$", "", name)
+            parts = name.split(".")
+            for cut in range(len(parts), 0, -1):
+                if ".".join(parts[:cut]) in signals:
+                    return ".".join(parts[:cut])
+            return name
+
+        merged = {}
+        for name, entry in registers.items():
+            target = merged.setdefault(resolve(name), {"bits": 0, "clock": entry["clock"]})
+            target["bits"] += entry["bits"]
+        registers = merged
         owners = collections.defaultdict(list)
         missing = []
         for name in registers:
@@ -197,18 +212,21 @@ def main():
             return domains[code]
         return gate_domain.get(gate_of_output.get(code), "?")
 
+    def gate_of(clock):
+        return gate_of_output.get(signals.get(clock, ["?"])[0], "-")
+
     # Write one row per register and one per gate, as a share of the edges of their free-running clock
-    rows = ["kind\tname\tclock\tflops\ttraffic_duty\tidle_duty"]
+    rows = ["kind\tname\tclock\tgate\tflops\ttraffic_duty\tidle_duty"]
     for name, entry in sorted(registers.items()):
         domain = domain_of(entry["clock"])
         duty = [changed[window][name] / max(1, edges[window][("clock", domain)]) for window in windows]
-        rows.append(f"register\t{name}\t{domain}\t{entry['bits']}\t{duty[0]:.4f}\t{duty[1]:.4f}")
+        rows.append(f"register\t{name}\t{domain}\t{gate_of(entry['clock'])}\t{entry['bits']}\t{duty[0]:.4f}\t{duty[1]:.4f}")
     for gate in gates:
         domain = gate_domain[gate]
         duty = [edges[window][("gate", gate)] / max(1, edges[window][("clock", domain)]) for window in windows]
-        rows.append(f"gate\t{gate}\t{domain}\t-\t{duty[0]:.4f}\t{duty[1]:.4f}")
+        rows.append(f"gate\t{gate}\t{domain}\t-\t-\t{duty[0]:.4f}\t{duty[1]:.4f}")
     for clock in CLOCKS:
-        rows.append(f"clock\t{clock}\t{clock}\t-\t{edges['traffic'][('clock', clock)]}\t"
+        rows.append(f"clock\t{clock}\t{clock}\t-\t-\t{edges['traffic'][('clock', clock)]}\t"
                     f"{edges['idle'][('clock', clock)]}")
     Path(args.out).write_text("\n".join(rows) + "\n")
 
