@@ -97,9 +97,20 @@ module trq_pack_queue #(
   logic [23:0] write_mask;
 
   // Store pairs in arrival order
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Each entry is clocked only while the write index points at it. The index alone is the enable, rather than
+  // the push from the run stage, because it comes straight from a register.
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_index == INDEX_WIDTH'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         entry_word[i]   <= '0;
         entry_offset[i] <= '0;
         entry_field[i]  <= '0;
@@ -107,15 +118,15 @@ module trq_pack_queue #(
         entry_lead[i]   <= 1'b0;
         entry_slot[i]   <= 1'b0;
         entry_first[i]  <= 1'b0;
+      end else if (push && write_index == INDEX_WIDTH'(i)) begin
+        entry_word[i]   <= push_word;
+        entry_offset[i] <= push_offset;
+        entry_field[i]  <= push_field;
+        entry_record[i] <= push_record;
+        entry_lead[i]   <= push_lead;
+        entry_slot[i]   <= push_slot;
+        entry_first[i]  <= push_first;
       end
-    end else if (push) begin
-      entry_word[write_index]   <= push_word;
-      entry_offset[write_index] <= push_offset;
-      entry_field[write_index]  <= push_field;
-      entry_record[write_index] <= push_record;
-      entry_lead[write_index]   <= push_lead;
-      entry_slot[write_index]   <= push_slot;
-      entry_first[write_index]  <= push_first;
     end
   end
 
