@@ -68,6 +68,9 @@ module trq_pack_queue #(
   logic [1:0]  current_index;
   logic        current_slot;
   logic        current_first;
+  logic        field_enable;
+  logic        field_clk;
+  logic        after_clear;
 
   // Hold both slots' kept words in one vector each, so that synthesis names their registers as the RTL does.
   // As two-entry arrays their names differed, and the comparison of the netlist with the RTL could pair them
@@ -77,6 +80,8 @@ module trq_pack_queue #(
   logic [8:0]  kept_word [2];
   logic [47:0] kept_data;
   logic [47:0] kept_mask;
+  logic        port_enable;
+  logic        port_clk;
 
   logic [43:0] field_mask;
   logic [71:0] data_window;
@@ -180,41 +185,70 @@ module trq_pack_queue #(
   // Load the next field, left-aligned: a pair, a lone header, or a header with the first pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid   <= 1'b0;
+      current_valid <= 1'b0;
+      current_index <= '0;
+    end else if (clear) begin
+      current_valid <= 1'b0;
+      current_index <= '0;
+    end else if (header_taken) begin
+      current_valid <= 1'b1;
+      current_index <= '0;
+    end else if (advance) begin
+      current_valid <= pop;
+      current_index <= '0;
+    end else begin
+      current_index <= current_index + 2'd1;
+    end
+  end
+
+  // Note the cycle after a clear, in which the field copies the head entry at its reset index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_clear <= 1'b0;
+    end else begin
+      after_clear <= clear;
+    end
+  end
+
+  // While no field is valid, the field registers copy the head entry in every cycle, and the copy of a lead
+  // pair follows its record's header. The head changes only after a push or a clear, or for a lead pair after
+  // a new reservation, so the gate also stays open while the copy is of a lead pair.
+  assign field_enable = current_valid || header_valid || (count != '0) || after_clear
+                        || (current_kind == KIND_LEAD);
+
+  trq_clock_gate u_clock_gate_field (
+    .clk         (clk),
+    .enable      (field_enable),
+    .test_enable (test_mode),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_zero    <= 1'b0;
       current_kind    <= KIND_PAIR;
       current_word    <= '0;
       current_offset  <= '0;
       current_payload <= '0;
       current_record  <= '0;
-      current_index   <= '0;
       current_slot    <= 1'b0;
       current_first   <= 1'b0;
-    end else if (clear) begin
-      current_valid   <= 1'b0;
-      current_index   <= '0;
     end else if (header_taken) begin
-      current_valid   <= 1'b1;
       current_zero    <= header_zero;
       current_kind    <= KIND_HEADER;
       current_word    <= header_word;
       current_offset  <= header_offset;
       current_payload <= header_zero ? {19'd0, header_payload} : {header_payload, 19'd0};
       current_record  <= header_record;
-      current_index   <= '0;
-    end else if (advance) begin
-      current_valid   <= pop;
+    end else if (advance && !clear) begin
       current_zero    <= 1'b0;
       current_kind    <= head_lead ? KIND_LEAD : KIND_PAIR;
       current_word    <= head_word;
       current_offset  <= head_offset;
       current_payload <= head_lead ? {head_header, head_field} : {head_field, 25'd0};
       current_record  <= head_record;
-      current_index   <= '0;
       current_slot    <= head_slot;
       current_first   <= head_first;
-    end else begin
-      current_index   <= current_index + 2'd1;
     end
   end
 
@@ -277,25 +311,36 @@ module trq_pack_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
-      kept_data  <= '0;
-      kept_mask  <= '0;
-      for (int s = 0; s < 2; s++) begin
-        kept_word[s] <= '0;
-      end
     end else if (clear) begin
       kept_valid <= '0;
     end else if (current_valid && current_final && pair_kind) begin
       kept_valid[current_slot] <= keep_low;
-      kept_word[current_slot]  <= current_word;
-      for (int s = 0; s < 2; s++) begin
-        if (current_slot == 1'(s)) begin
-          if (no_write && kept_valid[s]) begin
-            kept_data[s*24 +: 24] <= data_window[71:48] | kept_data[s*24 +: 24];
-            kept_mask[s*24 +: 24] <= mask_window[71:48] | kept_mask[s*24 +: 24];
-          end else begin
-            kept_data[s*24 +: 24] <= data_window[71:48];
-            kept_mask[s*24 +: 24] <= mask_window[71:48];
-          end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : gen_kept
+    logic kept_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (current_valid && pair_kind && current_slot == 1'(s)),
+      .test_enable (test_mode),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_word[s]          <= '0;
+        kept_data[s*24 +: 24] <= '0;
+        kept_mask[s*24 +: 24] <= '0;
+      end else if (!clear && current_valid && current_final && pair_kind && current_slot == 1'(s)) begin
+        kept_word[s] <= current_word;
+        if (no_write && kept_valid[s]) begin
+          kept_data[s*24 +: 24] <= data_window[71:48] | kept_data[s*24 +: 24];
+          kept_mask[s*24 +: 24] <= mask_window[71:48] | kept_mask[s*24 +: 24];
+        end else begin
+          kept_data[s*24 +: 24] <= data_window[71:48];
+          kept_mask[s*24 +: 24] <= mask_window[71:48];
         end
       end
     end
@@ -304,21 +349,45 @@ module trq_pack_queue #(
   // Drive the SRAM write port from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_write         <= 1'b0;
+      ram_write  <= 1'b0;
+      field_done <= 1'b0;
+    end else if (clear) begin
+      ram_write  <= 1'b0;
+      field_done <= 1'b0;
+    end else begin
+      ram_write  <= current_valid && !no_write;
+      field_done <= current_valid && current_final;
+    end
+  end
+
+  // The address, data and mask registers load in every cycle but change only after the field, a kept word or
+  // a clear changed, so their gate opens a cycle after the field's gate or a clear. It also opens in the first
+  // cycle after reset, since the mask that the reset field gives is not the mask's reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= 1'b1;
+    end else begin
+      port_enable <= field_enable || clear;
+    end
+  end
+
+  trq_clock_gate u_clock_gate_port (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ram_address       <= '0;
       ram_data          <= '0;
       ram_mask          <= '0;
-      field_done        <= 1'b0;
       field_done_record <= '0;
-    end else if (clear) begin
-      ram_write         <= 1'b0;
-      field_done        <= 1'b0;
-    end else begin
-      ram_write         <= current_valid && !no_write;
+    end else if (!clear) begin
       ram_address       <= current_word + {7'd0, word_index};
       ram_data          <= {8'd0, write_data};
       ram_mask          <= {8'd0, write_mask};
-      field_done        <= current_valid && current_final;
       field_done_record <= current_record;
     end
   end
