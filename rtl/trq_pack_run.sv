@@ -177,16 +177,6 @@ module trq_pack_run (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= '0;
-      held_first <= '0;
-      held_lead  <= '0;
-      held_last  <= '0;
-      for (int s = 0; s < 2; s++) begin
-        held_level[s]    <= '0;
-        held_position[s] <= '0;
-        held_word[s]     <= '0;
-        held_offset[s]   <= '0;
-        held_record[s]   <= '0;
-      end
     end else if (clear) begin
       held_valid <= '0;
     end else begin
@@ -194,15 +184,40 @@ module trq_pack_run (
         held_valid[emit_slot] <= 1'b0;
       end
       if (out_valid) begin
-        held_valid[tag_slot]    <= 1'b1;
-        held_level[tag_slot]    <= level;
-        held_position[tag_slot] <= tag_position;
-        held_first[tag_slot]    <= tag_first;
-        held_lead[tag_slot]     <= tag_lead;
-        held_last[tag_slot]     <= tag_last;
-        held_word[tag_slot]     <= tag_word;
-        held_offset[tag_slot]   <= tag_offset;
-        held_record[tag_slot]   <= tag_record;
+        held_valid[tag_slot] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : gen_held
+    logic held_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (out_valid && tag_slot == 1'(s)),
+      .test_enable (test_mode),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_level[s]    <= '0;
+        held_position[s] <= '0;
+        held_first[s]    <= 1'b0;
+        held_lead[s]     <= 1'b0;
+        held_last[s]     <= 1'b0;
+        held_word[s]     <= '0;
+        held_offset[s]   <= '0;
+        held_record[s]   <= '0;
+      end else if (!clear && out_valid && tag_slot == 1'(s)) begin
+        held_level[s]    <= level;
+        held_position[s] <= tag_position;
+        held_first[s]    <= tag_first;
+        held_lead[s]     <= tag_lead;
+        held_last[s]     <= tag_last;
+        held_word[s]     <= tag_word;
+        held_offset[s]   <= tag_offset;
+        held_record[s]   <= tag_record;
       end
     end
   end
