@@ -99,6 +99,9 @@ module trq_pack #(
   logic        grant;
   logic        allocate;
   logic        publish;
+  logic        request_pending;
+  logic        reserve_clk;
+  logic        header_clk;
 
   assign clear = sync_clear || out_flush;
 
@@ -160,50 +163,78 @@ module trq_pack #(
   // Write a header alone only for stuffing and for a record without pairs; else its first pair takes it
   assign lone_header = record_stuff || (record_pairs == 9'd0);
 
+  // Open the reservation gates only while a request waits, since only a grant or a clear changes them
+  assign request_pending = record_request && !record_grant;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_grant        <= 1'b0;
+      record_grant <= 1'b0;
+    end else if (clear) begin
+      record_grant <= 1'b0;
+    end else begin
+      record_grant <= grant;
+    end
+  end
+
+  trq_clock_gate u_clock_gate_reserve (
+    .clk         (clk),
+    .enable      (request_pending || clear),
+    .test_enable (test_mode),
+    .gated_clk   (reserve_clk)
+  );
+
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_start_word   <= '0;
       record_start_offset <= '0;
       record_tag          <= '0;
       position_word       <= '0;
       position_offset     <= '0;
     end else if (clear) begin
-      record_grant        <= 1'b0;
       position_word       <= '0;
       position_offset     <= '0;
-    end else begin
-      record_grant <= grant;
-      if (grant) begin
-        record_start_word   <= position_word[8:0];
-        record_start_offset <= position_offset;
-        record_tag          <= tail;
-        position_word       <= end_word;
-        position_offset     <= end_offset;
-      end
+    end else if (grant) begin
+      record_start_word   <= position_word[8:0];
+      record_start_offset <= position_offset;
+      record_tag          <= tail;
+      position_word       <= end_word;
+      position_offset     <= end_offset;
     end
   end
 
   // Hold the header or stuffing until the writes take it, ahead of any queued pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_valid   <= 1'b0;
+      header_valid <= 1'b0;
+    end else if (clear) begin
+      header_valid <= 1'b0;
+    end else if (allocate && lone_header) begin
+      header_valid <= 1'b1;
+    end else if (header_taken) begin
+      header_valid <= 1'b0;
+    end
+  end
+
+  trq_clock_gate u_clock_gate_header (
+    .clk         (clk),
+    .enable      (request_pending),
+    .test_enable (test_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_zero    <= 1'b0;
       header_word    <= '0;
       header_offset  <= '0;
       header_payload <= '0;
       header_record  <= '0;
-    end else if (clear) begin
-      header_valid   <= 1'b0;
-    end else if (allocate && lone_header) begin
-      header_valid   <= 1'b1;
+    end else if (!clear && allocate && lone_header) begin
       header_zero    <= record_stuff;
       header_word    <= position_word[8:0];
       header_offset  <= position_offset;
       header_record  <= tail;
       header_payload <= record_stuff ? {23'd0, stuff_end_word[1:0] - position_word[1:0]} : record_header;
-    end else if (header_taken) begin
-      header_valid   <= 1'b0;
     end
   end
 
@@ -288,34 +319,70 @@ module trq_pack #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head           <= '0;
-      tail           <= '0;
-      used           <= '0;
-      tracker_record <= '0;
-      for (int t = 0; t < TRACKERS; t++) begin
-        tracker_count[t]  <= '0;
-        tracker_end[t]    <= '0;
-        tracker_header[t] <= '0;
-      end
+      head <= '0;
+      tail <= '0;
+      used <= '0;
     end else if (clear) begin
-      head           <= '0;
-      tail           <= '0;
-      used           <= '0;
+      head <= '0;
+      tail <= '0;
+      used <= '0;
     end else begin
-      if (field_done) begin
-        tracker_count[field_done_record] <= tracker_count[field_done_record] - 10'd1;
-      end
       if (allocate) begin
-        tracker_count[tail]  <= lone_header ? 10'd1 : {1'b0, record_pairs};
-        tracker_end[tail]    <= end_word;
-        tracker_record[tail] <= !record_stuff;
-        tracker_header[tail] <= record_header;
-        tail                 <= (tail == 3'(TRACKERS - 1)) ? 3'd0 : tail + 3'd1;
+        tail <= (tail == 3'(TRACKERS - 1)) ? 3'd0 : tail + 3'd1;
       end
       if (publish) begin
         head <= (head == 3'(TRACKERS - 1)) ? 3'd0 : head + 3'd1;
       end
       used <= used + {3'd0, allocate} - {3'd0, publish};
+    end
+  end
+
+  // Clock each tracker's reservation only while a request waits for it, and its count also when a field of
+  // its record is written
+  for (genvar t = 0; t < TRACKERS; t++) begin : gen_tracker
+    logic tracker_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (request_pending && tail == 3'(t)),
+      .test_enable (test_mode),
+      .gated_clk   (tracker_clk)
+    );
+
+    always_ff @(posedge tracker_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tracker_end[t]    <= '0;
+        tracker_record[t] <= 1'b0;
+        tracker_header[t] <= '0;
+      end else if (!clear && allocate && tail == 3'(t)) begin
+        tracker_end[t]    <= end_word;
+        tracker_record[t] <= !record_stuff;
+        tracker_header[t] <= record_header;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < TRACKERS; t++) begin : gen_count
+    logic count_clk;
+
+    trq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((request_pending && tail == 3'(t)) || (field_done && field_done_record == 3'(t))),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tracker_count[t] <= '0;
+      end else if (!clear) begin
+        if (field_done && field_done_record == 3'(t)) begin
+          tracker_count[t] <= tracker_count[t] - 10'd1;
+        end
+        if (allocate && tail == 3'(t)) begin
+          tracker_count[t] <= lone_header ? 10'd1 : {1'b0, record_pairs};
+        end
+      end
     end
   end
 
