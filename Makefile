@@ -45,6 +45,15 @@ duty:
 bench-sim:
 	bash scripts/run_bench.sh four-state
 
+# Wake-up after a long idle: an SPI write, a soft reset of each path, then the traffic of a case
+IDLE_BUILD := build/idle_bench
+
+.PHONY: idle-bench
+
+idle-bench:
+	bash tests/idle/run_idle_bench.sh $(IDLE_BUILD)
+
+
 # Pad list of the stitched layout, checked against the pad plan
 PAD_DEF ?= $(FLOW_BUILD)/scan_stitch/trq_chip.def
 PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
