@@ -48,11 +48,65 @@ bench-sim:
 # Wake-up after a long idle: an SPI write, a soft reset of each path, then the traffic of a case
 IDLE_BUILD := build/idle_bench
 
-.PHONY: idle-bench
+.PHONY: idle-bench idle-bench-fault
 
 idle-bench:
 	bash tests/idle/run_idle_bench.sh $(IDLE_BUILD)
 
+# Show that the wake-up testbench fails on a synchronizer whose clock gate waits for the event that it
+# would bring: the transmit write pointer's behind a non-empty FIFO, the SPI write toggle's behind the
+# write strobe, and the transmit flush request's behind the flush
+IDLE_FAULT := build/idle_bench_fault
+
+idle-bench-fault:
+	rm -rf $(IDLE_FAULT) && mkdir -p $(IDLE_FAULT)/write_pointer $(IDLE_FAULT)/write_toggle $(IDLE_FAULT)/flush
+	cp -r rtl $(IDLE_FAULT)/write_pointer/rtl
+	sed -i -E -e '/^\s*logic\s+\[9:0\]\s+write_pointer_sync;/a\  logic        write_pointer_sync_clk;' \
+	    -e '/\su_write_pointer_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(write_pointer_sync_clk)/' \
+	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_write_pointer_sync (\n    .clk         (clk),\n    .enable      (write_pointer != read_pointer),\n    .test_enable (test_mode),\n    .gated_clk   (write_pointer_sync_clk)\n  );' \
+	    -e '}' $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv
+	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv | grep -c '^>') -eq 9
+	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv | grep -c '^<') -eq 1
+	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/write_pointer $(IDLE_FAULT)/write_pointer/rtl \
+	    > $(IDLE_FAULT)/write_pointer/bench.log 2>&1; then \
+	  echo "idle bench: passed a write-pointer synchronizer that never sees the first record"; exit 1; \
+	elif ! grep -q -E "^BENCH FAIL 0 of [0-9]+ records out" $(IDLE_FAULT)/write_pointer/run.log; then \
+	  grep "BENCH" $(IDLE_FAULT)/write_pointer/bench.log; echo "idle bench: failed, but not on the records held back"; exit 1; \
+	else \
+	  grep "^BENCH FAIL" $(IDLE_FAULT)/write_pointer/run.log; \
+	  echo "idle bench: failed on the records that the gated write-pointer synchronizer held back, as it must"; \
+	fi
+	cp -r rtl $(IDLE_FAULT)/write_toggle/rtl
+	sed -i -E -e '/^\s*logic\s+write_toggle_sync;/a\  logic        write_sync_clk;' \
+	    -e '/\su_write_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(write_sync_clk)/' \
+	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_write_sync (\n    .clk         (clk),\n    .enable      (write_strobe),\n    .test_enable (test_mode),\n    .gated_clk   (write_sync_clk)\n  );' \
+	    -e '}' $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv
+	test $$(diff rtl/trq_regs.sv $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv | grep -c '^>') -eq 9
+	test $$(diff rtl/trq_regs.sv $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv | grep -c '^<') -eq 1
+	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/write_toggle $(IDLE_FAULT)/write_toggle/rtl \
+	    > $(IDLE_FAULT)/write_toggle/bench.log 2>&1; then \
+	  echo "idle bench: passed a write synchronizer that never sees the first write"; exit 1; \
+	elif ! grep -q -E "^BENCH FAIL SCRATCH reads 0000 after a write of" $(IDLE_FAULT)/write_toggle/run.log; then \
+	  grep "BENCH" $(IDLE_FAULT)/write_toggle/bench.log; echo "idle bench: failed, but not on the lost write"; exit 1; \
+	else \
+	  grep "^BENCH FAIL" $(IDLE_FAULT)/write_toggle/run.log; \
+	  echo "idle bench: failed on the write that the gated write synchronizer lost, as it must"; \
+	fi
+	cp -r rtl $(IDLE_FAULT)/flush/rtl
+	sed -i -E -e '/^\s*logic\s+flushing;/a\  logic        flush_sync_clk;' \
+	    -e '/\su_flush_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(flush_sync_clk)/' \
+	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_flush_sync (\n    .clk         (clk),\n    .enable      (flushing),\n    .test_enable (test_mode),\n    .gated_clk   (flush_sync_clk)\n  );' \
+	    -e '}' $(IDLE_FAULT)/flush/rtl/trq_tx.sv
+	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/flush/rtl/trq_tx.sv | grep -c '^>') -eq 9
+	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/flush/rtl/trq_tx.sv | grep -c '^<') -eq 1
+	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/flush $(IDLE_FAULT)/flush/rtl > $(IDLE_FAULT)/flush/bench.log 2>&1; then \
+	  echo "idle bench: passed a flush synchronizer that never sees the flush"; exit 1; \
+	elif ! grep -q -E "^BENCH FAIL soft reset of the (core|transmit) path still running" $(IDLE_FAULT)/flush/run.log; then \
+	  grep "BENCH" $(IDLE_FAULT)/flush/bench.log; echo "idle bench: failed, but not on the soft reset"; exit 1; \
+	else \
+	  grep "^BENCH FAIL" $(IDLE_FAULT)/flush/run.log; \
+	  echo "idle bench: failed on the soft reset that the gated flush synchronizer held, as it must"; \
+	fi
 
 # Pad list of the stitched layout, checked against the pad plan
 PAD_DEF ?= $(FLOW_BUILD)/scan_stitch/trq_chip.def
