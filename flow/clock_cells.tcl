@@ -72,6 +72,48 @@ proc centre {points} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# Take the buffers and inverters below a net out and hang their loads on the net itself, after checking that
+# every load takes the net upright; returns the loads and the number of cells taken out
+proc take_out_buffers {root what} {
+    set loads {}
+    set old_cells {}
+    set old_nets {}
+    set nets [list $root 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master] && ![$inst isDoNotTouch]} {
+                lappend old_cells $inst
+                lappend old_nets [[$inst findITerm X] getNet]
+                lappend nets [lindex $old_nets end] $inverted
+            } elseif {[regexp {^sg13g2_inv_} $master] && ![$inst isDoNotTouch]} {
+                lappend old_cells $inst
+                lappend old_nets [[$inst findITerm Y] getNet]
+                lappend nets [lindex $old_nets end] [expr {!$inverted}]
+            } elseif {$inverted} {
+                error "clock tree: [$inst getName] takes $what inverted"
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach inst $old_cells { odb::dbInst_destroy $inst }
+    foreach iterm $loads {
+        if {[$iterm getNet] eq $root} continue
+        set inst [$iterm getInst]
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $root
+        $inst setDoNotTouch $touch
+    }
+    foreach net $old_nets { odb::dbNet_destroy $net }
+    list $loads [llength $old_cells]
+}
+
 # Buffer tree from a net to the given pins: each level groups the pins below it by place, at most
 # the fanout limit to a buffer, and one root buffer beside the driver takes the top level
 proc build_buffer_tree {prefix source pins master type} {
@@ -156,6 +198,19 @@ proc tree_nets {net} {
         if {$out ne "NULL"} { lappend found {*}[tree_nets $out] }
     }
     return $found
+}
+
+# Pins that a net's tree reaches through its buffers
+proc branch_sinks {net} {
+    set sinks {}
+    foreach branch [tree_nets $net] {
+        foreach iterm [$branch getITerms] {
+            if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
 }
 
 # Mean arrival at the slow corner over timer pins

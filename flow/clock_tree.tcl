@@ -48,39 +48,9 @@ foreach flop $port_flops { $flop setDoNotTouch 0 }
 # Placement left scan_en as strings of up to 25 buffers and inverters. Take out all of them, after checking
 # that every load takes scan_en upright.
 set scan_root [[[$block findInst [pad_cell u_pad_scan_en]] findITerm p2c] getNet]
-set scan_loads {}
-set old_cells {}
-set old_nets {}
-set nets [list $scan_root 0]
-while {[llength $nets]} {
-    set nets [lassign $nets net inverted]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_buf_} $master]} {
-            lappend old_cells $inst
-            lappend old_nets [[$inst findITerm X] getNet]
-            lappend nets [lindex $old_nets end] $inverted
-        } elseif {[regexp {^sg13g2_inv_} $master]} {
-            lappend old_cells $inst
-            lappend old_nets [[$inst findITerm Y] getNet]
-            lappend nets [lindex $old_nets end] [expr {!$inverted}]
-        } elseif {$inverted} {
-            error "clock tree: [$inst getName] takes scan_en inverted"
-        } else {
-            lappend scan_loads $iterm
-        }
-    }
-}
-foreach inst $old_cells { odb::dbInst_destroy $inst }
-foreach iterm $scan_loads {
-    $iterm disconnect
-    $iterm connect $scan_root
-}
-foreach net $old_nets { odb::dbNet_destroy $net }
+lassign [take_out_buffers $scan_root scan_en] scan_loads scan_removed
 set scan_buffers [build_buffer_tree scan_enable $scan_root $scan_loads $scan_enable_buffer SIGNAL]
-puts "clock tree: scan_en drives [llength $scan_loads] pins through [llength $scan_buffers] buffers, in place of [llength $old_cells]"
+puts "clock tree: scan_en drives [llength $scan_loads] pins through [llength $scan_buffers] buffers, in place of $scan_removed"
 
 # Drive test_mode through a repeated tree from a buffer beside its pad
 # Repair leaves nets under case analysis alone, so the pad drove a long wire with a 1.8 ns edge. A single
@@ -88,14 +58,15 @@ puts "clock tree: scan_en drives [llength $scan_loads] pins through [llength $sc
 # shrank it to sg13g2_buf_1 and strung sixteen more along the net, so that the clock muxes' select pins saw
 # a 3.4 ns edge at the slow corner, over their 2.5 ns limit; kept at sg13g2_buf_16, its 2 mm wires to the
 # clock muxes and the reset muxes were still open to switching neighbours. The tree's cells are dont-touch.
+# Placement buffers the net to the clock gates' test pins; those buffers go first.
 set test_root [[[$block findInst [pad_cell u_pad_test_mode]] findITerm p2c] getNet]
-set test_loads [lmap iterm [$test_root getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+lassign [take_out_buffers $test_root test_mode] test_loads test_removed
 set kept [lmap iterm $test_loads { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
 foreach inst $kept { $inst setDoNotTouch 0 }
 set test_cells [repeated_tree test_mode $test_root [pin_point [driver_pin $test_root]] $test_loads \
     sg13g2_buf_16 $test_repeater $test_repeater_step $test_group_reach]
 foreach inst $kept { $inst setDoNotTouch 1 }
-puts "clock tree: test_mode drives [llength $test_loads] pins through [llength $test_cells] dont-touch buffers"
+puts "clock tree: test_mode drives [llength $test_loads] pins through [llength $test_cells] dont-touch buffers, in place of $test_removed"
 
 # Take the SRAM clock pins and the test clock inputs off the trees for now
 set macro_clocks {}
@@ -186,8 +157,14 @@ puts "clock tree: the transmit output registers hang on [llength $port_buffers] 
 # Its registers lie round the output FIFO at the north-east. A tree that groups them by place reaches them in
 # three levels, where the tree builder's balanced tree took seven and 1.8 ns.
 set tx_loads {}
+set tx_gates {}
 foreach iterm [$tx_root getITerms] {
-    if {![$iterm isOutputSignal] && [$iterm getInst] ni $port_buffers} { lappend tx_loads $iterm }
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $port_buffers} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tx_gates $iterm
+    } else {
+        lappend tx_loads $iterm
+    }
 }
 set tx_buffers [build_buffer_tree tx_clock $tx_root $tx_loads sg13g2_buf_16 CLOCK]
 
@@ -196,6 +173,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "clock tree: tx_clk reaches [llength $tx_loads] registers through [llength $tx_buffers] buffers"
+
+# Hang each transmit clock gate ahead of the registers by the delay of its branch
+# The tree above groups its loads by place and knows nothing of the gate and the tree below it, which left the
+# gated registers 0.5 ns behind the others (skew 0.646 ns at the slow corner). Each gate is timed on the mux
+# output, where it still hangs, and then driven from the tap that brings its registers level with the rest.
+set tx_mean [mean_arrival [lmap iterm $tx_loads { timer_pin $iterm }] tx_clk]
+set tx_taps [lmap net [tree_nets $tx_root] { expr {[string match tx_port_* [$net getName]] ? [continue] : $net} }]
+foreach iterm $tx_gates {
+    set gate [$iterm getInst]
+    set below [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] { timer_pin $pin }]
+    set branch [expr {[mean_arrival $below tx_clk] - [sink_arrival [timer_pin $iterm] tx_clk func_slow]}]
+    set arrival [drive_pin_at $iterm tx_clk $tx_taps [expr {$tx_mean - $branch}] tx_gate]
+    puts [format "clock tree: %-45s tx_clk at %.3f ns, %.3f ns above its registers, the rest at %.3f ns" \
+        [$gate getName] $arrival $branch $tx_mean]
+}
 
 foreach inst [concat $port_flops $port_buffers] { $inst setDoNotTouch 1 }
 foreach pin $port_clocks {

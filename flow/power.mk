@@ -17,7 +17,7 @@ DENSITY_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13
 current_density = python3 scripts/check_current_density.py $(1) $(DENSITY_DEF) $(DENSITY_TECH_LEF) $(DENSITY_LEFS) \
                   --work $(2)
 
-.PHONY: power-traffic power-idle power-fast power-breakdown current-density current-density-fast current-density-fault
+.PHONY: power-traffic power-idle power-fast power-breakdown power-targets power-targets-fault current-density current-density-fast current-density-fault
 
 # Traffic and idle power at the typical corner, and traffic power at the fast corner, by the sign-off's groups
 power-traffic:
@@ -30,11 +30,28 @@ power-fast:
 	python3 scripts/power_measure.py fast --window $(POWER_TRAFFIC) --corner fast --flow $(FLOW_BUILD) \
 	    --jobs $(POWER_JOBS)
 
-# Traffic and idle power by unit and part, from the sign-off's per-instance tables of the two runs above
+# Traffic and idle power by unit and part, from the sign-off's per-instance tables of the traffic and idle runs
+POWER_TRAFFIC_RUN ?= build/power/traffic/signoff
+POWER_IDLE_RUN ?= build/power/idle/signoff
+
 power-breakdown:
 	python3 scripts/power_breakdown.py --def $(FLOW_BUILD)/final/trq_chip.def \
-	    --window traffic=build/power/traffic/signoff/power/instances.tsv \
-	    --window idle=build/power/idle/signoff/power/instances.tsv --out build/power/breakdown.tsv
+	    --window traffic=$(POWER_TRAFFIC_RUN)/power/instances.tsv \
+	    --window idle=$(POWER_IDLE_RUN)/power/instances.tsv --out build/power/breakdown.tsv
+
+# Traffic and idle power against the specification's targets, and a run that must fail on targets of 1 mW
+power-targets:
+	python3 scripts/check_power.py --traffic $(POWER_TRAFFIC_RUN)/report.json --idle $(POWER_IDLE_RUN)/report.json
+
+power-targets-fault:
+	@if python3 scripts/check_power.py --traffic $(POWER_TRAFFIC_RUN)/report.json --idle $(POWER_IDLE_RUN)/report.json \
+	    --traffic-limit 1 --idle-limit 1 > build/power/targets_fault.log 2>&1; then \
+	  echo "power targets: passed targets of 1 mW"; exit 1; \
+	elif [ $$(grep -c "FAIL .* over its target of 1.00 mW" build/power/targets_fault.log) -ne 2 ]; then \
+	  cat build/power/targets_fault.log; echo "power targets: failed, but not on both windows"; exit 1; \
+	else \
+	  cat build/power/targets_fault.log; echo "power targets: failed on targets of 1 mW, as it must"; \
+	fi
 
 # Current density at the sign-off run's power, which is the traffic's at the typical corner
 current-density:

@@ -449,13 +449,7 @@ proc report_clock_gates {file} {
     # Count the registers below each gate, through the buffers of its branch
     set fanouts {}
     foreach inst $gates {
-        set count 0
-        foreach net [tree_nets [[$inst findITerm GCLK] getNet]] {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr count }
-            }
-        }
-        dict set fanouts [$inst getName] $count
+        dict set fanouts [$inst getName] [llength [branch_sinks [[$inst findITerm GCLK] getNet]]]
     }
 
     set unread {}

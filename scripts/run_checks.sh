@@ -30,6 +30,8 @@ check() {
 check model python3 model/test_model.py
 check cases make cases-check
 check function make signoff-function
+check idle-bench make idle-bench
+check idle-bench-fault make idle-bench-fault
 check flow make flow-ci
 check equivalence make equiv
 check floorplan-fault make flow-check-fault

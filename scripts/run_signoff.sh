@@ -62,6 +62,13 @@ check current-density make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-d
 check current-density-fault make FLOW_BUILD="$flow_build" DENSITY_RUN="$out" current-density-fault
 check current-density-fast make FLOW_BUILD="$flow_build" current-density-fast
 check power-idle make FLOW_BUILD="$flow_build" power-idle
+check power-targets make FLOW_BUILD="$flow_build" POWER_TRAFFIC_RUN="$out" power-targets
+check power-targets-fault make FLOW_BUILD="$flow_build" POWER_TRAFFIC_RUN="$out" power-targets-fault
+check power-breakdown make FLOW_BUILD="$flow_build" POWER_TRAFFIC_RUN="$out" power-breakdown
+
+# Wake the chip after a long idle with every gate closed, and show that the run catches a gated synchronizer
+check idle-bench make idle-bench
+check idle-bench-fault make idle-bench-fault
 
 # Judge the reset and select nets against coupling noise, and simulate the pins' glitch thresholds
 check noise-nets make FLOW_BUILD="$flow_build" noise-nets
