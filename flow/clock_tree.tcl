@@ -123,13 +123,16 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
 
 # Give each clock gate one buffer beside it
 # The kit's gate has drive strength 1, so it drives a single buffer and the tree builder spreads that
-# buffer's net over the registers.
+# buffer's net over the registers. A transmit gate's buffer drives its 24 registers itself, since the
+# hand-built transmit tree cannot make up a deeper branch (Clock trees).
 set gated_nets {}
 foreach gate [find_macro sg13g2_slgcp_1 .] {
     set gated [[$gate findITerm GCLK] getNet]
     set loads [lmap iterm [$gated getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-    set buffer [drive_pins $gate_buffer clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
-    lappend gated_nets [[[$buffer findITerm X] getNet] getName]
+    set transmit [expr {[[$gate findITerm CLK] getNet] eq [dict get $mux_roots tx]}]
+    set master [expr {$transmit ? $transmit_gate_buffer : $gate_buffer}]
+    set buffer [drive_pins $master clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
+    if {!$transmit} { lappend gated_nets [[[$buffer findITerm X] getNet] getName] }
 }
 
 # Build the gated branches first, so that the trees above them see their delay
@@ -177,16 +180,22 @@ puts "clock tree: tx_clk reaches [llength $tx_loads] registers through [llength 
 # Hang each transmit clock gate ahead of the registers by the delay of its branch
 # The tree above groups its loads by place and knows nothing of the gate and the tree below it, which left the
 # gated registers 0.5 ns behind the others (skew 0.646 ns at the slow corner). Each gate is timed on the mux
-# output, where it still hangs, and then driven from the tap that brings its registers level with the rest.
+# output, where it still hangs, and then driven from the tap that brings its registers level with the rest,
+# or left on the mux output where that is not early.
 set tx_mean [mean_arrival [lmap iterm $tx_loads { timer_pin $iterm }] tx_clk]
 set tx_taps [lmap net [tree_nets $tx_root] { expr {[string match tx_port_* [$net getName]] ? [continue] : $net} }]
 foreach iterm $tx_gates {
     set gate [$iterm getInst]
     set below [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] { timer_pin $pin }]
-    set branch [expr {[mean_arrival $below tx_clk] - [sink_arrival [timer_pin $iterm] tx_clk func_slow]}]
-    set arrival [drive_pin_at $iterm tx_clk $tx_taps [expr {$tx_mean - $branch}] tx_gate]
-    puts [format "clock tree: %-45s tx_clk at %.3f ns, %.3f ns above its registers, the rest at %.3f ns" \
-        [$gate getName] $arrival $branch $tx_mean]
+    set arrival [sink_arrival [timer_pin $iterm] tx_clk func_slow]
+    set branch [expr {[mean_arrival $below tx_clk] - $arrival}]
+    set place "on the mux output"
+    if {$arrival + $branch < $tx_mean - 0.1} {
+        set arrival [drive_pin_at $iterm tx_clk $tx_taps [expr {$tx_mean - $branch}] tx_gate]
+        set place "on a tap"
+    }
+    puts [format "clock tree: %-45s %s, tx_clk at %.3f ns, %.3f ns above its registers, the rest at %.3f ns" \
+        [$gate getName] $place $arrival $branch $tx_mean]
 }
 
 foreach inst [concat $port_flops $port_buffers] { $inst setDoNotTouch 1 }
