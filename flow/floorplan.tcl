@@ -39,12 +39,17 @@ set scan_area [expr {$cell_area + $scan_growth}]
 puts [format "floorplan: %d standard cells, %.0f um2, %.0f um2 after scan" $cell_count $cell_area $scan_area]
 puts [format "floorplan: %d SRAM macros, %.0f um2" $macro_count $macro_area]
 
-# Size the core from the cell and SRAM area at the target utilization
+# Take the core of the frozen outline, and compare it with the core that the cells ask for at the target
+# utilization
+# The outline was frozen at the RTL freeze from that rule, and the clock gates of release 1.2 add cells
+# without moving it, so the core fills a little more.
 set core_need [expr {($scan_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * ceil(sqrt($core_need) / $site_width)}]
-set core_height [expr {$row_height * ceil(sqrt($core_need) / $row_height)}]
-puts [format "floorplan: core %.1f x %.1f um (%.3f mm2) at %.0f%% utilization" \
-    $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {100.0 * $target_utilization}]]
+puts [format "floorplan: the cells ask for %.1f um square at %.0f%% utilization" [expr {sqrt($core_need)}] \
+    [expr {100.0 * $target_utilization}]]
+lassign $frozen_core core_width core_height
+puts [format "floorplan: core %.1f x %.1f um (%.3f mm2) of the frozen outline, %.1f%% utilization" \
+    $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
+    [expr {100.0 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
 if {max($core_width, $core_height) > $planned_core_side} {
     puts [format "floorplan: the planned %.2f mm core is too small for these cells at %.0f%% utilization" \
         [expr {$planned_core_side / 1000.0}] [expr {100.0 * $target_utilization}]]

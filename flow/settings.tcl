@@ -75,6 +75,7 @@ proc set_wire_values {} {
 
 # Floorplan
 set target_utilization 0.53
+set frozen_core {1711.2 1712.34}
 set planned_core_side 1540.0
 set pads_per_side 20
 set pad_pitch 80.0
