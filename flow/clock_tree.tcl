@@ -138,7 +138,12 @@ foreach gate [find_macro sg13g2_slgcp_1 .] {
 # Build the gated branches first, so that the trees above them see their delay
 set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none]
 puts "clock tree: building [llength $gated_nets] gated branches"
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+# The branches take sg13g2_buf_4 alone: left the whole list, the tree builder made every one of the 1,519
+# buffers below the gates an sg13g2_buf_16, which drew 17.7 mW under traffic in R13, where the free-running
+# tree of R12 had drawn 10.3 mW in all its leaves, mostly sg13g2_buf_4.
+set gate_tree_options [list -sink_clustering_size $clock_fanout -buf_list $gate_tree_buffers -root_buf $gate_buffer \
+    -max_skew $clock_max_skew -apply_ndr none]
+clock_tree_synthesis -clk_nets $gated_nets {*}$gate_tree_options
 
 # Build the core, receive and SPI trees, one at a time
 # Built in one call, each tree's clustering also followed the others' sinks: taking three registers off the

@@ -126,6 +126,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set gate_buffer sg13g2_buf_4
 set transmit_gate_buffer sg13g2_buf_8
+set gate_tree_buffers {sg13g2_buf_4}
 set clock_max_skew 0.2
 set macro_clock_lead 0.2
 set far_sink_ratio 3.0
