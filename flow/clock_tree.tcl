@@ -182,25 +182,24 @@ estimate_parasitics -placement
 
 puts "clock tree: tx_clk reaches [llength $tx_loads] registers through [llength $tx_buffers] buffers"
 
-# Hang each transmit clock gate ahead of the registers by the delay of its branch
-# The tree above groups its loads by place and knows nothing of the gate and the tree below it, which left the
-# gated registers 0.5 ns behind the others (skew 0.646 ns at the slow corner). Each gate is timed on the mux
-# output, where it still hangs, and then driven from the tap that brings its registers level with the rest,
-# or left on the mux output where that is not early.
+# Hang the transmit clock gates on the output of the transmit tree's root buffer
+# The tree above groups its loads by place and knows nothing of the gates and the branches below them. Behind
+# a tap of that tree and the tree builder's branch, the gated registers came 0.45 ns after the rest (skew
+# 0.646 ns at the slow corner, R13). On the mux output, where they met the rest, the gates' wires slowed the
+# mux by about 0.05 ns, and the transmit outputs, which hang on the same mux, missed their setup by 0.011 ns
+# (R14). The root buffer's output is the earliest point that leaves the mux's load alone.
+set tx_tree_root [[[lindex $tx_buffers end] findITerm X] getNet]
+foreach iterm $tx_gates {
+    $iterm disconnect
+    $iterm connect $tx_tree_root
+}
+estimate_parasitics -placement
 set tx_mean [mean_arrival [lmap iterm $tx_loads { timer_pin $iterm }] tx_clk]
-set tx_taps [lmap net [tree_nets $tx_root] { expr {[string match tx_port_* [$net getName]] ? [continue] : $net} }]
 foreach iterm $tx_gates {
     set gate [$iterm getInst]
-    set below [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] { timer_pin $pin }]
-    set arrival [sink_arrival [timer_pin $iterm] tx_clk func_slow]
-    set branch [expr {[mean_arrival $below tx_clk] - $arrival}]
-    set place "on the mux output"
-    if {$arrival + $branch < $tx_mean - 0.1} {
-        set arrival [drive_pin_at $iterm tx_clk $tx_taps [expr {$tx_mean - $branch}] tx_gate]
-        set place "on a tap"
-    }
-    puts [format "clock tree: %-45s %s, tx_clk at %.3f ns, %.3f ns above its registers, the rest at %.3f ns" \
-        [$gate getName] $place $arrival $branch $tx_mean]
+    set below [mean_arrival [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] { timer_pin $pin }] tx_clk]
+    puts [format "clock tree: %-45s tx_clk at %.3f ns, its registers at %.3f ns, the rest at %.3f ns" \
+        [$gate getName] [sink_arrival [timer_pin $iterm] tx_clk func_slow] $below $tx_mean]
 }
 
 foreach inst [concat $port_flops $port_buffers] { $inst setDoNotTouch 1 }
