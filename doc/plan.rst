@@ -321,16 +321,19 @@ kept. The broadcast unit and the lanes go on, and the queue takes their descript
 set that holds the tail of such a macroblock stays held until it is traced after the reset. A core-path
 reset clears every count with the rest of the datapath.
 
-Coupling noise on reset and select nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Coupling noise on reset, select and gate test nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset net rests high in mission mode, and the select nets of the test clock muxes and the reset muxes rest
 low. An edge on a neighbouring wire couples a glitch onto such a net. Where the glitch crosses the threshold
 of a ``RESET_B`` pin for long enough, the register is reset and no retry brings its state back. At a clock
-mux select pin it passes a core clock edge into the receive, transmit or SPI tree. The nets in question are
-every net in front of a set or reset pin, back to the registers and pads that drive them, and the
-``test_mode`` nets to the seven mux select pins (1,634 nets on R12, the layout of release 1.1, in run W6;
-1,658 on R8).
+mux select pin it passes a core clock edge into the receive, transmit or SPI tree. The test input of a clock
+gate rests low in mission mode, and a glitch that is still high when the clock rises sets the gate's latch,
+so one clock edge reaches registers that must hold (a lane's scale register reloaded in the middle of a
+macroblock, for example) and a wrong record goes out with no error. The nets in question are every net in
+front of a set or reset pin, back to the registers and pads that drive them, and the ``test_mode`` nets to
+the seven mux select pins and to the clock gates' test pins, through the buffers of the ``test_mode`` tree
+(1,634 nets on R12, the layout of release 1.1, in run W6; 1,658 on R8).
 
 ``make noise-threshold`` simulates these pins at the three corners (``mos_ss`` at 1.08 V and 125 C, ``mos_tt``
 at 1.2 V and 25 C, ``mos_ff`` at 1.32 V and -40 C). The netlist uses the scan flops ``sg13g2_sdfrbpq_1`` and
@@ -338,9 +341,12 @@ at 1.2 V and 25 C, ``mos_ff`` at 1.32 V and -40 C). The netlist uses the scan fl
 tied high, and ``sg13g2_mux2_1`` and ``_2`` for the muxes. The nets also drive the inputs of the reset
 tree's and the ``test_mode`` tree's buffers (``sg13g2_buf_1``, ``_2``, ``_8`` and ``_16``) and the reset
 muxes' selected data input ``A0``, and a buffer that switches passes a glitch on at full swing, so these
-inputs are simulated too. Each pin rests in both states that matter (clock low and high for the flops, the
-latch open and closed, the mux output low and high, a data input high and low) and takes a triangular
-glitch of a given width at half height, or a level held for 5 ns. The height is bisected to 1/128 of the supply. A flop or latch has flipped when its output ends below
+inputs are simulated too, with the test pin ``SCE`` of the clock gate ``sg13g2_slgcp_1``. Each pin rests in
+both states that matter (clock low and high for the flops, the latch open and closed, the mux output low and
+high, a data input high and low) and takes a triangular glitch of a given width at half height, or a level
+held for 5 ns. The gate rests with its enable and its clock low, and its clock rises at the glitch's peak, or
+in the middle of a held level, since its latch closes on that edge; it has flipped when its output then
+rises above half the supply. The height is bisected to 1/128 of the supply. A flop or latch has flipped when its output ends below
 half the supply, and a mux when its output crosses half the supply. The least height that flips the pin, in
 either state and at any corner, is given here as a share of the supply. None means that no height up to the
 full supply flips it.
@@ -358,6 +364,7 @@ sg13g2_buf_1 A           0.883     0.742     0.648     0.594     0.500
 sg13g2_buf_2 A           0.930     0.773     0.672     0.609     0.500
 sg13g2_buf_8 A           0.898     0.758     0.672     0.609     0.500
 sg13g2_buf_16 A          0.883     0.750     0.664     0.609     0.500
+sg13g2_slgcp_1 SCE       none      none      none      0.789     0.508
 ======================== ========= ========= ========= ========= ==========
 
 The fast corner gives the least height at every width, and the held level differs by no more than one step
@@ -553,7 +560,9 @@ Core at 53%                                                2,927,102
 
 A square of 2,927,102 um2 has a side of 1710.9 um. Rounded up to whole sites (0.48 um) and rows (3.78 um),
 the core is 1711.2 x 1712.3 um (2.930 mm2), so the netlist fills 52.9% of it and the placed design, with its
-buffers and repairs, 54.4%.
+buffers and repairs, 54.4%. This outline is frozen. Release 1.2 keeps it, and its clock gates bring the
+standard cells to 858,232 um2 after synthesis (55,594 cells) and 983,617 um2 after scan, which fill 53.1%
+of the core with the SRAMs.
 
 Each side of the pad ring holds 20 pads of 80 um between two corner cells of 180 um. The kit's 70 um bond
 pads sit outside the pads, and the seal ring takes another 70 um, so the pad cells' inner edge lies 320 um
@@ -639,7 +648,13 @@ Clock trees
    pads up to 1.7 mm north of the band along the south edge that holds the rest of the receive tree. With
    them on the tree, the builder's first branch point moved from the mux to the middle of the die between R7
    and R8, and the receive tree came out 0.34 ns deeper for the same wire and buffers.
-2. The 64 gated branches of the weight matrices, so that the receive tree sees their delay.
+2. The gated branches. Each clock gate is first moved to the middle of its registers, and the legalizer
+   settles it at the end of the stage. Each gate then drives one ``sg13g2_buf_4`` beside it, since the
+   kit's gate has drive strength 1, and the tree builder grows a branch from that buffer to the gate's
+   registers, so that the trees above see the branch's delay and balance the gated registers with the
+   rest. The branches are built from ``sg13g2_buf_4`` alone: given the whole list, the tree builder made all
+   1,519 of their buffers ``sg13g2_buf_16``, which drew 17.7 mW under traffic (run R13). A transmit gate's
+   buffer, an ``sg13g2_buf_8``, drives its 24 registers itself (step 4).
 3. The core tree from the core clock pad, then the receive and the SPI trees from their test clock muxes,
    each in a call of its own. The tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and
    ``_16``, with an ``sg13g2_buf_16`` at the root. Built in one call, each tree's clustering also followed
@@ -652,7 +667,14 @@ Clock trees
    ``sg13g2_buf_16``, takes the point nearest the mux that is equally far by wire from both edge buffers,
    which lies on the east buffer's axis. The rest of the transmit tree groups
    its registers round the output FIFO by place, in three levels, where the tree builder's balanced tree
-   took seven levels and 1.8 ns.
+   took seven levels and 1.8 ns. That tree knows nothing of the five transmit gates below it, so each gate
+   drives its 24 registers through one ``sg13g2_buf_8`` (about 0.4 ns) and hangs on the output of the
+   tree's root buffer, the earliest point that leaves the mux's load alone. With the tree builder's branch
+   under them and a tap of the hand-built tree, the gated registers arrived 0.45 ns after the rest (run
+   R13). On the mux output they met the rest, but their wires slowed the mux, which also feeds the output
+   registers' branch, and the transmit outputs missed setup by 0.011 ns (run R14). On the root buffer's
+   output the gates sit at 0.83 ns and their registers at about 1.21 ns, 0.1 ns after the rest (clock tree
+   stage on R14's placement).
 5. The inverter of miso, an ``sg13g2_inv_8`` fixed beside the SPI mux and driven from its output. The clock
    input pads pass a falling edge about 0.56 ns later than a rising one at the slow corner, so on a leaf of
    the tree miso sampled 0.49 ns after the other SPI flops. The inverter keeps its size because the setup
@@ -675,10 +697,12 @@ Clock trees
 
 ``scan_en`` is rebuilt as a buffer tree in the same step (8,613 pins through 1,233 ``sg13g2_buf_8`` in R6
 and R8),
-because placement had left it as strings of up to 25 buffers. ``test_mode`` reaches its eight loads, the
-select pins of the receive, SPI and transmit clock muxes and of the four domain reset muxes and one gate of
-the reset logic, through a root ``sg13g2_buf_16`` beside its pad and, for each group of loads, a chain of
-``sg13g2_buf_8`` no more than 300 um apart (34 cells). With ``sg13g2_buf_4`` repeaters, as up to R8, the layout
+because placement had left it as strings of up to 25 buffers. ``test_mode`` reaches its loads, the
+select pins of the receive, SPI and transmit clock muxes and of the four domain reset muxes, one gate of
+the reset logic and the test pins of the 128 clock gates of release 1.2 (136 pins), through a root
+``sg13g2_buf_16`` beside its pad and, for each group of loads, a chain of ``sg13g2_buf_8`` no more than
+300 um apart (106 cells in R14, 34 cells for the eight loads of release 1.1). Placement buffers the net to
+the gates' test pins, so those buffers are taken out first, as for ``scan_en``. With ``sg13g2_buf_4`` repeaters, as up to R8, the layout
 tool still named ``test_mode_1261_net`` at 0.63 of the supply once the spacing rule of the reset and select
 nets was in (run N1). The cells and their nets are dont-touch. Left to
 the timing repair, which resizes every cell at once for area, the root became an ``sg13g2_buf_1`` and the mux
@@ -745,6 +769,78 @@ own, and the clock check holds their skew under 0.6 ns. In R12 they receive the 
 counted from the clock's ideal edge ahead of the board's driver, whose own delay is left out of the insertion
 figures.
 
+Clock gating
+------------
+
+Registers that hold their value most of the time run on gated clocks. Every gate is a ``trq_clock_gate``,
+the kit's latch-based ``sg13g2_slgcp_1``, and no clock is ever ANDed or ORed in logic. A group is the
+registers that load under one enable, at least 8 flops; a smaller group keeps its enable mux on the
+free-running clock. Each enable covers every cycle in which a register of its group can change (loads,
+synchronous clears, flushes and the soft-reset clears), comes from the gate's own clock domain, and is a
+register or one level of logic after registers. The loads inside the gated ``always_ff`` blocks stay as they
+were, so an enable that is wider than the loads costs power and nothing else. Four enables need a register
+of their own: ``read_delay`` in each lane (one per bank, the read of the cycle before, which opens the gate
+of the bank's output register) and ``after_clear`` and ``port_enable`` in the packer's field queue.
+
+The 64 gates of the weight matrices take their test input from ``scan_en`` or reset, as before. Every other
+gate takes ``test_mode``, so in test mode every gate is open, shift clocks every flop, and the gated flops
+stay in their scan chains.
+
+Kept on the free-running clock in every domain, because a gate that waits for a synchronized event can
+never see it:
+
+* every synchronizer, and the register that decodes or edge-detects its output (``write_seen`` and
+  ``overflow_seen`` in ``trq_regs``, ``read_pointer`` behind each pointer synchronizer)
+* every FIFO pointer, binary or Gray, with the packer's tracker ring and the field queue's indices
+* the reset synchronizers, the soft-reset sequencer in ``trq_regs`` and both ``trq_flush`` units, and the
+  handshake registers that cross domains (``read_acknowledge``, ``flush_acknowledge``, ``overflow_toggle``)
+* the SRAM clock pins
+* the 25 transmit output registers and their branch, so that the transmit window does not move
+
+``spi_sclk`` has no gate (74 flops at 10 MHz).
+
+The groups were chosen from the load duty of each register in the workload's traffic window (231,625 to
+424,227 ns) and idle window (427,677 to 447,676 ns). ``make duty`` runs the workload on the RTL with a trace
+and counts, for every register of ``trq_core``, the share of its clock's edges at which it changes, and for
+every gate the share at which it opens. Under traffic the lanes take a word in about 86% of core cycles, so
+their coefficient stages stay open most of the time, and the saving there is at idle. The selector's and the
+packer's queues are gated one entry at a time, since an entry is written once and then holds until it is
+read. Run G2 (commit 26f898e) gives, flop-weighted over each unit:
+
+============================ ====== ====== ===== ================ ================ ==========================
+Unit                         Flops  Gated  Gates Changes, traffic Clocked, traffic Clocked, idle
+============================ ====== ====== ===== ================ ================ ==========================
+lanes: requantizer              864    852    12 0.678            0.858            0.014
+lanes: distortion               645    645     9 0.623            0.976            0
+lanes: price                    873    873    12 0.555            0.937            0
+lanes: survivors                862    862    12 0.660            0.874            0
+lanes: macroblock and banks     662    646    18 0.165            0.254            0.024
+selector                      1,280  1,243    13 0.026            0.099            0.029
+packer: queue                   728    706    15 0.163            0.232            0.080
+packer: run                     376    313     6 0.352            0.466            0.168
+packer: trackers                430    351    14 0.063            0.205            0.184
+receive: dequantizer            201    201     4 0.749            0.984            0
+receive: weight matrices      1,027  1,024    64 0                0.003            0.003
+receive: port                   151     67     2 0.753            0.943            0.556
+transmit                        209    120     5 0.442            0.618            0.426
+broadcast                       160     64     2 0.724            0.944            0.600
+control, SPI and resets         205     89     3 0.003            0.569            0.566
+total                         8,673  8,056   191 0.338            0.508            0.075
+============================ ====== ====== ===== ================ ================ ==========================
+
+"Changes" is the share of edges at which a register's value changes, the least that any enable could give.
+"Clocked" is the share of edges that reach a flop, through its gate where it has one. The lanes' coefficient
+stages carry their slot's valid bits inside the stage register, so a stage opens for a slot coming in and
+once more to empty itself, 97.6% of traffic cycles where the word rate is 86%. The RTL counts 8,673 flops;
+synthesis removes the constant ones and leaves 8,620.
+
+In the layout each gate is placed at the middle of its registers and drives them through one
+``sg13g2_buf_4`` beside it and the tree that the tree builder grows from that buffer, since the gate has
+drive strength 1 (Clock trees). The enable check of a gate loses the delay of the tree below it and keeps
+over 6 ns of the 8.696 ns period. The clock report lists every gate with its fanout, the arrival of its
+clock and the worst setup and hold slack of its enable check at each corner, and the clock check fails on a
+gate that is missing, unread or misses its check.
+
 Power
 -----
 
@@ -778,3 +874,71 @@ and 8 mA through each north and south one. The pads' own current is left out of 
 corner the traffic draws 133.54 mW and the drop is 0.73% on VDD and 0.61% on VSS. The drop stays under a
 quarter of the limit. The integration notes (Power) give the idle figures and the current density of the
 grid, which ``make current-density`` holds to the technology LEF's limits.
+
+Power by unit and part
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` sums the sign-off's per-instance power of the traffic and idle runs by unit and by
+part. A cell is in the clock network when it lies between a clock pad and the clock pins (buffers, inverters,
+delay cells, muxes and gates), and counts to a unit when every register below it belongs to that unit. A
+register counts to the unit that its name gives. A logic cell, whose name synthesis has dropped, counts to
+the unit of the first named register that its output reaches. The parts add up to the sign-off's own
+figures in both windows. For release 1.1 (run Q2 on R12, the layout of W6, at the typical corner), in mW:
+
+============================ ======= ======= ======= ======= ======= ======= ======= ======= =======
+\                            Traffic                                         Idle
+---------------------------- ----------------------------------------------- -----------------------
+Unit                         Clock   Regs    Logic   SRAMs   Pads    Total   Clock   Regs    Total
+============================ ======= ======= ======= ======= ======= ======= ======= ======= =======
+lanes: requantizer              0.62    5.15    0.99       0       0    6.76    0.62    4.25    4.87
+lanes: distortion               0.33    3.94    0.88       0       0    5.15    0.33    3.21    3.53
+lanes: price                    0.71    5.25    1.95       0       0    7.91    0.71    4.34    5.05
+lanes: survivors                0.84    4.86    2.38       0       0    8.07    0.84    4.17    5.01
+lanes: macroblock and banks     0.94    3.03    0.55    5.32       0    9.84    0.95    3.26    4.22
+selector                        1.66    5.54    0.32       0       0    7.52    1.66    6.38    8.10
+packer: queue                   1.03    3.22    0.60       0       0    4.86    1.03    3.63    4.66
+packer: run                     0.29    2.21    0.43       0       0    2.93    0.29    2.41    3.20
+packer: trackers                0.51    1.87    0.05       0       0    2.43    0.51    2.14    2.65
+receive: port                   0.35    0.69    0.32       0       0    1.36    0.35    0.61    0.95
+receive: dequantizer            0.22    1.08    0.26       0       0    1.56    0.22    0.85    1.08
+receive: weight matrices        0.37    0.03    0.02       0       0    0.42    0.37    0.01    0.38
+broadcast                       0.15    0.90    0.06       0       0    1.10    0.15    0.80    0.94
+transmit                        0.43    0.60    0.21       0       0    1.25    0.43    0.56    1.00
+control, SPI and resets         0.12    0.68    0.01       0       0    0.82    0.14    0.70    0.85
+FIFOs                           0.07       0    0.14    9.60       0    9.80    0.07       0    0.07
+core, other                     0.29       0       0       0       0    0.29    0.29       0    0.29
+clock trees, shared             6.57       0       0       0       0    6.57    6.58       0    6.58
+pads                               0       0       0       0   30.68   30.68       0       0    0.02
+total                          15.50   39.03    9.18   14.92   30.68  109.31   15.53   37.32   53.46
+============================ ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+At idle the logic draws 0.59 mW (0.51 mW of it in the packer's requantizer, whose pipeline followed the
+selector's outputs every cycle), the SRAMs 0.002 mW and the pads 0.02 mW. "Clock trees, shared" is the part
+of the trees above cells that serve more than one unit.
+
+The power group takes every net's activity from the simulation, the gated clocks included. The weight
+matrices show it: their 1,024 flops sit behind 64 gates that no write opens in either window, and each
+draws 0.001 uW at idle, against 4.89 uW for each of the 7,460 ``sg13g2_sdfrbpq_1`` on a free-running clock
+(run Q2). A free-running flop's idle power is its clock pin's, since its data does not move.
+
+Expected power with clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_estimate.py`` derives the gated design's power from the per-instance power of R12 and the
+duty of run G2, before any layout of the gated design. Each gated flop keeps its release 1.1 power, less its
+clock power while its gate is closed. That clock power is the flop's own idle power from Q2 plus its share of
+the leaf buffers, 0.955 uW a flop (8.22 mW of clock network that serves the units' registers alone, over
+8,612 flops). Each of the 128 new gates adds its own clock power (1.50 uW, as the matrices' gates draw) and
+a leaf share on the free-running tree, and its buffer draws about 2 uW while the gate is open. Data and logic
+power are taken as in release 1.1, which overstates them where registers that used to reload stale data now
+hold.
+
+======= ============= ============================ ============= ==========
+Window  Release 1.1   Clock power of gated flops   New gates     Expected
+======= ============= ============================ ============= ==========
+traffic 109.31 mW     -19.19 mW (6,715 flops)      +0.43 mW      90.55 mW
+idle    53.46 mW      -39.58 mW                    +0.32 mW      14.20 mW
+======= ============= ============================ ============= ==========
+
+Both lie under the targets of 100 mW under traffic and 20 mW at idle. The shared part of the trees is taken
+as unchanged, although it loses the leaf clusters that the gates replace.
