@@ -102,7 +102,9 @@ foreach tree {rx spi} {
 # that holds the rest of the receive tree. The tree builder balanced all of them from its own first branch
 # point, and that point moved from the mux to the middle of the die between R7 and R8 for the same sinks.
 # A sink further from the median of its tree than the given multiple of the median distance, and than the
-# floor, is hung on the built tree instead, like the SRAM clock pins.
+# floor, is hung on the built tree instead, like the SRAM clock pins. A clock gate stays on its tree, whose
+# builder counts the branch below it: hung level with the flops, eight weight matrix gates put their
+# registers 0.7 ns after the rest of the receive tree (W9, clock tree stage).
 set tree_clocks [list [$core_root getName] core_clk [[dict get $mux_roots rx] getName] rx_clk [[dict get $mux_roots spi] getName] spi_sclk]
 set far_sinks {}
 foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]] {
@@ -114,6 +116,7 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
     set reach [expr {max($far_sink_ratio * [lindex $reaches [expr {[llength $reaches] / 2}]], $far_sink_floor)}]
     foreach iterm $sinks {
         if {[distance [pin_point $iterm] $middle] <= $reach} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
         lappend far_sinks [list $iterm $root [dict get $tree_clocks [$root getName]]]
         puts [format "clock tree: %s/%s is %.0f um from the middle of its tree, beyond %.0f um" \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] [distance [pin_point $iterm] $middle] $reach]
