@@ -126,16 +126,18 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
 
 # Give each clock gate one buffer beside it
 # The kit's gate has drive strength 1, so it drives a single buffer and the tree builder spreads that
-# buffer's net over the registers. A transmit gate's buffer drives its 24 registers itself, since the
-# hand-built transmit tree cannot make up a deeper branch (Clock trees).
+# buffer's net over the registers. A transmit gate's 24 registers hang on a two-level tree grouped by place,
+# 8 to a leaf, since the hand-built transmit tree cannot make up a deeper branch (Clock trees).
 set gated_nets {}
 foreach gate [find_macro sg13g2_slgcp_1 .] {
     set gated [[$gate findITerm GCLK] getNet]
     set loads [lmap iterm [$gated getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-    set transmit [expr {[[$gate findITerm CLK] getNet] eq [dict get $mux_roots tx]}]
-    set master [expr {$transmit ? $transmit_gate_buffer : $gate_buffer}]
-    set buffer [drive_pins $master clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
-    if {!$transmit} { lappend gated_nets [[[$buffer findITerm X] getNet] getName] }
+    if {[[$gate findITerm CLK] getNet] eq [dict get $mux_roots tx]} {
+        build_buffer_tree clock_gate_buffer $gated $loads $transmit_gate_buffer CLOCK
+        continue
+    }
+    set buffer [drive_pins $gate_buffer clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
+    lappend gated_nets [[[$buffer findITerm X] getNet] getName]
 }
 
 # Build the gated branches first, so that the trees above them see their delay
@@ -144,9 +146,21 @@ puts "clock tree: building [llength $gated_nets] gated branches"
 # The branches take sg13g2_buf_4 alone: left the whole list, the tree builder made every one of the 1,519
 # buffers below the gates an sg13g2_buf_16, which drew 17.7 mW under traffic in R13, where the free-running
 # tree of R12 had drawn 10.3 mW in all its leaves, mostly sg13g2_buf_4.
-set gate_tree_options [list -sink_clustering_size $clock_fanout -buf_list $gate_tree_buffers -root_buf $gate_buffer \
-    -max_skew $clock_max_skew -apply_ndr none]
+set gate_tree_options [list -sink_clustering_size $clock_fanout -buf_list $gate_tree_buffers \
+    -tree_buf $gate_tree_buffers -sink_clustering_buffer $gate_tree_buffers -max_skew $clock_max_skew -apply_ndr none]
 clock_tree_synthesis -clk_nets $gated_nets {*}$gate_tree_options
+
+# Hold the branches' cells while the trees above them are built
+# The tree builder resizes every cell below a gate when it balances the tree above: in W10 it made 2,709 of
+# them sg13g2_buf_16, and the branches drew 27.4 mW under traffic against 10.3 mW for all the leaves of R12.
+set gated_cells {}
+foreach name $gated_nets {
+    foreach net [tree_nets [$block findNet $name]] {
+        set driver [driver_pin $net]
+        if {$driver ne ""} { lappend gated_cells [$driver getInst] }
+    }
+}
+foreach inst $gated_cells { $inst setDoNotTouch 1 }
 
 # Build the core, receive and SPI trees, one at a time
 # Built in one call, each tree's clustering also followed the others' sinks: taking three registers off the
@@ -155,6 +169,8 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
     puts "clock tree: building the tree of [$root getName]"
     clock_tree_synthesis -clk_nets [list [$root getName]] -root_buf $clock_root_buffer {*}$tree_options
 }
+
+foreach inst $gated_cells { $inst setDoNotTouch 0 }
 
 # Build the transmit output registers' branch at fixed places
 # Their window at the pads is about 0.2 ns wide, so the branch is laid out by rule from the
