@@ -136,12 +136,52 @@ proc hold_chain {pin} {
     }
 }
 
+# Hold cells within some levels of logic ahead of a pin, found by walking back through every input and
+# stopping at registers, latches, pads and SRAMs
+proc hold_cells_ahead {pin depth} {
+    regexp {^(.*)/([^/]+)$} [string map {\\ {}} [get_full_name $pin]] -> inst_name pin_name
+    set nets [list [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]]
+    set seen [dict create]
+    set cells {}
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            set driver [driver_pin $net]
+            if {$driver eq ""} continue
+            set cell [$driver getInst]
+            if {[dict exists $seen [$cell getName]]} continue
+            dict set seen [$cell getName] 1
+            set master [$cell getMaster]
+            if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} continue
+            if {[string match hold* [$cell getName]]} { lappend cells $cell }
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set nets $next
+    }
+    return $cells
+}
+
+# Worst hold slack of the whole design at the fast corner, both modes
+proc worst_hold {} {
+    set worst 1e30
+    foreach scene {func_fast shift_fast} {
+        set paths [find_timing_paths -scenes $scene -path_delay min -group_path_count 1]
+        if {[llength $paths]} { set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}] }
+    }
+    return $worst
+}
+
 # Trim the hold cells ahead of each register whose setup at the slow corner lies under the margin
 # Hold repair pads the short paths into a register, and the same cells then sit on its long paths. Into the
 # transmit registers from tx_ready, whose board hold is 0 ns against a clock branch delayed to centre the
 # outputs, the cells reach 2 ns at the slow corner, and a placement change elsewhere left 50 ps too little
 # setup. Each step takes the one smaller cell that best raises the worse of the register's setup (slow
-# corner) and hold (fast corner), and none is taken that leaves hold under the margin.
+# corner) and hold (fast corner), and none is taken that leaves hold under the margin. The cells are those of
+# the chain at the data pin and, since in W11 the hold cells into tx_data[20] sat ahead of the logic in
+# front of it and none at the pin, those within eight levels of logic; a cell that drives other pins is
+# taken only while the whole design's hold stays at the margin.
 set hold_sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set endpoints {}
 foreach scene {func_slow shift_slow} {
@@ -155,11 +195,14 @@ foreach name [lsort [dict keys $endpoints]] {
     set pin [dict get $endpoints $name]
     if {[llength [get_ports -quiet $name]]} continue
     lassign [pin_slacks $pin] setup hold
-    puts [format "eco: %-40s setup %+.3f ns, hold %+.3f ns, %d hold cells" $name $setup $hold [llength [hold_chain $pin]]]
+    puts [format "eco: %-40s setup %+.3f ns, hold %+.3f ns, %d hold cells at the pin, %d ahead" $name $setup $hold \
+        [llength [hold_chain $pin]] [llength [hold_cells_ahead $pin 8]]]
     for {set step 0} {$step < 6 && $setup < $margin} {incr step} {
         set best {}
         set best_score -1e30
-        foreach inst [hold_chain $pin] {
+        set chain [hold_chain $pin]
+        set candidates [concat $chain [lmap inst [hold_cells_ahead $pin 8] { expr {$inst in $chain ? [continue] : $inst} }]]
+        foreach inst $candidates {
             if {[$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
             set index [lsearch $hold_sizes $master]
@@ -168,7 +211,8 @@ foreach name [lsort [dict keys $endpoints]] {
             replace_cell [$inst getName] $size
             lassign [pin_slacks $pin] trial_setup trial_hold
             set score [expr {min($trial_setup, $trial_hold)}]
-            if {$trial_hold >= $margin && $trial_setup > $setup + 0.001 && $score > $best_score} {
+            set kept [expr {$inst in $chain || $trial_setup <= $setup + 0.001 || [worst_hold] >= $margin}]
+            if {$kept && $trial_hold >= $margin && $trial_setup > $setup + 0.001 && $score > $best_score} {
                 set best [list $inst $size $trial_setup $trial_hold]
                 set best_score $score
             }
