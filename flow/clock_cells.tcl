@@ -137,8 +137,8 @@ proc build_buffer_tree {prefix source pins master type} {
 
 # Static net from a driver to pins spread over the die, with no long wire and no weak driver
 # The pins are grouped by place, each within group_reach um of its group's first pin. A root buffer beside
-# the driver feeds every group, and a group further than step um away gets a chain of repeaters on the
-# straight line towards its centre, so that no wire between two of them is longer than step um. The
+# the driver feeds every group through a chain of repeaters on the straight line towards the group's
+# centre, no two of them more than step um apart, and the last one at the centre drives the group. The
 # cells and their nets are dont-touch, so that repair neither shrinks them nor strings more cells along.
 proc repeated_tree {prefix source root_point pins root_master master step group_reach} {
     set root [drive_pins $root_master $prefix $root_point $source {} SIGNAL]
@@ -162,7 +162,7 @@ proc repeated_tree {prefix source root_point pins root_master master step group_
         set target [centre [lmap item $group { lindex $item 0 }]]
         set steps [expr {int(ceil([distance $root_point $target] / double($step)))}]
         set net $root_net
-        for {set i 1} {$i < $steps} {incr i} {
+        for {set i 1} {$i <= $steps} {incr i} {
             set share [expr {double($i) / $steps}]
             set along [list [expr {[lindex $root_point 0] + $share * ([lindex $target 0] - [lindex $root_point 0])}] \
                 [expr {[lindex $root_point 1] + $share * ([lindex $target 1] - [lindex $root_point 1])}]]
@@ -256,7 +256,8 @@ proc meeting_clock_pins {macro port} {
 
 # Drive a sink from the tree net whose arrival suits the target best: a buffer beside that net's driver,
 # repeaters every 400 um on a long way, and delay cells ahead of the buffer while the sink is still early.
-# Nets driven by a pad or a mux are left out, since an added load would slow their whole tree.
+# Nets driven by a pad or a mux are left out, since an added load would slow their whole tree, and so are
+# nets that already drive the fanout limit (a leaf of the core tree took a ninth pin in R18).
 proc drive_pin_at {pin clock nets target prefix} {
     set point [pin_point $pin]
     set chosen ""
@@ -266,6 +267,7 @@ proc drive_pin_at {pin clock nets target prefix} {
     foreach net $nets {
         set driver [driver_pin $net]
         if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        if {[llength [$net getITerms]] > $::clock_fanout} continue
         set start [sink_arrival [timer_pin $driver] $clock func_slow]
         if {$start eq ""} continue
         set estimate [expr {$start + 0.15 + 0.4e-3 * [distance [pin_point $driver] $point]}]

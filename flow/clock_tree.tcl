@@ -124,7 +124,7 @@ foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]
     }
 }
 
-# Give each clock gate one buffer beside it
+# Give each clock gate one buffer beside it, and build the branches below the buffers first
 # The kit's gate has drive strength 1, so it drives a single buffer and the tree builder spreads that
 # buffer's net over the registers. A transmit gate's 24 registers hang on a two-level tree grouped by place,
 # 8 to a leaf, since the hand-built transmit tree cannot make up a deeper branch (Clock trees).
@@ -139,16 +139,26 @@ foreach gate [find_macro sg13g2_slgcp_1 .] {
     set buffer [drive_pins $gate_buffer clock_gate_buffer [pin_point [$gate findITerm GCLK]] $gated $loads CLOCK]
     lappend gated_nets [[[$buffer findITerm X] getNet] getName]
 }
-
-# Build the gated branches first, so that the trees above them see their delay
-set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none]
 puts "clock tree: building [llength $gated_nets] gated branches"
-# The branches take sg13g2_buf_4 alone: left the whole list, the tree builder made every one of the 1,519
-# buffers below the gates an sg13g2_buf_16, which drew 17.7 mW under traffic in R13, where the free-running
-# tree of R12 had drawn 10.3 mW in all its leaves, mostly sg13g2_buf_4.
-set gate_tree_options [list -sink_clustering_size $clock_fanout -buf_list $gate_tree_buffers \
-    -tree_buf $gate_tree_buffers -sink_clustering_buffer $gate_tree_buffers -max_skew $clock_max_skew -apply_ndr none]
+set gate_tree_options [list -sink_clustering_size $clock_fanout -buf_list $gate_buffer -tree_buf $gate_buffer \
+    -sink_clustering_buffer $gate_buffer -max_skew $clock_max_skew -apply_ndr none]
 clock_tree_synthesis -clk_nets $gated_nets {*}$gate_tree_options
+
+# Split the nets of the branches that the tree builder left over the fanout limit
+# Given sg13g2_buf_4 alone, it left up to 19 registers on one buffer where a branch was small (W12's
+# electrical group, against a limit of 8).
+set split 0
+foreach name $gated_nets {
+    foreach net [tree_nets [$block findNet $name]] {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {[llength $loads] <= $clock_fanout} continue
+        foreach group [split_points [lmap pin $loads { concat [pin_point $pin] [list $pin] }] $clock_fanout] {
+            drive_pins $gate_buffer clock_gate_buffer [centre $group] $net [lmap item $group { lindex $item 2 }] CLOCK
+        }
+        incr split
+    }
+}
+puts "clock tree: $split branch nets split to at most $clock_fanout pins"
 
 # Hold the branches' cells while the trees above them are built
 # The tree builder resizes every cell below a gate when it balances the tree above: in W10 it made 2,709 of
@@ -165,6 +175,7 @@ foreach inst $gated_cells { $inst setDoNotTouch 1 }
 # Build the core, receive and SPI trees, one at a time
 # Built in one call, each tree's clustering also followed the others' sinks: taking three registers off the
 # receive tree changed the core tree's leaves from 879 to 1,098.
+set tree_options [list -sink_clustering_size $clock_fanout -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none]
 foreach root [list $core_root [dict get $mux_roots rx] [dict get $mux_roots spi]] {
     puts "clock tree: building the tree of [$root getName]"
     clock_tree_synthesis -clk_nets [list [$root getName]] -root_buf $clock_root_buffer {*}$tree_options

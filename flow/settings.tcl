@@ -126,7 +126,6 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set gate_buffer sg13g2_buf_4
 set transmit_gate_buffer sg13g2_buf_8
-set gate_tree_buffers {sg13g2_buf_4}
 set clock_max_skew 0.2
 set macro_clock_lead 0.2
 set far_sink_ratio 3.0
@@ -139,7 +138,7 @@ set scan_enable_buffer sg13g2_buf_8
 # test_mode's repeated tree: repeaters at most this far apart, and loads grouped within a reach
 set test_repeater sg13g2_buf_8
 set test_repeater_step 300.0
-set test_group_reach 300.0
+set test_group_reach 150.0
 
 # Transmit output registers' clock branch
 # The target on the routes at the slow corner centres the registers between the 13 ns setup budget and the
