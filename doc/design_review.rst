@@ -7,7 +7,8 @@ A second set of cases (R2-1 to R2-6) was found later by reading the plan and the
 nothing run. The change that lets a bank set hold several macroblocks was reviewed in the same way, by working cases
 through the specification alone (R3-1 to R3-5). The changes of release 1.1 to the clock trees, the skew
 definition, the rules of the reset and select nets and the throughput figures were reviewed in the same way,
-by working cases through the requirements and the specification alone (R4-1 to R4-8).
+by working cases through the requirements and the specification alone (R4-1 to R4-8), and the clock gating
+of release 1.2 by working cases through the plan and the released design (RG-01 and RG-02).
 
 The last two columns name the testbench run (``+case=NAME``) or flow run that covers each fault, and its
 state. A fault is marked pass where a run record shows the covering run passing on the frozen RTL (commit
@@ -17,7 +18,8 @@ testbench runs on the RTL and the gate-level group passed them on both netlists.
 whose bench the earlier rows were written against; W6 ran the bench of release 1.1, in which the former
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
-listed. No fault is open or listed at present. Two faults of release 1.1 (R4-2 and R4-6) are marked no
+listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2: RG-01 passes, and RG-02 stays open
+until the release run of release 1.2 passes its coupling check. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
 change, with the reason in their fix column.
 
 .. list-table::
@@ -270,6 +272,36 @@ change, with the reason in their fix column.
      - The steps follow the stage's order, with one offset, the exception and the reference points stated.
      - specification, Clock trees (text, no test)
      - pass
+   * - RG-01
+     - serious
+     - The plan kept only the 25 transmit output registers on the free-running clock and gated ``trq_regs``
+       by its writes. At idle, with the output FIFO empty, the read side's gate is closed, so its
+       write-pointer synchronizer never sees the packer's next record and the record is never sent; a
+       transmit-path soft reset waits for ever for its flush acknowledge; and the first SPI write flips a
+       toggle behind a gate that only the synchronized write opens, so no write lands.
+     - Every synchronizer, the register that decodes or edge-detects it, every FIFO pointer, the reset
+       synchronizers, the soft-reset sequencer and the SRAM clock pins stay on the free-running clock, and
+       each gate's enable comes from its own domain (specification, Clock gating).
+     - the locked testbench's workload, resets and spi runs on the gated RTL (bench group) and on the
+       synthesized and final netlists (gatesim group) of run W12; ``make idle-bench``, which wakes the chip
+       after 25 us of idle with an SPI write, a soft reset of each path and the basic case's traffic, and
+       ``make idle-bench-fault``, which plants the faulty cases and sees the run fail on each, in ``make test``
+       on commit d475486
+     - pass
+   * - RG-02
+     - moderate
+     - Every new gate's test input hangs on ``test_mode``, low in ``func``. A glitch that is still high when
+       the clock rises sets the gate's latch and passes one edge to registers that must hold (a lane's scale
+       register reloaded in mid-macroblock), and a wrong record goes out with no error. The noise check of
+       release 1.1 covered only the set, reset and mux select pins, and had no threshold for the gate's test
+       pin.
+     - The ``test_mode`` nets to the gates' test pins get the spacing, drivers and dont-touch rules of the
+       reset and select nets and join the coupling check, and the gate's test pin joins the simulated glitch
+       thresholds (specification, Resets).
+     - ``make noise-threshold`` with the gate's test pin (0.508 of the supply held at the fast corner); ``make
+       noise-nets`` on R16 of run W12 names ``test_mode_1280_net`` and fails, and on R18 (commit d475486, the
+       same placement) passes; the release run of that commit is to confirm it
+     - open
 
 The review of that change also listed statements that two designs could settle differently: the bound on
 open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an

@@ -81,19 +81,21 @@ To keep the clock inside that window, the 25 output registers (``tx_data`` and `
 beside their pads, each drives its pad through a fixed buffer and nothing else, and they take the clock
 from a fixed branch of their own. The flow delays the branch to 1.30 ns after the ``tx_clk`` pad at the
 slow corner on the global routes, near the middle of the window. The specification describes this layout under Floorplan and
-Clock trees. The margins of the layout of release 1.1, R12, from the sign-off's timing with 5% OCV on its own
-extraction (run W6), worst over the 25 outputs:
+Clock trees. The margins of the layout of release 1.2, R16, from the flow's timing with 5% OCV on the
+sign-off's extraction (run W12), worst over the 25 outputs:
 
 ==================== ================================ ================================
 Corner               Setup margin (ns)                Hold margin (ns)
 ==================== ================================ ================================
-slow, 1.08 V, 125 C  +0.044 (``tx_data[10]``)         +3.423 (``tx_data[14]``)
-typical, 1.2 V, 25 C +2.495 (``tx_data[11]``)         +1.117 (``tx_data[14]``)
-fast, 1.32 V, -40 C  +3.702 (``tx_data[11]``)         +0.043 (``tx_data[14]``)
+slow, 1.08 V, 125 C  +0.041 (``tx_data[11]``)         +3.406 (``tx_data[14]``)
+fast, 1.32 V, -40 C  +3.701 (``tx_data[11]``)         +0.035 (``tx_data[14]``)
 ==================== ================================ ================================
 
-The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 44 ps wide on
-the setup side and 43 ps on the hold side. Release 1.0 (R8, run W4) had 40 and 43 ps.
+The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 41 ps wide on
+the setup side and 35 ps on the hold side. Release 1.1 (R12, run W6) had 44 and 43 ps and release 1.0 (R8,
+run W4) 40 and 43 ps. The output registers' branch and the buffer ahead of its root are built as in release
+1.1, and the registers reach 1.333 ns on the global routes against 1.325 ns in R12; the cause of the 11 ps
+that the window lost was not traced in this release.
 
 A board that adds skew between ``tx_clk`` and the data at the multiplexer takes it out of these margins.
 
@@ -108,20 +110,21 @@ Power
 -----
 
 Plan the core supply for the traffic figures. The sign-off command's power and IR groups measured them in
-run W6 on R12, the layout of release 1.1, with the testbench's workload on the final netlist and the
-sign-off's extracted parasitics.
+R15, the layout of run W11, with the testbench's workload on the final netlist and the sign-off's
+extracted parasitics. R16, the layout of run W12, repeats R15 but for two hold cells that its ECO stage
+resized. Release 1.1 (run W6 on R12) is given beside them.
 
-============================ ============ ============ ==============
-Part (mW)                    Traffic      Idle         Traffic, fast
-============================ ============ ============ ==============
-clock network                15.50        15.53        19.23
-registers                    39.03        37.32        47.18
-combinational logic          9.18         0.59         11.18
-SRAMs                        14.92        0.00         19.16
-pads                         30.68        0.02         36.80
-total                        109.31       53.46        133.54
-core supply current (mA)     65.5         44.5         73.3
-============================ ============ ============ ==============
+============================ ============ ============ ============== ============ ============
+Part (mW)                    Traffic      Idle         Traffic, fast  Traffic 1.1  Idle 1.1
+============================ ============ ============ ============== ============ ============
+clock network                13.01        4.93         16.00          15.50        15.53
+registers                    25.61        2.84         30.97          39.03        37.32
+combinational logic          9.01         0.28         10.97          9.18         0.59
+SRAMs                        14.91        0.00         19.15          14.92        0.00
+pads                         30.64        0.02         36.75          30.68        0.02
+total                        93.18        8.07         113.84         109.31       53.46
+core supply current (mA)     52.1         6.7          58.4           65.5         44.5
+============================ ============ ============ ============== ============ ============
 
 The columns use these windows of the workload run, which lasts 450.7 us:
 
@@ -144,6 +147,46 @@ drivers. The core supply current is the solver's total for VDD, that is the powe
 by the core voltage. At idle the clocks alone draw half of the traffic power, since the registers' clock pins
 account for most of it.
 
+Release 1.2 gates the clocks of the registers that hold their value (specification, Clock gating). By unit,
+at the typical corner (``make power-breakdown``, which sums the sign-off's per-instance power; a cell of the
+clock network counts to a unit when every register below it belongs to that unit):
+
+============================ =========== =========== =========== =========== =========== ===========
+Unit (mW)                    Traffic 1.1 Traffic 1.2 Change      Idle 1.1    Idle 1.2    Change
+============================ =========== =========== =========== =========== =========== ===========
+lanes: requantizer           6.76        7.11        +0.35       4.87        0.15        -4.72
+lanes: distortion            5.15        6.11        +0.96       3.53        0.04        -3.49
+lanes: price                 7.91        8.92        +1.01       5.05        0.10        -4.96
+lanes: survivors             8.07        8.33        +0.26       5.01        0.07        -4.94
+lanes: macroblock and banks  9.84        7.48        -2.36       4.22        0.38        -3.84
+selector                     7.52        1.45        -6.06       8.10        0.51        -7.59
+packer: queue                4.86        2.09        -2.77       4.66        0.50        -4.16
+packer: run                  2.93        1.81        -1.12       3.20        0.76        -2.44
+packer: trackers             2.43        0.70        -1.73       2.65        0.60        -2.04
+receive: port                1.36        1.39        +0.03       0.95        0.67        -0.29
+receive: dequantizer         1.56        1.87        +0.31       1.08        0.06        -1.01
+receive: weight matrices     0.42        0.47        +0.05       0.38        0.44        +0.05
+broadcast                    1.10        1.23        +0.13       0.94        0.62        -0.32
+transmit                     1.25        0.99        -0.26       1.00        0.42        -0.58
+control, SPI and resets      0.82        0.31        -0.51       0.85        0.31        -0.53
+FIFOs                        9.80        9.93        +0.13       0.07        0.14        +0.07
+core, other                  0.29        0.30        +0.01       0.29        0.30        +0.01
+clock trees, shared          6.57        2.05        -4.52       6.58        1.98        -4.60
+pads                         30.68       30.64       -0.05       0.02        0.02        +0.00
+total                        109.31      93.18       -16.13      53.46       8.07        -45.39
+============================ =========== =========== =========== =========== =========== ===========
+
+Under traffic the selector, the packer and the shared part of the trees give up 16.2 mW, and the lanes'
+coefficient stages and the dequantizer draw 2.9 mW more, since their gates are open in 86 to 98% of traffic
+cycles and each adds a gate, a buffer and a branch in front of its registers. At idle every gated group is
+quiet, and what remains is the free-running part: the synchronizers, FIFO pointers, transmit output
+registers, the gates' own clock pins and the trees above them. The specification derived 90.55 mW under
+traffic and 14.20 mW at idle before layout (Power, Expected power with clock gating). Traffic came within
+2.6 mW of it. Idle came 6.1 mW under it, a finding over 5 mW: the derivation kept the shared part of the
+trees at its release 1.1 figure of 6.58 mW, which fell to 1.98 mW once the gates took most of its sinks.
+Run R13 had drawn 103.38 mW under traffic, 12.8 mW over the derivation, because the tree builder had made every
+buffer below the gates an ``sg13g2_buf_16``; the branches are built of ``sg13g2_buf_4`` since.
+
 Release 1.0 gave 75.83 mW at the typical corner as the mean over its whole workload run (run W4, layout R8),
 which held 231.6 us without traffic. Run Q1 measured R8 by the windows above: 111.44 mW under traffic,
 57.22 mW idle (without the SPI clock) and 136.17 mW under traffic at the fast corner.
@@ -152,16 +195,16 @@ IR drop
 ~~~~~~~
 
 The static drop stays under a quarter of the 3% limit on each rail. The four core supply pads of each rail
-are the only sources, and they are ideal.
+are the only sources, and they are ideal. Release 1.2 (R15, run W11):
 
 ====== ===================== ===================== ===================== ===============================================
 Rail   Traffic, typical      Idle, typical         Traffic, fast         Worst place under traffic
 ====== ===================== ===================== ===================== ===============================================
-VDD    0.71%, 8.56 mV        0.50%, 6.03 mV        0.73%, 9.57 mV        register
-                                                                         ``u_core.gen_lane[1].u_lane.u_requant``
-                                                                         ``.high_tag[7]`` at (718.6, 1012.6) um
-VSS    0.60%, 7.20 mV        0.46%, 5.52 mV        0.61%, 8.04 mV        ``_056915_`` at (1219.9, 1379.4) um
+VDD    0.62%, 7.42 mV        0.11%, 1.34 mV        0.63%, 8.31 mV        ``scan_enable_111`` at (1180.8, 513.9) um
+VSS    0.57%, 6.84 mV        0.10%, 1.20 mV        0.58%, 7.65 mV        ``_077555_`` at (1161.1, 533.3) um
 ====== ===================== ===================== ===================== ===============================================
+
+Release 1.1 (run W6 on R12) dropped 0.71% and 0.60% under traffic and 0.50% and 0.46% at idle.
 
 The pads' own current is left out. IOVDD and IOVSS are not analysed, since they feed no logic cell or SRAM.
 
@@ -170,26 +213,27 @@ Current density
 
 ``make current-density`` holds every segment and via of the VDD and VSS grid to the DC limit of the
 technology LEF (mA per um of width for a metal, mA per cut for a via). It reads the current of each
-segment from the IR run of a sign-off run and its width or cut count from the final layout. In run W6 all
-747,486 segments and vias of both rails passed at the traffic power at both corners. The worst use on each
+segment from the IR run of a sign-off run and its width or cut count from the final layout. On R15 all
+754,461 segments and vias of both rails passed at the traffic power at both corners. The worst use on each
 layer, over both rails:
 
 =========== ================= ================== ================== ======================================
 Layer       Limit             Traffic, typical   Traffic, fast      Worst place
 =========== ================= ================== ================== ======================================
-Metal1      1 mA/um           42.3%              47.3%              VDD cell rail at the ring,
-                                                                    (337.1, 1141.6)
-Via1        0.4 mA per cut    25.4%              28.4%              rail to ring stack, one cut counted
-Metal2      2 mA/um           1.3%               1.5%               via landing in that stack
-Via2 to     0.4 mA per cut    27.7%              31.7%              Via4 of an SRAM strap, one cut
+Metal1      1 mA/um           32.0%              35.8%              cell rail at the core ring
+Via1        0.4 mA per cut    19.1%              21.4%              rail to ring stack, one cut counted
+Metal2      2 mA/um           1.0%               1.1%               via landing in that stack
+Via2 to     0.4 mA per cut    29.1%              33.2%              Via4 of an SRAM strap, one cut
 Via4                                                                counted, (477.2, 647.9)
-Metal3 to   2 mA/um           9.2%               10.3%              pad ring bus beside ``u_pad_vdd_w``
+Metal3 to   2 mA/um           7.7%               8.6%               pad ring bus beside ``u_pad_vdd_w``
 Metal5
-TopVia1     1.4 mA per cut    8.6%               9.8%               SRAM strap to the mesh
-TopMetal1   15 mA/um          5.5%               6.2%               pad ring bus in ``u_pad_vss_e``
-TopVia2     10 mA per cut     25.6%              28.5%              ring crossing at the east VSS pad
-TopMetal2   16 mA/um          4.0%               4.5%               mesh strap at the west ring
+TopVia1     1.4 mA per cut    9.4%               10.7%              SRAM strap to the mesh
+TopMetal1   15 mA/um          4.1%               4.6%               pad ring bus in ``u_pad_vss_e``
+TopVia2     10 mA per cut     19.2%              21.5%              ring crossing at the east VSS pad
+TopMetal2   16 mA/um          3.1%               3.5%               mesh strap
 =========== ================= ================== ================== ======================================
+
+Release 1.1 (run W6) reached 42.3% at the typical corner and 47.3% at the fast corner, on Metal1.
 
 The kit states no current limit for its supply pad cells, so the metal of each supply pad and its bond pad
 is held to the LEF rule as well. The east and west pads carry about three times the current of the north and
@@ -198,14 +242,14 @@ south pads:
 =========== ==================== ==================== =====================================
 Pad         Traffic, typical     Traffic, fast        Worst use in the pad's metal (fast)
 =========== ==================== ==================== =====================================
-VDD east    25.0 mA              28.0 mA              6.4%
-VDD west    24.6 mA              27.5 mA              6.1%
-VDD north   7.7 mA               8.6 mA               1.7%
-VDD south   8.2 mA               9.2 mA               2.0%
-VSS east    26.0 mA              29.0 mA              11.0%
-VSS west    25.8 mA              28.8 mA              7.1%
-VSS north   6.8 mA               7.6 mA               1.6%
-VSS south   7.0 mA               7.8 mA               1.5%
+VDD east    19.5 mA              21.8 mA              4.8%
+VDD west    19.8 mA              22.3 mA              4.8%
+VDD north   5.5 mA               6.1 mA               1.2%
+VDD south   7.4 mA               8.3 mA               1.7%
+VSS east    20.0 mA              22.4 mA              8.3%
+VSS west    20.9 mA              23.4 mA              5.8%
+VSS north   4.8 mA               5.3 mA               1.1%
+VSS south   6.4 mA               7.2 mA               1.4%
 =========== ==================== ==================== =====================================
 
 The check rests on these rules:
@@ -216,9 +260,9 @@ The check rests on these rules:
 - The solver takes a via that is wider than its node pitch one cut at a time, and the check counts a single
   cut for each of its segments. The via figures are therefore upper bounds.
 - The solver joins all pin shapes of a cell through one ideal node, so some rail current appears to flow
-  through the thin Metal1 inside standard-cell pins. In W6, 32,250 such segments on VDD and 33,689 on VSS
-  are listed and not judged. The worst reaches 82.4% of the Metal1 limit at the fast corner (0.132 mA in
-  0.16 um). Every segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
+  through the thin Metal1 inside standard-cell pins. On R15, 32,312 such segments on VDD and 34,809 on VSS
+  are listed and not judged. The worst reaches 58.1% of the Metal1 limit at the fast corner (0.107 mA in
+  0.185 um). Every segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
 - The pad's own internal metal between its bond side and its core side is not in the IR network, so it is
   not checked.
 
@@ -262,8 +306,9 @@ chip restarted its output after a soft reset, and the next record starts at the 
 Test
 ----
 
-With ``test_mode`` high, every flop runs on ``core_clk`` through the test clock muxes, the reset
-synchronizers are bypassed, and the soft resets are off. Hold ``rst_n`` high and ``rx_clk``, ``tx_clk`` and
+With ``test_mode`` high, every flop runs on ``core_clk`` through the test clock muxes, the clock gates are
+open (those of the weight matrices while ``scan_en`` is high), the reset synchronizers are bypassed, and the
+soft resets are off. Hold ``rst_n`` high and ``rx_clk``, ``tx_clk`` and
 ``spi_sclk`` low, and shift at 25 MHz with ``scan_en`` high. The 24 chains run from ``rx_data[k]`` to
 ``tx_data[k]``. Each chain ends in the transmit output register of its bit, which drives its pad through
 the pad buffer alone, so no mux lies in the output path.
@@ -272,12 +317,12 @@ the pad buffer alone, so no mux lies in the output path.
 Item                            Value
 =============================== ===============================================================
 chains                          24, ``rx_data[k]`` to ``tx_data[k]``
-flops                           8,612, with 358 or 359 in each chain
+flops                           8,620, with 359 or 360 in each chain
 lockup latches                  2 or 3 in each chain, where the chain changes clock tree
 shift clock                     ``core_clk``, 40 ns, 1.2 ns setup uncertainty
 inputs and outputs              10 ns maximum and 0 ns minimum against ``core_clk`` at its pad
-one load                        359 shift cycles, 14.4 us
-slack in run W6                 setup +1.022 ns (slow), hold +0.083 ns (fast)
+one load                        360 shift cycles, 14.4 us
+slack in run W12 (flow timing)  setup +1.021 ns (slow), hold +0.049 ns (fast)
 =============================== ===============================================================
 
 ``scan_en`` is a timed input of the shift mode, so capture cycles at 25 MHz are timed as well. The

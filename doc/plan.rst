@@ -397,6 +397,15 @@ supply, so its estimate alone cannot show the limit met. On R12 (run W6) the lay
 track for 92 um in all, and the largest coupled share of any net is 0.067 (``scan_lockup_42_high``), so the
 first bound meets the limit for every net. On R8 it was 0.62.
 
+Release 1.2 adds the nets to the gates' test pins (2,016 nets in R18). On R16 (run W12) the layout tool named
+``test_mode_1280_net`` at 0.64 of the supply at global routing and 0.69 on the final layout: the ``test_mode``
+tree grouped its pins within 300 um and fed each group from the last repeater of its chain, one step short
+of the group, so one ``sg13g2_buf_8`` drove 10 test pins over 1,059 um of wire. The tree now groups pins
+within 150 um and ends each chain with a repeater at the group's centre (307 buffers). On R18, the same
+placement, the layout tool names no net, and every net meets the limit by its coupled share or, for short
+nets on a strong driver, by the driver's bound (the largest share, 0.61 on a 0.24 fF net, is held to 0.013
+of the supply).
+
 The decks include the kit's SPICE view of the cells, because the simulator cannot take the transistor
 cards of the kit's CDL onto its subcircuit models. The script checks that the two views hold the same
 transistors before it simulates.
@@ -526,8 +535,9 @@ Scan
 Every flop is a scan flop. The 24 chains enter on ``rx_data[k]`` and end in the transmit output register of
 ``tx_data[k]``, so no mux sits between that register and its pad. The chains are stitched by placement and
 balanced. Lockup latches join chain sections clocked by different trees. In the ``shift`` mode
-``test_mode`` is 1, the test clock muxes put every flop on ``core_clk``, the reset synchronizers are
-bypassed, ``rst_n`` is held at 1, and ``scan_en`` is a timed input. Shift runs at 25 MHz, with every signal
+``test_mode`` is 1, the test clock muxes put every flop on ``core_clk``, the clock gates are open (the
+weight matrices' gates while ``scan_en`` is 1), the reset synchronizers are bypassed, ``rst_n`` is held at 1,
+and ``scan_en`` is a timed input. Shift runs at 25 MHz, with every signal
 port timed against ``core_clk`` at 10 ns in and 10 ns out.
 
 Size
@@ -539,7 +549,9 @@ lanes and 49,297 at three, so LANES is 3. A lane takes about 10,900 cells (eight
 products, the reconstruction product, two distortion squares and the requantizer's divider), and the
 selector and packer about 10,300. The planned size is therefore corrected to about 55,000 cells. At RTL
 freeze the netlist holds 55,164 cells and 8,612 registers, and the synthesis of releases 1.0 and 1.1 (runs W4
-and W6) 55,228 cells with the same registers. The sign-off's cell ceiling is 110,000, twice the corrected size.
+and W6) 55,228 cells with the same registers. The clock gating of release 1.2 brings the synthesis to
+55,594 cells and 8,620 registers (run W12), 128 of the cells new clock gates. The sign-off's cell ceiling
+is 110,000, twice the corrected size.
 
 Floorplan
 ---------
@@ -652,9 +664,12 @@ Clock trees
    settles it at the end of the stage. Each gate then drives one ``sg13g2_buf_4`` beside it, since the
    kit's gate has drive strength 1, and the tree builder grows a branch from that buffer to the gate's
    registers, so that the trees above see the branch's delay and balance the gated registers with the
-   rest. The branches are built from ``sg13g2_buf_4`` alone: given the whole list, the tree builder made all
-   1,519 of their buffers ``sg13g2_buf_16``, which drew 17.7 mW under traffic (run R13). A transmit gate's
-   buffer, an ``sg13g2_buf_8``, drives its 24 registers itself (step 4).
+   rest. The branches are built from ``sg13g2_buf_4`` alone, and their cells are dont-touch while the trees
+   above them are built: otherwise the tree builder makes them ``sg13g2_buf_16`` when it balances the tree
+   above (1,519 of them drew 17.7 mW under traffic in run R13, 2,709 drew 27.4 mW in run W10). Where it
+   leaves more than 8 pins on a branch's buffer, which it did on 58 small branches in run W12, the pins are
+   split among new buffers of 8 by place. A transmit gate's registers hang on a two-level tree of
+   ``sg13g2_buf_8``, 8 to a leaf (step 4).
 3. The core tree from the core clock pad, then the receive and the SPI trees from their test clock muxes,
    each in a call of its own. The tree builder clusters 8 sinks a buffer from ``sg13g2_buf_4``, ``_8`` and
    ``_16``, with an ``sg13g2_buf_16`` at the root. Built in one call, each tree's clustering also followed
@@ -668,13 +683,13 @@ Clock trees
    which lies on the east buffer's axis. The rest of the transmit tree groups
    its registers round the output FIFO by place, in three levels, where the tree builder's balanced tree
    took seven levels and 1.8 ns. That tree knows nothing of the five transmit gates below it, so each gate
-   drives its 24 registers through one ``sg13g2_buf_8`` (about 0.4 ns) and hangs on the output of the
+   drives its 24 registers through a two-level tree of ``sg13g2_buf_8`` and hangs on the output of the
    tree's root buffer, the earliest point that leaves the mux's load alone. With the tree builder's branch
    under them and a tap of the hand-built tree, the gated registers arrived 0.45 ns after the rest (run
    R13). On the mux output they met the rest, but their wires slowed the mux, which also feeds the output
    registers' branch, and the transmit outputs missed setup by 0.011 ns (run R14). On the root buffer's
-   output the gates sit at 0.83 ns and their registers at about 1.21 ns, 0.1 ns after the rest (clock tree
-   stage on R14's placement).
+   output the gates sit at 0.83 ns and their registers at 1.27 to 1.30 ns, about 0.18 ns after the rest
+   (clock tree stage of run W12).
 5. The inverter of miso, an ``sg13g2_inv_8`` fixed beside the SPI mux and driven from its output. The clock
    input pads pass a falling edge about 0.56 ns later than a rising one at the slow corner, so on a leaf of
    the tree miso sampled 0.49 ns after the other SPI flops. The inverter keeps its size because the setup
@@ -743,20 +758,27 @@ clock report lists them, and the shift mode's setup and hold checks time them. N
 ``func`` at the slow corner, where the lockup latch ``scan_lockup_54`` opens 0.775 ns after the capture
 register ``u_core.u_rx.data_captured[0]``, against that clock's 0.346 ns, run W6).
 
-Results of run R12, the layout of release 1.1, from the project's clock report in run W6, skew / insertion in
-ns at the sampling edge, with R8 (release 1.0, run K1) beside the slow corner:
+Results of run R16, the layout of release 1.2, from the project's clock report in run W12, skew / insertion
+in ns at the sampling edge, with R12 (release 1.1, run W6) beside the slow corner. The flops behind clock
+gates count with the rest.
 
 =================== ========= ========== ============== ============== ============== ==============
-Clock               Flops     SRAM pins  R8, slow       R12, slow      R12, typical   R12, fast
+Clock               Flops     SRAM pins  R12, slow      R16, slow      R16, typical   R16, fast
 =================== ========= ========== ============== ============== ============== ==============
-core_clk            6,961     8          0.387 / 2.834  0.291 / 2.526  0.200 / 1.602  0.158 / 1.084
-rx_clk              1,366     1          0.495 / 1.933  0.346 / 1.637  0.236 / 1.054  0.165 / 0.715
-tx_clk              211       1          0.130 / 1.143  0.136 / 1.143  0.092 / 0.725  0.068 / 0.482
-spi_sclk            74        0          0.625 / 1.436  0.163 / 1.101  0.105 / 0.710  0.045 / 0.450
-core_clk, shift     8,612     10         0.973 / 3.295  0.386 / 2.535  0.257 / 1.614  0.180 / 1.084
+core_clk            6,969     8          0.291 / 2.526  0.413 / 2.723  0.253 / 1.726  0.174 / 1.168
+rx_clk              1,366     1          0.346 / 1.637  0.336 / 1.866  0.207 / 1.162  0.139 / 0.768
+tx_clk              211       1          0.136 / 1.143  0.243 / 1.140  0.154 / 0.724  0.103 / 0.484
+spi_sclk            74        0          0.163 / 1.101  0.007 / 1.126  0.011 / 0.725  0.042 / 0.495
+core_clk, shift     8,620     10         0.386 / 2.535  0.416 / 2.727  0.253 / 1.726  0.181 / 1.168
 =================== ========= ========== ============== ============== ============== ==============
 
-Every skew of R12 lies under 0.45 ns at every corner. The input FIFO's write clock sets the receive skew and
+Every skew of R16 lies under 0.45 ns at every corner. The gates add a level to the core tree, whose
+insertion grows by 0.2 ns, and its skew grows from 0.291 to 0.413 ns at the slow corner. The transmit
+skew grows from 0.136 to 0.243 ns, because the gated transmit registers hang on the transmit tree's root
+buffer and arrive about 0.18 ns after the rest. Hold buffers take 755 cells and 10,121 um2, 0.92% of the
+standard-cell area.
+
+In R12, the layout of release 1.1, the input FIFO's write clock sets the receive skew and
 the shift skew: it arrives 0.284 ns ahead of the 55 flops that meet it at the slow corner, where 0.2 ns was
 aimed at on the placement. The other SRAM clock pins of the core tree arrive 0.163 to 0.265 ns ahead of the
 flops that meet them (273 to 275 flops for each lane SRAM, whose arrivals spread over 0.05 ns), and the
@@ -836,8 +858,9 @@ synthesis removes the constant ones and leaves 8,620.
 
 In the layout each gate is placed at the middle of its registers and drives them through one
 ``sg13g2_buf_4`` beside it and the tree that the tree builder grows from that buffer, since the gate has
-drive strength 1 (Clock trees). The enable check of a gate loses the delay of the tree below it and keeps
-over 6 ns of the 8.696 ns period. The clock report lists every gate with its fanout, the arrival of its
+drive strength 1 (Clock trees). The enable check of a gate loses the delay of the tree below it. In R16
+the worst keeps 3.445 ns of setup at the slow corner (the selector's queue entry 1) and 0.253 ns of hold
+at the fast corner. The clock report lists every gate with its fanout, the arrival of its
 clock and the worst setup and hold slack of its enable check at each corner, and the clock check fails on a
 gate that is missing, unread or misses its check.
 
@@ -942,3 +965,7 @@ idle    53.46 mW      -39.58 mW                    +0.32 mW      14.20 mW
 
 Both lie under the targets of 100 mW under traffic and 20 mW at idle. The shared part of the trees is taken
 as unchanged, although it loses the leaf clusters that the gates replace.
+
+The layout of release 1.2 (R15, run W11) draws 93.18 mW under traffic and 8.07 mW at idle (integration
+notes, Power). Traffic lies 2.6 mW over the derivation. Idle lies 6.1 mW under it, more than 5 mW, because
+the shared part of the trees fell from 6.58 to 1.98 mW once the gates took most of its sinks.

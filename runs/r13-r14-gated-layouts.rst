@@ -1,9 +1,10 @@
 R13 and R14: the first layouts of the gated design
 ==================================================
 
-R13 is ``make flow-final`` of the gated RTL (commit 3f46cb8, with the clock tree step that takes placement's
-buffers off ``test_mode`` before its repeated tree). R14 ran the clock tree stage onward from R13's placement
-with the transmit gates moved (commit 81aae46). Both sized the core from the cells again, which gave a die of
+R13 is ``make flow-final`` of the gated RTL at commit 5a26f07, with the clock tree step that takes
+placement's buffers off ``test_mode`` before its repeated tree in the working tree; commit 3f46cb8 then
+committed that step together with a first way of hanging the transmit gates, which R13 did not have. R14 ran
+the clock tree stage onward from R13's placement with the transmit gates of commit 81aae46. Both sized the core from the cells again, which gave a die of
 2417.0 um where the frozen outline has 2413.0 um; commit 0d3b26b keeps the frozen core since.
 
 Clock trees

@@ -104,6 +104,31 @@ R12    7697790    GDS from a clean checkout    +0.044       0            +0.043 
 W6     7697790    whole make signoff of R12:   +0.044       0            +0.043      0          0      1,092,051        ``w6-release-1-1.rst``
                   SIGNOFF PASS, 29 groups,
                   26 steps pass
+Q2     (note)     power and IR groups on R12   (R12)        (R12)        (R12)       (R12)      (R12)  1,092,051        ``q2-g2-gating-measurement.rst``
+                  rebuilt: traffic and idle,
+                  by unit and part
+G1     c660ca4    load duty of the ungated     (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``q2-g2-gating-measurement.rst``
+                  RTL in the workload
+G2     26f898e    load duty of the gated RTL   (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``q2-g2-gating-measurement.rst``
+                  and its expected power
+R13    (note)     GDS of the gated design      +0.041       0            +0.039      0          0      1,139,108        ``r13-r14-gated-layouts.rst``
+                  (sign-off timing): clocks
+                  fail, 103.38 mW traffic
+R14    81aae46    final views from R13's       -0.011       -0.047       +0.057      0          0      1,137,021        ``r13-r14-gated-layouts.rst``
+                  placement: clocks pass,
+                  transmit setup fails
+W10    fdadb7d    whole make signoff, stopped  +0.034       0            +0.036      0          (none) (not read)       ``w12-gated-signoff.rst``
+                  in DRC: electrical fails,
+                  113.24 mW under traffic
+R15    1fa1edb    final views of W11 (W11      -0.078       -0.078       +0.035      0          0      1,102,571        ``w12-gated-signoff.rst``
+                  stopped): 93.18 mW traffic,
+                  8.07 mW idle, clocks pass
+W12    67c334f    whole make signoff of R16:   +0.041       0            +0.035      0          (none) 1,102,569        ``w12-gated-signoff.rst``
+                  electrical and coupling
+                  fail, stopped in DRC
+R18    d475486    final views from W12's       (sign-off    (sign-off    (sign-off   0          0      (not read)       ``w12-gated-signoff.rst``
+                  placement: electrical,       slack        slack        slack
+                  slack, coupling pass         passes)      passes)      passes)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -143,3 +168,8 @@ PASS. Their final DEFs equal R12's and the figures they printed equal W6's; thei
 
 P1 and S1 ran on the RTL as it stood just before its first commit, which differs from commit 87796ed only
 in the default of LANES.
+
+W7, W8, W9 and W11 were starts of ``make signoff`` from clean checkouts of commits 0d3b26b, b4b158c,
+11b5463 and 1fa1edb that were stopped once their layouts showed a fault, before their sign-off commands
+ended; W11's layout is R15, on which the power of release 1.2 was measured. R17 was stopped in its clock
+tree stage for the approach that R18 took instead. W10 and W12 were stopped in their DRC decks.
