@@ -58,55 +58,29 @@ idle-bench:
 # write strobe, and the transmit flush request's behind the flush
 IDLE_FAULT := build/idle_bench_fault
 
+# Plant one fault in a copy of the RTL and see the bench fail on it: the fault's folder, the RTL file, a
+# declaration to add the gated clock after, the synchronizer's instance, the gate's enable, the verdict
+# expected and what it shows
+idle_fault = cp -r rtl $(IDLE_FAULT)/$(1)/rtl && \
+	sed -i -E -e '/^\s*logic\s+$(3);/a\  logic        $(4)_clk;' \
+	    -e '/\su_$(4) \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1($(4)_clk)/' \
+	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_$(4) (\n    .clk         (clk),\n    .enable      ($(5)),\n    .test_enable (test_mode),\n    .gated_clk   ($(4)_clk)\n  );' \
+	    -e '}' $(IDLE_FAULT)/$(1)/rtl/$(2) && \
+	test $$(diff rtl/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^>') -eq 9 && \
+	test $$(diff rtl/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^<') -eq 1 && \
+	if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/$(1) $(IDLE_FAULT)/$(1)/rtl > $(IDLE_FAULT)/$(1)/bench.log 2>&1; then \
+	  echo "idle bench: passed a gated $(4) that never sees its event"; exit 1; \
+	elif ! grep -q -E "^BENCH FAIL $(6)" $(IDLE_FAULT)/$(1)/run.log; then \
+	  grep "BENCH" $(IDLE_FAULT)/$(1)/bench.log; echo "idle bench: failed, but not on $(7)"; exit 1; \
+	else \
+	  grep "^BENCH FAIL" $(IDLE_FAULT)/$(1)/run.log; echo "idle bench: failed on $(7), as it must"; \
+	fi
+
 idle-bench-fault:
 	rm -rf $(IDLE_FAULT) && mkdir -p $(IDLE_FAULT)/write_pointer $(IDLE_FAULT)/write_toggle $(IDLE_FAULT)/flush
-	cp -r rtl $(IDLE_FAULT)/write_pointer/rtl
-	sed -i -E -e '/^\s*logic\s+\[9:0\]\s+write_pointer_sync;/a\  logic        write_pointer_sync_clk;' \
-	    -e '/\su_write_pointer_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(write_pointer_sync_clk)/' \
-	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_write_pointer_sync (\n    .clk         (clk),\n    .enable      (write_pointer != read_pointer),\n    .test_enable (test_mode),\n    .gated_clk   (write_pointer_sync_clk)\n  );' \
-	    -e '}' $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv
-	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv | grep -c '^>') -eq 9
-	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/write_pointer/rtl/trq_tx.sv | grep -c '^<') -eq 1
-	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/write_pointer $(IDLE_FAULT)/write_pointer/rtl \
-	    > $(IDLE_FAULT)/write_pointer/bench.log 2>&1; then \
-	  echo "idle bench: passed a write-pointer synchronizer that never sees the first record"; exit 1; \
-	elif ! grep -q -E "^BENCH FAIL 0 of [0-9]+ records out" $(IDLE_FAULT)/write_pointer/run.log; then \
-	  grep "BENCH" $(IDLE_FAULT)/write_pointer/bench.log; echo "idle bench: failed, but not on the records held back"; exit 1; \
-	else \
-	  grep "^BENCH FAIL" $(IDLE_FAULT)/write_pointer/run.log; \
-	  echo "idle bench: failed on the records that the gated write-pointer synchronizer held back, as it must"; \
-	fi
-	cp -r rtl $(IDLE_FAULT)/write_toggle/rtl
-	sed -i -E -e '/^\s*logic\s+write_toggle_sync;/a\  logic        write_sync_clk;' \
-	    -e '/\su_write_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(write_sync_clk)/' \
-	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_write_sync (\n    .clk         (clk),\n    .enable      (write_strobe),\n    .test_enable (test_mode),\n    .gated_clk   (write_sync_clk)\n  );' \
-	    -e '}' $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv
-	test $$(diff rtl/trq_regs.sv $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv | grep -c '^>') -eq 9
-	test $$(diff rtl/trq_regs.sv $(IDLE_FAULT)/write_toggle/rtl/trq_regs.sv | grep -c '^<') -eq 1
-	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/write_toggle $(IDLE_FAULT)/write_toggle/rtl \
-	    > $(IDLE_FAULT)/write_toggle/bench.log 2>&1; then \
-	  echo "idle bench: passed a write synchronizer that never sees the first write"; exit 1; \
-	elif ! grep -q -E "^BENCH FAIL SCRATCH reads 0000 after a write of" $(IDLE_FAULT)/write_toggle/run.log; then \
-	  grep "BENCH" $(IDLE_FAULT)/write_toggle/bench.log; echo "idle bench: failed, but not on the lost write"; exit 1; \
-	else \
-	  grep "^BENCH FAIL" $(IDLE_FAULT)/write_toggle/run.log; \
-	  echo "idle bench: failed on the write that the gated write synchronizer lost, as it must"; \
-	fi
-	cp -r rtl $(IDLE_FAULT)/flush/rtl
-	sed -i -E -e '/^\s*logic\s+flushing;/a\  logic        flush_sync_clk;' \
-	    -e '/\su_flush_sync \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1(flush_sync_clk)/' \
-	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_flush_sync (\n    .clk         (clk),\n    .enable      (flushing),\n    .test_enable (test_mode),\n    .gated_clk   (flush_sync_clk)\n  );' \
-	    -e '}' $(IDLE_FAULT)/flush/rtl/trq_tx.sv
-	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/flush/rtl/trq_tx.sv | grep -c '^>') -eq 9
-	test $$(diff rtl/trq_tx.sv $(IDLE_FAULT)/flush/rtl/trq_tx.sv | grep -c '^<') -eq 1
-	@if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/flush $(IDLE_FAULT)/flush/rtl > $(IDLE_FAULT)/flush/bench.log 2>&1; then \
-	  echo "idle bench: passed a flush synchronizer that never sees the flush"; exit 1; \
-	elif ! grep -q -E "^BENCH FAIL soft reset of the (core|transmit) path still running" $(IDLE_FAULT)/flush/run.log; then \
-	  grep "BENCH" $(IDLE_FAULT)/flush/bench.log; echo "idle bench: failed, but not on the soft reset"; exit 1; \
-	else \
-	  grep "^BENCH FAIL" $(IDLE_FAULT)/flush/run.log; \
-	  echo "idle bench: failed on the soft reset that the gated flush synchronizer held, as it must"; \
-	fi
+	@$(call idle_fault,write_pointer,trq_tx.sv,\[9:0\]\s+write_pointer_sync,write_pointer_sync,write_pointer != read_pointer,0 of [0-9]+ records out,the records that the gated write-pointer synchronizer held back)
+	@$(call idle_fault,write_toggle,trq_regs.sv,write_toggle_sync,write_sync,write_strobe,SCRATCH reads 0000 after a write of,the write that the gated write synchronizer lost)
+	@$(call idle_fault,flush,trq_tx.sv,flushing,flush_sync,flushing,soft reset of the (core|transmit) path still running,the soft reset that the gated flush synchronizer held)
 
 # Pad list of the stitched layout, checked against the pad plan
 PAD_DEF ?= $(FLOW_BUILD)/scan_stitch/trq_chip.def

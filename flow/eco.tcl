@@ -211,8 +211,8 @@ foreach name [lsort [dict keys $endpoints]] {
             replace_cell [$inst getName] $size
             lassign [pin_slacks $pin] trial_setup trial_hold
             set score [expr {min($trial_setup, $trial_hold)}]
-            set kept [expr {$inst in $chain || $trial_setup <= $setup + 0.001 || [worst_hold] >= $margin}]
-            if {$kept && $trial_hold >= $margin && $trial_setup > $setup + 0.001 && $score > $best_score} {
+            if {$trial_hold >= $margin && $trial_setup > $setup + 0.001 && $score > $best_score
+                    && ($inst in $chain || [worst_hold] >= $margin)} {
                 set best [list $inst $size $trial_setup $trial_hold]
                 set best_score $score
             }
