@@ -117,6 +117,9 @@ R13    (note)     GDS of the gated design      +0.041       0            +0.039 
 R14    81aae46    final views from R13's       -0.011       -0.047       +0.057      0          0      1,137,021        ``r13-r14-gated-layouts.rst``
                   placement: clocks pass,
                   transmit setup fails
+W9     11b5463    make signoff, stopped at     (trees)      (trees)      (trees)     (trees)    (none) (not read)       ``w12-gated-signoff.rst``
+                  the clock tree: far gates
+                  0.7 ns late
 W10    fdadb7d    whole make signoff, stopped  +0.034       0            +0.036      0          (none) (not read)       ``w12-gated-signoff.rst``
                   in DRC: electrical fails,
                   113.24 mW under traffic
@@ -126,6 +129,9 @@ R15    1fa1edb    final views of W11 (W11      -0.078       -0.078       +0.035 
 W12    67c334f    whole make signoff of R16:   +0.041       0            +0.035      0          (none) 1,102,569        ``w12-gated-signoff.rst``
                   electrical and coupling
                   fail, stopped in DRC
+R17    (note)     clock tree stage of W12's    (trees)      (trees)      (trees)     (trees)    (none) (not read)       ``w12-gated-signoff.rst``
+                  placement, branches built
+                  by place: core skew 0.507
 R18    d475486    final views from W12's       (sign-off    (sign-off    (sign-off   0          0      (not read)       ``w12-gated-signoff.rst``
                   placement: electrical,       slack        slack        slack
                   slack, coupling pass         passes)      passes)      passes)
@@ -171,5 +177,5 @@ in the default of LANES.
 
 W7, W8, W9 and W11 were starts of ``make signoff`` from clean checkouts of commits 0d3b26b, b4b158c,
 11b5463 and 1fa1edb that were stopped once their layouts showed a fault, before their sign-off commands
-ended; W11's layout is R15, on which the power of release 1.2 was measured. R17 was stopped in its clock
-tree stage for the approach that R18 took instead. W10 and W12 were stopped in their DRC decks.
+ended; W11's layout is R15, on which the power of release 1.2 was measured. R17 ran the clock tree stage of
+the working tree after d475486's parent with every gate's branch built by place; it was stopped there. W10 and W12 were stopped in their DRC decks.

@@ -105,3 +105,15 @@ receive 0.336 / 1.866, transmit 0.243 / 1.140, SPI 0.007 / 1.126, shift 0.416 / 
 setup at the slow corner (``u_core.u_select.gen_queue[1]``) and 0.253 ns of hold at the fast corner. Hold
 buffers: 755 cells, 0.92%. Transmit window: 41 ps of setup at the slow corner, 35 ps of hold at the fast
 corner. The power, IR and current density figures were measured on R15 (integration notes).
+
+Runs W9 and R17
+---------------
+
+W9 (commit 11b5463) was stopped at its clock tree stage. Eight weight matrix gates lay a little beyond the
+far-sink reach of the receive tree and were hung like far registers, level with the flops, so their
+registers came 0.7 ns after the rest (receive skew 0.932 ns, shift skew 1.044 ns on the placement's
+estimates). Commit fdadb7d keeps gates on their trees. R17 built every gate's branch by place instead of by
+the tree builder, to keep the branches at ``sg13g2_buf_4`` and 8 pins; on W12's placement its clock tree
+stage gave a core skew of 0.507 ns and a shift skew of 0.540 ns on the placement's estimates, against 0.390
+and 0.392 ns for the tree builder's branches with the split of commit d475486 (R18), so it was stopped and
+not committed.
