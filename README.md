@@ -21,8 +21,9 @@ the own coupling check failed on the `test_mode` net `test_mode_1280_net` (0.69 
 layout). Every other group of its sign-off command that ended passed, LVS among them; its DRC decks were still
 running, with no marker in the decks that had ended, when the run was stopped for this landing, so neither its
 verdict nor its own checks were reached. Commit d475486 mends both in the clock tree stage, and run R18 shows
-them mended on W12's placement; the release run of that commit and the tag `v1.2` are still to come. On R18
-the power is 93.53 mW under traffic and 7.87 mW at idle. Runs are listed in [runs/runs.rst](runs/runs.rst).
+them mended on W12's placement; the release run of the current commit and the tag `v1.2` are still to come. On
+R18 the power is 93.53 mW under traffic and 7.87 mW at idle. Runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
