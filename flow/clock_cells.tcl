@@ -380,15 +380,19 @@ proc build_port_branch {source pins} {
     return $buffers
 }
 
-# Delay cell ahead of a fixed buffer, fixed a little further along the same row, on the side away from the
-# macros' keep-outs
+# Delay cell ahead of a fixed buffer, fixed a little further along the same row, by the width of its largest
+# size and more, on the side away from the macros' keep-outs
 proc delay_ahead {buffer gap step} {
-    set master [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.25 ? "sg13g2_dlygate4sd1_1" : ($gap > 0.15 ? "sg13g2_buf_2" : "sg13g2_buf_4"))}]
+    set master [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.25 ? "sg13g2_dlygate4sd1_1" : \
+        ($gap > 0.15 ? "sg13g2_buf_2" : ($gap > $::port_small_gap ? "sg13g2_buf_4" : "sg13g2_buf_16")))}]
     set input [$buffer findITerm A]
     lassign [pin_point $input] x y
     set block [ord::get_db_block]
+    set width [tcl::mathfunc::max {*}[lmap name [concat $master $::port_delay_sizes] {
+        expr {[[[ord::get_db] findMaster $name] getWidth] / double($::dbu)}
+    }]]
     foreach direction {-1 1} {
-        set point [list [expr {$x + $direction * 12.0 * $step}] $y]
+        set point [list [expr {$x + $direction * (12.0 * $step + $width)}] $y]
         set free 1
         foreach blockage [$block getBlockages] {
             set box [$blockage getBBox]

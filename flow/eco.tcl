@@ -64,15 +64,115 @@ proc sizes {master} {
     return {}
 }
 
+# Resize cells on the routes from here on; the rows are filled again after legalizing
+remove_fillers
+global_route -start_incremental
+set margin $eco_port_margin
+set changed {}
+
+# Worst setup slack at the slow corner and hold slack at the fast corner over every endpoint but the ports,
+# both modes
+proc inner_slacks {} {
+    set result {}
+    foreach {scene kind} {func_slow max shift_slow max func_fast min shift_fast min} {
+        set worst 1e30
+        foreach path [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 40 -endpoint_path_count 1] {
+            if {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} continue
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        lappend result $worst
+    }
+    return $result
+}
+
+# Worse of setup (slow) and hold (fast) of each output of the transmit output registers, worst first
+proc window_scores {ports} {
+    lsort -real [lmap port $ports { tcl::mathfunc::min {*}[port_slacks $port] }]
+}
+
+# Whether one list of output scores beats another: at the first output, worst first, where they differ by
+# more than a picosecond, its score is the higher
+proc window_better {trial current} {
+    foreach a $trial b $current {
+        if {abs($a - $b) > 0.001} { return [expr {$a > $b}] }
+    }
+    return 0
+}
+
+# Resize one buffer of the transmit branch, which is held dont-touch otherwise
+proc resize_branch_cell {inst master} {
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $master
+    $inst setDoNotTouch 1
+}
+
+# Take, one step at a time, the size of a branch buffer that best raises the output scores, while the other
+# endpoints keep their floors. Returns the scores and the changes made, each as instance, old and new master.
+proc level_branch {cells ports floors} {
+    set scores [window_scores $ports]
+    set applied {}
+    for {set step 0} {$step < $::eco_branch_steps} {incr step} {
+        set best {}
+        set best_scores $scores
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            foreach size $::eco_branch_sizes {
+                if {$size eq $master} continue
+                resize_branch_cell $inst $size
+                set trial [window_scores $ports]
+                if {[window_better $trial $best_scores]} {
+                    set fits 1
+                    foreach slack [inner_slacks] floor $floors { if {$slack < $floor} { set fits 0 } }
+                    if {$fits} {
+                        set best [list $inst $master $size]
+                        set best_scores $trial
+                    }
+                }
+                resize_branch_cell $inst $master
+            }
+        }
+        if {![llength $best]} break
+        lassign $best inst master size
+        puts [format "eco: transmit window %+.3f ns (next %+.3f ns) with %s from %s to %s" [lindex $best_scores 0] \
+            [lindex $best_scores 1] [$inst getName] $master $size]
+        resize_branch_cell $inst $size
+        lappend applied $best
+        set scores $best_scores
+    }
+    list $scores $applied
+}
+
+# Level the transmit output registers' branch on the sign-off extraction
+# On the global routes the branch is levelled between its edges and brought to its target in steps of a whole
+# cell, about 0.1 ns at the slow corner. Once extracted, the east edge's outputs kept 0.015 ns of setup at the pads where
+# the north edge's kept 0.04 ns of hold (W13's layout). Here each step resizes the one buffer of the branch,
+# from its root to its leaves, that best raises the worse of setup (slow corner) and hold (fast corner) of the
+# worst transmit output, then of the next, and so on; none is taken that leaves the other endpoints' setup or
+# hold under the margin, or lower than it was.
+set branch_cells [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^tx_port_(delay|root|east|north|leaf)_\d+$} [$inst getName]] ? $inst : [continue]}
+}]]
+set window_ports [lsort [lmap term [$block getBTerms] {
+    expr {[$term getIoType] eq "OUTPUT" && [regexp {^tx_(data\[\d+\]|valid)$} [$term getName]] ? [$term getName] : [continue]}
+}]]
+set inner [inner_slacks]
+set floors [lmap slack $inner { expr {min($slack, $margin)} }]
+puts [format "eco: other endpoints: setup %+.3f ns (func) %+.3f ns (shift) at the slow corner, hold %+.3f ns (func) %+.3f ns (shift) at the fast corner" {*}$inner]
+puts [format "eco: transmit window %+.3f ns over %d outputs, %d branch buffers" [lindex [window_scores $window_ports] 0] \
+    [llength $window_ports] [llength $branch_cells]]
+lassign [level_branch $branch_cells $window_ports $floors] scores branch_changes
+foreach change $branch_changes {
+    lassign $change inst master size
+    dict set changed [$inst getName] $size
+}
+puts [format "eco: transmit window %+.3f ns after %d branch buffers resized" [lindex [window_scores $window_ports] 0] \
+    [llength $branch_changes]]
+
 # Trim each output's data path so that setup at the slow corner and hold at the fast one both keep a margin
 # The transmit outputs leave a window of about 0.15 ns at the slow corner between the 13 ns setup budget and the
 # multiplexer's 2 ns hold, which the slower pad edge at the slow corner makes narrow. Resizing the cells between
 # the output register and its pad moves a path inside that window, where the tree and the repairs leave it a few
 # picoseconds short on one side.
-remove_fillers
-global_route -start_incremental
-set margin $eco_port_margin
-set changed {}
 foreach port [lsort [lmap term [$block getBTerms] { expr {[$term getIoType] eq "OUTPUT" ? [$term getName] : [continue]} }]] {
     lassign [port_slacks $port] setup hold
     if {min($setup, $hold) >= $margin} continue
@@ -229,15 +329,21 @@ foreach name [lsort [dict keys $endpoints]] {
 puts "eco: [dict size $changed] cells resized"
 
 # Legalize the resized cells alone, then fill the rows again
+# A resized buffer of the transmit branch, fixed at its place, may move to legalize, and is fixed again after
 set moved {}
+set fixed {}
 foreach inst [$block getInsts] {
     if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend moved $inst
+    } elseif {[dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend fixed $inst
     }
 }
 detailed_placement
 foreach inst $moved { $inst setPlacementStatus PLACED }
+foreach inst $fixed { $inst setPlacementStatus FIRM }
 check_placement -verbose
 filler_placement $fill_cells
 global_connect

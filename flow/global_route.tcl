@@ -64,11 +64,21 @@ proc port_arrivals {} {
     set mean [expr {($east * [llength [dict get $::branch pins_east]] + $north * [llength [dict get $::branch pins_north]]) / [llength $::port_pins]}]
     list $mean $east $north
 }
+# Resize a cell of the branch and route its nets again
+proc resize_on_routes {cell master} {
+    global_route -start_incremental
+    replace_cell [$cell getName] $master
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 set root_delay ""
+set levelled 0
 for {set step 1} {$step <= 6} {incr step} {
     lassign [port_arrivals] mean east north
     puts [format "global route: transmit output registers at %.3f ns, east edge %.3f ns, north edge %.3f ns with its offset" $mean $east $north]
-    if {abs($east - $north) >= $port_level_limit} {
+    if {abs($east - $north) >= $port_level_limit && !$levelled} {
+        set levelled 1
         set buffer [dict get $branch [expr {$east < $north ? "east" : "north"}]]
         set gap [expr {abs($east - $north)}]
     } elseif {$root_delay eq "" && $mean < $port_clock_target - $port_target_limit} {
@@ -86,6 +96,27 @@ for {set step 1} {$step <= 6} {incr step} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
+
+    # Size a levelling cell to the size that brings the edges nearest, each size timed on its own routes
+    # A cell's smallest step, about 0.1 ns at the slow corner, is twice the gap that the edges may keep.
+    if {$buffer ne [dict get $branch root]} {
+        set best [[$cell getMaster] getName]
+        set best_gap 1e9
+        $cell setDoNotTouch 0
+        foreach master $port_delay_sizes {
+            resize_on_routes $cell $master
+            lassign [port_arrivals] trial_mean trial_east trial_north
+            puts [format "global route: %-22s ahead of %s, east edge %.3f ns, north edge %.3f ns" $master [$buffer getName] \
+                $trial_east $trial_north]
+            if {abs($trial_east - $trial_north) < $best_gap} {
+                set best $master
+                set best_gap [expr {abs($trial_east - $trial_north)}]
+            }
+        }
+        resize_on_routes $cell $best
+        $cell setDoNotTouch 1
+        puts "global route: $best ahead of [$buffer getName]"
+    }
 }
 
 # Size the delay cell ahead of the root to the target

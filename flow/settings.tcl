@@ -149,13 +149,17 @@ set port_side_depth 70.0
 set port_leaf_buffer sg13g2_buf_8
 set port_trunk_buffer sg13g2_buf_16
 set port_clock_target 1.30
-set port_level_limit 0.07
+set port_level_limit 0.03
+set port_small_gap 0.07
 set port_target_limit 0.02
 set port_delay_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set port_north_offset 0.08
 
 # Timing ECO
 set eco_port_margin 0.03
+# Steps and sizes of the transmit branch's levelling in the ECO
+set eco_branch_steps 12
+set eco_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Quiet nets: reset and test mode select nets get twice the spacing, those whose pins span this far a buffer
 # of this size at least, and the reset muxes keep the RTL's size
