@@ -18,8 +18,8 @@ testbench runs on the RTL and the gate-level group passed them on both netlists.
 whose bench the earlier rows were written against; W6 ran the bench of release 1.1, in which the former
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
-listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2: RG-01 passes, and RG-02 stays open
-until the release run of release 1.2 passes its coupling check. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
+listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2, and both pass in run W14, the release run
+of release 1.2. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
 change, with the reason in their fix column.
 
 .. list-table::
@@ -283,10 +283,10 @@ change, with the reason in their fix column.
        synchronizers, the soft-reset sequencer and the SRAM clock pins stay on the free-running clock, and
        each gate's enable comes from its own domain (specification, Clock gating).
      - the locked testbench's workload, resets and spi runs on the gated RTL (bench group) and on the
-       synthesized and final netlists (gatesim group) of run W12; ``make idle-bench``, which wakes the chip
-       after 25 us of idle with an SPI write, a soft reset of each path and the basic case's traffic, and
-       ``make idle-bench-fault``, which plants the faulty cases and sees the run fail on each, in ``make test``
-       on commit d475486
+       synthesized and final netlists (gatesim group) of runs W12 and W14; ``make idle-bench``, which wakes
+       the chip after 25 us of idle with an SPI write, a soft reset of each path and the basic case's
+       traffic, and ``make idle-bench-fault``, which plants the faulty cases and sees the run fail on each,
+       in ``make test`` on commit d475486 and in the release run W14 (commit 8638f23)
      - pass
    * - RG-02
      - moderate
@@ -300,8 +300,10 @@ change, with the reason in their fix column.
        thresholds (specification, Resets).
      - ``make noise-threshold`` with the gate's test pin (0.508 of the supply held at the fast corner); ``make
        noise-nets`` on R16 of run W12 names ``test_mode_1280_net`` and fails, and on R18 (commit d475486, the
-       same placement) passes; the release run of that commit is to confirm it
-     - open
+       same placement) passes; in the release run W14 (commit 8638f23, layout R20) ``make noise-nets``
+       judges 2,016 nets, all 192 gate test pins among them, names none and passes, and
+       ``make noise-nets-fault`` fails as it must
+     - pass
 
 The review of that change also listed statements that two designs could settle differently: the bound on
 open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an

@@ -79,23 +79,27 @@ setup, and the clock must reach the output registers inside a window of about 0.
 
 To keep the clock inside that window, the 25 output registers (``tx_data`` and ``tx_valid``) are fixed
 beside their pads, each drives its pad through a fixed buffer and nothing else, and they take the clock
-from a fixed branch of their own. The flow delays the branch to 1.30 ns after the ``tx_clk`` pad at the
-slow corner on the global routes, near the middle of the window. The specification describes this layout under Floorplan and
-Clock trees. The margins of the layout of release 1.2, R16, from the flow's timing with 5% OCV on the
-sign-off's extraction (run W12), worst over the 25 outputs:
+from a fixed branch of their own. The flow levels the branch's two edges and delays it to 1.30 ns after the
+``tx_clk`` pad at the slow corner on the global routes, near the middle of the window, and levels it again
+in the ECO stage on the sign-off's extraction. The specification describes this layout under Floorplan and
+Clock trees. The margins of the layout of release 1.2, R20, from the flow's timing with 5% OCV on the
+sign-off's extraction (run W14), worst over the 25 outputs:
 
 ==================== ================================ ================================
 Corner               Setup margin (ns)                Hold margin (ns)
 ==================== ================================ ================================
-slow, 1.08 V, 125 C  +0.041 (``tx_data[11]``)         +3.406 (``tx_data[14]``)
-fast, 1.32 V, -40 C  +3.701 (``tx_data[11]``)         +0.035 (``tx_data[14]``)
+slow, 1.08 V, 125 C  +0.036 (``tx_data[21]``)         +3.422 (``tx_data[0]``)
+fast, 1.32 V, -40 C  +3.682 (``tx_data[12]``)         +0.054 (``tx_data[6]``)
 ==================== ================================ ================================
 
-The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 41 ps wide on
-the setup side and 35 ps on the hold side. Release 1.1 (R12, run W6) had 44 and 43 ps and release 1.0 (R8,
-run W4) 40 and 43 ps. The output registers' branch and the buffer ahead of its root are built as in release
-1.1, and the registers reach 1.333 ns on the global routes against 1.325 ns in R12; the cause of the 11 ps
-that the window lost was not traced in this release.
+The setup margin binds at the slow corner and the hold margin at the fast one, so the window is 36 ps wide on
+the setup side and 54 ps on the hold side. Release 1.1 (R12, run W6) had 44 and 43 ps and release 1.0 (R8,
+run W4) 40 and 43 ps, so the setup side is 4 ps under the 40 ps that both held. The east edge's outputs
+keep 0.069 to 0.100 ns of setup; the north edge's last leaf (``tx_data[21]`` to ``[23]`` and ``tx_valid``)
+reaches its registers 35 ps after the east edge's first at the slow corner, and those registers' outputs take
+19 ps longer to their pad buffers than ``tx_data[0]``'s, so they bind. Before commit 8638f23 the branch
+was levelled only at 0.07 ns apart on the global routes: W12's layout R16 kept 41 ps of setup and 35 ps of
+hold, and W13's layout R19 15 ps and 39 ps (runs/w13-w14-release-1-2.rst).
 
 A board that adds skew between ``tx_clk`` and the data at the multiplexer takes it out of these margins.
 
@@ -110,20 +114,19 @@ Power
 -----
 
 Plan the core supply for the traffic figures. The sign-off command's power and IR groups measured them in
-R15, the layout of run W11, with the testbench's workload on the final netlist and the sign-off's
-extracted parasitics. R16, the layout of run W12, repeats R15 but for two hold cells that its ECO stage
-resized. Release 1.1 (run W6 on R12) is given beside them.
+R20, the layout of run W14, with the testbench's workload on the final netlist and the sign-off's
+extracted parasitics. Release 1.1 (run W6 on R12) is given beside them.
 
 ============================ ============ ============ ============== ============ ============
 Part (mW)                    Traffic      Idle         Traffic, fast  Traffic 1.1  Idle 1.1
 ============================ ============ ============ ============== ============ ============
-clock network                13.01        4.93         16.00          15.50        15.53
-registers                    25.61        2.84         30.97          39.03        37.32
-combinational logic          9.01         0.28         10.97          9.18         0.59
+clock network                13.33        4.76         16.36          15.50        15.53
+registers                    25.61        2.84         30.95          39.03        37.32
+combinational logic          9.07         0.28         11.05          9.18         0.59
 SRAMs                        14.91        0.00         19.15          14.92        0.00
 pads                         30.64        0.02         36.75          30.68        0.02
-total                        93.18        8.07         113.84         109.31       53.46
-core supply current (mA)     52.1         6.7          58.4           65.5         44.5
+total                        93.56        7.90         114.26         109.31       53.46
+core supply current (mA)     52.4         6.6          58.7           65.5         44.5
 ============================ ============ ============ ============== ============ ============
 
 The columns use these windows of the workload run, which lasts 450.7 us:
@@ -154,36 +157,36 @@ clock network counts to a unit when every register below it belongs to that unit
 ============================ =========== =========== =========== =========== =========== ===========
 Unit (mW)                    Traffic 1.1 Traffic 1.2 Change      Idle 1.1    Idle 1.2    Change
 ============================ =========== =========== =========== =========== =========== ===========
-lanes: requantizer           6.76        7.11        +0.35       4.87        0.15        -4.72
-lanes: distortion            5.15        6.11        +0.96       3.53        0.04        -3.49
-lanes: price                 7.91        8.92        +1.01       5.05        0.10        -4.96
-lanes: survivors             8.07        8.33        +0.26       5.01        0.07        -4.94
-lanes: macroblock and banks  9.84        7.48        -2.36       4.22        0.38        -3.84
-selector                     7.52        1.45        -6.06       8.10        0.51        -7.59
-packer: queue                4.86        2.09        -2.77       4.66        0.50        -4.16
-packer: run                  2.93        1.81        -1.12       3.20        0.76        -2.44
-packer: trackers             2.43        0.70        -1.73       2.65        0.60        -2.04
-receive: port                1.36        1.39        +0.03       0.95        0.67        -0.29
-receive: dequantizer         1.56        1.87        +0.31       1.08        0.06        -1.01
-receive: weight matrices     0.42        0.47        +0.05       0.38        0.44        +0.05
-broadcast                    1.10        1.23        +0.13       0.94        0.62        -0.32
-transmit                     1.25        0.99        -0.26       1.00        0.42        -0.58
-control, SPI and resets      0.82        0.31        -0.51       0.85        0.31        -0.53
-FIFOs                        9.80        9.93        +0.13       0.07        0.14        +0.07
-core, other                  0.29        0.30        +0.01       0.29        0.30        +0.01
-clock trees, shared          6.57        2.05        -4.52       6.58        1.98        -4.60
-pads                         30.68       30.64       -0.05       0.02        0.02        +0.00
-total                        109.31      93.18       -16.13      53.46       8.07        -45.39
+lanes: requantizer           6.76        7.32        +0.56       4.87        0.18        -4.69
+lanes: distortion            5.15        6.25        +1.10       3.53        0.04        -3.49
+lanes: price                 7.91        9.03        +1.12       5.05        0.19        -4.86
+lanes: survivors             8.07        8.39        +0.32       5.01        0.05        -4.96
+lanes: macroblock and banks  9.84        7.52        -2.32       4.22        0.41        -3.81
+selector                     7.52        1.39        -6.13       8.10        0.42        -7.68
+packer: queue                4.86        2.18        -2.68       4.66        0.57        -4.09
+packer: run                  2.93        1.81        -1.12       3.20        0.75        -2.45
+packer: trackers             2.43        0.71        -1.72       2.65        0.62        -2.03
+receive: port                1.36        1.40        +0.04       0.95        0.65        -0.30
+receive: dequantizer         1.56        1.90        +0.34       1.08        0.06        -1.02
+receive: weight matrices     0.42        0.50        +0.08       0.38        0.46        +0.08
+broadcast                    1.10        1.22        +0.11       0.94        0.59        -0.35
+transmit                     1.25        1.02        -0.23       1.00        0.44        -0.56
+control, SPI and resets      0.82        0.30        -0.52       0.85        0.30        -0.55
+FIFOs                        9.80        9.87        +0.07       0.07        0.07        +0.00
+core, other                  0.29        0.31        +0.02       0.29        0.31        +0.02
+clock trees, shared          6.57        1.80        -4.77       6.58        1.74        -4.84
+pads                         30.68       30.64       -0.04       0.02        0.02        +0.00
+total                        109.31      93.56       -15.75      53.46       7.90        -45.56
 ============================ =========== =========== =========== =========== =========== ===========
 
-Under traffic the selector, the packer and the shared part of the trees give up 16.2 mW, and the lanes'
-coefficient stages and the dequantizer draw 2.9 mW more, since their gates are open in 86 to 98% of traffic
+Under traffic the selector, the packer and the shared part of the trees give up 16.4 mW, and the lanes'
+coefficient stages and the dequantizer draw 3.4 mW more, since their gates are open in 86 to 98% of traffic
 cycles and each adds a gate, a buffer and a branch in front of its registers. At idle every gated group is
 quiet, and what remains is the free-running part: the synchronizers, FIFO pointers, transmit output
 registers, the gates' own clock pins and the trees above them. The specification derived 90.55 mW under
 traffic and 14.20 mW at idle before layout (Power, Expected power with clock gating). Traffic came within
-2.6 mW of it. Idle came 6.1 mW under it, a finding over 5 mW: the derivation kept the shared part of the
-trees at its release 1.1 figure of 6.58 mW, which fell to 1.98 mW once the gates took most of its sinks.
+3.0 mW of it. Idle came 6.3 mW under it, a finding over 5 mW: the derivation kept the shared part of the
+trees at its release 1.1 figure of 6.58 mW, which fell to 1.74 mW once the gates took most of its sinks.
 Run R13 had drawn 103.38 mW under traffic, 12.8 mW over the derivation, because the tree builder had made every
 buffer below the gates an ``sg13g2_buf_16``; the branches are built of ``sg13g2_buf_4`` since.
 
@@ -195,13 +198,13 @@ IR drop
 ~~~~~~~
 
 The static drop stays under a quarter of the 3% limit on each rail. The four core supply pads of each rail
-are the only sources, and they are ideal. Release 1.2 (R15, run W11):
+are the only sources, and they are ideal. Release 1.2 (R20, run W14):
 
 ====== ===================== ===================== ===================== ===============================================
-Rail   Traffic, typical      Idle, typical         Traffic, fast         Worst place under traffic
+Rail   Traffic, typical      Idle, typical         Traffic, fast         Worst place, traffic at the fast corner
 ====== ===================== ===================== ===================== ===============================================
-VDD    0.62%, 7.42 mV        0.11%, 1.34 mV        0.63%, 8.31 mV        ``scan_enable_111`` at (1180.8, 513.9) um
-VSS    0.57%, 6.84 mV        0.10%, 1.20 mV        0.58%, 7.65 mV        ``_077555_`` at (1161.1, 533.3) um
+VDD    0.62%, 7.48 mV        0.11%, 1.27 mV        0.64%, 8.38 mV        ``_070540_`` at (1159.9, 604.5) um
+VSS    0.60%, 7.14 mV        0.09%, 1.07 mV        0.60%, 7.95 mV        ``_082914_`` at (1162.0, 691.6) um
 ====== ===================== ===================== ===================== ===============================================
 
 Release 1.1 (run W6 on R12) dropped 0.71% and 0.60% under traffic and 0.50% and 0.46% at idle.
@@ -213,25 +216,23 @@ Current density
 
 ``make current-density`` holds every segment and via of the VDD and VSS grid to the DC limit of the
 technology LEF (mA per um of width for a metal, mA per cut for a via). It reads the current of each
-segment from the IR run of a sign-off run and its width or cut count from the final layout. On R15 all
-754,461 segments and vias of both rails passed at the traffic power at both corners. The worst use on each
-layer, over both rails:
+segment from the IR run of a sign-off run and its width or cut count from the final layout. On R20 all
+760,607 segments and vias of both rails passed at the traffic power at both corners. The worst use on each
+layer, over both rails, with the place of the worst at the typical corner:
 
-=========== ================= ================== ================== ======================================
-Layer       Limit             Traffic, typical   Traffic, fast      Worst place
-=========== ================= ================== ================== ======================================
-Metal1      1 mA/um           32.0%              35.8%              cell rail at the core ring
-Via1        0.4 mA per cut    19.1%              21.4%              rail to ring stack, one cut counted
-Metal2      2 mA/um           1.0%               1.1%               via landing in that stack
-Via2 to     0.4 mA per cut    29.1%              33.2%              Via4 of an SRAM strap, one cut
-Via4                                                                counted, (477.2, 647.9)
-Metal3 to   2 mA/um           7.7%               8.6%               pad ring bus beside ``u_pad_vdd_w``
-Metal5
-TopVia1     1.4 mA per cut    9.4%               10.7%              SRAM strap to the mesh
-TopMetal1   15 mA/um          4.1%               4.6%               pad ring bus in ``u_pad_vss_e``
-TopVia2     10 mA per cut     19.2%              21.5%              ring crossing at the east VSS pad
-TopMetal2   16 mA/um          3.1%               3.5%               mesh strap
-=========== ================= ================== ================== ======================================
+================= ================= ================== ================== ======================================
+Layer             Limit             Traffic, typical   Traffic, fast      Worst place (um), rail
+================= ================= ================== ================== ======================================
+Metal1            1 mA/um           33.1%              37.1%              (416.4, 1209.6), VDD
+Via1              0.4 mA per cut    19.7%              22.1%              (337.1, 1209.6), VDD
+Metal2            2 mA/um           1.0%               1.1%               (334.6, 1209.6), VDD
+Via2 to Via4      0.4 mA per cut    29.4%              33.4%              (477.2, 647.9), VDD
+Metal3 to Metal5  2 mA/um           7.7%               8.6%               (309.0, 1160.0), VDD
+TopVia1           1.4 mA per cut    9.5%               10.8%              (477.9, 668.6), VDD
+TopMetal1         15 mA/um          4.2%               4.7%               (2104.0, 1248.0), VSS
+TopVia2           10 mA per cut     19.3%              21.6%              (2069.1, 1251.2), VSS
+TopMetal2         16 mA/um          3.1%               3.5%               (399.4, 478.5), VDD
+================= ================= ================== ================== ======================================
 
 Release 1.1 (run W6) reached 42.3% at the typical corner and 47.3% at the fast corner, on Metal1.
 
@@ -260,9 +261,9 @@ The check rests on these rules:
 - The solver takes a via that is wider than its node pitch one cut at a time, and the check counts a single
   cut for each of its segments. The via figures are therefore upper bounds.
 - The solver joins all pin shapes of a cell through one ideal node, so some rail current appears to flow
-  through the thin Metal1 inside standard-cell pins. On R15, 32,312 such segments on VDD and 34,809 on VSS
-  are listed and not judged. The worst reaches 58.1% of the Metal1 limit at the fast corner (0.107 mA in
-  0.185 um). Every segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
+  through the thin Metal1 inside standard-cell pins. On R20, 33,031 such segments on VDD and 36,206 on VSS
+  are listed and not judged. The worst reaches 67.5% of the Metal1 limit at the fast corner (0.125 mA in
+  0.185 um, on VSS). Every segment that lies on rails, straps, rings, via landings, pads or SRAM pins is judged.
 - The pad's own internal metal between its bond side and its core side is not in the IR network, so it is
   not checked.
 
@@ -322,7 +323,7 @@ lockup latches                  2 or 3 in each chain, where the chain changes cl
 shift clock                     ``core_clk``, 40 ns, 1.2 ns setup uncertainty
 inputs and outputs              10 ns maximum and 0 ns minimum against ``core_clk`` at its pad
 one load                        360 shift cycles, 14.4 us
-slack in run W12 (flow timing)  setup +1.021 ns (slow), hold +0.049 ns (fast)
+slack in run W14 (flow timing)  setup +0.893 ns (slow), hold +0.068 ns (fast)
 =============================== ===============================================================
 
 ``scan_en`` is a timed input of the shift mode, so capture cycles at 25 MHz are timed as well. The

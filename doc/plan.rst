@@ -727,18 +727,30 @@ repair adds nothing between the transmit output registers and their pads, becaus
 dont-touch, so the transmit outputs' hold rests on the branch's delay.
 
 The output registers' branch is timed again on the global routes, where its trunks read up to 0.1 ns later
-than on the placement. First the two edges are levelled. While the mean arrivals of the east and north
-registers differ by 0.07 ns or more, a delay cell is added ahead of the earlier edge's buffer. For this the
-north edge is read 0.08 ns late, because its wires over the output FIFO gain that much more delay once
-extracted. Each levelling step puts a delay cell, sized to the gap, ahead of the earlier edge's buffer, in
-at most six steps. Once the edges agree, and while the mean arrival of all 25 registers, read the same way,
-lies more than 0.02 ns before 1.30 ns after the ``tx_clk`` pad at the slow corner, one cell is put ahead of
-the root. That cell is then sized among ``sg13g2_buf_16``, ``sg13g2_buf_8``, ``sg13g2_buf_4``,
-``sg13g2_buf_2``, ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1``: each is timed on the routes of the first,
-and the one whose mean arrival lies nearest the target stays, fixed beside the root and routed again. The
-target of 1.30 ns puts the outputs near the middle of their window; the smallest levelling step moves the
-branch by about 0.12 ns, half the window, which is why the root's cell is sized rather than chosen by the
-gap. Every added cell is fixed in the row of the buffer that it feeds, clear of the SRAM halos.
+than on the placement. First the two edges are levelled, once. Where the mean arrivals of the east and north
+registers differ by 0.03 ns or more, a cell is added ahead of the earlier edge's buffer: a delay cell for a
+gap over 0.07 ns, an ``sg13g2_buf_16`` below. For this the north edge is read 0.08 ns late, because its wires
+over the output FIFO gain that much more delay once extracted. The cell is then sized among the sizes listed
+below, each timed on its own routes, and the size that brings the edges nearest stays; a cell adds about 0.1
+ns at the slow corner whatever its size, so the edges may stay up to 0.05 ns apart. Up to release 1.2's
+commit 9da5f86 the edges were levelled only at 0.07 ns apart, which left the two edges of W13's layout 0.045
+ns apart on the routes. Then, while the mean arrival of all 25 registers, read the same way, lies more than
+0.02 ns before 1.30 ns after the ``tx_clk`` pad at the slow corner, one cell is put ahead of the root. That
+cell is sized among ``sg13g2_buf_16``, ``sg13g2_buf_8``, ``sg13g2_buf_4``, ``sg13g2_buf_2``, ``sg13g2_buf_1``
+and ``sg13g2_dlygate4sd1_1``: each is timed on the routes of the first, and the one whose mean arrival lies
+nearest the target stays, fixed beside the root and routed again. The target of 1.30 ns puts the outputs
+near the middle of their window. Every added cell is fixed in the row of the buffer that it feeds, clear of
+the buffer by the width of the largest size and clear of the SRAM halos.
+
+The ECO stage levels the branch again on the sign-off's extraction of the routed layout, where the port
+slacks agree with the sign-off's to a few picoseconds. Each step resizes one buffer of the branch, from the
+cells ahead of its root to its leaves, among ``sg13g2_buf_4``, ``_8`` and ``_16``: the one that most raises
+the worse of setup (slow corner) and hold (fast corner) at the worst transmit output, then at the next
+worst, and so on, in up to 12 steps. No step is taken that leaves any other endpoint's setup or hold, in
+either mode, under the ECO margin of 0.03 ns or under its figure before the step. Each output's data path
+is then trimmed as before. In W13's layout (commit 9da5f86) the east edge's outputs kept 0.015 ns of setup
+and the north edge's 0.039 ns of hold; from the same clock tree, the two steps of commit 8638f23 gave 0.036
+ns of setup and 0.054 ns of hold (run R20).
 
 Skew and insertion are measured as the requirements count them, over every flop and every SRAM clock pin of
 one clock together, in each mode and at each corner. Each pin is timed at the edge of the clock's source on

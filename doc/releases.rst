@@ -4,24 +4,30 @@ Releases
 Each release of ``trq_chip`` is a tag whose ``make signoff`` rebuilds its views from a clean checkout. The
 newest comes first.
 
-Release 1.2, not yet signed off
--------------------------------
+Release 1.2
+-----------
 
 Release 1.2 gates the clocks of the register groups that hold their value. Nothing seen at the ports
-changes. It is not signed off yet. Run W12, the whole ``make signoff`` from a clean checkout of commit
-67c334f with ``SIGNOFF_ARGS="-j 8 --record"``, built the layout R16 and ended with its sign-off command's electrical group failing; it was stopped in its DRC decks. Commit
-d475486 fixes what failed, and run R18 shows the fixed stages on the same placement; the release run of that
-commit and the tag ``v1.2`` are still to come. W12 is recorded in
-``runs/w12-gated-signoff.rst``.
+changes.
 
+* Built by run W14: ``make signoff`` from a clean checkout of commit 8638f23, with
+  ``SIGNOFF_ARGS="-j 8 --record"``, about 160 minutes. The release commit that follows it, tagged ``v1.2``,
+  changes documents only: the README, the run records, the specification's and the integration notes'
+  figures, the design review's rows, the released pad list and clock report, ``runs/signoff.csv`` from W14's
+  record, and the layout picture. W13 and W14 are recorded in ``runs/w13-w14-release-1-2.rst``.
+* Signed off: every group of the sign-off command (SIGNOFF PASS, 29 groups), and the 31 own steps
+  of the run, each planted fault failing as it must.
 * The testbench and its cases are locked for this release and equal the locked copies (the lock group
-  passes). The pending list moved to ``tb/pending``, as the locked testbench holds it.
+  passes). The pending list moved to ``tb/pending``, as the locked testbench holds it; it holds only the
+  locked row ``*``.
 * The RTL changed for the first time since its freeze, for a reason from a report: W6's power groups gave
   37.32 mW in registers and 15.53 mW in the clock network at idle. The gating touched 14 of the RTL files
   (914 lines in, 252 out) and put 8,056 of the 8,673 flops behind 192 gates, 128 new ones and the 64 of
   the weight matrices. ``read_delay`` in each lane and ``after_clear`` and ``port_enable`` in the packer
   were added for enables (specification, Clock gating).
 * The outline is unchanged: die 2413.0 um, core 1711.2 x 1712.3 um, now filled to 53.1%.
+* Two figures of release 1.1 moved and are open: the transmit window's setup side (36 ps, under 40 ps) and
+  the skew of the core and shift clocks (0.454 ns, over 0.45 ns), each with its cause in the README.
 
 What changed since release 1.1, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,6 +82,13 @@ What changed since release 1.1, and why
        long, and its electrical group found 58 branch buffers over the fanout limit of 8
      - d475486
      - W12, R18
+   * - The transmit output registers' branch is levelled once when its edges lie 0.03 ns apart on the global
+       routes, by a cell sized to bring them nearest, and again in the ECO stage on the sign-off's extraction,
+       by resizing its buffers
+     - In W13 (commit 9da5f86) the branch's east edge kept 0.015 ns of setup at the pads, where release 1.1
+       kept 0.044 ns; the edges had been levelled only at 0.07 ns apart
+     - 8638f23
+     - W13, R20, W14
    * - The core keeps the frozen outline instead of being sized from the cells again
      - The gates' cells would have grown the die to 2417.0 um (R13), over the outline's goal
      - 0d3b26b
@@ -94,43 +107,46 @@ Figures of release 1.1 and release 1.2
 
    * - Figure
      - 1.1 (W6, layout R12, commit 7697790)
-     - 1.2 (W12, layout R16, commit 67c334f)
-   * - Power at the typical corner: traffic, idle; traffic at the fast corner (1.2: on R15, run W11)
+     - 1.2 (W14, layout R20, commit 8638f23)
+   * - Power at the typical corner: traffic, idle; traffic at the fast corner
      - 109.31 mW, 53.46 mW; 133.54 mW
-     - 93.18 mW, 8.07 mW; 113.84 mW
+     - 93.56 mW, 7.90 mW; 114.26 mW
    * - Static IR drop under traffic, VDD / VSS
      - 0.71% / 0.60%
-     - 0.62% / 0.57%
+     - 0.62% (7.48 mV) / 0.60% (7.14 mV)
    * - Current density, worst use of the LEF limit, typical / fast
      - 42.3% / 47.3%
-     - 32.0% / 35.8%
-   * - Worst setup / hold, sign-off (ns)
+     - 33.1% / 37.1%
+   * - Worst setup / hold (ns), flow timing on the sign-off's extraction
      - +0.044 / +0.043 (transmit outputs)
-     - +0.041 / +0.035 (transmit outputs, flow timing on the sign-off's extraction)
+     - +0.036 / +0.054 (transmit outputs)
    * - Transmit window, setup (slow) / hold (fast)
      - 44 / 43 ps
-     - 41 / 35 ps
+     - 36 / 54 ps
    * - Skew at the sampling edge, slow corner (ns): core, receive, transmit, SPI, shift
      - 0.291, 0.346, 0.136, 0.163, 0.386
-     - 0.413, 0.336, 0.243, 0.007, 0.416
+     - 0.454, 0.373, 0.217, 0.011, 0.454
    * - Insertion, slow corner (ns): core, receive, transmit, SPI, shift
      - 2.526, 1.637, 1.143, 1.101, 2.535
-     - 2.723, 1.866, 1.140, 1.126, 2.727
+     - 2.750, 1.895, 1.161, 1.139, 2.750
    * - Hold buffers
      - 660 cells, 0.75%
-     - 755 cells, 0.92%
+     - 832 cells, 0.97%
    * - Registers, clock gates, cells
      - 8,612 registers, 64 gates, 55,228 cells
-     - 8,620 registers, 192 gates, 55,594 cells
+     - 8,620 registers, 192 gates, 55,658 cells
    * - Standard-cell area after routing; core filled
      - 1,092,051 um2; 52.9% by the netlist after scan
-     - 1,102,569 um2; 53.1%
+     - 1,108,987 um2; 53.1%
 
-W7 to W11 were starts of the release run that were stopped, each for a fault that its layout showed: W7
+W7 to W13 were starts of the release run. W7 to W11 were stopped, each for a fault that its layout showed: W7
 and W8 before their layouts ended, for the fixes of R13 and R14; W9 at its clock tree stage, where far gates
 came 0.7 ns late; W10 in its sign-off, whose electrical group failed on the transmit gates' fanout and whose
 traffic power was 113.24 mW; W11 after its layout, whose timing left ``tx_data[20]`` 0.078 ns short of
-setup, which the ECO stage of commit 67c334f mends. W12 was stopped in its DRC decks, after LVS and every other group of its sign-off command had ended.
+setup, which the ECO stage of commit 67c334f mends. W12 was stopped in its DRC decks, after its electrical
+group had failed on 58 branch buffers over the fanout limit, which commit d475486 mends. W13, of commit
+9da5f86, ran to its end with SIGNOFF PASS and all 31 own steps passing, but left the transmit window at 15 ps
+of setup; commit 8638f23 levels the output registers' branch again and W14 is its release run.
 
 Release 1.1
 -----------

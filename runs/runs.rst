@@ -135,6 +135,15 @@ R17    (note)     clock tree stage of W12's    (trees)      (trees)      (trees)
 R18    d475486    final views from W12's       (sign-off    (sign-off    (sign-off   0          0      (not read)       ``w12-gated-signoff.rst``
                   placement: electrical,       slack        slack        slack
                   slack, coupling pass         passes)      passes)      passes)
+W13    9da5f86    whole make signoff of R19:   +0.016       0            +0.039      0          0      1,108,889        ``w13-w14-release-1-2.rst``
+                  SIGNOFF PASS, 31 steps pass,
+                  transmit setup 15 ps
+R20    8638f23    final views from W13's clock +0.036       0            +0.054      0          0      1,108,987        ``w13-w14-release-1-2.rst``
+                  tree, branch levelled again
+                  (flow timing, extracted)
+W14    8638f23    whole make signoff of R20:   +0.035       0            +0.053      0          0      1,108,987        ``w13-w14-release-1-2.rst``
+                  SIGNOFF PASS, 29 groups,
+                  31 steps pass
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -179,3 +188,10 @@ W7, W8, W9 and W11 were starts of ``make signoff`` from clean checkouts of commi
 11b5463 and 1fa1edb that were stopped once their layouts showed a fault, before their sign-off commands
 ended; W11's layout is R15, on which the power of release 1.2 was measured. R17 ran the clock tree stage of
 the working tree after d475486's parent with every gate's branch built by place; it was stopped there. W10 and W12 were stopped in their DRC decks.
+
+W13 and W14 are ``make signoff`` of commits 9da5f86 and 8638f23 from clean checkouts; W14 is the release run
+of release 1.2. Their slack figures are the sign-off command's, worst over all clocks, modes and corners, both
+set by the transmit outputs. R20 ran the flow from W13's clock tree database onward in a working tree whose
+code equals commit 8638f23 (its comments were reworded before the commit), up to the final timing, with no
+GDS; its slack figures are the flow's timing on the sign-off's extraction. W14's final DEF is byte for byte
+R20's (sha256 5003e3890b4134f7).
