@@ -138,6 +138,13 @@ R18    d475486    final views from W12's       (sign-off    (sign-off    (sign-o
 W13    9da5f86    whole make signoff of R19:   +0.016       0            +0.039      0          0      1,108,889        ``w13-w14-release-1-2.rst``
                   SIGNOFF PASS, 31 steps pass,
                   transmit setup 15 ps
+F3     (note)     ECO stage alone on W13's     (R19)        (R19)        (R19)       0          0      (not read)       ``w13-w14-release-1-2.rst``
+                  routed layout, branch sized
+                  three ways: window 0.017 to
+                  0.028 ns, not kept
+F4     (note)     from W13's clock tree, north (not read)   (not read)   (not read)  0          0      (not read)       ``w13-w14-release-1-2.rst``
+                  edge buffer downsized: 0.028
+                  ns hold in the ECO, not kept
 R20    8638f23    final views from W13's clock +0.036       0            +0.054      0          0      1,108,987        ``w13-w14-release-1-2.rst``
                   tree, branch levelled again
                   (flow timing, extracted)
@@ -189,7 +196,9 @@ W7, W8, W9 and W11 were starts of ``make signoff`` from clean checkouts of commi
 ended; W11's layout is R15, on which the power of release 1.2 was measured. R17 ran the clock tree stage of
 the working tree after d475486's parent with every gate's branch built by place; it was stopped there. W10 and W12 were stopped in their DRC decks.
 
-W13 and W14 are ``make signoff`` of commits 9da5f86 and 8638f23 from clean checkouts; W14 is the release run
+F3 and F4 ran in working trees between commits 9da5f86 and 8638f23, whose ECO and global route stages they
+tried, and name no commit; their figures are the ECO stage's on the sign-off's extraction of the routed
+layout, and are in their record. W13 and W14 are ``make signoff`` of commits 9da5f86 and 8638f23 from clean checkouts; W14 is the release run
 of release 1.2. Their slack figures are the sign-off command's, worst over all clocks, modes and corners, both
 set by the transmit outputs. R20 ran the flow from W13's clock tree database onward in a working tree whose
 code equals commit 8638f23 (its comments were reworded before the commit), up to the final timing, with no

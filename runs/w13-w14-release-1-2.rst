@@ -66,11 +66,15 @@ clock tree database, whose stage that commit does not change, up to the final ti
 
 The mean arrival then lay after the target, so no cell went ahead of the root. On the final layout the
 transmit outputs kept 0.036 ns of setup at the slow corner (``tx_data[21]``) and 0.054 ns of hold at the
-fast corner (``tx_data[6]``). Two variants were tried on the way and not kept: taking the cell ahead of the
-root out in the ECO stage and sizing the branch without it (0.017 ns left on the north edge's hold, since
-the trial timed the root's new input on estimated wires), and an ``sg13g2_buf_8`` north edge buffer in place
-of a levelling cell, which levelled the edges at the slow corner (1.287 and 1.285 ns) but not at the fast
-corner, where the north edge's outputs kept 0.028 ns of hold in the ECO stage's timing.
+fast corner (``tx_data[6]``). Two runs tried other ways first and were not kept. F3 ran the ECO stage alone on W13's routed layout and
+its sign-off extraction, three times: resizing the branch's buffers to raise the worst output's window alone
+stopped at 0.026 ns, since no one buffer moves the whole east edge; raising the worst output, then the next,
+also stopped at 0.026 ns after four east leaves went to ``sg13g2_buf_16``; and taking the cell ahead of the root
+out and sizing the branch without it read 0.029 ns in its trials, but 0.017 ns of hold on the north edge once
+the cell was gone, because the trials timed the root's new input on estimated wires. F4 ran from W13's clock
+tree with an ``sg13g2_buf_8`` north edge buffer in place of a levelling cell: it levelled the edges at the slow
+corner on the global routes (east 1.287 ns, north 1.285 ns) but not at the fast corner, where the north edge's
+outputs kept 0.027 to 0.030 ns of hold in the ECO stage's timing; its final views were not read.
 
 What still limits the setup side: the north edge's last leaf (``tx_data[21]`` to ``[23]`` and
 ``tx_valid``) reaches its registers at 1.344 ns at the slow corner, 0.035 ns after the east edge's first
@@ -142,3 +146,9 @@ W14 ran for about 160 minutes. Its figures, the release's:
   registers, 192 clock gates.
 - The coupling check judged 2,016 nets, all 192 gate test pins among them, and named none (RG-02).
 - Mutants: 27 of 30 and 19 of 20 caught; survivors 5, 15, 29 and 106, as in W12.
+
+Left as it is in commit 8638f23: the global route stage sizes a levelling cell by routing each size again,
+while the cell ahead of the root is still sized on the routes of its first size, two ways of the same step;
+and ``delay_ahead`` picks an ``sg13g2_buf_16`` for a gap under 0.07 ns, which now sets only the first size of the
+root's cell, since the levelling cell is swept over every size and placed by the width of the largest. Making
+them one would change the flow after its release run, and no layout run was left to show it.
