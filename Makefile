@@ -8,6 +8,7 @@ include flow/power.mk
 include flow/noise.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include tests/mutants/mutants.mk
 include eco/eco.mk
 
 SHELL := /bin/bash

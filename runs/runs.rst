@@ -151,6 +151,8 @@ R20    8638f23    final views from W13's clock +0.036       0            +0.054 
 W14    8638f23    whole make signoff of R20:   +0.035       0            +0.053      0          0      1,108,987        ``w13-w14-release-1-2.rst``
                   SIGNOFF PASS, 29 groups,
                   31 steps pass
+B6     (note)     tests of W14's four mutant   (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b6-mutant-survivors.rst``
+                  survivors, each planted
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -204,3 +206,6 @@ set by the transmit outputs. R20 ran the flow from W13's clock tree database onw
 code equals commit 8638f23 (its comments were reworded before the commit), up to the final timing, with no
 GDS; its slack figures are the flow's timing on the sign-off's extraction. W14's final DEF is byte for byte
 R20's (sha256 5003e3890b4134f7).
+
+B6 ran ``make mutant-tests`` and ``make mutant-tests-fault`` in the working tree of the commit that adds them,
+on the RTL of release 1.2; its figures are in its record.
