@@ -14,6 +14,7 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl
 LAYOUT_ALLOW = --allow ODB-9700 --allow ODB-9709 --allow PAD-0033 --allow STA-9719 --allow STA-1556 \
                --allow STA-3526 --allow ANT-9312 --allow DRT-9890
 layout = FLOW_STAGE=flow/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) $(3) -exit tools/layout_stage.tcl
+eco_layout = FLOW_STAGE=eco/$(1).tcl LAYOUT_CHECKS="$(2)" $(LAYPNR) --no-guess $(LAYOUT_ALLOW) $(3) -exit tools/layout_stage.tcl
 
 # The sign-off extraction, which the ECO, the final timing, the clock report and the timing models read,
 # leaves out the nets between the pads and the bond pads
