@@ -10,6 +10,7 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include eco/layout.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
