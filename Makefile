@@ -1,5 +1,12 @@
 # Papakura-TRQ build
 
+# Level of the design: base, the release 1.2 layout, or eco, its functional ECO
+LEVEL ?= $(if $(filter build/eco/%,$(FLOW_BUILD))$(filter %/trq_chip_eco.toml,$(SIGNOFF_CONFIG)),eco,base)
+ifeq ($(LEVEL),eco)
+FLOW_BUILD ?= build/eco/flow
+SIGNOFF_CONFIG ?= signoff/trq_chip_eco.toml
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
@@ -19,7 +26,18 @@ RUNS := $(shell python3 -c "import json; print(' '.join('\"' + p + '\"' for p in
 BENCH_BUILD := build/bench
 
 .PHONY: all test bench bench-sim duty cases-check model-check signoff-function signoff signoff-early equiv help pad-list \
-        placed-check clocks-fault handoff pad-list-fault antenna-check antenna-check-fault
+        placed-check clocks-fault handoff pad-list-fault antenna-check antenna-check-fault release-hash release-hash-fault
+
+# Refuse the base flow's goals at the ECO level, whose layout comes from make eco-final alone
+BASE_GOALS := all flow flow-ci flow-synth flow-floorplan flow-power-grid flow-scan-insert flow-global-place flow-scan-stitch \
+              flow-place flow-check flow-check-fault flow-early flow-final flow-clock-tree flow-global-route flow-detail-route \
+              flow-eco flow-finish flow-gds equiv bench bench-sim duty
+ifeq ($(LEVEL),eco)
+ifneq ($(filter $(BASE_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error eco level: $(filter $(BASE_GOALS),$(or $(MAKECMDGOALS),all)) would lay out or test the base design in $(FLOW_BUILD); \
+    make eco-final lays out the ECO)
+endif
+endif
 
 all: flow
 
@@ -49,28 +67,34 @@ bench-sim:
 	bash scripts/run_bench.sh four-state
 
 # Wake-up after a long idle: an SPI write, a soft reset of each path, then the traffic of a case
-IDLE_BUILD := build/idle_bench
+# The ECO level runs it on the patched copy's RTL.
+IDLE_BUILD ?= $(LEVEL_BUILD)/idle_bench
+IDLE_RTL ?= $(if $(filter eco,$(LEVEL)),$(LEVEL_BUILD)/src/rtl,rtl)
 
 .PHONY: idle-bench idle-bench-fault
 
+# The patched copy's RTL comes from make eco-src
+eco_source_check = $(if $(filter eco,$(LEVEL)),@test -e $(1) || { echo "$(2): $(1) is missing; make eco-src makes it"; exit 1; })
+
 idle-bench:
-	bash tests/idle/run_idle_bench.sh $(IDLE_BUILD)
+	$(call eco_source_check,$(IDLE_RTL),idle bench)
+	bash tests/idle/run_idle_bench.sh $(IDLE_BUILD) $(IDLE_RTL)
 
 # Show that the wake-up testbench fails on a synchronizer whose clock gate waits for the event that it
 # would bring: the transmit write pointer's behind a non-empty FIFO, the SPI write toggle's behind the
 # write strobe, and the transmit flush request's behind the flush
-IDLE_FAULT := build/idle_bench_fault
+IDLE_FAULT ?= $(LEVEL_BUILD)/idle_bench_fault
 
 # Plant one fault in a copy of the RTL and see the bench fail on it: the fault's folder, the RTL file, a
 # declaration to add the gated clock after, the synchronizer's instance, the gate's enable, the verdict
 # expected and what it shows
-idle_fault = cp -r rtl $(IDLE_FAULT)/$(1)/rtl && \
+idle_fault = cp -r $(IDLE_RTL) $(IDLE_FAULT)/$(1)/rtl && \
 	sed -i -E -e '/^\s*logic\s+$(3);/a\  logic        $(4)_clk;' \
 	    -e '/\su_$(4) \(/,/^\s*\);/{' -e 's/\.clk(\s*)\(clk\)/.clk\1($(4)_clk)/' \
 	    -e '/^\s*\);/a\\n  trq_clock_gate u_clock_gate_$(4) (\n    .clk         (clk),\n    .enable      ($(5)),\n    .test_enable (test_mode),\n    .gated_clk   ($(4)_clk)\n  );' \
 	    -e '}' $(IDLE_FAULT)/$(1)/rtl/$(2) && \
-	test $$(diff rtl/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^>') -eq 9 && \
-	test $$(diff rtl/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^<') -eq 1 && \
+	test $$(diff $(IDLE_RTL)/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^>') -eq 9 && \
+	test $$(diff $(IDLE_RTL)/$(2) $(IDLE_FAULT)/$(1)/rtl/$(2) | grep -c '^<') -eq 1 && \
 	if bash tests/idle/run_idle_bench.sh $(IDLE_FAULT)/$(1) $(IDLE_FAULT)/$(1)/rtl > $(IDLE_FAULT)/$(1)/bench.log 2>&1; then \
 	  echo "idle bench: passed a gated $(4) that never sees its event"; exit 1; \
 	elif ! grep -q -E "^BENCH FAIL $(6)" $(IDLE_FAULT)/$(1)/run.log; then \
@@ -80,16 +104,25 @@ idle_fault = cp -r rtl $(IDLE_FAULT)/$(1)/rtl && \
 	fi
 
 idle-bench-fault:
+	$(call eco_source_check,$(IDLE_RTL),idle bench)
 	rm -rf $(IDLE_FAULT) && mkdir -p $(IDLE_FAULT)/write_pointer $(IDLE_FAULT)/write_toggle $(IDLE_FAULT)/flush
 	@$(call idle_fault,write_pointer,trq_tx.sv,\[9:0\]\s+write_pointer_sync,write_pointer_sync,write_pointer != read_pointer,0 of [0-9]+ records out,the records that the gated write-pointer synchronizer held back)
 	@$(call idle_fault,write_toggle,trq_regs.sv,write_toggle_sync,write_sync,write_strobe,SCRATCH reads 0000 after a write of,the write that the gated write synchronizer lost)
 	@$(call idle_fault,flush,trq_tx.sv,flushing,flush_sync,flushing,soft reset of the (core|transmit) path still running,the soft reset that the gated flush synchronizer held)
 
 # Pad list of the stitched layout, checked against the pad plan
+# The ECO level has no stitched layout of its own, so it reads the final one.
+ifeq ($(LEVEL),eco)
+PAD_DEF ?= $(call final_view,trq_chip.def)
+PAD_LIST ?= $(FINAL)/pad_list.txt
+PAD_LAYOUT := $(PAD_DEF)
+else
 PAD_DEF ?= $(FLOW_BUILD)/scan_stitch/trq_chip.def
 PAD_LIST ?= $(FLOW_BUILD)/pad_list.txt
+PAD_LAYOUT := $(FLOW_BUILD)/scan_stitch/trq_chip.odb
+endif
 
-pad-list: $(FLOW_BUILD)/scan_stitch/trq_chip.odb
+pad-list: $(PAD_LAYOUT)
 	python3 scripts/pad_list.py $(PAD_DEF) $(PAD_LIST)
 
 # Released pad list of the final layout, written to the committed copy only after its checks pass
@@ -124,18 +157,66 @@ pad-list-fault: $(PAD_FAULT_DEF)
 handoff: $(HANDOFF)/handoff.txt
 
 # Sign-off groups that need only the sources
-signoff-function:
-	signoff run signoff/trq_chip.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
+SIGNOFF_JOBS ?= 8
 
-# Constraints and taps on the placed layout
+signoff-function:
+	$(call eco_source_check,$(LEVEL_BUILD)/src/design.json,signoff)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff/function
+
+# Constraints and taps on the placed layout, or at the ECO level, which CI does not lay out, on the patched
+# copy's synthesized netlist
+ifeq ($(LEVEL),eco)
+EARLY_NETLIST ?= $(LEVEL_BUILD)/synth/trq_chip.v
+
+signoff-early:
+	@test -s $(EARLY_NETLIST) || { echo "signoff: $(EARLY_NETLIST) is missing; make eco-synth makes it"; exit 1; }
+	@mkdir -p $(LEVEL_BUILD)/signoff
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(EARLY_NETLIST) \
+	    --out $(LEVEL_BUILD)/signoff/early 2>&1 | tee $(LEVEL_BUILD)/signoff/early.log
+else
 signoff-early: flow-early
+endif
 
 # Whole sign-off of the final layout: the layout, the sign-off command and the own checks, each run to its end
 signoff:
 	bash scripts/run_signoff.sh
 
+# Release 1.2's final layout, rebuilt, must be R20's byte for byte before the ECO starts from it
+RELEASE_DEF ?= $(BASE_FLOW)/final/trq_chip.def
+RELEASE_SHA256 := 5003e3890b4134f7
+
+release-hash:
+	@test -s $(RELEASE_DEF) || { echo "release hash: FAIL $(RELEASE_DEF) is missing"; exit 1; }
+	@digest=$$(sha256sum $(RELEASE_DEF) | cut -c 1-16); \
+	if [ "$$digest" != $(RELEASE_SHA256) ]; then \
+	  echo "release hash: FAIL $(RELEASE_DEF) has sha256 $$digest, not R20's $(RELEASE_SHA256)"; exit 1; \
+	fi; \
+	echo "release hash: $(RELEASE_DEF) has sha256 $$digest, R20's"
+
+# Show that the hash step fails on the release layout with one cell moved by 1 nm
+RELEASE_FAULT ?= $(BASE_FLOW)/final/release_hash_fault
+
+release-hash-fault:
+	rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)
+	perl -pe '$$moved ||= s/^(    - \S+ sg13g2_\w+ \+ PLACED \( )(\d+)/$$1 . ($$2 + 1)/e' $(RELEASE_DEF) > $(RELEASE_FAULT)/trq_chip.def
+	test $$(diff $(RELEASE_DEF) $(RELEASE_FAULT)/trq_chip.def | grep -c '^>') -eq 1
+	@if $(MAKE) --no-print-directory release-hash RELEASE_DEF=$(RELEASE_FAULT)/trq_chip.def > $(RELEASE_FAULT)/check.log 2>&1; then \
+	  echo "release hash: passed a layout with a cell moved"; exit 1; \
+	elif ! grep -q "release hash: FAIL $(RELEASE_FAULT)/trq_chip.def has sha256 [0-9a-f]*, not R20's" $(RELEASE_FAULT)/check.log; then \
+	  cat $(RELEASE_FAULT)/check.log; echo "release hash: failed, but not on the hash"; exit 1; \
+	else \
+	  grep "FAIL" $(RELEASE_FAULT)/check.log; echo "release hash: failed on a cell moved by 1 nm, as it must"; \
+	fi
+
 # Floorplan, utilization and scan targets on the placed layout, before the trees and fill
+# The ECO level keeps the release's placement, so it judges the placed layout that its link names, without
+# the flow's rule, which would place the design again into that folder
+ifeq ($(LEVEL),eco)
+placed-check: | $(FLOW_BUILD)/place
+	$(call floorplan_check,$(FLOW_BUILD)/place/trq_chip.def) 2>&1 | tee $(FLOW_BUILD)/place_check.log
+else
 placed-check: $(FLOW_BUILD)/place/check.log
+endif
 
 # Show that the clock checks fail on a report with one clock's skew over the limit, on one without the flops
 # that meet an SRAM clock pin, on a sink whose arrival could not be read and on a sink left out

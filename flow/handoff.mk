@@ -9,12 +9,10 @@ corner_name.slow := slow_1p08V_125C
 corner_name.typ := typ_1p20V_25C
 corner_name.fast := fast_1p32V_m40C
 
-# An existing final view is named by its absolute path, which no rule makes, so that make takes it as it
-# stands and does not rebuild the layout after a later change of the flow's scripts. A missing one is built.
-final_view = $(if $(wildcard $(FINAL)/$(1)),$(abspath $(FINAL)/$(1)),$(FINAL)/$(1))
-
 # The finishing stage writes the database and both netlists beside the DEF
+ifeq ($(LEVEL),base)
 $(FINAL)/trq_chip.odb $(FINAL)/trq_chip.v $(FINAL)/trq_chip.lvs.v: $(FINAL)/trq_chip.def ;
+endif
 
 # Layout and netlists
 $(HANDOFF)/trq_chip.gds: $(call final_view,trq_chip.gds)
@@ -93,7 +91,7 @@ SIGNOFF_REPORT ?= $(HANDOFF_WORK)/signoff/report.json
 
 $(HANDOFF_WORK)/signoff/report.json: $(call final_view,trq_chip.def) $(SIGNOFF_CONFIG)
 	@mkdir -p $(HANDOFF_WORK)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only parasitics,timing -j 8 --out $(HANDOFF_WORK)/signoff \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only parasitics,timing -j $(SIGNOFF_JOBS) --out $(HANDOFF_WORK)/signoff \
 	    > $(HANDOFF_WORK)/signoff.log 2>&1 || tail -5 $(HANDOFF_WORK)/signoff.log
 	test -s $@
 

@@ -1,7 +1,7 @@
 # Coupling noise on the reset and select nets
 
 NOISE_BUILD ?= $(FLOW_BUILD)/noise
-NOISE_THRESHOLD_BUILD ?= build/noise_threshold
+NOISE_THRESHOLD_BUILD ?= $(LEVEL_BUILD)/noise_threshold
 NOISE_JOBS ?= 4
 NOISE_LIBERTY := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  --edge-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -13,7 +13,13 @@ noise_view = $(if $(wildcard $(1)),$(abspath $(1)),$(1))
 NOISE_SPEFS = $(foreach spef,$(FINAL_SPEFS),$(call noise_view,$(spef)))
 
 # The global route stage sets the rules of these nets before it routes them
+# The ECO level reads the release's global routes through its link to that stage, and never routes them again.
+ifeq ($(LEVEL),base)
 $(FLOW_BUILD)/global_route/trq_chip.odb: flow/quiet_nets.tcl
+NOISE_ROUTES = $(call noise_view,$(FLOW_BUILD)/global_route/trq_chip.odb)
+else
+NOISE_ROUTES = | $(FLOW_BUILD)/global_route
+endif
 
 # Every net ahead of a set or reset pin or a test mux select, with its route, its couplings in the final
 # layout's extraction and the router's own estimates at global routing and on that extraction
@@ -24,7 +30,7 @@ $(NOISE_BUILD)/nets.tsv: $(call final_view,trq_chip.def) scripts/noise_nets.tcl 
 	NOISE_DEF=$< NOISE_NETS=$@ $(OPENROAD) -exit -no_init scripts/noise_nets.tcl 2>&1 | tee $(NOISE_BUILD)/nets.log
 	test -s $@
 
-$(NOISE_BUILD)/estimates_global_route.tsv: $(call noise_view,$(FLOW_BUILD)/global_route/trq_chip.odb) tools/noise_estimates.tcl
+$(NOISE_BUILD)/estimates_global_route.tsv: tools/noise_estimates.tcl $(NOISE_ROUTES)
 	@mkdir -p $(NOISE_BUILD)
 	$(call noise_estimate,global_route,$@) 2>&1 | tee $(NOISE_BUILD)/estimates_global_route.log
 

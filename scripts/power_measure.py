@@ -30,8 +30,8 @@ def toml_value(text):
 
 
 # Write the configuration with only the window and the corner of [power] changed
-def write_variant(path, window, corner):
-    lines = CONFIG.read_text().splitlines()
+def write_variant(source, path, window, corner):
+    lines = source.read_text().splitlines()
     start = next((index for index, line in enumerate(lines) if line.strip() == "[power]"), None)
     kept = []
     if start is not None:
@@ -67,6 +67,8 @@ def main():
                         help="traffic, idle, whole, or FROM:TO as times in ns or figure names")
     parser.add_argument("--corner", default="typical", help="role of the corner: typical or fast")
     parser.add_argument("--flow", default="build/flow", help="layout build folder")
+    parser.add_argument("--config", type=Path, default=CONFIG, help="sign-off configuration of the level")
+    parser.add_argument("--folder", type=Path, help="work folder, build/power/NAME unless given")
     parser.add_argument("--jobs", default="4")
     args = parser.parse_args()
 
@@ -80,9 +82,9 @@ def main():
     corner = corner_name(args.corner)
 
     # Write the variant
-    folder = Path("build/power") / args.name
-    config = folder / "trq_chip.toml"
-    write_variant(config, window, corner)
+    folder = args.folder or Path("build/power") / args.name
+    config = folder / args.config.name
+    write_variant(args.config, config, window, corner)
     window_text = f"{window[0]} to {window[1]} ns" if window else "the whole run"
     print(f"power: {config}, window {window_text}, corner {corner}")
 

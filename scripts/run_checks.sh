@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Take every level's folders from the Makefile, since make exports the flow folder to this script
+unset FLOW_BUILD SIGNOFF_CONFIG LEVEL
+
 passed=0
 failed=0
 failures=()
@@ -27,9 +30,27 @@ check() {
   fi
 }
 
+# Start the ECO level's function groups on the patched copy beside the base level's checks
+check eco-source make eco-src
+eco_function_log=build/eco/signoff/function.log
+eco_function_job=""
+if [ -s build/eco/src/design.json ]; then
+  mkdir -p build/eco/signoff
+  echo "=== start eco-function: make LEVEL=eco signoff-function (log $eco_function_log)"
+  make LEVEL=eco signoff-function > "$eco_function_log" 2>&1 &
+  eco_function_job=$!
+fi
+eco_function() {
+  [ -n "$eco_function_job" ] || { echo "eco function: the patched copy is missing"; return 1; }
+  wait "$eco_function_job"
+  local status=$?
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF ' "$eco_function_log" || tail -5 "$eco_function_log"
+  return $status
+}
+
 check model python3 model/test_model.py
 check cases make cases-check
-check function make signoff-function
+check function make LEVEL=base signoff-function
 check idle-bench make idle-bench
 check idle-bench-fault make idle-bench-fault
 check flow make flow-ci
@@ -42,6 +63,14 @@ check reset-check make reset-check
 check reset-check-fault make reset-check-fault
 check pad-list make pad-list
 check pad-list-fault make PAD_FAULT_DEF=build/flow/scan_stitch/trq_chip.def pad-list-fault
+check mutant-tests make mutant-tests
+check mutant-tests-fault make mutant-tests-fault
+
+# Constraints of the ECO level on the patched copy's synthesized netlist, and its function groups
+check eco-synthesis make eco-synth
+check eco-early make LEVEL=eco signoff-early
+check eco-spacing-fault make eco-spacing-fault
+check eco-function eco_function
 
 echo
 if [ ${#open[@]} -gt 0 ]; then

@@ -1,8 +1,15 @@
 # Reset X check
 
-RESET_BUILD ?= build/reset
+RESET_BUILD ?= $(LEVEL_BUILD)/reset
+
+# The ECO level checks the patched copy's RTL and its own final netlist
+ifeq ($(LEVEL),eco)
+RESET_DESIGN ?= $(LEVEL_BUILD)/src/design.json
+RESET_NETLIST ?= $(call final_view,trq_chip.v)
+else
 RESET_DESIGN ?= design.json
 RESET_NETLIST ?= $(STITCHED_NETLIST)
+endif
 
 .PHONY: reset-check reset-check-rtl reset-check-netlist reset-check-fault
 
@@ -10,6 +17,7 @@ RESET_NETLIST ?= $(STITCHED_NETLIST)
 reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl:
+	$(call eco_source_check,$(RESET_DESIGN),reset check)
 	bash tests/reset/run_reset_check.sh $(RESET_BUILD)/rtl $(RESET_DESIGN)
 
 reset-check-netlist: $(RESET_NETLIST)
