@@ -133,3 +133,25 @@ eco-fill-fault: $(ECO_GDS)/trq_chip.refilled.gds
 	else \
 	  grep "FAIL" $(ECO_FILL_FAULT)/fill.log; echo "eco fill: failed on the frozen fill over the new wires, as it must"; \
 	fi
+
+# ECO level against R20's own figures: skew, insertion, the transmit window and the hold cells
+ECO_FIGURES_FAULT := $(ECO_FINAL)/frozen_figures_fault
+
+.PHONY: eco-frozen-figures eco-frozen-figures-fault
+eco-frozen-figures:
+	python3 eco/compare_frozen.py $(ECO_FROZEN) $(ECO_FINAL)
+
+# Show that the comparison fails on an ECO clock report whose core clock skew is 5 ps wider than R20's
+eco-frozen-figures-fault:
+	rm -rf $(ECO_FIGURES_FAULT) && mkdir -p $(ECO_FIGURES_FAULT)
+	awk '$$1 == "func" && $$2 == "slow" && $$3 == "core_clk" && NF == 12 { $$9 = sprintf("%.3f", $$9 + 0.005) } { print }' \
+	    $(ECO_FINAL)/clock_report.txt > $(ECO_FIGURES_FAULT)/clock_report.txt
+	test $$(diff $(ECO_FINAL)/clock_report.txt $(ECO_FIGURES_FAULT)/clock_report.txt | grep -c '^>') -eq 1
+	@if python3 eco/compare_frozen.py $(ECO_FROZEN) $(ECO_FINAL) --clock-report $(ECO_FIGURES_FAULT)/clock_report.txt \
+	    > $(ECO_FIGURES_FAULT)/compare.log 2>&1; then \
+	  echo "compare: passed a core clock skew 5 ps wider than R20's"; exit 1; \
+	elif ! grep -q "FAIL func slow core_clk: skew" $(ECO_FIGURES_FAULT)/compare.log; then \
+	  grep "FAIL" $(ECO_FIGURES_FAULT)/compare.log; echo "compare: failed, but not on the core clock's skew"; exit 1; \
+	else \
+	  grep "FAIL" $(ECO_FIGURES_FAULT)/compare.log; echo "compare: failed on the wider core clock skew, as it must"; \
+	fi

@@ -129,6 +129,10 @@ own_checks() {
 
   check "$level" clocks python3 scripts/check_clocks.py "$final" "$final/trq_chip.def" "$final/clock_report.txt"
   check "$level" clocks-fault make LEVEL="$level" clocks-fault
+  if [ "$level" = eco ]; then
+    check eco frozen-figures make eco-frozen-figures
+    check eco frozen-figures-fault make eco-frozen-figures-fault
+  fi
   check "$level" scan-shift make LEVEL="$level" "${scan[@]}" scan-shift
   check "$level" scan-shift-fault make LEVEL="$level" "${scan[@]}" scan-shift-fault
   check "$level" scan-shift-gate-fault make LEVEL="$level" "${scan[@]}" scan-shift-gate-fault
