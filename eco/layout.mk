@@ -13,7 +13,13 @@ ECO_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-eco_stage = ECO_BUILD=$(ECO_FLOW) ECO_FROZEN=$(ECO_FROZEN)/trq_chip.odb $(call eco_layout,$(1),$(2),$(3))
+
+# The frozen views go by their absolute paths once they exist, which no rule makes, so that the ECO never
+# rebuilds the release layout under it; a missing one is built by the base flow. The ECO starts only from a
+# frozen DEF whose sha256 is R20's.
+frozen_view = $(if $(wildcard $(ECO_FROZEN)/$(1)),$(abspath $(ECO_FROZEN)/$(1)),$(ECO_FROZEN)/$(1))
+ECO_FROZEN_STAMP := $(ECO_FLOW)/frozen.sha256
+eco_stage = ECO_BUILD=$(ECO_FLOW) ECO_FROZEN=$(call frozen_view,trq_chip.odb) $(call eco_layout,$(1),$(2),$(3))
 
 .PHONY: eco-final eco-change eco-logic eco-route eco-repair eco-finish eco-gds
 
@@ -25,8 +31,14 @@ eco-repair: $(ECO_FLOW)/repair/trq_chip.odb
 eco-finish: $(ECO_FINAL)/trq_chip.def
 eco-gds: $(ECO_FINAL)/trq_chip.gds
 
+# Hash of the frozen DEF, R20's or none
+$(ECO_FROZEN_STAMP): $(call frozen_view,trq_chip.def)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory release-hash RELEASE_DEF=$<
+	sha256sum $< > $@
+
 # Logic change from the frozen netlist to the patched copy's synthesis
-$(ECO_FLOW)/change/change.tcl: $(ECO_FROZEN)/trq_chip.v $(ECO_PATCHED_NETLIST) eco/logic_change.py
+$(ECO_FLOW)/change/change.tcl: $(ECO_FROZEN_STAMP) $(call frozen_view,trq_chip.v) $(ECO_PATCHED_NETLIST) eco/logic_change.py
 	@mkdir -p $(ECO_LOGS) $(@D)
 	python3 eco/logic_change.py --frozen $(ECO_FROZEN)/trq_chip.v --patched $(ECO_PATCHED_NETLIST) \
 	    $(ECO_LIBS:%=--lib %) --hold test_mode --hold scan_en --ignore-pin CLK --ignore-pin A_CLK --ignore-pin B_CLK \
@@ -34,7 +46,7 @@ $(ECO_FLOW)/change/change.tcl: $(ECO_FROZEN)/trq_chip.v $(ECO_PATCHED_NETLIST) e
 	mv $@.new $@
 
 # New cells in free sites beside their fan-in and fan-out, every frozen cell held in place
-$(ECO_FLOW)/logic/trq_chip.odb: $(ECO_FLOW)/change/change.tcl $(ECO_FROZEN)/trq_chip.odb eco/logic.tcl $(ECO_SETTINGS)
+$(ECO_FLOW)/logic/trq_chip.odb: $(ECO_FLOW)/change/change.tcl $(call frozen_view,trq_chip.odb) eco/logic.tcl $(ECO_SETTINGS)
 	$(call eco_stage,logic,placement) 2>&1 | tee $(ECO_LOGS)/logic.log
 
 # Routes of the changed nets alone
@@ -88,7 +100,7 @@ $(ECO_GDS)/trq_chip.refilled.gds: $(ECO_GDS)/trq_chip.metal.gds flow/fill.py
 	$(KLAYOUT) -b -r flow/fill.py -rd step=metal -rd input_file=$< -rd output_file=$@ 2>&1 | tee $(ECO_LOGS)/fill_pieces.log
 
 # Keep the frozen layout's fill outside the ECO's windows and the new fill inside them
-$(ECO_FINAL)/trq_chip.gds: $(ECO_GDS)/trq_chip.refilled.gds $(ECO_FROZEN)/trq_chip.gds $(ECO_FROZEN)/trq_chip.def eco/fill.py
+$(ECO_FINAL)/trq_chip.gds: $(ECO_GDS)/trq_chip.refilled.gds $(call frozen_view,trq_chip.gds) $(call frozen_view,trq_chip.def) eco/fill.py
 	$(KLAYOUT) -b -r eco/fill.py -rd frozen_gds=$(ECO_FROZEN)/trq_chip.gds -rd frozen_def=$(ECO_FROZEN)/trq_chip.def \
 	    -rd eco_def=$(ECO_FINAL)/trq_chip.def -rd refilled_gds=$< -rd window_margin=5.0 -rd window_inset=2.0 \
 	    -rd windows_file=$(ECO_FINAL)/windows.tsv -rd output_file=$@ 2>&1 | tee $(ECO_LOGS)/fill_windows.log

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source eco/settings.tcl
+source eco/fill_cells.tcl
 set_thread_count 8
 file mkdir $eco_build/logic
 
@@ -131,33 +132,17 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # Take the fill cells out, keeping each one's place, so that the new cells find room
-set fillers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $fill_cells} {
-        lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getSourceType]]
-        odb::dbInst_destroy $inst
-    }
-}
+set fillers [take_out_fill_cells]
 puts "eco logic: took out [llength $fillers] fill cells"
 
 # Legalize the new cells alone, with every cell of the frozen layout held in place
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
     if {$x eq ""} { error "eco logic: [$inst getName] connects to no placed cell" }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize_alone $added
 
 # Report how far each new cell went from its start
 set worst 0
@@ -169,39 +154,10 @@ foreach inst $added {
 puts [format "eco logic: new cells placed at most %.1f um from their start" [expr {$worst / 1000.0}]]
 
 # Put back every fill cell that no new cell overlaps, then fill the gaps left beside the new cells
-set boxes [lmap inst $added { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-set restored 0
-set left {}
-foreach filler $fillers {
-    lassign $filler name master x y orient source
-    set cell [$db findMaster $master]
-    set x_max [expr {$x + [$cell getWidth]}]
-    set y_max [expr {$y + [$cell getHeight]}]
-    set overlaps 0
-    foreach box $boxes {
-        lassign $box box_x box_y box_x_max box_y_max
-        if {$x < $box_x_max && $box_x < $x_max && $y < $box_y_max && $box_y < $y_max} {
-            set overlaps 1
-            break
-        }
-    }
-    if {$overlaps} {
-        lappend left $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setOrient $orient
-    $inst setSourceType $source
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-puts "eco logic: put back $restored fill cells, left out [llength $left]"
-filler_placement -prefix eco_fill_ $fill_cells
-global_connect
+set left [put_back_fill_cells $fillers $added]
 check_placement -verbose
 
-# List the fill cells left out, for the frozen check's exceptions
+# List the fill cells that gave way and the nets to route
 set channel [open $eco_build/logic/fill_removed.txt w]
 foreach name [lsort $left] { puts $channel $name }
 close $channel

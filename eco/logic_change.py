@@ -275,6 +275,8 @@ def main():
     parser.add_argument("--listing", help="cells added, removed and reconnected")
     parser.add_argument("--check", help="written change to check alone")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--buffer", default="sg13g2_buf_2", help="cell for the new loads of a frozen net over it")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -387,6 +389,8 @@ def main():
                 load_count[cell_net] = load_count.get(cell_net, 0) + 1
     for key, driven, old in reconnect:
         load_count[old] -= 1
+        if driven in frozen.driver:
+            load_count[driven] = load_count.get(driven, 0) + 1
     removed = []
     queue = [old for key, driven, old in reconnect]
     while queue:
@@ -406,6 +410,37 @@ def main():
             if cell["pins"][base_pin(cell_pin)] != "output":
                 load_count[cell_net] -= 1
                 queue.append(cell_net)
+
+    # Buffer the new loads of a frozen net that would drive more pins than the library allows
+    # The cones reuse frozen nets wherever their values match, which can put a register's output over its
+    # fanout limit (the selector's oldest context, in a first layout). Only the new loads move behind the
+    # buffers, so no frozen connection changes.
+    for net in sorted(net for net, count in load_count.items() if count > args.max_fanout and net in frozen.driver):
+        uses = [(index, pin) for index, (name, master, connections, source) in enumerate(added)
+                for pin, cell_net in connections.items()
+                if cell_net == net and library[master]["pins"][base_pin(pin)] != "output"]
+        ends = [index for index, (key, driven, old) in enumerate(reconnect) if driven == net]
+        moved = len(uses) + len(ends)
+        if not moved:
+            continue
+        groups = (moved + args.max_fanout - 1) // args.max_fanout
+        if load_count[net] - moved + groups > args.max_fanout:
+            raise SystemExit("logic change: FAIL %s drives %d pins, %d of them new, over the limit of %d"
+                             % (net, load_count[net], moved, args.max_fanout))
+        loads = [("cell",) + use for use in uses] + [("end", index) for index in ends]
+        for group in range(groups):
+            name = "eco_%d" % (len(added) + 1)
+            output = "eco_net_%d" % (len(added) + 1)
+            added.append((name, args.buffer, {"A": net, "X": output}, "fanout of " + net))
+            for load in loads[group::groups]:
+                if load[0] == "cell":
+                    added[load[1]][2][load[2]] = output
+                else:
+                    key, driven, old = reconnect[load[1]]
+                    reconnect[load[1]] = (key, output, old)
+        print("logic change: %s drives %d pins; its %d new loads move behind %d buffers"
+              % (net, load_count[net], moved, groups))
+        load_count[net] += groups - moved
 
     print("logic change: %d cells to add, %d frozen cells to remove, %d endpoints to reconnect"
           % (len(added), len(removed), len(reconnect)))

@@ -79,8 +79,8 @@ properties.dither_pattern = 1
 properties.width = 3
 view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(whole_png, 1200, 1200)
+view.save_image(whole_png, 900, 900)
 print(f"picture: wrote {whole_png}")
 view.zoom_box(pya.DBox(region.left * dbu, region.bottom * dbu, region.right * dbu, region.top * dbu))
-view.save_image(region_png, 1200, int(1200 * region.height() / max(region.width(), 1)))
+view.save_image(region_png, 600, int(600 * region.height() / max(region.width(), 1)))
 print(f"picture: wrote {region_png}")

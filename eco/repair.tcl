@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/queries.tcl
 source flow/stage_report.tcl
 source eco/settings.tcl
+source eco/fill_cells.tcl
 set_thread_count 8
 set out $eco_build/repair
 file mkdir $out
@@ -33,16 +34,6 @@ proc pin_slacks {pin} {
         if {$kind eq "max"} { set setup [expr {min($setup, $slack)}] } else { set hold [expr {min($hold, $slack)}] }
     }
     list $setup $hold
-}
-
-# Worst slack of the whole design in each scene
-proc scene_worst {} {
-    set result {}
-    foreach {scene kind} {func_slow max shift_slow max func_fast min shift_fast min} {
-        set paths [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 1]
-        lappend result [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e30}]
-    }
-    return $result
 }
 
 # Register pins that the new logic drives
@@ -134,20 +125,11 @@ puts [format "eco repair: new logic after: setup %+.3f ns, hold %+.3f ns, %d cel
 # Legalize the changed cells and route their nets again, where the repair changed any
 set nets [dict create]
 if {[llength $changed]} {
-    remove_fillers
+    set fillers [take_out_fill_cells]
     global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement $eco_max_displacement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    legalize_alone [lmap name $changed { $block findInst $name }]
+    put_back_fill_cells $fillers [lmap name $changed { $block findInst $name }]
     check_placement -verbose
-    filler_placement -prefix eco_fill_ $fill_cells
-    global_connect
     foreach name $changed {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
