@@ -10,8 +10,8 @@ base_flow=build/flow
 eco_flow=build/eco/flow
 base_out=${SIGNOFF_OUT:-build/signoff/trq_chip}
 eco_out=${ECO_SIGNOFF_OUT:-build/eco/signoff/trq_chip_eco}
-signoff_args=${SIGNOFF_ARGS:--j 6}
-antenna_threads=${ANTENNA_THREADS:-4}
+signoff_args=${SIGNOFF_ARGS:--j 5}
+antenna_threads=${ANTENNA_THREADS:-3}
 declare -A passed=([base]=0 [eco]=0)
 declare -A failed=([base]=0 [eco]=0)
 declare -A listed=([base]=0 [eco]=0)
@@ -65,6 +65,11 @@ result() {
     grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF ' "${job_log[$name]}"
   else
     tail -3 "${job_log[$name]}"
+  fi
+
+  # Only SIGNOFF PASS is signed off; OPEN, whose misses are listed, exits 0 but counts as a failed check here
+  if [ "$status" -eq 0 ] && grep -q -E '^SIGNOFF OPEN' "${job_log[$name]}"; then
+    return 1
   fi
   return $status
 }
