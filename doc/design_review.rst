@@ -7,8 +7,10 @@ A second set of cases (R2-1 to R2-6) was found later by reading the plan and the
 nothing run. The change that lets a bank set hold several macroblocks was reviewed in the same way, by working cases
 through the specification alone (R3-1 to R3-5). The changes of release 1.1 to the clock trees, the skew
 definition, the rules of the reset and select nets and the throughput figures were reviewed in the same way,
-by working cases through the requirements and the specification alone (R4-1 to R4-8), and the clock gating
-of release 1.2 by working cases through the plan and the released design (RG-01 and RG-02).
+by working cases through the requirements and the specification alone (R4-1 to R4-8), the clock gating
+of release 1.2 by working cases through the plan and the released design (RG-01 and RG-02), and the
+functional ECO of release 1.3 by working its candidate rule cycle by cycle through the selector and the
+packer and reading its method against the sign-off's frozen check (RE-01 to RE-03).
 
 The last two columns name the testbench run (``+case=NAME``) or flow run that covers each fault, and its
 state. A fault is marked pass where a run record shows the covering run passing on the frozen RTL (commit
@@ -19,7 +21,8 @@ whose bench the earlier rows were written against; W6 ran the bench of release 1
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
 listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2, and both pass in run W14, the release run
-of release 1.2. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
+of release 1.2. RE-01 to RE-03 are marked against the patched copy and the ECO's trial layouts (runs V1 to
+V3 and W15), and stay open until the release run of release 1.3. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
 change, with the reason in their fix column.
 
 .. list-table::
@@ -304,6 +307,43 @@ change, with the reason in their fix column.
        judges 2,016 nets, all 192 gate test pins among them, names none and passes, and
        ``make noise-nets-fault`` fails as it must
      - pass
+
+   * - RE-01
+     - moderate
+     - One-coefficient macroblocks back to back. Context A is loaded in cycle 0, waits in 1, is requested in
+       2, granted in 3, traced in 4, and loaded again in 5. B, requested in A's grant cycle, is granted in 5,
+       while A is loaded, so no candidate exists and the request drops. Grants fall at 3, 5, 8, 10, 13: two
+       records in five cycles, not one in two, so goals derived from a two-cycle reservation would fail.
+     - The specification states the bound of two records in five cycles and derives the pattern rates and
+       the ECO's goals from every bound. The descriptors, not the contexts, bind the one-coefficient stream
+       (at most 80%), and the dense macroblock's trace binds the burst pattern (84.8%) (specification,
+       Throughput).
+     - the patched testbench's ``short`` run, whose spacing check requires seven records within 15 core
+       cycles and fails on the release RTL (``make eco-spacing-fault``); the ``short`` and ``burst`` runs and
+       the ECO level's goals, in run V2: burst 84% meets its goal, one-coefficient 76% misses the derived
+       80% and is listed
+     - open
+   * - RE-02
+     - moderate
+     - The ECO freezes the clock tree and placement, yet the plan held it to release 1.1's bars (skew at most
+       0.45 ns, a transmit window of 40 ps on each side), which R20 itself misses (0.454 ns, 36 ps of setup at
+       ``tx_data[21]``), so the ECO could never pass.
+     - The ECO level is judged against R20's measured figures, and the two open items of release 1.2 stay
+       open as they are.
+     - the ECO level's clock report and transmit timing on its sign-off extraction (run V2)
+     - open
+   * - RE-03
+     - moderate
+     - The base flow reads ``flow/settings.tcl``, ``flow/queries.tcl``, ``flow/scan_cells.tcl``,
+       ``tools/synth.tcl`` and ``signoff/trq_chip.toml``, not only ``rtl/`` and ``constraints/``. An ECO
+       setting or query added there makes every stage stale, and the byte-for-byte rebuild holds only by
+       chance.
+     - The ECO's scripts and settings stay in ``eco/``, and ``make signoff`` compares the rebuilt final DEF's
+       sha256 with R20's before the ECO starts.
+     - ``make release-hash`` and ``make release-hash-fault`` (one cell moved by 1 nm); in W15 (commit 840fe40,
+       from a clean checkout) the rebuilt DEF was R20's and the fault failed as it must; the release run is to
+       come
+     - open
 
 The review of that change also listed statements that two designs could settle differently: the bound on
 open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an

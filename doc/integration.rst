@@ -396,3 +396,21 @@ The timing models are written from the functional constraints without the derate
 on a clock or a port, and the board's driving cell. Those exceptions bound only the clock crossings and the
 status outputs, so no arc at the ports changes. Each model is written with its corner's libraries alone,
 and takes IOVDD and the temperature of its header from the pad library.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 changes the selector's record reservation as an ECO on the layout of release 1.2. For chip
+integration the chip stays the same part:
+
+- The pads, their order and places, the bond pads, the die, the outline and the clock tree's cells and
+  places are those of release 1.2, and the sign-off's frozen check holds them. The pad list and the abstract
+  do not change. The router gave three clock leaf nets short jogs beside the new cells, which moved the core
+  clock's skew at the typical corner by 2 ps and left the slow corner's as it was (run V2).
+- No register is added or removed, so the scan chains, their order and the test procedure stay as they are.
+- What the host sees changes only in time. Records can be reserved two core cycles apart where release 1.2
+  needed three, so ``rx_almost_full`` and the records at the transmit port can move by a few core cycles.
+  The content and the order of the records are unchanged (interface document, Order inside the chip).
+- The new cells lie in the selector's region, with their wires, and only there are the fill cells and the
+  metal fill drawn anew. Every hand-off view is built again from the ECO'd layout, and the board timing of
+  the ports is that of release 1.2, because no cell between a register and a pad changes.

@@ -1021,3 +1021,48 @@ as unchanged, although it loses the leaf clusters that the gates replace.
 The layout of release 1.2 (R15, run W11) draws 93.18 mW under traffic and 8.07 mW at idle (integration
 notes, Power). Traffic lies 2.6 mW over the derivation. Idle lies 6.1 mW under it, more than 5 mW, because
 the shared part of the trees fell from 6.58 to 1.98 mW once the gates took most of its sinks.
+
+Functional ECO
+--------------
+
+Release 1.3 changes the record reservation on the signed-off layout of release 1.2 (R20), as a block owner
+changes a frozen layout. ``rtl/`` and ``constraints/`` stay as released in 1.2, and ``make`` rebuilds R20's
+final layout byte for byte. The change is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a
+copy of the RTL under ``build/eco/src``, together with the testbench patch (``eco/tb.patch``). The ECO's
+scripts and settings live in ``eco/`` alone, since the base flow reads ``flow/settings.tcl``,
+``flow/queries.tcl``, ``flow/scan_cells.tcl`` and ``tools/synth.tcl``, and a change there would make every
+stage of R20 stale. ``make signoff`` compares the rebuilt final DEF's sha256 with R20's (5003e3890b4134f7)
+before the ECO starts.
+
+======================= ==========================================================================================
+Step                    What it does
+======================= ==========================================================================================
+Patched copy            the copy is synthesized by the release's synthesis script (``make eco-synth``), as the
+                        equivalence reference and the source of the new logic
+Logic change            ``eco/logic_change.py`` simulates R20's final netlist and the patched synthesis on the same
+                        random words at every register, port and macro output, held in the functional mode,
+                        and finds the register inputs whose next state differs. It copies their fan-in cones from
+                        the patched netlist down to the nets whose words R20 already holds, puts the new loads of
+                        a frozen net that would exceed the fanout of 8 behind buffers, sweeps the gates that
+                        lose their last load, and checks the written change on fresh words at every endpoint
+Placement               ``eco/logic.tcl`` applies the change by query, with new cells named ``eco_*``, starts each
+                        new cell at the centre of the cells that it connects to, and legalizes the new cells alone
+                        with every other cell locked. The fill cells come out for the legalizer, and every one
+                        that no new cell overlaps goes back at its place and name
+Routing                 ``eco/route.tcl`` takes the wires off the nets whose pins changed and routes them again,
+                        globally and in detail, over the wires of every other net. The detailed router still
+                        gives short jogs to some neighbouring nets next to the new pins (58 in run V2, three
+                        of them clock leaf nets)
+Repair                  ``eco/repair.tcl`` times the register pins behind the new logic on the sign-off's
+                        extraction, and may only size ``eco_*`` cells and add hold cells on those pins' nets
+Finish                  final database, DEF and netlists (``eco/finish.tcl``), then the release's GDS and fill
+                        steps on the whole ECO'd layout. ``eco/fill.py`` keeps R20's fill outside windows round
+                        every cell and wire that changed, 5 um wide, and the new fill inside them, 2 um from their
+                        edges, and fails if any fill touches drawn metal
+======================= ==========================================================================================
+
+The ECO level has its own sign-off configuration, ``signoff/trq_chip_eco.toml``. It judges the patched copy's
+RTL and testbench, compares the ECO's netlist with the patched synthesis, and holds R20's ports, pins, pin
+order, outline, clock tree and placement frozen, with each cell that the logic change removes named as an
+exception. Every figure of release 1.2 is judged against R20's own, since the clock tree and placement do not
+move. The ECO level's own checks are the base level's, run with ``LEVEL=eco``.

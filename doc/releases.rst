@@ -4,6 +4,32 @@ Releases
 Each release of ``trq_chip`` is a tag whose ``make signoff`` rebuilds its views from a clean checkout. The
 newest comes first.
 
+Release 1.3, in preparation
+---------------------------
+
+Release 1.3 changes the selector's record reservation as a functional ECO on the layout of release 1.2
+(specification, Functional ECO). It is not released yet: no ``make signoff`` from a clean checkout has built
+both levels, and the one-coefficient pattern's goal is missed and listed.
+
+* The change: the candidate for the next reservation is the oldest waiting context that holds no request of
+  its own, so grants come two and three core cycles apart where release 1.2 needed three. The reason came
+  from run B5, which took the 76% and 84% of the two short-macroblock patterns in W14 for the reservation's
+  pace. Release 1.3 shows that it is not: the one-coefficient pattern stays at 76% (the descriptors turn
+  over in 21 core cycles, and the derivation gives 80% at most), and the burst pattern at 84% (the dense
+  macroblock's trace over its busier slot, derived 84.8%). Nothing seen at the ports changes but the timing
+  of ``rx_almost_full`` and of the records.
+* ``rtl/`` and ``constraints/`` stay as released in 1.2 and are locked. The RTL and testbench changes are
+  ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy under ``build/eco/src``.
+* The testbench lock of release 1.2 is lifted. The pending list ``tb/pending`` no longer holds the row
+  ``*`` and lists each open item with its figure.
+* W14's four mutant survivors have tests that fail on them (run B6).
+* The ECO on W14's build of R20 (runs V1 to V3): 181 cells added and 168 removed in the selector, none
+  resized or moved, 618 nets rerouted (58 of them neighbours given jogs), and every figure of R20 compared
+  held. V2's sign-off passed every group that ended but electrical (one register over its fanout), which
+  commit 48c310f mends and V3 passes; V2's DRC decks had not ended. W15, the first ``make signoff`` of both
+  levels from a clean checkout (commit 840fe40), rebuilt R20 byte for byte and was stopped before its
+  sign-off verdicts (runs/release-1-3-trials.rst).
+
 Release 1.2
 -----------
 

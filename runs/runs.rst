@@ -153,6 +153,18 @@ W14    8638f23    whole make signoff of R20:   +0.035       0            +0.053 
                   31 steps pass
 B6     (note)     tests of W14's four mutant   (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``b6-mutant-survivors.rst``
                   survivors, each planted
+V1     (note)     ECO on W14's R20, a working  +0.782 (new  0            +0.266 (new 0          LVS:   (not read)       ``release-1-3-trials.rst``
+                  patch; sign-off stopped in   logic)                    logic)                 29
+                  DRC, LVS failed                                                               shorts
+V2     (note)     ECO on W14's R20 from        +0.036       0            +0.054      0          (note) 1,109,125        ``release-1-3-trials.rst``
+                  eco/rtl.patch; ECO level's
+                  sign-off, electrical failed
+V3     (note)     V2 with the fanout buffer    +0.035       0            +0.053      0          (not   (not read)       ``release-1-3-trials.rst``
+                  of 48c310f; electrical,                                                       run)
+                  frozen, slack pass
+W15    840fe40    whole make signoff, both     (not read)   (not read)   (not read)  0          (not   (not read)       ``release-1-3-trials.rst``
+                  levels; R20 rebuilt byte                                                      ended)
+                  for byte; stopped
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -209,3 +221,12 @@ R20's (sha256 5003e3890b4134f7).
 
 B6 ran ``make mutant-tests`` and ``make mutant-tests-fault`` in the working tree of the commit that adds them,
 on the RTL of release 1.2; its figures are in its record.
+
+V1 and V2 laid out the ECO of release 1.3 on W14's build of R20 in working trees after commit c2f3695; V1 from
+a working patch that states the candidate rule in other words, V2 from ``eco/rtl.patch``. V1's slack figures
+are the repair stage's, on the register pins behind the new logic. V2's are the flow's final timing on the
+sign-off's extraction, worst over all clocks, set by the transmit outputs as in R20; its area is in its record, and its DRC decks had not ended when it
+was recorded. V3 repeats V2's ECO with the logic change of commit 48c310f in a working tree; its slack
+figures are the sign-off's slack group's, whose worst items are the transmit outputs. W15 is ``make signoff``
+of commit 840fe40 from a clean checkout; it was stopped with the session before its sign-off verdicts, and
+its record lists the steps that had passed.

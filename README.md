@@ -6,6 +6,8 @@ at 100 MHz. For each macroblock the chip tries three coarser quantizer scales in
 115 MHz, keeps the scale with the least rate-weighted cost, and sends the requantized run-level pairs as one
 bit stream on a 24-bit transmit port at 50 MHz. An SPI slave loads the weight matrices, the Lagrange
 multipliers and the candidate offsets. Release 1.2 gates the clocks of the registers that hold their value.
+Release 1.3, in preparation, changes the selector's record reservation as a functional ECO on the layout of
+release 1.2.
 
 ![Routed layout of release 1.2, layout R20 of run W14](runs/routed.png)
 
@@ -16,6 +18,11 @@ of commit 8638f23 from a clean checkout with `SIGNOFF_ARGS="-j 8 --record"`, on 
 with all 29 groups of the sign-off command passing, and every own check passing (31 passed, 0
 failed). The notes of releases 1.0, 1.1 and 1.2 are in [doc/releases.rst](doc/releases.rst), and every run
 in [runs/runs.rst](runs/runs.rst).
+
+Release 1.3 is not signed off yet. Its ECO has been laid out on W14's copy of R20 and judged by the ECO
+level's sign-off in runs V2 and V3, and W15 ran `make signoff` of both levels from a clean checkout of commit
+840fe40, rebuilding R20 byte for byte, but was stopped before its verdicts (runs/release-1-3-trials.rst). The
+release run is still to come.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -52,9 +59,10 @@ Open:
 | Antenna rule on the nets into the output pads and the bond pads | The sign-off's antenna check judges a net only through pins that carry antenna gate area in their LEF, and the kit's pad and bond pad LEFs carry none, as its note says | `make antenna-check`, the kit's deck made stricter at run time, on the final GDS, with `make antenna-check-fault` |
 | Transmit window, setup side | 36 ps at the slow corner (`tx_data[21]`), under the 40 ps that release 1.1 held (44 ps); the hold side has 54 ps. The north edge's last leaf (`tx_data[21]` to `[23]`, `tx_valid`) reaches its registers 35 ps after the east edge's first at the slow corner, and their outputs take 19 ps longer to their pad buffers; the leaf is already an `sg13g2_buf_16` behind the north edge's levelling cell, whose smallest step (about 0.1 ns) is twice the gap it levels (runs/w13-w14-release-1-2.rst) | none |
 | Skew of the core and shift clocks | 0.454 ns at the slow corner, 4 ps over the 0.45 ns of release 1.1 (the requirement is 0.6 ns): the earliest pin is an SRAM clock pin (lane 2, bank 1), which the tree leads by 0.2 ns on purpose and which R20's routes reach 6.5 ps earlier than W13's layout R19 (0.450 ns); the latest are the broadcast unit's fetch registers | none |
+| One-coefficient pattern of release 1.3 (ECO level's goal) | 76% of the receive rate against the 80% that the specification derives (Throughput), as in release 1.2: the seven descriptors turn over in 21 core cycles on average, and the ECO's change of the record reservation does not touch them. Grants now come two and three cycles apart, which the patched testbench's spacing check shows | the patched testbench's window minimum of 76% and its spacing check |
 
-The pending list ([tb/pending](tb/pending)) holds only the locked row `*`, which lets an open item be
-listed; no check of the project is listed there.
+The pending list ([tb/pending](tb/pending)) holds each open item with its figure, a row each; the only
+check of the project listed there is the ECO level's one-coefficient goal.
 
 Known weaknesses:
 
@@ -67,17 +75,21 @@ Known weaknesses:
   1.1.
 - Registers behind a gate now hold their value between loads where they used to take stale data, in the
   lanes' pipeline, the bank outputs, the broadcast and receive registers and the packer's port registers;
-  nothing reads them then. The register-by-register comparisons of the gated and ungated RTL that showed
-  this for the selector and the packer were made outside the repository and are not kept.
+  nothing reads them then. No comparison of the gated and ungated RTL register by register is kept in the
+  repository; the statement rests on reading the RTL and on the testbench's record checks.
 - One queue entry of the packer's field queue, the one under its write index, stays clocked at idle, and its
   field and port gates stay open at idle if the queue's head happens to hold a lead pair. The selector's
   length stage (16 flops) loads in every cycle.
 - Several enables are two to four levels of logic deep, not one: the distortion unit's first stage, the
   selector's slots, queue and ticket counters. The worst enable check keeps 3.494 ns of setup at the slow
   corner (the selector's queue entry 1) and 0.233 ns of hold at the fast corner (run W14).
-- Throughput: the two short-macroblock patterns run below their derived rates, 84% against 86% and 76%
-  against about 80%, as in release 1.1 (the selector reserves one record every three core cycles, where the
-  specification counted two). A stream of coded 1-coefficient macroblocks is not measured.
+- Throughput: the one-coefficient pattern runs at 76% against the 80% derived from the descriptors'
+  shortest turnover, in release 1.2 and with the ECO of release 1.3 alike, and the burst pattern at 84% of the
+  84.8% derived from the dense macroblock's trace (specification, Throughput). Run B5 had blamed both on the
+  record reservation, which release 1.3 changes. In the RTL, freeing a descriptor in the cycle its trace ends
+  gives 80%, and ending a trace without pairs in its grant cycle as well gives 84%; both change when the
+  stuffing decision falls at its threshold, so they are not in release 1.3 (runs/release-1-3-trials.rst). A
+  stream of coded 1-coefficient macroblocks is not measured.
 - Clock skew is judged with each arrival midway between early and late, as the sign-off takes it; the
   clock report also gives an estimate with the derates on the whole path, which is not judged. The scan
   lockup latches are left out of the skew figure. The SRAM clock pins lead their flops by about 0.2 ns and
@@ -92,9 +104,11 @@ Known weaknesses:
   bars hold (27 of 30 and 19 of 20 caught in the same draw by `make signoff-function`). Survivors 5 and 15
   change a lane's survivor-stage enables (a term inverted, and a constant in the logic of the lambda
   stage's enable), 106 inverts the clear term of the broadcast enable, and 29 forces the packer's SRAM
-  write in a cycle that keeps its field. Read against the RTL, each only opens or closes a gate in cycles
-  where the group would not change or is not read, or writes again the word that the port registers still
-  hold; that is not proved, and no better test was written for them in this release.
+  write in a cycle that keeps its field. None changes a port in the bench's runs. Run B6 gives each a test
+  that fails on it (`make mutant-tests`, `make mutant-tests-fault`): checks bound into the RTL, the gates'
+  clocked shares against the specification's table, and a core path reset while the lanes work. These tests
+  reach inside the design, so the sign-off's bench does not run them and its mutants group still counts the
+  four as survivors.
 - Equivalence lets an unknown value of the RTL take any value in the netlist, so a read past the end of the
   five-entry queue or the six trackers is not caught by it.
 - The sign-off does not count 924 markers of the recommended rule `Pad.fR` inside the kit's pad cells.
@@ -109,8 +123,8 @@ rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that continuous integration runs: model self-checks, the committed cases, the sign-off groups lock, design, bench, mutants and coverage, the wake-up testbench, the flow through scan stitching with its checks, equivalence, scan shift, the four-state reset check and the pad list, each check with a run on a faulty input that must fail |
-| `make bench`, `make bench-sim` | the locked testbench's twelve runs in Verilator or in the four-state simulator |
+| `make test` | the landing checks that continuous integration runs: model self-checks, the committed cases, the sign-off groups lock, design, bench, mutants and coverage at both levels, the wake-up testbench, the flow through scan stitching with its checks, equivalence, scan shift, the four-state reset check, the pad list, the mutant tests, and the patched copy's synthesis, early sign-off run and spacing check, each check with a run on a faulty input that must fail |
+| `make bench`, `make bench-sim` | the testbench's twelve runs on the release 1.2 RTL in Verilator or in the four-state simulator |
 | `make idle-bench` | the wake-up testbench: an SPI write, a soft reset of each path and traffic after a long idle |
 | `make duty` | the load duty of every register and gate in the workload's traffic and idle windows |
 | `make flow-final` | synthesis through the GDS with seal ring and fill, and the layout picture |
@@ -118,11 +132,16 @@ rebuilt from committed files.
 | `make power-traffic`, `make power-idle`, `make power-fast`, `make power-breakdown` | power and IR drop by the sign-off's own groups, and the power by unit and part |
 | `make noise-nets`, `make noise-threshold` | the reset, select and gate test nets against coupling noise, and the pins' glitch thresholds |
 | `make handoff` | the hand-off views (see the integration notes, Hand-off views) |
-| `make signoff` | everything from a clean checkout: the layout, the clock report, the hand-off views, the whole sign-off run and the project's own checks, each run to its end; `SIGNOFF_ARGS="-j 8 --record"` pins the sign-off's threads |
+| `make mutant-tests`, `make mutant-tests-fault` | the tests of W14's four mutant survivors, on the RTL and on each survivor planted |
+| `make eco-src`, `make eco-bench`, `make eco-bench-sim`, `make eco-synth` | release 1.3's patched copy under `build/eco/src` (the patches in `eco/`), its twelve testbench runs and its synthesis |
+| `make eco-final` | the functional ECO on the rebuilt release 1.2 layout: logic change, placement, routing, repair, final views, GDS and pictures, in `build/eco/flow` |
+| `make LEVEL=eco TARGET` | an own check of the ECO level, such as `clock-report`, `power-idle` or `noise-nets`, on the ECO's layout and with `signoff/trq_chip_eco.toml` |
+| `make signoff` | everything from a clean checkout: the release 1.2 layout, its hash against R20's, the ECO, both sign-off runs side by side and every own check at both levels, each run to its end; `SIGNOFF_ARGS` pins each sign-off's threads (5 by default) |
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level description
 [doc/interface.rst](doc/interface.rst), the integration notes [doc/integration.rst](doc/integration.rst), the
 design review [doc/design_review.rst](doc/design_review.rst) and the release notes of 1.0, 1.1 and 1.2
 [doc/releases.rst](doc/releases.rst). Each release is a tag (`v1.0`, `v1.1`, `v1.2`) whose `make signoff`
-rebuilds its views. The lock group at `v1.0` compares that release's testbench with the testbench locked for
-release 1.2 and fails there; the views of `v1.0` still rebuild.
+rebuilds its views. The lock group at `v1.2` and at `v1.0` compares the tag's files with a lock that has
+moved since (release 1.3 locks `rtl/` and `constraints/` and no longer the testbench) and fails there; the
+views of each tag still rebuild.
