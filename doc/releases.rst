@@ -26,7 +26,7 @@ both levels, and the one-coefficient pattern's goal is missed and listed.
 * The ECO on W14's build of R20 (runs V1 to V3): 181 cells added and 168 removed in the selector, none
   resized or moved, 618 nets rerouted (58 of them neighbours given jogs), and every figure of R20 compared
   held. V2's sign-off passed every group that ended but electrical (one register over its fanout), which
-  commit 48c310f mends and V3 passes; V2's DRC decks had not ended. W15, the first ``make signoff`` of both
+  commit 48c310f mends and V3 passes; V2's run was stopped for want of memory in its DRC decks and gave no verdict. W15, the first ``make signoff`` of both
   levels from a clean checkout (commit 840fe40), rebuilt R20 byte for byte and was stopped before its
   sign-off verdicts (runs/release-1-3-trials.rst).
 

@@ -107,7 +107,7 @@ The cone copy had put five new loads on the selector's ``oldest`` register, whic
 Commit 48c310f puts the new loads of such a net behind a buffer (``eco_181`` in V3, ``sg13g2_buf_2``), so
 ``oldest`` drives seven pins. With it the new logic keeps +0.232 ns of setup and +0.250 ns of hold, and the
 V3 layout is otherwise V2's: 181 cells added, 168 removed, 386 nets rerouted, no router violation, and no
-fill touching metal. The DRC decks of V2 had not ended when this record was written. V3 ran only the
+fill touching metal. V2's sign-off run gave no verdict: the kernel's out-of-memory killer stopped it in its DRC decks, while three sign-off runs and a stray fill process from V1 shared the machine's 47 GB. V3 ran only the
 parasitics, electrical, frozen and slack groups, and all four passed (electrical 19 of 19, frozen 7 of 7,
 slack 36 of 36). Its frozen group gives the ECO's scope: 181 cells added, 168 removed, none resized or
 moved, and 618 nets rerouted, the new, removed and touched nets with the neighbours' jogs. The sign-off's

@@ -225,8 +225,8 @@ on the RTL of release 1.2; its figures are in its record.
 V1 and V2 laid out the ECO of release 1.3 on W14's build of R20 in working trees after commit c2f3695; V1 from
 a working patch that states the candidate rule in other words, V2 from ``eco/rtl.patch``. V1's slack figures
 are the repair stage's, on the register pins behind the new logic. V2's are the flow's final timing on the
-sign-off's extraction, worst over all clocks, set by the transmit outputs as in R20; its area is in its record, and its DRC decks had not ended when it
-was recorded. V3 repeats V2's ECO with the logic change of commit 48c310f in a working tree; its slack
+sign-off's extraction, worst over all clocks, set by the transmit outputs as in R20; its area is in its record; its sign-off run was stopped for want of memory in
+its DRC decks. V3 repeats V2's ECO with the logic change of commit 48c310f in a working tree; its slack
 figures are the sign-off's slack group's, whose worst items are the transmit outputs. W15 is ``make signoff``
 of commit 840fe40 from a clean checkout; it was stopped with the session before its sign-off verdicts, and
 its record lists the steps that had passed.
