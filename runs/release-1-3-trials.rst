@@ -165,8 +165,11 @@ planted faults, the patched copy's twelve runs in the four-state simulator (one-
 spacing 61 of 1,496 spans within 15 cycles) and the spacing check's fault; the ECO's final timing, clock report
 and hand-off views; and at the base level the clocks, scan shift, reset, pad list, antenna fault, noise nets,
 idle bench, idle power, fast-corner current density, utilization, noise thresholds and mutant tests, each
-with its planted fault. The rest of W15 (both sign-off verdicts and the checks that read them, and the ECO
-level's own checks after its clock check) had not ended.
+with its planted fault. At the ECO level the clock check, the comparison with R20 (every figure held) and its
+fault, scan shift, reset check, pad list, antenna fault, noise nets, idle bench, idle power and fast-corner
+current density passed, each with its planted fault where it has one. The ECO level's sign-off had failed its
+electrical group on ``oldest``, as in V2, and neither sign-off had given its verdict, nor had the checks that
+read them run, when W15 was stopped with the session.
 
 ``runs/v2-eco-chip.png`` and ``runs/v2-eco-region.png`` are V2's pictures (``eco/picture.py``): the whole chip
 with the ECO's region framed, and the region with the new cells in red.
