@@ -295,7 +295,7 @@ Bring-up
 --------
 
 1. Hold ``test_mode`` and ``scan_en`` low, and start all four clocks.
-2. Pull ``rst_n`` low, with ``spi_cs_n`` low or ``spi_sclk`` still, and then release it.
+2. Pull ``rst_n`` low, with ``spi_cs_n`` high or ``spi_sclk`` still, and then release it.
 3. Read ID (0x4D). It gives 0x5103, that is 0x5100 plus the three lanes.
 4. Write the weight matrices, the lanes' offsets and multipliers, and IRQ_ENABLE.
 5. Wait for ``rx_almost_full`` to fall, and send macroblocks. Stop within 48 words after it rises.

@@ -35,7 +35,11 @@ Port               Dir   Clock      Function
 ``spare``          in    none       not read
 ================== ===== ========== ==========================================================
 
-The four clocks are mutually asynchronous. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
+The four clocks are mutually asynchronous. ``rx_clk`` and ``tx_clk`` run continuously from before ``rst_n``
+rises, also while their port is idle and during soft resets. Each clock may run slower than its rated
+frequency. An SPI write needs the clock of its register (``rx_clk`` for the weight matrices, ``core_clk``
+for the others) running at least as fast as ``spi_sclk``, and a read needs ``core_clk`` so. Otherwise a
+write can be lost and a read returns 0. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 
 Receive port
 ------------
@@ -163,8 +167,9 @@ Bits   Field
 15:0   write data, or read data on ``spi_miso``
 ====== ============================================================================
 
-A write takes effect after the 32nd rising edge of ``spi_sclk``. A frame cut short by ``spi_cs_n`` rising
-is dropped. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data phase of a read, and the
+A write takes effect after the 32nd rising edge of ``spi_sclk``. A frame cut short by ``spi_cs_n`` rising is
+dropped. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data phase of a read (bits 15:0; bit
+0 stays on ``spi_miso`` until the next falling edge of ``spi_sclk`` or until ``spi_cs_n`` rises), and the
 read data is taken when the address is complete, so a read sees every write of earlier frames. Keep
 ``spi_cs_n`` high for at least 200 ns between frames. The frame logic is reset while ``spi_cs_n`` is high,
 so the first frame after ``rst_n`` is taken whole.
@@ -208,12 +213,12 @@ Contention and timing of settings:
   the matrix in the middle of a macroblock. The host should write the matrices while no macroblock is in
   flight if it wants one matrix for a whole macroblock. Soft resets leave the matrices as they are, and a
   weight write during a receive-path reset takes effect as usual.
-- A write to CONTROL while a soft reset of the same path is running is ignored. One write may start
-  several paths. A core-path reset flushes both FIFOs, so a receive-path or transmit-path reset that is
-  started while a core-path reset holds that FIFO joins it, and the reverse is true as well. A reset that
-  is started while another reset of the same FIFO is already ending begins once that one has ended. No
-  started reset is lost, and each STATUS bit stays set until its own path is out of reset. The receive and
-  transmit paths have separate FIFOs, so their resets run independently.
+- A write to CONTROL while a soft reset of the same path is running, its ending included, is ignored. One
+  write may start several paths. A core-path reset flushes both FIFOs, so a receive-path or transmit-path
+  reset that is started while a core-path reset holds that FIFO joins it, and the reverse is true as well. A
+  reset that is started while another path's reset of the same FIFO is already ending begins once that one
+  has ended. No started reset is lost, and each STATUS bit stays set until its own path is out of reset. The
+  receive and transmit paths have separate FIFOs, so their resets run independently.
 - STATUS bits that are set by hardware in the same cycle as a write of 1 clears them stay set.
 - ``irq`` follows STATUS and IRQ_ENABLE one core cycle later.
 - A read takes its data from the register a few core cycles after the eighth rising edge of its frame, so
@@ -248,14 +253,13 @@ The chip's FIFOs and bank sets are shared inside, and their order rules decide w
 Resets
 ------
 
-``rst_n`` resets every domain. The core, receive and transmit domains' resets assert asynchronously and
-are released by their own two-flop synchronizers. The SPI logic has no synchronizer, because ``spi_sclk``
-idles around a reset: the frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high, and the
-register that holds a finished write by ``rst_n`` alone. Hold ``spi_cs_n`` low or ``spi_sclk`` still while
-``rst_n`` rises.
-After ``rst_n`` rises, the receive port takes words as given under Receive port, and the SPI port takes
-every frame that starts after ``rst_n`` rises. The transmit domain leaves reset two ``tx_clk`` edges after
-``rst_n`` rises, with ``tx_valid`` low.
+``rst_n`` resets every domain. The core, receive and transmit domains' resets assert asynchronously and are
+released by their own two-flop synchronizers. The SPI logic has no synchronizer, because ``spi_sclk`` idles
+around a reset: the frame logic is reset by ``rst_n`` and while ``spi_cs_n`` is high, and the register that
+holds a finished write by ``rst_n`` alone. Hold ``spi_cs_n`` high or ``spi_sclk`` still while ``rst_n``
+rises. After ``rst_n`` rises, the receive port takes words as given under Receive port, and the SPI port
+takes every frame whose first rising edge of ``spi_sclk`` follows the rise of ``rst_n``. The transmit domain
+leaves reset two ``tx_clk`` edges after ``rst_n`` rises, with ``tx_valid`` low.
 
 The soft resets act on one path each and leave the registers as they are:
 
@@ -270,7 +274,7 @@ receive path  Clears the receive pipeline and the input FIFO. Words already in t
 core path     Clears the lanes, the banks' contents, the selector, the packer and both FIFOs. Every
               macroblock not yet completely in the output FIFO is lost, and so are the words still in
               the output FIFO. ``rx_almost_full`` is high and ``tx_valid`` is low until the reset ends,
-              and the output restarts with the restart marker.
+              and the output restarts with the restart marker. ``mb_abort`` is not set.
 transmit path Clears the transmit unit and the output FIFO. A record not yet sent is lost if its
               macroblock had left the lanes when the reset began. Macroblocks still in the lanes or in
               the input FIFO are kept, and their records follow the restart marker. ``tx_valid`` is low until the reset

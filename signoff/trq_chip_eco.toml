@@ -80,7 +80,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "spi_sclk is stopped while rst_n changes (spi_cs_n low or spi_sclk still, as the interface requires), and the frame logic is released by spi_cs_n falling, so no release meets a clock edge"
+reason = "spi_cs_n is high or spi_sclk still while rst_n rises, as the interface requires, so the frame logic is released by spi_cs_n falling or with no clock edge near"
 
 # Chip reset into the domain reset synchronizers
 [[crossing]]
