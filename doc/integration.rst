@@ -351,8 +351,9 @@ View                          How it is made                                   H
 ``trq_chip.v``                final netlist without physical-only cells        read-back, scan shift and the
                                                                                four-state reset check
 ``trq_chip.lvs.v``            final netlist with every cell and the supplies   read-back
-``trq_chip.func.sdc``,        copies of the project's constraints, which the   read-back
-``trq_chip.shift.sdc``        sign-off reads as well
+``trq_chip.func.sdc``,        the project's constraints with every clock       read-back
+``trq_chip.shift.sdc``        propagated through the routed trees, as the
+                              sign-off times them
 ``trq_chip.lef``              abstract of the final layout, every port on its  read-back
                               bond pad and every used layer blocked
 ``trq_chip_slow.lib``,        timing model of the functional mode at each      read-back
@@ -373,14 +374,15 @@ timing alone. The read-back fails on any of these:
 - The sign-off run did not judge the final DEF (compared by sha256), or a view differs from its checksum
   in ``handoff.txt``.
 - For each mode and corner, the static timer reads the netlist, that mode's SDC and that corner's SPEF, one
-  session each. Its worst setup and hold slack must lie within 5 ps of the sign-off's.
+  fresh session each with nothing set beforehand. Its worst setup and hold slack must lie within 5 ps of the
+  sign-off's.
 - A timing model does not give the cell ``trq_chip`` with a pin for each signal port of the layout.
 - The abstract or the GDS, read in KLayout, does not have the single top cell ``trq_chip``, the die's box
   and a pin for every port.
 - The LVS netlist does not hold exactly as many cells as the layout.
 
 ``make handoff-readback-fault`` shows the read-back failing when the fast corner's SPEF is read at the slow
-corner. On the layout of release 1.1 (R12, run W6) every view passed the read-back: the twelve checksums
+corner, and ``make handoff-readback-sdc-fault`` when the SDC files leave the clocks ideal. On the layout of release 1.1 (R12, run W6) every view passed the read-back: the twelve checksums
 matched the manifest, the static timer gave the sign-off's worst setup and hold in both modes at all three
 corners to 0.1 ps, each timing model held 64 signal pins, the abstract and the GDS gave the top cell, the
 die's box and 68 pins, and the LVS netlist held all 175,565 cells of the layout. The planted fault failed

@@ -33,10 +33,10 @@ $(HANDOFF_CORNERS:%=$(HANDOFF)/trq_chip_%.spef) &: \
 	@mkdir -p $(HANDOFF)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FINAL)/signoff/parasitics/$(corner_name.$(corner)).spef $(HANDOFF)/trq_chip_$(corner).spef;)
 
-# Constraints of both modes
-$(HANDOFF)/trq_chip.%.sdc: constraints/trq_chip.%.sdc
+# Constraints of both modes, which propagate the clocks of the routed layout without any flow variable
+$(HANDOFF)/trq_chip.%.sdc: constraints/trq_chip.%.sdc scripts/handoff_sdc.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/handoff_sdc.py $< $@
 
 # Abstract for the package and the board
 $(HANDOFF)/trq_chip.lef: $(call final_view,trq_chip.odb) flow/handoff.tcl $(SETTINGS)
@@ -95,7 +95,7 @@ $(HANDOFF_WORK)/signoff/report.json: $(call final_view,trq_chip.def) $(SIGNOFF_C
 	    > $(HANDOFF_WORK)/signoff.log 2>&1 || tail -5 $(HANDOFF_WORK)/signoff.log
 	test -s $@
 
-.PHONY: handoff-readback handoff-readback-fault
+.PHONY: handoff-readback handoff-readback-fault handoff-readback-sdc-fault
 
 # Read every view back: timing in the static timer against the sign-off, the abstract and the layout in KLayout
 handoff-readback: $(HANDOFF)/handoff.txt $(SIGNOFF_REPORT)
@@ -114,4 +114,22 @@ handoff-readback-fault: $(HANDOFF)/handoff.txt $(SIGNOFF_REPORT)
 	  grep -m 3 "FAIL" $(READBACK_FAULT)/check.log; echo "readback: failed, but not on the slow corner's setup slack"; exit 1; \
 	else \
 	  grep "FAIL" $(READBACK_FAULT)/check.log; echo "readback: failed on the fast corner's parasitics, as it must"; \
+	fi
+
+# Show that the read-back fails on plain copies of the constraints, which leave the clocks ideal in a fresh
+# timing session
+READBACK_SDC_FAULT := $(HANDOFF_WORK)/readback_sdc_fault
+
+handoff-readback-sdc-fault: $(HANDOFF)/handoff.txt $(SIGNOFF_REPORT)
+	rm -rf $(READBACK_SDC_FAULT) && mkdir -p $(READBACK_SDC_FAULT)/views
+	for view in $(HANDOFF)/trq_chip*; do ln -s $(abspath $(HANDOFF))/$$(basename $$view) $(READBACK_SDC_FAULT)/views/; done
+	rm $(READBACK_SDC_FAULT)/views/trq_chip.func.sdc $(READBACK_SDC_FAULT)/views/trq_chip.shift.sdc
+	cp constraints/trq_chip.func.sdc constraints/trq_chip.shift.sdc $(READBACK_SDC_FAULT)/views/
+	@if python3 scripts/handoff_readback.py $(READBACK_SDC_FAULT)/views $(SIGNOFF_REPORT) $(FINAL)/trq_chip.def --timing-only \
+	    --only func_slow --work $(READBACK_SDC_FAULT) > $(READBACK_SDC_FAULT)/check.log 2>&1; then \
+	  echo "readback: passed constraints that leave the clocks ideal"; exit 1; \
+	elif ! grep -q "FAIL func slow setup" $(READBACK_SDC_FAULT)/check.log; then \
+	  grep -m 3 "FAIL" $(READBACK_SDC_FAULT)/check.log; echo "readback: failed, but not on the slow corner's setup slack"; exit 1; \
+	else \
+	  grep "FAIL" $(READBACK_SDC_FAULT)/check.log; echo "readback: failed on constraints with ideal clocks, as it must"; \
 	fi

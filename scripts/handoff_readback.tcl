@@ -12,11 +12,10 @@ foreach lib [set ::${corner}_libs] {
     read_liberty [regsub {^.*/sg13g2_stdcell/lib/} $lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/]
 }
 
-# Read the netlist, the constraints behind the built tree, then the parasitics
+# Read the netlist, the constraints as delivered, then the parasitics
 puts "readback: $mode $corner, reading $views/trq_chip.v with $spef"
 read_verilog $views/trq_chip.v
 link_design trq_chip
-set ::clock_tree_built 1
 read_sdc $views/trq_chip.$mode.sdc
 read_spef $spef
 report_parasitic_annotation

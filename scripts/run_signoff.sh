@@ -162,6 +162,7 @@ report_checks() {
 
   check "$level" handoff-readback make LEVEL="$level" SIGNOFF_REPORT="$out/report.json" handoff-readback
   check "$level" handoff-readback-fault make LEVEL="$level" SIGNOFF_REPORT="$out/report.json" handoff-readback-fault
+  check "$level" handoff-readback-sdc-fault make LEVEL="$level" SIGNOFF_REPORT="$out/report.json" handoff-readback-sdc-fault
   check "$level" current-density make LEVEL="$level" DENSITY_RUN="$out" current-density
   check "$level" current-density-fault make LEVEL="$level" DENSITY_RUN="$out" current-density-fault
   check "$level" power-targets make LEVEL="$level" POWER_TRAFFIC_RUN="$out" power-targets
