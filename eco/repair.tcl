@@ -59,6 +59,19 @@ foreach pin $endpoints {
 }
 puts [format "eco repair: new logic before: setup %+.3f ns, hold %+.3f ns" $worst_setup $worst_hold]
 
+# Report the worst path into the new logic's pins before the repair
+set worst_path {}
+foreach pin $endpoints {
+    set paths [find_timing_paths -scenes func_slow -path_delay max -to $pin]
+    if {[llength $paths] && ($worst_path eq "" || [get_property [lindex $paths 0] slack] < [get_property $worst_path slack])} {
+        set worst_path [lindex $paths 0]
+        set worst_pin $pin
+    }
+}
+if {$worst_path ne ""} {
+    report_checks -scenes func_slow -path_delay max -to $worst_pin -fields {fanout cap slew} -digits 3
+}
+
 # Pad each pin short of hold with delay cells on its own net
 set changed {}
 set count 0
@@ -91,7 +104,9 @@ foreach pin $endpoints {
         set best {}
         set best_slack $setup
         foreach point [get_property $path points] {
-            set cell [get_property [get_property $point pin] cell]
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin is_port]} continue
+            set cell [get_property $point_pin instance]
             set name [get_full_name $cell]
             if {![string match eco_* $name]} continue
             set master [get_property [get_property $cell liberty_cell] name]
