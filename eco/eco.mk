@@ -8,7 +8,7 @@ ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_INPUTS := design.json $(RTL_FILES) $(sort $(wildcard tb/*)) tests/cases/gen_cases.py \
               $(sort $(wildcard tests/cases/*/*.hex)) model/trq_model.py eco/rtl.patch eco/tb.patch eco/make_copy.sh
 
-.PHONY: eco-src eco-inputs eco-bench eco-bench-sim eco-synth eco-spacing-fault
+.PHONY: eco-src eco-inputs eco-bench eco-bench-sim eco-synth eco-breach-fault
 
 # Patched RTL, testbench and cases under build/eco/src, with a design file that names them
 eco-src: $(ECO_COPIED)
@@ -42,19 +42,39 @@ $(ECO_SYNTH)/trq_chip.v: $(ECO_RTL) constraints/trq_chip.func.sdc tools/synth.tc
 	rm -rf $(ECO_SYNTH)/stages
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_SYNTH)/stages $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
 
-# Show that the spacing check fails on the release RTL, whose selector reserves a record every three cycles,
-# under the patched testbench and cases
-ECO_SPACING_FAULT := $(ECO_BUILD)/spacing_fault
-ECO_SPACING_LOG := $(ECO_SPACING_FAULT)/verilator/logs/case=short,seed=1.log
+# Show that the breaches in the basic run fail the release RTL under the patched testbench and cases, and
+# fail the patched RTL with either of its two mends taken out. Without the block end at a last-in-macroblock
+# word, no stuffing follows and the places run out; without the pair count from the per-block counts, no record
+# after block 6 or a repeated block is published.
+ECO_BREACH_FAULT := $(ECO_BUILD)/breach_fault
+ECO_LANE := $(ECO_SRC)/rtl/trq_lane.sv
+breach_variant.release := rtl
+breach_variant.block_end := $(ECO_BREACH_FAULT)/rtl_without_block_end
+breach_variant.pair_count := $(ECO_BREACH_FAULT)/rtl_without_pair_count
 
-eco-spacing-fault: $(ECO_COPIED)
-	rm -rf $(ECO_SPACING_FAULT) && mkdir -p $(ECO_SPACING_FAULT)
-	@if bash eco/run_bench.sh verilator $(ECO_SRC)/design.json $(ECO_SPACING_FAULT) rtl short \
-	    > $(ECO_SPACING_FAULT)/bench.log 2>&1; then \
-	  cat $(ECO_SPACING_FAULT)/bench.log; echo "eco spacing: passed the release RTL"; exit 1; \
-	elif ! grep -q -E "^BENCH FAIL no 7 records left the transmit port within 15 core cycles" $(ECO_SPACING_LOG); then \
-	  cat $(ECO_SPACING_FAULT)/bench.log; echo "eco spacing: failed, but not on the reservation spacing"; exit 1; \
-	else \
-	  grep -h -A 1 "reservation spacing:" $(ECO_SPACING_LOG); grep "^BENCH FAIL" $(ECO_SPACING_LOG); \
-	  echo "eco spacing: failed on the release RTL's three-cycle reservations, as it must"; \
-	fi
+eco-breach-fault: $(ECO_COPIED)
+	rm -rf $(ECO_BREACH_FAULT) && mkdir -p $(breach_variant.block_end) $(breach_variant.pair_count)
+	cp $(ECO_SRC)/rtl/* $(breach_variant.block_end)/
+	cp $(ECO_SRC)/rtl/* $(breach_variant.pair_count)/
+	sed -i 's/^  assign block_end      = in_entry\[27\] | in_entry\[26\];$$/  assign block_end      = in_entry[27];/' \
+	    $(breach_variant.block_end)/trq_lane.sv
+	test $$(diff $(ECO_LANE) $(breach_variant.block_end)/trq_lane.sv | grep -c '^>') -eq 1
+	sed -i -e 's/^  assign block_kept = block_record.block <= 3.d5;$$/  assign block_kept = 1'"'"'b1;/' \
+	    -e 's/^          mb_pairs <= mb_pairs - {2.d0, kept_pairs} + {2.d0, block_pairs};$$/          mb_pairs <= mb_pairs + {2'"'"'d0, block_pairs};/' \
+	    $(breach_variant.pair_count)/trq_lane.sv
+	test $$(diff $(ECO_LANE) $(breach_variant.pair_count)/trq_lane.sv | grep -c '^>') -eq 2
+	@for variant in release block_end pair_count; do \
+	  case $$variant in release) rtl=$(breach_variant.release);; block_end) rtl=$(breach_variant.block_end);; \
+	    pair_count) rtl=$(breach_variant.pair_count);; esac; \
+	  log=$(ECO_BREACH_FAULT)/$$variant/verilator/logs/case=basic,seed=1.log; \
+	  echo "eco breach: basic run on $$rtl"; \
+	  if bash eco/run_bench.sh verilator $(ECO_SRC)/design.json $(ECO_BREACH_FAULT)/$$variant $$rtl basic \
+	      > $(ECO_BREACH_FAULT)/$$variant.log 2>&1; then \
+	    cat $(ECO_BREACH_FAULT)/$$variant.log; echo "eco breach: passed $$rtl"; exit 1; \
+	  elif ! grep -q -E "^BENCH FAIL (no progress for [0-9]+ us|segment [0-9]+ (holds [0-9]+ of [0-9]+ records|incomplete))" $$log; then \
+	    cat $(ECO_BREACH_FAULT)/$$variant.log; echo "eco breach: $$rtl failed, but not on a missing record"; exit 1; \
+	  else \
+	    grep "^BENCH FAIL" $$log; \
+	  fi; \
+	done
+	@echo "eco breach: the release RTL and each half of the mend fail on the records they never complete, as they must"

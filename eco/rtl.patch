@@ -1,36 +1,55 @@
---- a/rtl/trq_select.sv
-+++ b/rtl/trq_select.sv
-@@ -205,6 +205,7 @@
-   logic [13:0]      length_bits;
-   logic [13:0]      length_split;
-   logic             request_context;
-+  logic [1:0]       request_held;
-   logic             candidate_valid;
-   logic             candidate_context;
-   logic             candidate_ready;
-@@ -503,15 +504,20 @@
+--- a/rtl/trq_lane.sv
++++ b/rtl/trq_lane.sv
+@@ -33,7 +33,8 @@
+   output logic [15:0] trace_data
+ );
+ 
+-  // Split the entry
++  // Split the entry. A last-in-macroblock word ends its block too, so that the totals close the macroblock
++  // where the broadcast unit and the bank pointer close it.
+   logic        header;
+   logic        intra_flag;
+   logic        q_scale_type;
+@@ -51,7 +52,7 @@
+   assign q_scale_type   = in_entry[26];
+   assign header_code    = in_entry[25:21];
+   assign block          = in_entry[30:28];
+-  assign block_end      = in_entry[27];
++  assign block_end      = in_entry[27] | in_entry[26];
+   assign macroblock_end = in_entry[26];
+   assign position       = in_entry[25:20];
+   assign sign           = in_entry[19];
+@@ -424,6 +425,22 @@
      end
    end
  
--  // Choose the next record to reserve, in arrival order
-+  // Mark the context that a pending or granted record request holds
-+  assign request_held[0] = record_request && !record_stuff && request_context == 1'b0;
-+  assign request_held[1] = record_request && !record_stuff && request_context == 1'b1;
++  // Count the pairs from the blocks that the per-block counts keep, which the trace reads: a block number
++  // above 5 adds none, and a block number given again replaces the count of its earlier block
++  logic       block_kept;
++  logic [6:0] kept_pairs;
 +
-+  // Choose the next record to reserve, in arrival order, from the waiting contexts without a request. In the
-+  // cycle of a grant the other context is chosen, so that the packer sees its request in the next cycle.
-   always_comb begin
-     candidate_valid   = 1'b0;
-     candidate_context = oldest;
--    if (context_state[oldest] == CONTEXT_WAIT) begin
--      candidate_valid   = !(record_request && request_context == oldest);
-+    if (context_state[oldest] == CONTEXT_WAIT && !request_held[oldest]) begin
-+      candidate_valid   = 1'b1;
-       candidate_context = oldest;
--    end else if (context_state[!oldest] == CONTEXT_WAIT) begin
--      candidate_valid   = !(record_request && request_context == !oldest);
-+    end else if (context_state[!oldest] == CONTEXT_WAIT && !request_held[!oldest]) begin
-+      candidate_valid   = 1'b1;
-       candidate_context = !oldest;
-     end
-   end
++  assign block_kept = block_record.block <= 3'd5;
++
++  always_comb begin
++    kept_pairs = '0;
++    for (int b = 0; b < 6; b++) begin
++      if (block_record.block == 3'(b)) begin
++        kept_pairs = mb_block_pairs[7*b +: 7];
++      end
++    end
++  end
++
+   // Clear the totals at the header and add each block at its end
+   logic totals_clk;
+ 
+@@ -456,7 +473,9 @@
+         mb_set   <= block_item.set;
+         mb_cost  <= mb_cost + {3'd0, block_cost};
+         mb_bits  <= mb_bits + {3'd0, block_bits};
+-        mb_pairs <= mb_pairs + {2'd0, block_pairs};
++        if (block_kept) begin
++          mb_pairs <= mb_pairs - {2'd0, kept_pairs} + {2'd0, block_pairs};
++        end
+         for (int b = 0; b < 6; b++) begin
+           if (block_record.block == 3'(b)) begin
+             mb_pattern[5-b]           <= (block_pairs != 7'd0);

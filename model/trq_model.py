@@ -410,6 +410,12 @@ class Record:
         return text
 
 
+@dataclass
+class UnspecifiedRecord:
+    """Place of a macroblock that breaks the receive rules, which may hold one record of any content or none."""
+    words: list
+
+
 def trace_block(block, inputs):
     addresses = []
     address = block.last_address
@@ -469,6 +475,8 @@ class Macroblock:
     header: Header
     settings: list
     entries: list = field(default_factory=list)
+    breach: bool = False
+    words: list = field(default_factory=list)
 
 
 class Chip:
@@ -495,32 +503,41 @@ class Chip:
 
     # Receive port
 
-    def receive(self, word, forced=False):
+    def receive(self, word, forced=False, breach=False):
         self.settled = False
 
         # A word sent against almost-full is taken as lost to an overflow. The cases send such
         # words only where the input FIFO is full or the macroblock is lost all the same.
         if forced:
+            if breach:
+                raise StimulusError(f"word {word:06x} is both forced and part of a breach")
             self.rx_overflow = 1
             self.dropping = True
             return
         parsed = parse_word(word)
         if isinstance(parsed, Header):
-            self.take_header(parsed)
+            self.take_header(parsed, breach)
         elif not self.dropping:
-            self.take_coefficient(parsed, word)
+            self.take_coefficient(parsed, word, breach)
 
-    def take_header(self, header):
+    def take_header(self, header, breach=False):
         self.dropping = False
+        if self.open is not None and self.open.breach:
+            raise StimulusError("a macroblock that breaks the receive rules must end with a last-in-macroblock word")
         if self.open is not None or self.pending_abort:
             self.mb_abort = 1
         self.pending_abort = False
-        self.open = Macroblock(header, lane_settings(header, self.registers))
+        self.open = Macroblock(header, lane_settings(header, self.registers), breach=breach)
 
-    def take_coefficient(self, word, raw):
+    def take_coefficient(self, word, raw, breach=False):
         macroblock = self.open
         if macroblock is None:
             raise StimulusError(f"coefficient word {raw:06x} outside a macroblock")
+        if breach != macroblock.breach:
+            raise StimulusError(f"word {raw:06x} is marked apart from its macroblock as a breach")
+        if breach:
+            self.take_breach(macroblock, word, raw)
+            return
         self.check_order(macroblock, word, raw)
         macroblock.entries.append(dequantize(word, macroblock.header, self.registers))
         if word.last_in_macroblock:
@@ -528,6 +545,17 @@ class Chip:
             self.segments[-1].append(record)
             if self.record_count is not None:
                 self.record_count = (self.record_count + 1) & 0xFFFF
+            self.open = None
+
+    # The output is not specified from a breach until the next header, so the place of the macroblock
+    # takes one record of any content or none, and the record count and mb_abort depend on the chip
+    def take_breach(self, macroblock, word, raw):
+        macroblock.words.append(raw)
+        if word.last_in_macroblock:
+            self.segments[-1].append(UnspecifiedRecord(macroblock.words))
+            self.record_count = None
+            if self.mb_abort != 1:
+                self.mb_abort = None
             self.open = None
 
     def check_order(self, macroblock, word, raw):
@@ -587,6 +615,10 @@ class Chip:
         self.dropping = bool(paths & 1)
 
     def wait(self):
+        # A wait must end on a record that the chip has to send, since an empty place can't be told from a late record
+        records = self.segments[-1]
+        if records and isinstance(records[-1], UnspecifiedRecord):
+            raise StimulusError("a wait directly after a breached macroblock can't be decided")
         self.settled = True
 
 
@@ -606,9 +638,9 @@ def run_commands(chip, commands, log=None):
     for number, command in enumerate(commands):
         kind = command >> 28
         if kind == 0:
-            if command >> 25 & 7:
+            if command >> 26 & 3:
                 raise StimulusError(f"command {number}: unknown bits in {command:08x}")
-            chip.receive(command & 0xFFFFFF, forced=bool(command >> 24 & 1))
+            chip.receive(command & 0xFFFFFF, forced=bool(command >> 24 & 1), breach=bool(command >> 25 & 1))
         elif kind == 1:
             chip.spi_write(command >> 16 & 0x7F, command & 0xFFFF)
         elif kind == 4:
@@ -630,11 +662,15 @@ def run_commands(chip, commands, log=None):
     return chip.segments
 
 
+# A length of 0 stands for the place of a breached macroblock, with no words behind it
 def expect_words(segments):
     words = []
     for records in segments:
         words.append(0xE0000000 | len(records))
         for record in records:
+            if isinstance(record, UnspecifiedRecord):
+                words.append(0)
+                continue
             bits = record.bits()
             words.append(len(bits))
             padded = bits + "0" * (-len(bits) % 32)
@@ -644,6 +680,8 @@ def expect_words(segments):
 
 
 def describe(record, detail=False):
+    if isinstance(record, UnspecifiedRecord):
+        return f"unspecified, a breached macroblock of {len(record.words)} coefficient words"
     lines = [f"code {record.code:2d}  pattern {record.pattern:06b}  bits {record.bit_count:5d}  "
              f"pairs {len(record.pairs):3d}  lane {record.winner}  length {len(record.bits())}"]
     for block in sorted({pair.block for pair in record.pairs}):
@@ -680,7 +718,8 @@ def main(argv=None):
         print(f"segment {s}: {len(records)} records")
         for r, record in enumerate(records):
             print(f"record {r}  " + describe(record, args.detail))
-            print(f"  {record.bits()}")
+            if not isinstance(record, UnspecifiedRecord):
+                print(f"  {record.bits()}")
     return 0
 
 

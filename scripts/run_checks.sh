@@ -69,7 +69,7 @@ check mutant-tests-fault make mutant-tests-fault
 # Constraints of the ECO level on the patched copy's synthesized netlist, and its function groups
 check eco-synthesis make eco-synth
 check eco-early make LEVEL=eco signoff-early
-check eco-spacing-fault make eco-spacing-fault
+check eco-breach-fault make eco-breach-fault
 check eco-function eco_function
 
 echo

@@ -92,7 +92,7 @@ if [ "$eco_ready" -eq 1 ]; then
   check eco change-fault make eco-change-fault
   check eco fill-fault make eco-fill-fault
   check eco bench-sim make eco-bench-sim
-  check eco spacing-fault make eco-spacing-fault
+  check eco breach-fault make eco-breach-fault
   check eco timing make LEVEL=eco final-timing
   check eco clock-report make LEVEL=eco clock-report
   check eco handoff make LEVEL=eco handoff

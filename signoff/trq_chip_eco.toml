@@ -112,32 +112,22 @@ start = "build/flow/final/trq_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Removed cells, written by eco/frozen_except.py from the logic change's listing
 except = [
-    "_075866_", "rebuffer4788", "_075864_", "_075863_", "_075865_", "_075862_", "_083955_", "_080141_", "_083954_", "_080140_",
-    "_080132_", "_080131_", "_080211_", "_048790_", "_080210_", "_080209_", "_080208_", "_080130_", "_080129_", "_080128_",
-    "_080127_", "_080207_", "_048788_", "_080206_", "_080126_", "_080125_", "_080109_", "_080107_", "_080108_", "_080106_",
-    "_080104_", "_080105_", "_080103_", "_080101_", "_080102_", "_080100_", "_080098_", "_080099_", "_080097_", "_080083_",
-    "_080082_", "_080096_", "_080094_", "_080095_", "_080093_", "_080091_", "_080092_", "_080090_", "_080088_", "rebuffer4770",
-    "_080089_", "_080087_", "_080085_", "remap12843", "_080124_", "_080123_", "_080084_", "_080122_", "_080120_", "_080121_",
-    "_080119_", "_080117_", "_080118_", "_080116_", "_080110_", "_080115_", "_080114_", "_080113_", "rebuffer4808", "remap11774",
-    "rebuffer8499", "remap11814", "_080112_", "_080111_", "_075854_", "_075853_", "_075851_", "fanout10206", "rebuffer8478", "_075846_",
-    "_051565_", "_075845_", "_081963_", "_081962_", "_081961_", "_081960_", "_081959_", "_081958_", "_081957_", "_081956_",
-    "_081955_", "_081954_", "_081953_", "_081952_", "_082083_", "_048771_", "_081971_", "_076189_", "_076188_", "_076187_",
-    "_051571_", "_076186_", "_076185_", "_076184_", "_076183_", "_076182_", "_076181_", "_076180_", "_081951_", "_081950_",
-    "_080214_", "_080213_", "_080817_", "_080816_", "_080634_", "_080633_", "_080632_", "_080203_", "_080078_", "_080077_",
-    "_080079_", "rebuffer4789", "_080076_", "rebuffer4765", "rebuffer4802", "_075850_", "_075849_", "_075848_", "_051566_", "_075847_",
-    "_081967_", "_081966_", "rebuffer7786", "rebuffer4767", "_081965_", "rebuffer4792", "_081964_", "rebuffer4806", "_075805_", "_081949_",
-    "rebuffer4791", "rebuffer4790", "_075816_", "_075814_", "_081948_", "rebuffer4805", "rebuffer4804", "rebuffer4803", "_075826_", "_075807_",
-    "rebuffer4769", "_075803_", "_075795_", "_049133_", "_075792_", "_075791_", "_075794_", "_049134_", "_049132_", "_075793_",
-    "_075790_", "_075789_", "_075788_", "_075787_", "_068746_", "_068528_", "rebuffer13205", "_058510_",
+    "_053492_", "_075926_", "_068319_", "_068320_", "_075925_", "_068318_", "_058785_", "_068776_", "_075924_", "_068775_",
+    "_058784_", "_058783_", "_058699_", "_058698_", "_075923_", "_075922_", "_058782_", "_075921_", "_075920_", "_058781_",
+    "_058780_", "_058779_", "_058778_", "_058696_", "_058695_", "_068778_", "_068777_", "_058694_", "_058691_", "_058693_",
+    "_075919_", "_075918_", "_058690_", "_058689_", "_058688_", "rebuffer2807", "_058687_", "_075917_", "_068774_", "_068773_",
+    "rebuffer13484", "_058686_", "_058685_", "_058684_", "_075916_", "_058683_", "rebuffer3643", "_075915_", "fanout10073", "_060946_",
+    "_053497_", "_076571_", "_076570_", "_076569_", "_076589_", "_076572_", "_069458_", "_069457_", "_069456_", "_069455_",
+    "_069454_", "_069453_", "_060439_", "_060438_", "_069452_", "_069451_", "_069450_", "_069449_", "_069448_", "_069447_",
+    "_069446_", "_069445_", "_060436_", "_060435_", "_069444_", "_069443_", "_069442_", "_069441_", "_069440_", "_069439_",
+    "_069438_", "_058707_", "_060433_", "_060432_", "_058789_", "_058706_", "_058705_", "rebuffer3605", "_058704_", "_058703_",
+    "_058702_", "_058788_", "_058701_", "_058787_", "_058673_", "_060947_", "_061142_", "_075503_", "_075502_", "_058734_",
+    "_075501_", "_068283_", "_068284_", "_058733_", "_075500_", "_068282_", "_058732_", "_058729_", "_058731_", "_058730_",
+    "_075499_", "_068917_", "_075466_", "_075498_", "_075497_", "_058727_", "_058726_", "_058722_", "_058725_", "_058724_",
+    "_075496_", "_075495_", "_058723_", "_058721_", "_058717_", "_058720_", "_075494_", "_075493_", "_058718_", "_058716_",
+    "_058713_", "_058715_", "_058714_", "_076179_", "_075896_", "_068876_", "_058712_", "_058711_", "_058710_", "_077728_",
+    "_058709_", "_058708_", "_077727_", "_069430_", "_061044_", "_060945_",
 ]
 # End of the removed cells
-reason = "the functional ECO of the record reservation changes the selector's candidate logic alone, so the ports, the pad ring, the outline, the clock tree and every placed cell of release 1.2 stay, and only the cells of the changed cone leave"
+reason = "the functional ECO of the breach recovery changes the lanes' block end and pair count logic alone, so the ports, the pad ring, the outline, the clock tree and every placed cell of release 1.2 stay, and only the cells of the changed cones leave"
 
-# Throughput of the two short-macroblock patterns at the specification's derived rates (Throughput)
-[[goal]]
-figure = "bench_pattern_burst_rx_throughput_pct"
-min = 84
-
-[[goal]]
-figure = "bench_pattern_short_rx_throughput_pct"
-min = 80
