@@ -242,10 +242,7 @@ The chip's FIFOs and bank sets are shared inside, and their order rules decide w
   and an eighth header waits in the same way.
 - Records. Macroblocks can be traced in another order than they arrived, but every record is reserved,
   written and published in arrival order. The stream therefore holds the records in the order of their
-  headers. In release 1.3 the core asks for the next reservation in the cycle of a grant, so reservations
-  can come two core cycles apart, where release 1.2 needed three. That changes only when
-  ``rx_almost_full`` rises and falls and when records reach the transmit port. What each record holds, and
-  the order of the records in the stream, are as in release 1.2.
+  headers.
 - Output FIFO full. A record is reserved only when the output FIFO has room for it and for every earlier
   record. While one waits, headers go only to a free bank set, so that the receive port is held back once
   both sets are held.

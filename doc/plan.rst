@@ -240,16 +240,6 @@ counting all earlier records that are not yet sent. A record that can't fit wait
 until the transmit side frees room. Every reserved record can therefore be completed, and the trace never
 deadlocks.
 
-The selector holds one reservation request at a time, and the packer grants at most every second core
-cycle. The candidate for the next request is the oldest context that waits and holds no request of its
-own. A pending or granted record request holds its context, and a stuffing request holds none. In the
-cycle of a grant the other context, if it waits, is therefore requested at once, and the packer sees that
-request in the next cycle. A macroblock without pairs holds its context for five core cycles from one load
-to the next: it is loaded, waits, is requested, is granted, is traced, and the context is loaded again. With
-both contexts in use the grants therefore come two and three cycles apart, two records in five cycles.
-Release 1.2 took the oldest waiting context as the candidate even while its own request was granted, so
-the next request followed a cycle later and the grants came at best three cycles apart.
-
 Packer
 ------
 
@@ -503,39 +493,18 @@ macroblock every 3 core cycles, against the 3.45 that a two-coefficient macroblo
 rate. Its record takes two or three SRAM writes and its trace one read. A stream of two-coefficient
 macroblocks therefore runs at the full receive rate, until the output FIFO fills as above.
 
-The two trace contexts bound the reservations. A macroblock without pairs holds its context for five core
-cycles (Selector and trace), so the selector reserves at most two records in five cycles, with grants two
-and three cycles apart. Macroblocks with pairs hold their contexts through longer traces, so the bound
-matters only for macroblocks without pairs.
-
 One-coefficient macroblocks take 2.3 core cycles each at the full receive rate. At most half survive only
 where the coefficient is dropped, so each record is a bare 25-bit header. At the full receive rate that is 25
-bits out against 24 bits of time in, so the transmit port alone would hold such a stream to 96%. The
-contexts allow one such macroblock every 2.5 core cycles, 92% of the receive rate. The descriptors allow
-less. A one-coefficient macroblock keeps its descriptor for at least 19 core cycles (13 from its header to
-the lanes' totals, 1 in the queue, 4 from its load to the end of its trace, and 1 for the counts to free
-it), and the next header takes the freed descriptor at least a cycle later. The seven descriptors
-therefore start no more than one macroblock every 20 / 7 = 2.86 core cycles, 80% of the receive rate, and
-they, not the reservation, set the pace.
-
-The testbench measures 76% (run ``+case=short``, figure ``pattern_short_rx_throughput_pct``, 1,500
-macroblocks once the input FIFO has filled), one macroblock every 3.0 core cycles, as in release 1.2. That
-is 4 points under the derivation, because each descriptor turns over in 21 cycles, not 20. On average a
-macroblock takes 13.3 cycles to the lanes' totals (13 or 14), 1.4 in the queue, where it waits while both
-contexts are busy, 4 from its load to the end of its trace and 1 to free its descriptor, and the next header
-takes the descriptor 1.3 cycles later. The grants come 2, 3, 3, 2, 3, 2 and 6 cycles apart, seven in 21
-cycles, and the contexts stand idle while the descriptors are in the lanes. At this pace a macroblock
-brings 31 bits of time, and the transmit port keeps up. The input FIFO absorbs 958 such macroblocks at the
-full rate before ``rx_almost_full`` first holds the host. The workload's sparse section sends six blocks of
-one coefficient each, and the workload runs at 100% of the receive rate.
-
-The window requires 76%, the rate that the testbench measures, because a higher minimum would fail the run
-and with it the mutant and gate-level runs that repeat it. The derived 80% stays the goal of the ECO's
-sign-off, and its miss is listed with this cause. The window also requires that some seven records in a row leave the transmit port within 15
-core cycles, which six gaps of two and three cycles between their grants give, where reservations three cycles
-apart need 18. The transmit port's 20 ns words shift the spans that the testbench sees. In this run 61 of the
-1,496 spans of seven records lie within 15 cycles, the shortest at 13, while under release 1.2 the shortest is
-16.
+bits out against 24 bits of time in, so the transmit port alone would hold such a stream to 96%. At the
+measured pace below a macroblock brings 31 bits of time, and the transmit port keeps up.
+A stream of them was derived to run at about 80% of the receive rate. Run B5 measures 76% (figure
+``pattern_short_rx_throughput_pct``, 1,500 macroblocks once the input FIFO has filled), one macroblock every
+3.0 core cycles. The selector reserves one record every three core cycles, not every two. In the cycle of a
+grant its candidate is still the oldest waiting context, which is the one just granted, so its next request
+goes out a cycle later. A descriptor then comes free every three cycles, and the header behind the seventh
+waits for it. The input FIFO absorbs 957 such macroblocks at the full rate before ``rx_almost_full`` first
+holds the host. The workload's sparse section sends six blocks of one coefficient each, and the workload
+runs at 100% of the receive rate.
 
 The lanes can finish a short macroblock while the trace of a long one is still running. They leave the
 long one's set at the first header that finds the other set free, and fill the other set while both slots
@@ -551,23 +520,14 @@ The testbench measures 98% over 60 such pairs of random content (run ``+case=alt
 ``pattern_rx_throughput_pct``), about 605 core cycles a pair.
 
 While both slots trace a dense macroblock, the macroblocks behind it wait with their descriptors. A burst
-of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. Take
-a sequence of 384 inputs at half survival and sixty two-coefficient macroblocks. Its 565 words need 565
-core cycles in the lanes. The dense macroblock reaches the lanes' totals with the six short macroblocks
-behind it, and the seventh short header then waits for a descriptor. The first descriptor to free is the
-first short macroblock's, which is granted at once but traced only when a slot has no block of the dense
-macroblock left, because both slots serve the oldest context first. Each slot reads every second cycle and
-takes the dense macroblock's blocks lowest first, so its trace lasts twice the pairs of the busier slot
-plus 2 cycles. With 192 pairs that is 194 cycles when the slots share the pairs evenly, and about 200 with
-the uneven shares of random content (94 to 104 pairs on the busier slot). Add about a cycle for the
-packer's six trackers, the grant spacing and the restart of a held header, and a sequence takes 565 + 200
-+ 1 = 766 core cycles against the 650 of its 565 words at the full receive rate, 84.8%. The first plan's
-86% took the even share and an immediate restart (565 + 190). The record reservation does not enter: the
-short macroblocks behind the dense one pass one at a time through the one free context while the dense
-trace runs, and after it the lanes' own pace of 3 cycles a short macroblock sets the rate. The testbench
-measures 84% over 20 such sequences once the input FIFO has filled (run ``+case=burst``, figure
-``pattern_burst_rx_throughput_pct``), 767 core cycles a sequence, as in release 1.2, and its window requires
-84%. The input FIFO absorbs 4.5 sequences (2,558 words) at the full rate.
+of short macroblocks after a dense one therefore holds the lanes once the seven descriptors are taken. A
+sequence of 384 inputs at half survival and sixty two-coefficient macroblocks was derived to run at 86% of
+the receive rate. Run B5 measures 84% over 20 such sequences once the input FIFO has filled (figure
+``pattern_burst_rx_throughput_pct``), 767 core cycles a sequence against the 650 of its 565 words at the full
+receive rate. The lanes wait 201 cycles a sequence for a descriptor. Of these, 190 fall while the dense
+macroblock holds its descriptor, which its 192 reads keep for about 200 cycles after its grant, as derived.
+The other 11 follow it, because the short macroblocks queued behind it are reserved at one every three
+cycles. The input FIFO absorbs 4.5 sequences (2,558 words) at the full rate.
 
 Scan
 ----

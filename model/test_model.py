@@ -164,6 +164,25 @@ class ChipSegments(unittest.TestCase):
         self.assertEqual(words[3], int(bits[32:] + "0" * 20, 2))
         self.assertEqual(words[4:], [0xE0000000, 0xFFFFFFFF])
 
+    def test_unmarked_breach_is_rejected(self):
+        chip = model.Chip(3)
+        chip.receive(model.header_word(False, 0, 1))
+        chip.receive(model.coefficient_word(0, 0, 40))
+        with self.assertRaises(model.StimulusError):
+            chip.receive(model.coefficient_word(0, 1, 41, last_in_macroblock=True))
+
+    def test_breach_takes_a_place(self):
+        chip = model.Chip(3)
+        for word in (model.header_word(False, 0, 1), model.coefficient_word(0, 0, 40),
+                     model.coefficient_word(0, 1, 41, last_in_macroblock=True)):
+            chip.receive(word, breach=True)
+        chip.receive(model.header_word(False, 0, 1))
+        chip.receive(model.coefficient_word(0, 0, 40, True, True))
+        chip.wait()
+        self.assertIsInstance(chip.segments[0][0], model.UnspecifiedRecord)
+        self.assertIsInstance(chip.segments[0][1], model.Record)
+        self.assertIsNone(chip.spi_read(0x4B))
+        self.assertEqual(model.expect_words(chip.segments)[:2], [0xE0000002, 0])
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
