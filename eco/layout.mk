@@ -116,17 +116,17 @@ ECO_CHANGE_FAULT := $(ECO_FLOW)/change/fault
 .PHONY: eco-change-fault
 eco-change-fault: $(ECO_FLOW)/change/change.tcl
 	rm -rf $(ECO_CHANGE_FAULT) && mkdir -p $(ECO_CHANGE_FAULT)
-	sed '/^eco_reconnect {u_core\.u_select\.record_pairs\[3\]\$$_DFFE_PN0P_} D /d' $< > $(ECO_CHANGE_FAULT)/change.tcl
+	sed '/^eco_reconnect {u_core\.gen_lane\[1\]\.u_lane\.mb_pairs\[3\]\$$_DFFE_PN0P_} D /d' $< > $(ECO_CHANGE_FAULT)/change.tcl
 	test $$(diff $< $(ECO_CHANGE_FAULT)/change.tcl | grep -c '^<') -eq 1
 	@if python3 eco/logic_change.py --frozen $(ECO_FROZEN)/trq_chip.v --patched $(ECO_PATCHED_NETLIST) $(ECO_LIBS:%=--lib %) \
 	    --hold test_mode --hold scan_en --ignore-pin CLK --ignore-pin A_CLK --ignore-pin B_CLK \
 	    --check $(ECO_CHANGE_FAULT)/change.tcl > $(ECO_CHANGE_FAULT)/check.log 2>&1; then \
-	  echo "logic change: passed a change that leaves record_pairs[3] on its old logic"; exit 1; \
-	elif ! grep -q -F 'FAIL endpoint u_core.u_select.record_pairs[3]$$_DFFE_PN0P_/D differs from the patched synthesis' \
+	  echo "logic change: passed a change that leaves lane 1's mb_pairs[3] on its old logic"; exit 1; \
+	elif ! grep -q -F 'FAIL endpoint u_core.gen_lane[1].u_lane.mb_pairs[3]$$_DFFE_PN0P_/D differs from the patched synthesis' \
 	    $(ECO_CHANGE_FAULT)/check.log; then \
-	  tail -3 $(ECO_CHANGE_FAULT)/check.log; echo "logic change: failed, but not on record_pairs[3]"; exit 1; \
+	  tail -3 $(ECO_CHANGE_FAULT)/check.log; echo "logic change: failed, but not on lane 1's mb_pairs[3]"; exit 1; \
 	else \
-	  grep "FAIL" $(ECO_CHANGE_FAULT)/check.log; echo "logic change: failed on record_pairs[3] left on its old logic, as it must"; \
+	  grep "FAIL" $(ECO_CHANGE_FAULT)/check.log; echo "logic change: failed on lane 1's mb_pairs[3] left on its old logic, as it must"; \
 	fi
 
 # Show that the fill's check fails when no window is cut, so that the frozen layout's fill meets the new wires
