@@ -9,8 +9,9 @@ through the specification alone (R3-1 to R3-5). The changes of release 1.1 to th
 definition, the rules of the reset and select nets and the throughput figures were reviewed in the same way,
 by working cases through the requirements and the specification alone (R4-1 to R4-8), the clock gating
 of release 1.2 by working cases through the plan and the released design (RG-01 and RG-02), and the
-functional ECO of release 1.3 by working its candidate rule cycle by cycle through the selector and the
-packer and reading its method against the sign-off's frozen check (RE-01 to RE-03).
+first plan of a functional ECO, which changed the record reservation, by working its candidate rule cycle by
+cycle through the selector and the packer and reading its method against the sign-off's frozen check (RE-01
+to RE-03).
 
 The last two columns name the testbench run (``+case=NAME``) or flow run that covers each fault, and its
 state. A fault is marked pass where a run record shows the covering run passing on the frozen RTL (commit
@@ -21,9 +22,12 @@ whose bench the earlier rows were written against; W6 ran the bench of release 1
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
 listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2, and both pass in run W14, the release run
-of release 1.2. RE-01 to RE-03 are marked against the patched copy and the ECO's trial layouts (runs V1 to
-V3 and W15), and stay open until the release run of release 1.3. No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no
-change, with the reason in their fix column.
+of release 1.2. RE-02 and RE-03 hold for every ECO on the frozen layout and are marked against run W16, the
+release run of release 1.3, whose ECO mends the lanes' breach recovery: RE-03 passes, and RE-02 is listed,
+since the core clock's skew rose from 0.454 to 0.480 ns while every other figure held. RE-01 belongs to the record-reservation
+change, which is deferred with its test (``eco/reservation/``, run at commit 7ef26d2), and is marked deferred.
+No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no change, with the
+reason in their fix column.
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +322,10 @@ change, with the reason in their fix column.
        the ECO's goals from every bound. The descriptors, not the contexts, bind the one-coefficient stream
        (at most 80%), and the dense macroblock's trace binds the burst pattern (84.8%) (specification,
        Throughput).
-     - the patched testbench's ``short`` run, whose spacing check requires seven records within 15 core
-       cycles and fails on the release RTL (``make eco-spacing-fault``); the ``short`` and ``burst`` runs and
-       the ECO level's goals, in run V2: burst 84% meets its goal, one-coefficient 76% misses the derived
-       80% and is listed
-     - open
+     - the deferred patched testbench's ``short`` run, whose spacing check requires seven records within 15
+       core cycles and fails on the release RTL (``make eco-spacing-fault`` at commit 7ef26d2); in run V2
+       burst ran at 84% and one-coefficient at 76%, under the derived 80%
+     - deferred
    * - RE-02
      - moderate
      - The ECO freezes the clock tree and placement, yet the plan held it to release 1.1's bars (skew at most
@@ -330,8 +333,10 @@ change, with the reason in their fix column.
        ``tx_data[21]``), so the ECO could never pass.
      - The ECO level is judged against R20's measured figures, and the two open items of release 1.2 stay
        open as they are.
-     - the ECO level's clock report and transmit timing on its sign-off extraction (run V2)
-     - open
+     - ``make eco-frozen-figures`` and its fault, the ECO level's clock report and transmit timing on its
+       sign-off extraction (run W16): the transmit window, insertion and hold share hold, the core and shift
+       skew at the slow corner is 0.480 ns (listed in ``tb/pending``)
+     - listed
    * - RE-03
      - moderate
      - The base flow reads ``flow/settings.tcl``, ``flow/queries.tcl``, ``flow/scan_cells.tcl``,
@@ -340,10 +345,9 @@ change, with the reason in their fix column.
        chance.
      - The ECO's scripts and settings stay in ``eco/``, and ``make signoff`` compares the rebuilt final DEF's
        sha256 with R20's before the ECO starts.
-     - ``make release-hash`` and ``make release-hash-fault`` (one cell moved by 1 nm); in W15 (commit 840fe40,
-       from a clean checkout) the rebuilt DEF was R20's and the fault failed as it must; the release run is to
-       come
-     - open
+     - ``make release-hash`` and ``make release-hash-fault`` (one cell moved by 1 nm); in W16 (commit
+       6e34b31, from a clean checkout) the rebuilt DEF was R20's and the fault failed as it must
+     - pass
 
 The review of that change also listed statements that two designs could settle differently: the bound on
 open records, the width of the next-address register, a slot whose bank the lanes write in its cycle, an

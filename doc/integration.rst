@@ -402,17 +402,21 @@ and takes IOVDD and the temperature of its header from the pad library.
 Functional ECO of release 1.3
 -----------------------------
 
-Release 1.3 changes the selector's record reservation as an ECO on the layout of release 1.2. For chip
-integration the chip stays the same part:
+Release 1.3 changes the lanes' block end and pair count as an ECO on the layout of release 1.2, so that the
+chip recovers at the next header from the breaches of the receive rules that the interface document names
+(Receive port). For chip integration the chip stays the same part:
 
 - The pads, their order and places, the bond pads, the die, the outline and the clock tree's cells and
   places are those of release 1.2, and the sign-off's frozen check holds them. The pad list and the abstract
-  do not change. The router gave three clock leaf nets short jogs beside the new cells, which moved the core
-  clock's skew at the typical corner by 2 ps and left the slow corner's as it was (run V2).
+  do not change.
 - No register is added or removed, so the scan chains, their order and the test procedure stay as they are.
-- What the host sees changes only in time. Records can be reserved two core cycles apart where release 1.2
-  needed three, so ``rx_almost_full`` and the records at the transmit port can move by a few core cycles.
-  The content and the order of the records are unchanged (interface document, Order inside the chip).
-- The new cells lie in the selector's region, with their wires, and only there are the fill cells and the
-  metal fill drawn anew. Every hand-off view is built again from the ECO'd layout, and the board timing of
-  the ports is that of release 1.2, because no cell between a register and a pad changes.
+- For input that keeps the receive rules, no register's next state changes: the block end differs only at a
+  last-in-macroblock word without its last-in-block flag, and the pair count only for a block number above
+  5 or given twice.
+- The new cells lie in the three lanes' regions, with their wires, and only there are the fill cells and the
+  metal fill drawn anew. Every hand-off view is built again from the ECO'd layout. No cell between a register
+  and a pad changes, so the receive and transmit data ports keep the timing of release 1.2. The routes that
+  the ECO moved shift the slack of the status outputs, the SPI pins and ``scan_en`` by at most 17 ps (run
+  W16).
+- The ECO's routing lengthened 15 clock nets in the lanes, so the core clock's skew at the slow corner is
+  0.480 ns, against 0.454 ns in release 1.2 (run W16). It stays inside the 0.6 ns of the specification.

@@ -172,15 +172,19 @@ For input ``i`` at position ``pos``:
   tie) plus ``d(0)``. If old survivor 2 is taken, ``p3`` and ``a3`` become the position and number of input
   ``i - 3``. Where ``L_lo > 0``, the new survivors 1 to 3 are invalid.
 
-At the block's last input, each valid survivor ends the block: survivor 3 with none coded at its own cost
+A block ends at its last input, which carries the last-in-block flag, or the last-in-macroblock flag
+alone where the host breaks that rule. There each valid survivor ends the block: survivor 3 with none coded at its own cost
 and no pairs (the block is not coded), every other at its cost plus ``lambda e`` (saturated) with ``e``
 added to its bits. The best end (lowest survivor number on a tie) gives the block's cost, pairs and bits,
 and its last coded input: ``i``, ``i - 1``, ``i - 2`` or ``a3`` for survivors 0 to 3. The lanes report it
 as a bank address, the macroblock's first address in its set plus that input number.
 
 The macroblock cost is the sum of its blocks' costs (23 bits), the bit count the sum of their bits
-(saturated at 16383), the pair count their sum, and the coded-block pattern has a bit for each block with
-pairs.
+(saturated at 16383), and the coded-block pattern has a bit for each block with pairs. Each block number
+from 0 to 5 keeps the pair count and last coded address of its latest block, and the macroblock's pair
+count is the sum of those six pair counts, which is what the trace reads. Only a breach of the input rules
+brings a block number above 5, which adds no pairs, or a block number twice, whose later block replaces
+the earlier one's pairs.
 
 Decision word. Each lane writes one 16-bit word per input into its bank of the current set, at the
 macroblock's first address in the set plus the input's number (see Selector and trace). Bits 6:0 hold its
@@ -985,14 +989,17 @@ the shared part of the trees fell from 6.58 to 1.98 mW once the gates took most 
 Functional ECO
 --------------
 
-Release 1.3 changes the record reservation on the signed-off layout of release 1.2 (R20), as a block owner
-changes a frozen layout. ``rtl/`` and ``constraints/`` stay as released in 1.2, and ``make`` rebuilds R20's
-final layout byte for byte. The change is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a
-copy of the RTL under ``build/eco/src``, together with the testbench patch (``eco/tb.patch``). The ECO's
-scripts and settings live in ``eco/`` alone, since the base flow reads ``flow/settings.tcl``,
-``flow/queries.tcl``, ``flow/scan_cells.tcl`` and ``tools/synth.tcl``, and a change there would make every
-stage of R20 stale. ``make signoff`` compares the rebuilt final DEF's sha256 with R20's (5003e3890b4134f7)
-before the ECO starts.
+Release 1.3 changes the lanes' block end and pair count (Trellis lane) on the signed-off layout of release
+1.2 (R20), as a block owner changes a frozen layout. With it the chip behaves as specified again from the
+header after a last-in-macroblock word without its last-in-block flag, a block number above 5 or a block
+number given twice (interface, Receive port).
+
+``rtl/`` and ``constraints/`` stay as released in 1.2, and ``make`` rebuilds R20's final layout byte for
+byte. The mend is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a copy of the RTL under
+``build/eco/src``, together with the testbench patch (``eco/tb.patch``). The ECO's scripts and settings live
+in ``eco/`` alone, since the base flow reads ``flow/settings.tcl``, ``flow/queries.tcl``,
+``flow/scan_cells.tcl`` and ``tools/synth.tcl``, and a change there would make every stage of R20 stale.
+``make signoff`` compares the rebuilt final DEF's sha256 with R20's (5003e3890b4134f7) before the ECO starts.
 
 ======================= ==========================================================================================
 Step                    What it does
@@ -1011,8 +1018,7 @@ Placement               ``eco/logic.tcl`` applies the change by query, with new 
                         that no new cell overlaps goes back at its place and name
 Routing                 ``eco/route.tcl`` takes the wires off the nets whose pins changed and routes them again,
                         globally and in detail, over the wires of every other net. The detailed router still
-                        gives short jogs to some neighbouring nets next to the new pins (58 in run V2, three
-                        of them clock leaf nets)
+                        gives short jogs to some neighbouring nets next to the new pins
 Repair                  ``eco/repair.tcl`` times the register pins behind the new logic on the sign-off's
                         extraction, and may only size ``eco_*`` cells and add hold cells on those pins' nets
 Finish                  final database, DEF and netlists (``eco/finish.tcl``), then the release's GDS and fill

@@ -4,31 +4,99 @@ Releases
 Each release of ``trq_chip`` is a tag whose ``make signoff`` rebuilds its views from a clean checkout. The
 newest comes first.
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-Release 1.3 changes the selector's record reservation as a functional ECO on the layout of release 1.2
-(specification, Functional ECO). It is not released yet: no ``make signoff`` from a clean checkout has built
-both levels, and the one-coefficient pattern's goal is missed and listed.
+Release 1.3 mends the lanes' macroblock accounting, so that the chip behaves as specified again from the
+next header after a last-in-macroblock word without its last-in-block flag, a block number above 5 or a
+block number given twice (interface, Receive port). It is a functional ECO on the layout of release 1.2
+(specification, Functional ECO). Its hand-off constraints now propagate the clocks without any flow
+variable, and the interface states the SPI reset rule and the clocks that must keep running.
 
-* The change: the candidate for the next reservation is the oldest waiting context that holds no request of
-  its own, so grants come two and three core cycles apart where release 1.2 needed three. The reason came
-  from run B5, which took the 76% and 84% of the two short-macroblock patterns in W14 for the reservation's
-  pace. Release 1.3 shows that it is not: the one-coefficient pattern stays at 76% (the descriptors turn
-  over in 21 core cycles, and the derivation gives 80% at most), and the burst pattern at 84% (the dense
-  macroblock's trace over its busier slot, derived 84.8%). Nothing seen at the ports changes but the timing
-  of ``rx_almost_full`` and of the records.
-* ``rtl/`` and ``constraints/`` stay as released in 1.2 and are locked. The RTL and testbench changes are
-  ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy under ``build/eco/src``.
-* The testbench lock of release 1.2 is lifted. The pending list ``tb/pending`` no longer holds the row
-  ``*`` and lists each open item with its figure.
-* W14's four mutant survivors have tests that fail on them (run B6).
-* The ECO on W14's build of R20 (runs V1 to V3): 181 cells added and 168 removed in the selector, none
-  resized or moved, 618 nets rerouted (58 of them neighbours given jogs), and every figure of R20 compared
-  held. V2's sign-off passed every group that ended but electrical (one register over its fanout), which
-  commit 48c310f mends and V3 passes; V2's run was stopped for want of memory in its DRC decks and gave no verdict. W15, the first ``make signoff`` of both
-  levels from a clean checkout (commit 840fe40), rebuilt R20 byte for byte and was stopped before its
-  sign-off verdicts (runs/release-1-3-trials.rst).
+* Built by run W16: ``make signoff`` from a clean checkout of commit 6e34b31, with
+  ``SIGNOFF_ARGS="-j 5 --record"``, 89 minutes. The commits that follow it, the last tagged ``v1.3``,
+  change no view: the ECO's change fault names a register of this change, ``tb/pending`` lists the skew
+  below, and the rest are the README, the specification's and the integration notes' ECO sections, the run
+  records, the release notes, the design review's rows, ``runs/signoff.csv`` from W16's record and the
+  pictures.
+* Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
+  ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own steps 72 passed. The ECO's
+  change fault still named a register of the deferred change; the release commit names one of this change,
+  and on W16's change it fails as it must. The comparison with R20 failed on the core and shift clock skew,
+  0.480 ns against 0.454 ns, and is listed (README, Closed and open).
+* ``rtl/`` and ``constraints/`` stay as released in 1.2 and are locked. The mend is ``eco/rtl.patch``, its test
+  ``eco/tb.patch``, applied to a copy under ``build/eco/src``.
+* The ECO: 383 cells added and 146 removed in the three lanes, none resized or moved, 931 nets rerouted
+  (cells and nets from the frozen group, run W16).
+* The record-reservation change that was prepared for this release is deferred. Its patches are in
+  ``eco/reservation/``, outside the build, and run as ``eco/rtl.patch`` and ``eco/tb.patch`` at commit
+  7ef26d2 (runs/release-1-3-trials.rst).
+
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ============================ ============================
+Figure                        Release 1.2 (W14)            Release 1.3 (W16)
+============================= ============================ ============================
+Worst setup, slow corner      +0.035 ns (``tx_data[21]``)  +0.002 ns (lane 1's
+                                                           ``mb_pairs[8]``)
+Worst hold, fast corner       +0.053 ns                    +0.053 ns
+Transmit window               36 / 54 ps                   36 / 54 ps
+Core and shift skew, slow     0.454 ns                     0.480 ns
+Core insertion, slow          2.750 ns                     2.777 ns
+Hold buffers                  832 (0.97%)                  832 (0.97%)
+Traffic power, typical        93.56 mW                     93.63 mW
+Idle power, typical           7.90 mW                      7.90 mW
+IR drop, typical              0.62%                        0.62%
+Standard-cell area            1,108,987 um2                1,111,458 um2
+Cells in synthesis            55,658                       55,808 (patched copy)
+Throughput patterns           100 / 98 / 84 / 76%          100 / 98 / 84 / 76%
+Recovery after a breach       not until a core-path reset  from the next header
+Hand-off SDC                  clocks ideal unless the      clocks propagated
+                              flow variable is set
+============================= ============================ ============================
+
+What changed since release 1.2, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Commits
+     - Runs
+   * - The lanes end a block at a last-in-macroblock word too, and count the macroblock's pairs from the
+       per-block counts that the trace reads
+     - A last-in-macroblock word without its last-in-block flag left the bank set counted for good, so
+       stuffing never came and one of the seven places was lost; a block number above 5 or given twice made
+       the packer wait for pairs that were never traced, and no later record was published
+     - c644feb
+     - V4, W16
+   * - The patched basic run ends with breach sections after a chip reset; the model gives a breached
+       macroblock's place as one record of any content or none; ``make eco-breach-fault``
+     - Each mend needs a test that fails without it: the run fails on the release RTL and with either half
+       of the mend taken out
+     - c644feb, 6e34b31
+     - W16
+   * - The ECO's setup repair takes each path pin's instance and skips the clock port
+     - It asked for a property that the timer's pins lack and stopped at the first path short of setup, which
+       the breach ECO's pair total was (-0.466 ns before repair)
+     - 8011746
+     - V4, W16
+   * - The hand-off SDC files propagate every clock without a flow variable, and the read-back reads them
+       in fresh sessions; ``make handoff-readback-sdc-fault``
+     - A static timer fed the delivered netlist, SPEF and SDC timed the routed layout with ideal clocks
+       (worst setup slack -1.294 ns at the slow corner, against the sign-off's +0.035 ns)
+     - 3176e37
+     - W16
+   * - The interface and bring-up ask for ``spi_cs_n`` high or ``spi_sclk`` still while ``rst_n`` rises,
+       and state the clocks that must run, the SPI clock ratios, the end of ``spi_miso``'s data, the core
+       path reset's ``mb_abort``, CONTROL writes during a reset's ending and the first SPI frame
+     - With ``spi_cs_n`` low and ``spi_sclk`` running, the frame logic's release falls asynchronously on
+       the ``rst_n`` edge; the other items had to be guessed from the RTL
+     - a9afd20
+     - (documents)
 
 Release 1.2
 -----------

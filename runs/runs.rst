@@ -165,6 +165,12 @@ V3     (note)     V2 with the fanout buffer    +0.035       0            +0.053 
 W15    840fe40    whole make signoff, both     (not read)   (not read)   (not read)  0          (not   (not read)       ``release-1-3-trials.rst``
                   levels; R20 rebuilt byte                                                      ended)
                   for byte; stopped
+V4     (note)     breach ECO on R20 rebuilt    +0.002       0            +0.053      0          0      1,111,458        ``w16-release-1-3.rst``
+                  in the working tree; ECO
+                  level's sign-off
+W16    6e34b31    whole make signoff, both     +0.002 (ECO) 0            +0.053      0          0      1,111,458        ``w16-release-1-3.rst``
+                  levels: SIGNOFF PASS twice,  +0.035                                                   (ECO)
+                  72 own steps pass, 2 fail    (R20)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -230,3 +236,10 @@ its DRC decks. V3 repeats V2's ECO with the logic change of commit 48c310f in a 
 figures are the sign-off's slack group's, whose worst items are the transmit outputs. W15 is ``make signoff``
 of commit 840fe40 from a clean checkout; it was stopped with the session before its sign-off verdicts, and
 its record lists the steps that had passed.
+
+V4 laid out the breach ECO on R20 rebuilt in the working tree that became commit c644feb, and ran the ECO
+level's whole sign-off on it: every group passed but record, which had no row for the ECO level yet. Its
+bench group ran the patched copy before the breach sections joined the testbench. W16 is ``make signoff``
+of commit 6e34b31 from a clean checkout, the release run of release 1.3; its final ECO DEF is byte for byte
+V4's. Its slack figures are the sign-off command's, worst over all clocks, modes and corners: at the ECO
+level the lanes' new pair total sets the setup figure and a transmit output the hold figure.

@@ -6,51 +6,51 @@ at 100 MHz. For each macroblock the chip tries three coarser quantizer scales in
 115 MHz, keeps the scale with the least rate-weighted cost, and sends the requantized run-level pairs as one
 bit stream on a 24-bit transmit port at 50 MHz. An SPI slave loads the weight matrices, the Lagrange
 multipliers and the candidate offsets. Release 1.2 gates the clocks of the registers that hold their value.
-Release 1.3, in preparation, changes the selector's record reservation as a functional ECO on the layout of
-release 1.2.
+Release 1.3 mends the lanes' recovery from breaches of the receive rules as a functional ECO on the layout of
+release 1.2, and delivers hand-off constraints that propagate the clocks.
 
-![Routed layout of release 1.2, layout R20 of run W14](runs/routed.png)
+![Routed layout of release 1.3, the ECO of run W16 on layout R20](runs/w16-eco-chip.png)
 
 ## Targets and results
 
-Release 1.2 (tag `v1.2`) is the signed-off release. Its figures come from run W14, the whole `make signoff`
-of commit 8638f23 from a clean checkout with `SIGNOFF_ARGS="-j 8 --record"`, on the layout R20: SIGNOFF PASS
-with all 29 groups of the sign-off command passing, and every own check passing (31 passed, 0
-failed). The notes of releases 1.0, 1.1 and 1.2 are in [doc/releases.rst](doc/releases.rst), and every run
-in [runs/runs.rst](runs/runs.rst).
-
-Release 1.3 is not signed off yet. Its ECO has been laid out on W14's copy of R20 and judged by the ECO
-level's sign-off in runs V2 and V3, and W15 ran `make signoff` of both levels from a clean checkout of commit
-840fe40, rebuilding R20 byte for byte, but was stopped before its verdicts (runs/release-1-3-trials.rst). The
-release run is still to come.
+Release 1.3 (tag `v1.3`) is the signed-off release. Its figures come from run W16, the whole `make signoff`
+of commit 6e34b31 from a clean checkout with `SIGNOFF_ARGS="-j 5 --record"`: release 1.2's layout R20 rebuilt
+byte for byte, then the ECO on it. Both sign-offs end SIGNOFF PASS (`trq_chip` 28 groups, `trq_chip_eco`
+29 groups; the lock group found no lock beside the clone's folder, and passes in the repository's own
+checkout), and of the own checks 72 passed and 2 failed (runs/w16-release-1-3.rst). One of the two was a
+fault run that still named a register of the deferred change, since mended in commit 4cda704 and failing
+as it must on the same change; the other, the comparison of the ECO level's clock skew with R20's, stays open below.
+The figures are the ECO level's, which the hand-off views come from. The notes of every release are in
+[doc/releases.rst](doc/releases.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Idle power at most 20 mW, typical corner, workload's idle window, every clock running | 7.90 mW (release 1.1: 53.46 mW); expected 14.20 mW | W14; 8638f23 |
-| Sustained traffic power at most 100 mW, typical corner, workload's traffic window | 93.56 mW, the sign-off's `power_mw` (release 1.1: 109.31 mW); expected 90.55 mW; 114.26 mW at the fast corner | W14; 8638f23 |
-| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV, extracted, hold also at the fast corner | met in both modes; worst setup +0.036 ns (transmit output `tx_data[21]`, slow), worst hold +0.054 ns (transmit output `tx_data[6]`, fast), from the flow's timing on the sign-off's extraction; the sign-off's slack group passes (+0.035 / +0.053 ns) | W14; 8638f23 |
-| Transmit port: 13 ns output delay, 2 ns hold, 10 pF; window at least 40 ps on each side (release 1.1: 44 and 43 ps) | setup +0.036 ns at the slow corner (`tx_data[21]`), hold +0.054 ns at the fast corner (`tx_data[6]`): the setup side is under 40 ps (Open) | W14; 8638f23 |
-| Receive port: 4.5 ns maximum, 1.0 ns minimum input delay | setup +0.573 ns at the slow corner (`rx_data[20]`), hold +1.593 ns at the fast corner (`rx_data[7]`) | W14; 8638f23 |
-| Skew per domain 0.6 ns at the sampling edge, flops and SRAM clock pins together; at most 0.45 ns in release 1.1 | slow corner: core 0.454, receive 0.373, transmit 0.217, SPI 0.011, shift 0.454 ns: core and shift 4 ps over release 1.1's 0.45 ns (Open) | W14, clock report; 8638f23 |
-| Insertion from the clock pad 3.5 ns | slow corner: core 2.750, receive 1.895, transmit 1.161, SPI 1.139, shift 2.750 ns | W14, clock report; 8638f23 |
-| Hold buffers under 8% of standard-cell area | 0.97% (832 cells, 10,747 um2 of 1,108,987 um2) | W14, clock report; 8638f23 |
-| Square core at 53% utilization, inside the frozen outline | die 2413.0 um square, 5,822,569 um2 against the goal of 5,822,570 um2; core 1711.2 x 1712.3 um, 53.1% of it filled by the cells after scan and the SRAMs | W14; 8638f23 |
-| Signals on Metal1 to Metal5, power on the top metals | routing and grid groups pass; no overflow, 0 router violations | W14; 8638f23 |
-| Static IR drop 3% per rail | VDD 0.62% (7.48 mV), VSS 0.60% (7.14 mV) under traffic at the typical corner | W14; 8638f23 |
-| Current density within the technology LEF's DC limits | worst use 33.1% of the limit at the typical corner and 37.1% at the fast corner, over all 760,607 segments and vias (release 1.1: 42.3% and 47.3%) | W14; 8638f23 |
-| Reset, select and gate test nets under 0.35 of the supply by coupling | 2,016 nets judged, all 192 gate test pins among them; none named by the layout tool, and every net under 0.35 of the supply by its coupling or by its driver's hold (worst held level 0.314, `_032917_`) | W14; 8638f23 |
-| Scan shift at 25 MHz, chains from the receive to the transmit data pads | 24 chains of 359 or 360 flops (8,620); scan shift through every chain of the final netlist passes with the gates open in test mode, and its planted faults fail | W14; 8638f23 |
-| Sustained throughput, one coefficient per receive cycle; pattern floors of release 1.1 | 100% on the workload; alternating 98%, burst 84%, one-coefficient 76%, as in release 1.1 | W14; 8638f23 |
-| About 55,000 cells (ceiling 110,000), 8 SRAMs | 55,658 cells, 8,620 registers, 192 clock gates, 8 SRAMs | W14; 8638f23 |
-| GDS with seal ring and fill, DRC and LVS clean | the sign-off's drc (3 of 3 items) and lvs (23 of 23) groups pass; the 924 `Pad.fR` markers inside the kit's pad cells are not counted by the sign-off | W14; 8638f23 |
+| Idle power at most 20 mW, typical corner, workload's idle window, every clock running | 7.90 mW, as in release 1.2 (release 1.1: 53.46 mW); expected 14.20 mW | W16; 6e34b31 |
+| Sustained traffic power at most 100 mW, typical corner, workload's traffic window | 93.63 mW, the sign-off's `power_mw` (release 1.2: 93.56 mW); expected 90.55 mW; 114.34 mW at the fast corner | W16; 6e34b31 |
+| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV, extracted, hold also at the fast corner | met in both modes; the sign-off's slack group passes with worst setup +0.002 ns (lane 1's new pair total, `mb_pairs[8]`, slow; release 1.2: +0.035 ns at `tx_data[21]`) and worst hold +0.053 ns (transmit output, fast) | W16; 6e34b31 |
+| Transmit port: 13 ns output delay, 2 ns hold, 10 pF; window at least 40 ps on each side (release 1.1: 44 and 43 ps) | setup +0.036 ns at the slow corner (`tx_data[21]`), hold +0.054 ns at the fast corner (`tx_data[6]`), as in release 1.2: the setup side is under 40 ps (Open) | W16; 6e34b31 |
+| Receive port: 4.5 ns maximum, 1.0 ns minimum input delay | setup +0.573 ns at the slow corner (`rx_data[20]`), hold +1.593 ns at the fast corner (`rx_data[7]`); every receive and transmit data port as in release 1.2 (the flow's port report) | W16; 6e34b31 |
+| Skew per domain 0.6 ns at the sampling edge, flops and SRAM clock pins together; at most 0.45 ns in release 1.1 | slow corner: core 0.480, receive 0.373, transmit 0.217, SPI 0.011, shift 0.480 ns: core and shift 26 ps over release 1.2's 0.454 ns (Open) | W16, clock report; 6e34b31 |
+| Insertion from the clock pad 3.5 ns | slow corner: core 2.777, receive 1.895, transmit 1.161, SPI 1.139, shift 2.777 ns | W16, clock report; 6e34b31 |
+| Hold buffers under 8% of standard-cell area | 0.97% (832 cells, as in release 1.2; the ECO added none) | W16, clock report; 6e34b31 |
+| Square core at 53% utilization, inside the frozen outline | die 2413.0 um square, 5,822,569 um2 against the goal of 5,822,570 um2; core 1711.2 x 1712.3 um; the sign-off's frozen group holds R20's ports, pins, outline, clock tree and placement | W16; 6e34b31 |
+| Signals on Metal1 to Metal5, power on the top metals | routing and grid groups pass; 0 router violations after the ECO's 931 rerouted nets | W16; 6e34b31 |
+| Static IR drop 3% per rail | 0.62% (7.49 mV) under traffic at the typical corner | W16; 6e34b31 |
+| Current density within the technology LEF's DC limits | worst use 33.1% of the limit at the typical corner and 37.1% at the fast corner, over all 762,332 segments and vias | W16; 6e34b31 |
+| Reset, select and gate test nets under 0.35 of the supply by coupling | 2,016 nets judged, all 192 gate test pins among them; none named by the layout tool, and every net under 0.35 of the supply by its coupling or by its driver's hold | W16; 6e34b31 |
+| Scan shift at 25 MHz, chains from the receive to the transmit data pads | 24 chains of 359 or 360 flops (8,620), unchanged by the ECO; scan shift through every chain of the final netlist passes with the gates open in test mode, and its planted faults fail | W16; 6e34b31 |
+| Sustained throughput, one coefficient per receive cycle; pattern floors of release 1.1 | 100% on the workload; alternating 98%, burst 84%, one-coefficient 76%, as in release 1.1 | W16; 6e34b31 |
+| About 55,000 cells (ceiling 110,000), 8 SRAMs | 55,808 cells in the patched copy's synthesis (release 1.2: 55,658), 8,620 registers, 192 clock gates, 8 SRAMs; the ECO added 383 cells to R20 and removed 146 | W16; 6e34b31 |
+| GDS with seal ring and fill, DRC and LVS clean | the sign-off's drc (3 of 3 items) and lvs (23 of 23) groups pass; the 924 `Pad.fR` markers inside the kit's pad cells are not counted by the sign-off | W16; 6e34b31 |
 
 ## Closed and open
 
-Closed: the targets that the table shows met. Release 1.2 adds the gating's own checks: the wake-up
-testbench (`make idle-bench`, design review RG-01) with its planted faults, the gate test nets in the
-coupling check and the gate's test pin among the glitch thresholds (RG-02), every gate in the clock report
-with its enable check, and the power targets (`make power-targets`). The design review's rows RG-01 and
-RG-02 name the runs that cover them; both pass in W14.
+Closed: the targets that the table shows met. Release 1.3 adds the breach recovery and its test (the
+patched basic run, with `make eco-breach-fault` failing on the release RTL and on each half of the mend),
+hand-off constraints that a fresh timing session reads with propagated clocks (`make handoff-readback`, with
+`make handoff-readback-sdc-fault`), and the interface's SPI reset rule and running clocks. The design
+review's rows RE-02 and RE-03 pass in W16 but for the skew below; RE-01 is deferred with the
+record-reservation change.
 
 Open:
 
@@ -58,13 +58,18 @@ Open:
 |---|---|---|
 | Antenna rule on the nets into the output pads and the bond pads | The sign-off's antenna check judges a net only through pins that carry antenna gate area in their LEF, and the kit's pad and bond pad LEFs carry none, as its note says | `make antenna-check`, the kit's deck made stricter at run time, on the final GDS, with `make antenna-check-fault` |
 | Transmit window, setup side | 36 ps at the slow corner (`tx_data[21]`), under the 40 ps that release 1.1 held (44 ps); the hold side has 54 ps. The north edge's last leaf (`tx_data[21]` to `[23]`, `tx_valid`) reaches its registers 35 ps after the east edge's first at the slow corner, and their outputs take 19 ps longer to their pad buffers; the leaf is already an `sg13g2_buf_16` behind the north edge's levelling cell, whose smallest step (about 0.1 ns) is twice the gap it levels (runs/w13-w14-release-1-2.rst) | none |
-| Skew of the core and shift clocks | 0.454 ns at the slow corner, 4 ps over the 0.45 ns of release 1.1 (the requirement is 0.6 ns): the earliest pin is an SRAM clock pin (lane 2, bank 1), which the tree leads by 0.2 ns on purpose and which R20's routes reach 6.5 ps earlier than W13's layout R19 (0.450 ns); the latest are the broadcast unit's fetch registers | none |
-| One-coefficient pattern of release 1.3 (ECO level's goal) | 76% of the receive rate against the 80% that the specification derives (Throughput), as in release 1.2: the seven descriptors turn over in 21 core cycles on average, and the ECO's change of the record reservation does not touch them. Grants now come two and three cycles apart, which the patched testbench's spacing check shows | the patched testbench's window minimum of 76% and its spacing check |
+| Skew of the core and shift clocks at the ECO level | 0.480 ns at the slow corner, 26 ps over R20's 0.454 ns, which `make eco-frozen-figures` holds the ECO to (the requirement is 0.6 ns). The ECO's detailed routing lengthened 15 clock nets in the lanes, two of them leaf nets of lane 1's totals gate, whose registers take their clock up to 43 ps later. Keeping the router off the clock nets is not solved | none |
+| Skew of the core and shift clocks of R20 | 0.454 ns at the slow corner, 4 ps over the 0.45 ns of release 1.1 (the requirement is 0.6 ns): the earliest pin is an SRAM clock pin (lane 2, bank 1), which the tree leads by 0.2 ns on purpose and which R20's routes reach 6.5 ps earlier than W13's layout R19 (0.450 ns); the latest are the broadcast unit's fetch registers | none |
 
 The pending list ([tb/pending](tb/pending)) holds each open item with its figure, a row each; the only
-check of the project listed there is the ECO level's one-coefficient goal.
+check of the project listed there is the ECO level's comparison with R20 (`eco-frozen-figures`).
 
 Known weaknesses:
+
+- The ECO's new pair total keeps 2 ps of setup slack at the slow corner (`mb_pairs[8]` of lane 1, run W16).
+  Its logic is a 17-cell chain placed up to 140 um from its start, since the lanes had no free sites nearer.
+  The ECO's repair read +0.090 ns on the routed stage's extraction and stopped above its 0.05 ns margin;
+  the sign-off's extraction of the final layout gives 88 ps less.
 
 - Idle power came out 6.3 mW under the 14.20 mW that the specification derived before layout, a finding
   over 5 mW: the derivation kept the shared part of the trees at its release 1.1 figure (6.58 mW), and it
@@ -83,13 +88,17 @@ Known weaknesses:
 - Several enables are two to four levels of logic deep, not one: the distortion unit's first stage, the
   selector's slots, queue and ticket counters. The worst enable check keeps 3.494 ns of setup at the slow
   corner (the selector's queue entry 1) and 0.233 ns of hold at the fast corner (run W14).
-- Throughput: the one-coefficient pattern runs at 76% against the 80% derived from the descriptors'
-  shortest turnover, in release 1.2 and with the ECO of release 1.3 alike, and the burst pattern at 84% of the
-  84.8% derived from the dense macroblock's trace (specification, Throughput). Run B5 had blamed both on the
-  record reservation, which release 1.3 changes. In the RTL, freeing a descriptor in the cycle its trace ends
-  gives 80%, and ending a trace without pairs in its grant cycle as well gives 84%; both change when the
-  stuffing decision falls at its threshold, so they are not in release 1.3 (runs/release-1-3-trials.rst). A
-  stream of coded 1-coefficient macroblocks is not measured.
+- Throughput: the one-coefficient pattern runs at 76% and the burst pattern at 84% of the receive rate.
+  Trials of a record-reservation ECO (runs V1 to V3) found that the seven descriptors' turnover (21 core
+  cycles), not the reservation, holds the one-coefficient stream, and that change is deferred. Its patches
+  are in `eco/reservation/`, outside the build, and run as `eco/rtl.patch` and `eco/tb.patch` at commit
+  7ef26d2 (runs/release-1-3-trials.rst). A stream of coded 1-coefficient macroblocks is not measured.
+- Breaches of the receive rules: the patched testbench's places for a breached macroblock accept one record
+  of any content or none, so a record there that happened to equal the next expected one would be taken for
+  it (a false fail, never a false pass). The breach sections run with `tx_ready` high, one seed and no soft
+  reset near a breach, and late stuffing is caught only by the 200 us no-progress watchdog. The patched RTL
+  fills every place with a record; an empty place is seen only on the release RTL. The seven places are
+  shown free only by records that keep coming after nine breaches, with no throughput measured there.
 - Clock skew is judged with each arrival midway between early and late, as the sign-off takes it; the
   clock report also gives an estimate with the derates on the whole path, which is not judged. The scan
   lockup latches are left out of the skew figure. The SRAM clock pins lead their flops by about 0.2 ns and
@@ -123,7 +132,7 @@ rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that continuous integration runs: model self-checks, the committed cases, the sign-off groups lock, design, bench, mutants and coverage at both levels, the wake-up testbench, the flow through scan stitching with its checks, equivalence, scan shift, the four-state reset check, the pad list, the mutant tests, and the patched copy's synthesis, early sign-off run and spacing check, each check with a run on a faulty input that must fail |
+| `make test` | the landing checks that continuous integration runs: model self-checks, the committed cases, the sign-off groups lock, design, bench, mutants and coverage at both levels, the wake-up testbench, the flow through scan stitching with its checks, equivalence, scan shift, the four-state reset check, the pad list, the mutant tests, and the patched copy's synthesis, early sign-off run and breach faults, each check with a run on a faulty input that must fail |
 | `make bench`, `make bench-sim` | the testbench's twelve runs on the release 1.2 RTL in Verilator or in the four-state simulator |
 | `make idle-bench` | the wake-up testbench: an SPI write, a soft reset of each path and traffic after a long idle |
 | `make duty` | the load duty of every register and gate in the workload's traffic and idle windows |
@@ -132,16 +141,18 @@ rebuilt from committed files.
 | `make power-traffic`, `make power-idle`, `make power-fast`, `make power-breakdown` | power and IR drop by the sign-off's own groups, and the power by unit and part |
 | `make noise-nets`, `make noise-threshold` | the reset, select and gate test nets against coupling noise, and the pins' glitch thresholds |
 | `make handoff` | the hand-off views (see the integration notes, Hand-off views) |
+| `make handoff-readback`, `make handoff-readback-sdc-fault` | the views read back against a sign-off run in fresh timing sessions, and the read-back failing on constraints that leave the clocks ideal |
 | `make mutant-tests`, `make mutant-tests-fault` | the tests of W14's four mutant survivors, on the RTL and on each survivor planted |
-| `make eco-src`, `make eco-bench`, `make eco-bench-sim`, `make eco-synth` | release 1.3's patched copy under `build/eco/src` (the patches in `eco/`), its twelve testbench runs and its synthesis |
+| `make eco-src`, `make eco-bench`, `make eco-bench-sim`, `make eco-synth` | release 1.3's patched copy under `build/eco/src` (`eco/rtl.patch`, `eco/tb.patch`), its twelve testbench runs and its synthesis |
+| `make eco-breach-fault` | the patched basic run, with its breaches of the receive rules, failing on the release RTL and on the patched RTL with either half of the mend taken out |
 | `make eco-final` | the functional ECO on the rebuilt release 1.2 layout: logic change, placement, routing, repair, final views, GDS and pictures, in `build/eco/flow` |
 | `make LEVEL=eco TARGET` | an own check of the ECO level, such as `clock-report`, `power-idle` or `noise-nets`, on the ECO's layout and with `signoff/trq_chip_eco.toml` |
 | `make signoff` | everything from a clean checkout: the release 1.2 layout, its hash against R20's, the ECO, both sign-off runs side by side and every own check at both levels, each run to its end; `SIGNOFF_ARGS` pins each sign-off's threads (5 by default) |
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level description
 [doc/interface.rst](doc/interface.rst), the integration notes [doc/integration.rst](doc/integration.rst), the
-design review [doc/design_review.rst](doc/design_review.rst) and the release notes of 1.0, 1.1 and 1.2
-[doc/releases.rst](doc/releases.rst). Each release is a tag (`v1.0`, `v1.1`, `v1.2`) whose `make signoff`
+design review [doc/design_review.rst](doc/design_review.rst) and the release notes of 1.0 to 1.3
+[doc/releases.rst](doc/releases.rst). Each release is a tag (`v1.0`, `v1.1`, `v1.2`, `v1.3`) whose `make signoff`
 rebuilds its views. The lock group at `v1.2` and at `v1.0` compares the tag's files with a lock that has
 moved since (release 1.3 locks `rtl/` and `constraints/` and no longer the testbench) and fails there; the
 views of each tag still rebuild.
