@@ -418,5 +418,6 @@ chip recovers at the next header from the breaches of the receive rules that the
   and a pad changes, so the receive and transmit data ports keep the timing of release 1.2. The routes that
   the ECO moved shift the slack of the status outputs, the SPI pins and ``scan_en`` by at most 17 ps (run
   W16).
-- The ECO's routing lengthened 15 clock nets in the lanes, so the core clock's skew at the slow corner is
-  0.480 ns, against 0.454 ns in release 1.2 (run W16). It stays inside the 0.6 ns of the specification.
+- The ECO's new wires couple to the clock branches of lane 1's and lane 2's totals gates, so the core
+  clock's skew at the slow corner is 0.480 ns, against 0.454 ns in release 1.2 (runs W16 and W17). It
+  stays inside the 0.6 ns of the specification.

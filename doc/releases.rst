@@ -13,21 +13,19 @@ block number given twice (interface, Receive port). It is a functional ECO on th
 (specification, Functional ECO). Its hand-off constraints now propagate the clocks without any flow
 variable, and the interface states the SPI reset rule and the clocks that must keep running.
 
-* Built by run W16: ``make signoff`` from a clean checkout of commit 6e34b31, with
-  ``SIGNOFF_ARGS="-j 5 --record"``, 89 minutes. The commits that follow it, the last tagged ``v1.3``,
-  change no view: the ECO's change fault names a register of this change, ``tb/pending`` lists the skew
-  below, and the rest are the README, the specification's and the integration notes' ECO sections, the run
-  records, the release notes, the design review's rows, ``runs/signoff.csv`` from W16's record and the
-  pictures.
+* Built by run W17: ``make signoff`` from a clean checkout of commit 9e233a8, with
+  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The release commit that follows it, tagged ``v1.3``,
+  changes no view: it adds W17's record and the trials V5 to V7, and states the cause of the skew below.
+  W16, the same run of commit 6e34b31, gave every figure; its record is ``runs/w16-release-1-3.rst``.
 * Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
-  ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own steps 72 passed. The ECO's
-  change fault still named a register of the deferred change; the release commit names one of this change,
-  and on W16's change it fails as it must. The comparison with R20 failed on the core and shift clock skew,
-  0.480 ns against 0.454 ns, and is listed (README, Closed and open).
+  ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own checks 73 passed; the
+  comparison with R20 failed on the core and shift clock skew, 0.480 ns against 0.454 ns, and is
+  listed (README, Closed and open): the ECO's new wires couple to the clock branches of two lanes' totals
+  gates (runs/w17-release-1-3.rst).
 * ``rtl/`` and ``constraints/`` stay as released in 1.2 and are locked. The mend is ``eco/rtl.patch``, its test
   ``eco/tb.patch``, applied to a copy under ``build/eco/src``.
 * The ECO: 383 cells added and 146 removed in the three lanes, none resized or moved, 931 nets rerouted
-  (cells and nets from the frozen group, run W16).
+  (cells and nets from the frozen group, runs W16 and W17).
 * The record-reservation change that was prepared for this release is deferred. Its patches are in
   ``eco/reservation/``, outside the build, and run as ``eco/rtl.patch`` and ``eco/tb.patch`` at commit
   7ef26d2 (runs/release-1-3-trials.rst).
@@ -36,7 +34,7 @@ Release 1.2 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============================= ============================ ============================
-Figure                        Release 1.2 (W14)            Release 1.3 (W16)
+Figure                        Release 1.2 (W14)            Release 1.3 (W16, W17)
 ============================= ============================ ============================
 Worst setup, slow corner      +0.035 ns (``tx_data[21]``)  +0.002 ns (lane 1's
                                                            ``mb_pairs[8]``)
@@ -72,24 +70,24 @@ What changed since release 1.2, and why
        stuffing never came and one of the seven places was lost; a block number above 5 or given twice made
        the packer wait for pairs that were never traced, and no later record was published
      - c644feb
-     - V4, W16
+     - V4, W16, W17
    * - The patched basic run ends with breach sections after a chip reset; the model gives a breached
        macroblock's place as one record of any content or none; ``make eco-breach-fault``
      - Each mend needs a test that fails without it: the run fails on the release RTL and with either half
        of the mend taken out
      - c644feb, 6e34b31
-     - W16
+     - W16, W17
    * - The ECO's setup repair takes each path pin's instance and skips the clock port
      - It asked for a property that the timer's pins lack and stopped at the first path short of setup, which
        the breach ECO's pair total was (-0.466 ns before repair)
      - 8011746
-     - V4, W16
+     - V4, W16, W17
    * - The hand-off SDC files propagate every clock without a flow variable, and the read-back reads them
        in fresh sessions; ``make handoff-readback-sdc-fault``
      - A static timer fed the delivered netlist, SPEF and SDC timed the routed layout with ideal clocks
        (worst setup slack -1.294 ns at the slow corner, against the sign-off's +0.035 ns)
      - 3176e37
-     - W16
+     - W16, W17
    * - The interface and bring-up ask for ``spi_cs_n`` high or ``spi_sclk`` still while ``rst_n`` rises,
        and state the clocks that must run, the SPI clock ratios, the end of ``spi_miso``'s data, the core
        path reset's ``mb_abort``, CONTROL writes during a reset's ending and the first SPI frame

@@ -171,6 +171,18 @@ V4     (note)     breach ECO on R20 rebuilt    +0.002       0            +0.053 
 W16    6e34b31    whole make signoff, both     +0.002 (ECO) 0            +0.053      0          0      1,111,458        ``w16-release-1-3.rst``
                   levels: SIGNOFF PASS twice,  +0.035                                                   (ECO)
                   72 own steps pass, 2 fail    (R20)
+V5     (note)     ECO route stage, untouched   (not read)   (not read)   (not read)  (not read) (not   (not read)       ``w17-release-1-3.rst``
+                  nets routed first: same DEF                                                   run)
+V6     (note)     ECO route stage, untouched   (not read)   (not read)   (not read)  (not read) (not   (not read)       ``w17-release-1-3.rst``
+                  or clock nets held: pins                                                      run)
+                  without access, stopped
+V7     (note)     ECO route stage, wider       (not read)   (not read)   (not read)  (not read) (not   (not read)       ``w17-release-1-3.rst``
+                  spacing on the ECO's nets;                                                    run)
+                  core skew 0.621 / 0.606 ns
+W17    9e233a8    whole make signoff, both     +0.002 (ECO) 0            +0.053      0          0      1,111,458        ``w17-release-1-3.rst``
+                  levels: SIGNOFF PASS twice,  +0.035                                                   (ECO)
+                  73 own checks pass, 1 miss   (R20)
+                  listed
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -243,3 +255,9 @@ bench group ran the patched copy before the breach sections joined the testbench
 of commit 6e34b31 from a clean checkout, the release run of release 1.3; its final ECO DEF is byte for byte
 V4's. Its slack figures are the sign-off command's, worst over all clocks, modes and corners: at the ECO
 level the lanes' new pair total sets the setup figure and a transmit output the hold figure.
+
+V5 to V7 ran the ECO's routing stage alone in a working tree after commit 9e233a8, on W17's placed ECO,
+and are judged by the other nets' wiring against R20's and, for V7, by the clock report on the sign-off's
+extraction of the routed stage; none is kept. W17 is ``make signoff`` of commit 9e233a8 from a clean
+checkout, the release run of release 1.3; its figures equal W16's, and its slack figures are the sign-off
+command's as in W16.

@@ -19,14 +19,14 @@ byte for byte the same. From W16's logs::
     release hash: build/flow/final/trq_chip.def has sha256 5003e3890b4134f7, R20's
     logic change: 18818 endpoints compared, 33 differ
     logic change: 383 cells to add, 146 frozen cells to remove, 33 endpoints to reconnect
-    [WARNING DPL-9537] On the routed layout 80 cell(s) moved over 12 rows, eco_208 by 140.4 um, since no place was free nearer.
     eco route: 629 nets taken up and routed again
     eco route: 0 violations left
     eco repair: new logic before: setup -0.466 ns, hold +0.301 ns
     eco repair: new logic after: setup +0.090 ns, hold +0.301 ns, 4 cells changed
     eco fill: 1527 cells and 931 nets changed, windows of 355472 um2 in 1 pieces
 
-The 33 endpoints are, in each lane, ``expect_first``, the nine bits of ``mb_pairs`` and the block-end bit
+The legalizer moved 80 new cells over up to 12 rows, ``eco_208`` by 140.4 um, since no site was free
+nearer. The 33 endpoints are, in each lane, ``expect_first``, the nine bits of ``mb_pairs`` and the block-end bit
 of the requantizer's tag. ``w16-eco-change.tsv`` lists every added, removed and reconnected cell. The
 pictures are ``w16-eco-chip.png`` and ``w16-eco-region.png`` (new cells in white).
 
@@ -79,10 +79,10 @@ sha256) the check fails as it must::
     compare: ok   transmit window setup +0.036 ns at the slow corner, frozen +0.036 ns
     compare: ok   hold buffers 832 (0.97%), frozen 832 (0.97%), limit 8.0%
 
-The ECO's detailed routing lengthened 15 clock nets in the lanes (their DEF wiring differs from R20's),
-among them ``clknet_leaf_27`` and ``clknet_leaf_29`` of lane 1's totals gate. Those registers take their
-clock up to 43 ps later, and the latest arrival rose from 2.750 to 2.777 ns. It is listed in
-``tb/pending``; the requirement of 0.6 ns holds.
+The registers of lane 1's and lane 2's totals gates take their clock up to 43 ps later, and the latest
+arrival rose from 2.750 to 2.777 ns. It is listed in ``tb/pending``; the requirement of 0.6 ns holds. The
+cause is the ECO's new wires coupling to those gates' branch nets, as ``w17-release-1-3.rst`` shows; the
+15 clock nets whose DEF wiring differs from R20's changed by jogs only.
 
 The breach fault and the read-back
 ----------------------------------

@@ -9,39 +9,39 @@ multipliers and the candidate offsets. Release 1.2 gates the clocks of the regis
 Release 1.3 mends the lanes' recovery from breaches of the receive rules as a functional ECO on the layout of
 release 1.2, and delivers hand-off constraints that propagate the clocks.
 
-![Routed layout of release 1.3, the ECO of run W16 on layout R20](runs/w16-eco-chip.png)
+![Routed layout of release 1.3, the ECO of runs W16 and W17 on layout R20](runs/w16-eco-chip.png)
 
 ## Targets and results
 
-Release 1.3 (tag `v1.3`) is the signed-off release. Its figures come from run W16, the whole `make signoff`
-of commit 6e34b31 from a clean checkout with `SIGNOFF_ARGS="-j 5 --record"`: release 1.2's layout R20 rebuilt
+Release 1.3 (tag `v1.3`) is the signed-off release. Its figures come from run W17, the whole `make signoff`
+of commit 9e233a8 from a clean checkout with `SIGNOFF_ARGS="-j 5 --record"`: release 1.2's layout R20 rebuilt
 byte for byte, then the ECO on it. Both sign-offs end SIGNOFF PASS (`trq_chip` 28 groups, `trq_chip_eco`
 29 groups; the lock group found no lock beside the clone's folder, and passes in the repository's own
-checkout), and of the own checks 72 passed and 2 failed (runs/w16-release-1-3.rst). One of the two was a
-fault run that still named a register of the deferred change, since mended in commit 4cda704 and failing
-as it must on the same change; the other, the comparison of the ECO level's clock skew with R20's, stays open below.
+checkout), and 73 of the 74 own checks pass; the 74th, the comparison of the ECO level's clock skew with
+R20's, is a miss listed below (runs/w17-release-1-3.rst). W16, the same run of commit 6e34b31, gave
+every figure of the table too.
 The figures are the ECO level's, which the hand-off views come from. The notes of every release are in
 [doc/releases.rst](doc/releases.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Idle power at most 20 mW, typical corner, workload's idle window, every clock running | 7.90 mW, as in release 1.2 (release 1.1: 53.46 mW); expected 14.20 mW | W16; 6e34b31 |
-| Sustained traffic power at most 100 mW, typical corner, workload's traffic window | 93.63 mW, the sign-off's `power_mw` (release 1.2: 93.56 mW); expected 90.55 mW; 114.34 mW at the fast corner | W16; 6e34b31 |
-| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV, extracted, hold also at the fast corner | met in both modes; the sign-off's slack group passes with worst setup +0.002 ns (lane 1's new pair total, `mb_pairs[8]`, slow; release 1.2: +0.035 ns at `tx_data[21]`) and worst hold +0.053 ns (transmit output, fast) | W16; 6e34b31 |
-| Transmit port: 13 ns output delay, 2 ns hold, 10 pF; window at least 40 ps on each side (release 1.1: 44 and 43 ps) | setup +0.036 ns at the slow corner (`tx_data[21]`), hold +0.054 ns at the fast corner (`tx_data[6]`), as in release 1.2: the setup side is under 40 ps (Open) | W16; 6e34b31 |
-| Receive port: 4.5 ns maximum, 1.0 ns minimum input delay | setup +0.573 ns at the slow corner (`rx_data[20]`), hold +1.593 ns at the fast corner (`rx_data[7]`); every receive and transmit data port as in release 1.2 (the flow's port report) | W16; 6e34b31 |
-| Skew per domain 0.6 ns at the sampling edge, flops and SRAM clock pins together; at most 0.45 ns in release 1.1 | slow corner: core 0.480, receive 0.373, transmit 0.217, SPI 0.011, shift 0.480 ns: core and shift 26 ps over release 1.2's 0.454 ns (Open) | W16, clock report; 6e34b31 |
-| Insertion from the clock pad 3.5 ns | slow corner: core 2.777, receive 1.895, transmit 1.161, SPI 1.139, shift 2.777 ns | W16, clock report; 6e34b31 |
-| Hold buffers under 8% of standard-cell area | 0.97% (832 cells, as in release 1.2; the ECO added none) | W16, clock report; 6e34b31 |
-| Square core at 53% utilization, inside the frozen outline | die 2413.0 um square, 5,822,569 um2 against the goal of 5,822,570 um2; core 1711.2 x 1712.3 um; the sign-off's frozen group holds R20's ports, pins, outline, clock tree and placement | W16; 6e34b31 |
-| Signals on Metal1 to Metal5, power on the top metals | routing and grid groups pass; 0 router violations after the ECO's 931 rerouted nets | W16; 6e34b31 |
-| Static IR drop 3% per rail | 0.62% (7.49 mV) under traffic at the typical corner | W16; 6e34b31 |
-| Current density within the technology LEF's DC limits | worst use 33.1% of the limit at the typical corner and 37.1% at the fast corner, over all 762,332 segments and vias | W16; 6e34b31 |
-| Reset, select and gate test nets under 0.35 of the supply by coupling | 2,016 nets judged, all 192 gate test pins among them; none named by the layout tool, and every net under 0.35 of the supply by its coupling or by its driver's hold | W16; 6e34b31 |
-| Scan shift at 25 MHz, chains from the receive to the transmit data pads | 24 chains of 359 or 360 flops (8,620), unchanged by the ECO; scan shift through every chain of the final netlist passes with the gates open in test mode, and its planted faults fail | W16; 6e34b31 |
-| Sustained throughput, one coefficient per receive cycle; pattern floors of release 1.1 | 100% on the workload; alternating 98%, burst 84%, one-coefficient 76%, as in release 1.1 | W16; 6e34b31 |
-| About 55,000 cells (ceiling 110,000), 8 SRAMs | 55,808 cells in the patched copy's synthesis (release 1.2: 55,658), 8,620 registers, 192 clock gates, 8 SRAMs; the ECO added 383 cells to R20 and removed 146 | W16; 6e34b31 |
-| GDS with seal ring and fill, DRC and LVS clean | the sign-off's drc (3 of 3 items) and lvs (23 of 23) groups pass; the 924 `Pad.fR` markers inside the kit's pad cells are not counted by the sign-off | W16; 6e34b31 |
+| Idle power at most 20 mW, typical corner, workload's idle window, every clock running | 7.90 mW, as in release 1.2 (release 1.1: 53.46 mW); expected 14.20 mW | W17; 9e233a8 |
+| Sustained traffic power at most 100 mW, typical corner, workload's traffic window | 93.63 mW, the sign-off's `power_mw` (release 1.2: 93.56 mW); expected 90.55 mW; 114.34 mW at the fast corner | W17; 9e233a8 |
+| Core clock 115 MHz (8.6957 ns), setup at the slow corner with 5% OCV, extracted, hold also at the fast corner | met in both modes; the sign-off's slack group passes with worst setup +0.002 ns (lane 1's new pair total, `mb_pairs[8]`, slow; release 1.2: +0.035 ns at `tx_data[21]`) and worst hold +0.053 ns (transmit output, fast) | W17; 9e233a8 |
+| Transmit port: 13 ns output delay, 2 ns hold, 10 pF; window at least 40 ps on each side (release 1.1: 44 and 43 ps) | setup +0.036 ns at the slow corner (`tx_data[21]`), hold +0.054 ns at the fast corner (`tx_data[6]`), as in release 1.2: the setup side is under 40 ps (Open) | W17; 9e233a8 |
+| Receive port: 4.5 ns maximum, 1.0 ns minimum input delay | setup +0.573 ns at the slow corner (`rx_data[20]`), hold +1.593 ns at the fast corner (`rx_data[7]`); every receive and transmit data port as in release 1.2 (the flow's port report) | W17; 9e233a8 |
+| Skew per domain 0.6 ns at the sampling edge, flops and SRAM clock pins together; at most 0.45 ns in release 1.1 | slow corner: core 0.480, receive 0.373, transmit 0.217, SPI 0.011, shift 0.480 ns: core and shift 26 ps over release 1.2's 0.454 ns (Open) | W17, clock report; 9e233a8 |
+| Insertion from the clock pad 3.5 ns | slow corner: core 2.777, receive 1.895, transmit 1.161, SPI 1.139, shift 2.777 ns | W17, clock report; 9e233a8 |
+| Hold buffers under 8% of standard-cell area | 0.97% (832 cells, as in release 1.2; the ECO added none) | W17, clock report; 9e233a8 |
+| Square core at 53% utilization, inside the frozen outline | die 2413.0 um square, 5,822,569 um2 against the goal of 5,822,570 um2; core 1711.2 x 1712.3 um; the sign-off's frozen group holds R20's ports, pins, outline, clock tree and placement | W17; 9e233a8 |
+| Signals on Metal1 to Metal5, power on the top metals | routing and grid groups pass; 0 router violations after the ECO's 931 rerouted nets | W17; 9e233a8 |
+| Static IR drop 3% per rail | 0.62% (7.49 mV) under traffic at the typical corner | W17; 9e233a8 |
+| Current density within the technology LEF's DC limits | worst use 33.1% of the limit at the typical corner and 37.1% at the fast corner, over all 762,332 segments and vias | W17; 9e233a8 |
+| Reset, select and gate test nets under 0.35 of the supply by coupling | 2,016 nets judged, all 192 gate test pins among them; none named by the layout tool, and every net under 0.35 of the supply by its coupling or by its driver's hold | W17; 9e233a8 |
+| Scan shift at 25 MHz, chains from the receive to the transmit data pads | 24 chains of 359 or 360 flops (8,620), unchanged by the ECO; scan shift through every chain of the final netlist passes with the gates open in test mode, and its planted faults fail | W17; 9e233a8 |
+| Sustained throughput, one coefficient per receive cycle; pattern floors of release 1.1 | 100% on the workload; alternating 98%, burst 84%, one-coefficient 76%, as in release 1.1 | W17; 9e233a8 |
+| About 55,000 cells (ceiling 110,000), 8 SRAMs | 55,808 cells in the patched copy's synthesis (release 1.2: 55,658), 8,620 registers, 192 clock gates, 8 SRAMs; the ECO added 383 cells to R20 and removed 146 | W17; 9e233a8 |
+| GDS with seal ring and fill, DRC and LVS clean | the sign-off's drc (3 of 3 items) and lvs (23 of 23) groups pass; the 924 `Pad.fR` markers inside the kit's pad cells are not counted by the sign-off | W17; 9e233a8 |
 
 ## Closed and open
 
@@ -49,7 +49,7 @@ Closed: the targets that the table shows met. Release 1.3 adds the breach recove
 patched basic run, with `make eco-breach-fault` failing on the release RTL and on each half of the mend),
 hand-off constraints that a fresh timing session reads with propagated clocks (`make handoff-readback`, with
 `make handoff-readback-sdc-fault`), and the interface's SPI reset rule and running clocks. The design
-review's rows RE-02 and RE-03 pass in W16 but for the skew below; RE-01 is deferred with the
+review's rows RE-02 and RE-03 pass in W16 and W17 but for the skew below; RE-01 is deferred with the
 record-reservation change.
 
 Open:
@@ -58,7 +58,7 @@ Open:
 |---|---|---|
 | Antenna rule on the nets into the output pads and the bond pads | The sign-off's antenna check judges a net only through pins that carry antenna gate area in their LEF, and the kit's pad and bond pad LEFs carry none, as its note says | `make antenna-check`, the kit's deck made stricter at run time, on the final GDS, with `make antenna-check-fault` |
 | Transmit window, setup side | 36 ps at the slow corner (`tx_data[21]`), under the 40 ps that release 1.1 held (44 ps); the hold side has 54 ps. The north edge's last leaf (`tx_data[21]` to `[23]`, `tx_valid`) reaches its registers 35 ps after the east edge's first at the slow corner, and their outputs take 19 ps longer to their pad buffers; the leaf is already an `sg13g2_buf_16` behind the north edge's levelling cell, whose smallest step (about 0.1 ns) is twice the gap it levels (runs/w13-w14-release-1-2.rst) | none |
-| Skew of the core and shift clocks at the ECO level | 0.480 ns at the slow corner, 26 ps over R20's 0.454 ns, which `make eco-frozen-figures` holds the ECO to (the requirement is 0.6 ns). The ECO's detailed routing lengthened 15 clock nets in the lanes, two of them leaf nets of lane 1's totals gate, whose registers take their clock up to 43 ps later. Keeping the router off the clock nets is not solved | none |
+| Skew of the core and shift clocks at the ECO level | 0.480 ns at the slow corner, 26 ps over R20's 0.454 ns, which `make eco-frozen-figures` holds the ECO to (the requirement is 0.6 ns). The ECO's new wires couple to the branch nets of lane 1's and lane 2's totals gates (lane 1's: 130.7 to 144.2 fF at the slow corner), whose registers take their clock up to 43 ps later. Holding the clock nets in place shuts 22 new pins in, and wider spacing for the new wires moved 120 clock nets and made the skew worse (trials V6 and V7, runs/w17-release-1-3.rst); a route that closes only the branches' neighbouring tracks to the new wires is not written | none |
 | Skew of the core and shift clocks of R20 | 0.454 ns at the slow corner, 4 ps over the 0.45 ns of release 1.1 (the requirement is 0.6 ns): the earliest pin is an SRAM clock pin (lane 2, bank 1), which the tree leads by 0.2 ns on purpose and which R20's routes reach 6.5 ps earlier than W13's layout R19 (0.450 ns); the latest are the broadcast unit's fetch registers | none |
 
 The pending list ([tb/pending](tb/pending)) holds each open item with its figure, a row each; the only
@@ -66,7 +66,7 @@ check of the project listed there is the ECO level's comparison with R20 (`eco-f
 
 Known weaknesses:
 
-- The ECO's new pair total keeps 2 ps of setup slack at the slow corner (`mb_pairs[8]` of lane 1, run W16).
+- The ECO's new pair total keeps 2 ps of setup slack at the slow corner (`mb_pairs[8]` of lane 1, runs W16 and W17).
   Its logic is a 17-cell chain placed up to 140 um from its start, since the lanes had no free sites nearer.
   The ECO's repair read +0.090 ns on the routed stage's extraction and stopped above its 0.05 ns margin;
   the sign-off's extraction of the final layout gives 88 ps less.
