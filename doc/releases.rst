@@ -14,8 +14,9 @@ block number given twice (interface, Receive port). It is a functional ECO on th
 variable, and the interface states the SPI reset rule and the clocks that must keep running.
 
 * Built by run W17: ``make signoff`` from a clean checkout of commit 9e233a8, with
-  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The release commit that follows it, tagged ``v1.3``,
-  changes no view: it adds W17's record and the trials V5 to V7, and states the cause of the skew below.
+  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The two commits that follow it, the last tagged
+  ``v1.3``, change no view: they add W17's record and the trials V5 to V7, state the cause of the skew
+  below and list the breach test's lane count among the README's weaknesses.
   W16, the same run of commit 6e34b31, gave every figure; its record is ``runs/w16-release-1-3.rst``.
 * Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
   ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own checks 73 passed; the

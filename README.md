@@ -99,6 +99,9 @@ Known weaknesses:
   reset near a breach, and late stuffing is caught only by the 200 us no-progress watchdog. The patched RTL
   fills every place with a record; an empty place is seen only on the release RTL. The seven places are
   shown free only by records that keep coming after nine breaches, with no throughput measured there.
+  The breach sections run at three lanes, as built. The mend is in the lane module, which every lane
+  instantiates at any LANES from 3 to 5, but the patched copy was neither simulated nor synthesized at four
+  or five lanes.
 - Clock skew is judged with each arrival midway between early and late, as the sign-off takes it; the
   clock report also gives an estimate with the derates on the whole path, which is not judged. The scan
   lockup latches are left out of the skew figure. The SRAM clock pins lead their flops by about 0.2 ns and
