@@ -78,3 +78,41 @@ eco-breach-fault: $(ECO_COPIED)
 	  fi; \
 	done
 	@echo "eco breach: the release RTL and each half of the mend fail on the records they never complete, as they must"
+
+# The breach sections at four and five lanes: the patched copy with LANES set anew in trq_chip.sv and in the
+# case generator, whose basic case is written again for that lane count. The patched RTL must pass it, and
+# the release RTL at the same lane count must fail on a record that it never completes.
+ECO_LANES_BUILD := $(ECO_BUILD)/lanes
+ECO_LANE_COUNTS := 4 5
+
+.PHONY: eco-breach-lanes
+eco-breach-lanes: $(ECO_COPIED)
+	rm -rf $(ECO_LANES_BUILD)
+	@for lanes in $(ECO_LANE_COUNTS); do \
+	  dir=$(ECO_LANES_BUILD)/$$lanes; src=$$dir/src; \
+	  mkdir -p $$src $$dir/release_rtl && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $$src/ && cp -r model $$src/ && \
+	  sed "s|$(ECO_SRC)/|$$src/|g" $(ECO_SRC)/design.json > $$src/design.json && cp rtl/* $$dir/release_rtl/ && \
+	  sed -i "s/^  parameter int LANES = 3$$/  parameter int LANES = $$lanes/" $$src/rtl/trq_chip.sv $$dir/release_rtl/trq_chip.sv && \
+	  sed -i "s/^LANES = 3$$/LANES = $$lanes/" $$src/tests/cases/gen_cases.py || exit 1; \
+	  test $$(grep -c "^  parameter int LANES = $$lanes$$" $$src/rtl/trq_chip.sv $$dir/release_rtl/trq_chip.sv | grep -c ':1$$') -eq 2 || \
+	    { echo "eco lanes: LANES of trq_chip.sv not set to $$lanes"; exit 1; }; \
+	  grep -q "^LANES = $$lanes$$" $$src/tests/cases/gen_cases.py || { echo "eco lanes: LANES of the case generator not set to $$lanes"; exit 1; }; \
+	  (cd $$src && python3 -c 'import sys; from pathlib import Path; sys.path.insert(0, "tests/cases"); import gen_cases; \
+	    [build().save(Path("tests/cases")) for build in gen_cases.CASES if build.__name__ == "basic"]') || exit 1; \
+	  cmp -s $(ECO_SRC)/tests/cases/basic/expect.hex $$src/tests/cases/basic/expect.hex && \
+	    { echo "eco lanes: the basic case at $$lanes lanes expects what it expects at 3"; exit 1; }; \
+	  echo "eco lanes: basic run on the patched RTL at $$lanes lanes"; \
+	  bash eco/run_bench.sh verilator $$src/design.json $$dir/patched "" basic > $$dir/patched.log 2>&1 || \
+	    { cat $$dir/patched.log; echo "eco lanes: the patched RTL failed at $$lanes lanes"; exit 1; }; \
+	  grep "BENCH PASS" $$dir/patched/verilator/logs/case=basic,seed=1.log; \
+	  echo "eco lanes: basic run on the release RTL at $$lanes lanes"; \
+	  if bash eco/run_bench.sh verilator $$src/design.json $$dir/release $$dir/release_rtl basic > $$dir/release.log 2>&1; then \
+	    cat $$dir/release.log; echo "eco lanes: the release RTL passed at $$lanes lanes"; exit 1; \
+	  elif ! grep -q -E "^BENCH FAIL (no progress for [0-9]+ us|segment [0-9]+ (holds [0-9]+ of [0-9]+ records|incomplete))" \
+	      $$dir/release/verilator/logs/case=basic,seed=1.log; then \
+	    cat $$dir/release.log; echo "eco lanes: the release RTL failed at $$lanes lanes, but not on a missing record"; exit 1; \
+	  else \
+	    grep "^BENCH FAIL" $$dir/release/verilator/logs/case=basic,seed=1.log; \
+	  fi; \
+	done
+	@echo "eco lanes: at $(ECO_LANE_COUNTS) lanes the patched RTL passes the breach sections and the release RTL fails them"

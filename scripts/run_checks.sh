@@ -70,6 +70,7 @@ check mutant-tests-fault make mutant-tests-fault
 check eco-synthesis make eco-synth
 check eco-early make LEVEL=eco signoff-early
 check eco-breach-fault make eco-breach-fault
+check eco-breach-lanes make eco-breach-lanes
 check eco-function eco_function
 
 echo
