@@ -14,9 +14,10 @@ block number given twice (interface, Receive port). It is a functional ECO on th
 variable, and the interface states the SPI reset rule and the clocks that must keep running.
 
 * Built by run W17: ``make signoff`` from a clean checkout of commit 9e233a8, with
-  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The two commits that follow it, the last tagged
-  ``v1.3``, change no view: they add W17's record and the trials V5 to V7, state the cause of the skew
-  below and list the breach test's lane count among the README's weaknesses.
+  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The commits that follow it, the last tagged ``v1.3``,
+  change no view: they add W17's record and the trials V5 to V7, state the cause of the skew below, and
+  add ``make eco-breach-lanes``, the breach sections at four and five lanes (run B7), to the checks of
+  ``make test`` and ``make signoff``, which W17 did not run.
   W16, the same run of commit 6e34b31, gave every figure; its record is ``runs/w16-release-1-3.rst``.
 * Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
   ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own checks 73 passed; the
@@ -73,11 +74,12 @@ What changed since release 1.2, and why
      - c644feb
      - V4, W16, W17
    * - The patched basic run ends with breach sections after a chip reset; the model gives a breached
-       macroblock's place as one record of any content or none; ``make eco-breach-fault``
+       macroblock's place as one record of any content or none; ``make eco-breach-fault``; ``make
+       eco-breach-lanes`` runs it at four and five lanes
      - Each mend needs a test that fails without it: the run fails on the release RTL and with either half
-       of the mend taken out
-     - c644feb, 6e34b31
-     - W16, W17
+       of the mend taken out, and at four and five lanes on the release RTL
+     - c644feb, 6e34b31, 6c836fa
+     - W16, W17, B7
    * - The ECO's setup repair takes each path pin's instance and skips the clock port
      - It asked for a property that the timer's pins lack and stopped at the first path short of setup, which
        the breach ECO's pair total was (-0.466 ns before repair)

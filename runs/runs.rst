@@ -183,6 +183,10 @@ W17    9e233a8    whole make signoff, both     +0.002 (ECO) 0            +0.053 
                   levels: SIGNOFF PASS twice,  +0.035                                                   (ECO)
                   73 own checks pass, 1 miss   (R20)
                   listed
+B7     6c836fa    make eco-breach-lanes: the   (not run)    (not run)    (not run)   (not run)  (not   (not run)        ``w17-release-1-3.rst``
+                  breach sections at 4 and 5                                                    run)
+                  lanes, patched pass, release
+                  RTL fails
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -261,3 +265,6 @@ and are judged by the other nets' wiring against R20's and, for V7, by the clock
 extraction of the routed stage; none is kept. W17 is ``make signoff`` of commit 9e233a8 from a clean
 checkout, the release run of release 1.3; its figures equal W16's, and its slack figures are the sign-off
 command's as in W16.
+
+B7 ran ``make eco-breach-lanes`` in the working tree of commit 6c836fa, which adds it; its figures are in
+its record.

@@ -95,3 +95,24 @@ None of the three is kept. The release keeps W17's ECO, whose skew of 0.480 ns m
 stays listed against R20's figure in ``tb/pending``. To keep the new wires off the gated branches would take
 a route in which only the branch nets' neighbouring tracks are closed to the ECO's nets. That route has not
 been written.
+
+B7: the breach sections at four and five lanes
+-----------------------------------------------
+
+The mend is in the lane module, which every lane instantiates at any LANES, but the sign-off's bench runs
+the chip as built, at three lanes. ``make eco-breach-lanes`` (commit 6c836fa) copies the patched sources,
+sets LANES to 4 and then 5 in ``trq_chip.sv`` and in the case generator, writes the basic case again, whose
+expected records then differ from the three-lane ones, and runs it on the patched RTL and on the release
+RTL at the same lane count. B7 ran it in the working tree of that commit::
+
+    eco lanes: basic run on the patched RTL at 4 lanes
+    BENCH PASS
+    eco lanes: basic run on the release RTL at 4 lanes
+    BENCH FAIL no progress for 200 us in command 783 (60000000): 774 words sent, 469 received, next record 5 of segment 1
+    eco lanes: basic run on the patched RTL at 5 lanes
+    BENCH PASS
+    eco lanes: basic run on the release RTL at 5 lanes
+    BENCH FAIL no progress for 200 us in command 783 (60000000): 774 words sent, 469 received, next record 5 of segment 1
+
+Only the basic case runs at four and five lanes, in Verilator alone, and the patched copy is not
+synthesized there. W17 predates the check and did not run it.

@@ -46,7 +46,8 @@ The figures are the ECO level's, which the hand-off views come from. The notes o
 ## Closed and open
 
 Closed: the targets that the table shows met. Release 1.3 adds the breach recovery and its test (the
-patched basic run, with `make eco-breach-fault` failing on the release RTL and on each half of the mend),
+patched basic run, with `make eco-breach-fault` failing on the release RTL and on each half of the mend,
+and `make eco-breach-lanes` passing it at four and five lanes where the release RTL fails it),
 hand-off constraints that a fresh timing session reads with propagated clocks (`make handoff-readback`, with
 `make handoff-readback-sdc-fault`), and the interface's SPI reset rule and running clocks. The design
 review's rows RE-02 and RE-03 pass in W16 and W17 but for the skew below; RE-01 is deferred with the
@@ -99,9 +100,9 @@ Known weaknesses:
   reset near a breach, and late stuffing is caught only by the 200 us no-progress watchdog. The patched RTL
   fills every place with a record; an empty place is seen only on the release RTL. The seven places are
   shown free only by records that keep coming after nine breaches, with no throughput measured there.
-  The breach sections run at three lanes, as built. The mend is in the lane module, which every lane
-  instantiates at any LANES from 3 to 5, but the patched copy was neither simulated nor synthesized at four
-  or five lanes.
+  The sign-off's bench runs the breach sections at three lanes, as built; `make eco-breach-lanes` runs the
+  basic case at four and five lanes too (run B7), but the patched copy is not synthesized at four or five
+  lanes.
 - Clock skew is judged with each arrival midway between early and late, as the sign-off takes it; the
   clock report also gives an estimate with the derates on the whole path, which is not judged. The scan
   lockup latches are left out of the skew figure. The SRAM clock pins lead their flops by about 0.2 ns and
@@ -148,6 +149,7 @@ rebuilt from committed files.
 | `make mutant-tests`, `make mutant-tests-fault` | the tests of W14's four mutant survivors, on the RTL and on each survivor planted |
 | `make eco-src`, `make eco-bench`, `make eco-bench-sim`, `make eco-synth` | release 1.3's patched copy under `build/eco/src` (`eco/rtl.patch`, `eco/tb.patch`), its twelve testbench runs and its synthesis |
 | `make eco-breach-fault` | the patched basic run, with its breaches of the receive rules, failing on the release RTL and on the patched RTL with either half of the mend taken out |
+| `make eco-breach-lanes` | the patched basic run with LANES at 4 and at 5 (the basic case written again for that lane count): the patched RTL passes it and the release RTL fails it |
 | `make eco-final` | the functional ECO on the rebuilt release 1.2 layout: logic change, placement, routing, repair, final views, GDS and pictures, in `build/eco/flow` |
 | `make LEVEL=eco TARGET` | an own check of the ECO level, such as `clock-report`, `power-idle` or `noise-nets`, on the ECO's layout and with `signoff/trq_chip_eco.toml` |
 | `make signoff` | everything from a clean checkout: the release 1.2 layout, its hash against R20's, the ECO, both sign-off runs side by side and every own check at both levels, each run to its end; `SIGNOFF_ARGS` pins each sign-off's threads (5 by default) |
