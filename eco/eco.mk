@@ -47,6 +47,8 @@ $(ECO_SYNTH)/trq_chip.v: $(ECO_RTL) constraints/trq_chip.func.sdc tools/synth.tc
 # word, no stuffing follows and the places run out; without the pair count from the per-block counts, no record
 # after block 6 or a repeated block is published.
 ECO_BREACH_FAULT := $(ECO_BUILD)/breach_fault
+# The bench's failure on a record that the RTL never completes
+ECO_MISSING_RECORD := "^BENCH FAIL (no progress for [0-9]+ us|segment [0-9]+ (holds [0-9]+ of [0-9]+ records|incomplete))"
 ECO_LANE := $(ECO_SRC)/rtl/trq_lane.sv
 breach_variant.release := rtl
 breach_variant.block_end := $(ECO_BREACH_FAULT)/rtl_without_block_end
@@ -71,7 +73,7 @@ eco-breach-fault: $(ECO_COPIED)
 	  if bash eco/run_bench.sh verilator $(ECO_SRC)/design.json $(ECO_BREACH_FAULT)/$$variant $$rtl basic \
 	      > $(ECO_BREACH_FAULT)/$$variant.log 2>&1; then \
 	    cat $(ECO_BREACH_FAULT)/$$variant.log; echo "eco breach: passed $$rtl"; exit 1; \
-	  elif ! grep -q -E "^BENCH FAIL (no progress for [0-9]+ us|segment [0-9]+ (holds [0-9]+ of [0-9]+ records|incomplete))" $$log; then \
+	  elif ! grep -q -E $(ECO_MISSING_RECORD) $$log; then \
 	    cat $(ECO_BREACH_FAULT)/$$variant.log; echo "eco breach: $$rtl failed, but not on a missing record"; exit 1; \
 	  else \
 	    grep "^BENCH FAIL" $$log; \
@@ -94,8 +96,9 @@ eco-breach-lanes: $(ECO_COPIED)
 	  sed "s|$(ECO_SRC)/|$$src/|g" $(ECO_SRC)/design.json > $$src/design.json && cp rtl/* $$dir/release_rtl/ && \
 	  sed -i "s/^  parameter int LANES = 3$$/  parameter int LANES = $$lanes/" $$src/rtl/trq_chip.sv $$dir/release_rtl/trq_chip.sv && \
 	  sed -i "s/^LANES = 3$$/LANES = $$lanes/" $$src/tests/cases/gen_cases.py || exit 1; \
-	  test $$(grep -c "^  parameter int LANES = $$lanes$$" $$src/rtl/trq_chip.sv $$dir/release_rtl/trq_chip.sv | grep -c ':1$$') -eq 2 || \
-	    { echo "eco lanes: LANES of trq_chip.sv not set to $$lanes"; exit 1; }; \
+	  for top in $$src/rtl/trq_chip.sv $$dir/release_rtl/trq_chip.sv; do \
+	    test $$(grep -c -x "  parameter int LANES = $$lanes" $$top) -eq 1 || { echo "eco lanes: LANES of $$top not set to $$lanes"; exit 1; }; \
+	  done; \
 	  grep -q "^LANES = $$lanes$$" $$src/tests/cases/gen_cases.py || { echo "eco lanes: LANES of the case generator not set to $$lanes"; exit 1; }; \
 	  (cd $$src && python3 -c 'import sys; from pathlib import Path; sys.path.insert(0, "tests/cases"); import gen_cases; \
 	    [build().save(Path("tests/cases")) for build in gen_cases.CASES if build.__name__ == "basic"]') || exit 1; \
@@ -108,7 +111,7 @@ eco-breach-lanes: $(ECO_COPIED)
 	  echo "eco lanes: basic run on the release RTL at $$lanes lanes"; \
 	  if bash eco/run_bench.sh verilator $$src/design.json $$dir/release $$dir/release_rtl basic > $$dir/release.log 2>&1; then \
 	    cat $$dir/release.log; echo "eco lanes: the release RTL passed at $$lanes lanes"; exit 1; \
-	  elif ! grep -q -E "^BENCH FAIL (no progress for [0-9]+ us|segment [0-9]+ (holds [0-9]+ of [0-9]+ records|incomplete))" \
+	  elif ! grep -q -E $(ECO_MISSING_RECORD) \
 	      $$dir/release/verilator/logs/case=basic,seed=1.log; then \
 	    cat $$dir/release.log; echo "eco lanes: the release RTL failed at $$lanes lanes, but not on a missing record"; exit 1; \
 	  else \
