@@ -36,7 +36,8 @@ The run's summary::
 The ECO's stages printed the same lines as in W16 (383 cells added, 146 removed, 629 nets routed again, the
 repair from -0.466 to +0.090 ns on the routed stage's extraction, 1527 cells and 931 nets changed by the
 fill), and the ``--record`` figures equal W16's: ``runs/signoff.csv`` is unchanged, row for row. The lock
-group was N/A in the clone, as in W16, and passes in the repository's own checkout.
+group was N/A in the clone, as in W16, and passes in the repository's own checkout. Its pictures of the chip and of
+the ECO's region are byte for byte W16's, ``w16-eco-chip.png`` and ``w16-eco-region.png``.
 
 The cause of the ECO's core clock skew
 ---------------------------------------

@@ -62,8 +62,9 @@ Open:
 | Skew of the core and shift clocks at the ECO level | 0.480 ns at the slow corner, 26 ps over R20's 0.454 ns, which `make eco-frozen-figures` holds the ECO to (the requirement is 0.6 ns). The ECO's new wires couple to the branch nets of lane 1's and lane 2's totals gates (lane 1's: 130.7 to 144.2 fF at the slow corner), whose registers take their clock up to 43 ps later. Holding the clock nets in place shuts 22 new pins in, and wider spacing for the new wires moved 120 clock nets and made the skew worse (trials V6 and V7, runs/w17-release-1-3.rst); a route that closes only the branches' neighbouring tracks to the new wires is not written | none |
 | Skew of the core and shift clocks of R20 | 0.454 ns at the slow corner, 4 ps over the 0.45 ns of release 1.1 (the requirement is 0.6 ns): the earliest pin is an SRAM clock pin (lane 2, bank 1), which the tree leads by 0.2 ns on purpose and which R20's routes reach 6.5 ps earlier than W13's layout R19 (0.450 ns); the latest are the broadcast unit's fetch registers | none |
 
-The pending list ([tb/pending](tb/pending)) holds each open item with its figure, a row each; the only
-check of the project listed there is the ECO level's comparison with R20 (`eco-frozen-figures`).
+The pending list ([tb/pending](tb/pending)) holds the one check that fails, the ECO level's comparison
+with R20 (`eco-frozen-figures`), with its figure. The other open items above are judged by no check that
+fails, so they stand in this table alone.
 
 Known weaknesses:
 
