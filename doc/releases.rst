@@ -17,7 +17,8 @@ variable, and the interface states the SPI reset rule and the clocks that must k
   ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The commits that follow it, the last tagged ``v1.3``,
   change no view: they add W17's record and the trials V5 to V7, state the cause of the skew below, and
   add ``make eco-breach-lanes``, the breach sections at four and five lanes (run B7), to the checks of
-  ``make test`` and ``make signoff``, which W17 did not run.
+  ``make test`` and ``make signoff``, which W17 did not run; ``tb/pending`` keeps only the check that
+  fails.
   W16, the same run of commit 6e34b31, gave every figure; its record is ``runs/w16-release-1-3.rst``.
 * Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
   ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 74 own checks 73 passed; the
