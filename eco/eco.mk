@@ -81,6 +81,31 @@ eco-breach-fault: $(ECO_COPIED)
 	done
 	@echo "eco breach: the release RTL and each half of the mend fail on the records they never complete, as they must"
 
+# Show that the reset races in the resets run fail the patched RTL with the release's flush, which takes a
+# start in the cycle in which its hold releases: the core-path reset that starts then never ends, in the
+# sweep over the end of a transmit-path reset and in the one over the end of a receive-path reset.
+ECO_RACE_FAULT := $(ECO_BUILD)/race_fault
+ECO_RACE_FAILURE := "^BENCH FAIL reset race: [0-9]+ of [0-9]+ steps left a reset running \(receive path first: [1-9][0-9]*, from step [0-9]+; transmit path first: [1-9][0-9]*, from step [0-9]+\)$$"
+
+.PHONY: eco-race-fault
+eco-race-fault: $(ECO_COPIED)
+	rm -rf $(ECO_RACE_FAULT) && mkdir -p $(ECO_RACE_FAULT)/rtl
+	cp $(ECO_SRC)/rtl/* $(ECO_RACE_FAULT)/rtl/
+	sed -i 's/^  assign open = (state != RELEASE) & ~releasing;$$/  assign open = (state != RELEASE);/' \
+	    $(ECO_RACE_FAULT)/rtl/trq_flush.sv
+	test $$(diff $(ECO_SRC)/rtl/trq_flush.sv $(ECO_RACE_FAULT)/rtl/trq_flush.sv | grep -c '^>') -eq 1
+	@log=$(ECO_RACE_FAULT)/verilator/logs/case=resets,seed=1.log; \
+	echo "eco race: resets run on the patched RTL with the release's flush"; \
+	if bash eco/run_bench.sh verilator $(ECO_SRC)/design.json $(ECO_RACE_FAULT) $(ECO_RACE_FAULT)/rtl resets \
+	    > $(ECO_RACE_FAULT)/bench.log 2>&1; then \
+	  cat $(ECO_RACE_FAULT)/bench.log; echo "eco race: passed the flush that takes a start as it releases"; exit 1; \
+	elif ! grep -q -E $(ECO_RACE_FAILURE) $$log; then \
+	  cat $(ECO_RACE_FAULT)/bench.log; echo "eco race: failed, but not on a reset left running in both sweeps"; exit 1; \
+	else \
+	  grep "error: reset race" $$log; \
+	fi
+	@echo "eco race: the release's flush leaves a core-path reset running in both sweeps, as it must"
+
 # The breach sections at four and five lanes: the patched copy with LANES set anew in trq_chip.sv and in the
 # case generator, whose basic case is written again for that lane count. The patched RTL must pass it, and
 # the release RTL at the same lane count must fail on a record that it never completes.

@@ -1,3 +1,18 @@
+--- a/rtl/trq_flush.sv
++++ b/rtl/trq_flush.sv
+@@ -30,9 +30,11 @@
+     .q     (acknowledge_sync)
+   );
+ 
+-  assign open = (state != RELEASE);
++  // A start is taken in IDLE, or joins a HOLD; a HOLD that releases in this cycle takes none, so that a reset
++  // that comes then begins once this flush has ended
+   assign settled = (settle_count == 3'd4);
+   assign releasing = (state == HOLD) & settled & ~keep;
++  assign open = (state != RELEASE) & ~releasing;
+   assign done = (state == RELEASE) & ~acknowledge_sync;
+ 
+   // Step the handshake
 --- a/rtl/trq_lane.sv
 +++ b/rtl/trq_lane.sv
 @@ -33,7 +33,8 @@

@@ -71,6 +71,7 @@ check eco-synthesis make eco-synth
 check eco-early make LEVEL=eco signoff-early
 check eco-breach-fault make eco-breach-fault
 check eco-breach-lanes make eco-breach-lanes
+check eco-race-fault make eco-race-fault
 check eco-function eco_function
 
 echo

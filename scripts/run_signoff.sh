@@ -94,6 +94,7 @@ if [ "$eco_ready" -eq 1 ]; then
   check eco bench-sim make eco-bench-sim
   check eco breach-fault make eco-breach-fault
   check eco breach-lanes make eco-breach-lanes
+  check eco race-fault make eco-race-fault
   check eco timing make LEVEL=eco final-timing
   check eco clock-report make LEVEL=eco clock-report
   check eco handoff make LEVEL=eco handoff
