@@ -424,10 +424,42 @@ def main():
         if not moved:
             continue
         groups = (moved + args.max_fanout - 1) // args.max_fanout
-        if load_count[net] - moved + groups > args.max_fanout:
-            raise SystemExit("logic change: FAIL %s drives %d pins, %d of them new, over the limit of %d"
-                             % (net, load_count[net], moved, args.max_fanout))
         loads = [("cell",) + use for use in uses] + [("end", index) for index in ends]
+        if load_count[net] - moved + groups > args.max_fanout:
+            # A net already at its limit keeps its loads; the new ones take a copy of its driver, whose input
+            # nets must each have room for one more load
+            instance, pin = frozen.driver[net]
+            if instance == "<port>" or not frozen.combinational(instance) or groups > 1:
+                raise SystemExit("logic change: FAIL %s drives %d pins, %d of them new, over the limit of %d"
+                                 % (net, load_count[net], moved, args.max_fanout))
+            master, pins = frozen.instances[instance]
+            cell = library[master]
+            inputs = {cell_pin: cell_net for cell_pin, cell_net in pins.items()
+                      if cell["pins"][base_pin(cell_pin)] != "output"}
+            full = [cell_net for cell_net in inputs.values() if load_count.get(cell_net, 0) + 1 > args.max_fanout]
+            if full:
+                raise SystemExit("logic change: FAIL %s drives %d pins, %d of them new, over the limit of %d, "
+                                 "and its driver's input %s has no room for a copy"
+                                 % (net, load_count[net], moved, args.max_fanout, full[0]))
+            name = "eco_%d" % (len(added) + 1)
+            output = "eco_net_%d" % (len(added) + 1)
+            connections = dict(inputs)
+            for cell_pin in pins:
+                if cell["pins"][base_pin(cell_pin)] == "output":
+                    connections[cell_pin] = output if cell_pin == pin else None
+            added.append((name, master, connections, "copy of " + instance))
+            for cell_net in inputs.values():
+                load_count[cell_net] = load_count.get(cell_net, 0) + 1
+            for load in loads:
+                if load[0] == "cell":
+                    added[load[1]][2][load[2]] = output
+                else:
+                    key, driven, old = reconnect[load[1]]
+                    reconnect[load[1]] = (key, output, old)
+            print("logic change: %s drives %d pins; its %d new loads take a copy of its driver %s"
+                  % (net, load_count[net], moved, instance))
+            load_count[net] -= moved
+            continue
         for group in range(groups):
             name = "eco_%d" % (len(added) + 1)
             output = "eco_net_%d" % (len(added) + 1)
