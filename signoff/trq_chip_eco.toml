@@ -112,22 +112,26 @@ start = "build/flow/final/trq_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Removed cells, written by eco/frozen_except.py from the logic change's listing
 except = [
-    "_053492_", "_075926_", "_068319_", "_068320_", "_075925_", "_068318_", "_058785_", "_068776_", "_075924_", "_068775_",
-    "_058784_", "_058783_", "_058699_", "_058698_", "_075923_", "_075922_", "_058782_", "_075921_", "_075920_", "_058781_",
-    "_058780_", "_058779_", "_058778_", "_058696_", "_058695_", "_068778_", "_068777_", "_058694_", "_058691_", "_058693_",
-    "_075919_", "_075918_", "_058690_", "_058689_", "_058688_", "rebuffer2807", "_058687_", "_075917_", "_068774_", "_068773_",
-    "rebuffer13484", "_058686_", "_058685_", "_058684_", "_075916_", "_058683_", "rebuffer3643", "_075915_", "fanout10073", "_060946_",
-    "_053497_", "_076571_", "_076570_", "_076569_", "_076589_", "_076572_", "_069458_", "_069457_", "_069456_", "_069455_",
-    "_069454_", "_069453_", "_060439_", "_060438_", "_069452_", "_069451_", "_069450_", "_069449_", "_069448_", "_069447_",
-    "_069446_", "_069445_", "_060436_", "_060435_", "_069444_", "_069443_", "_069442_", "_069441_", "_069440_", "_069439_",
-    "_069438_", "_058707_", "_060433_", "_060432_", "_058789_", "_058706_", "_058705_", "rebuffer3605", "_058704_", "_058703_",
-    "_058702_", "_058788_", "_058701_", "_058787_", "_058673_", "_060947_", "_061142_", "_075503_", "_075502_", "_058734_",
-    "_075501_", "_068283_", "_068284_", "_058733_", "_075500_", "_068282_", "_058732_", "_058729_", "_058731_", "_058730_",
-    "_075499_", "_068917_", "_075466_", "_075498_", "_075497_", "_058727_", "_058726_", "_058722_", "_058725_", "_058724_",
-    "_075496_", "_075495_", "_058723_", "_058721_", "_058717_", "_058720_", "_075494_", "_075493_", "_058718_", "_058716_",
-    "_058713_", "_058715_", "_058714_", "_076179_", "_075896_", "_068876_", "_058712_", "_058711_", "_058710_", "_077728_",
-    "_058709_", "_058708_", "_077727_", "_069430_", "_061044_", "_060945_",
+    "_062730_", "_062641_", "_054095_", "_054093_", "_054091_", "_054087_", "_061622_", "_054072_", "_054071_", "_061621_",
+    "_061559_", "_054074_", "_054085_", "_054083_", "_054081_", "_054077_", "_071316_", "_062783_", "_061557_", "_061556_",
+    "_077791_", "_061584_", "_054070_", "_078056_", "_077761_", "_062690_", "_061625_", "_054623_", "_061555_", "_054075_",
+    "_077789_", "_077788_", "_061583_", "_061626_", "_054624_", "_061623_", "_054069_", "_054067_", "_053492_", "_075926_",
+    "_068319_", "_068320_", "_075925_", "_068318_", "_058785_", "_068776_", "_075924_", "_068775_", "_058784_", "_058783_",
+    "_058699_", "_058698_", "_075923_", "_075922_", "_058782_", "_075921_", "_075920_", "_058781_", "_058780_", "_058779_",
+    "_058778_", "_058696_", "_058695_", "_068778_", "_068777_", "_058694_", "_058691_", "_058693_", "_075919_", "_075918_",
+    "_058690_", "_058689_", "_058688_", "rebuffer2807", "_058687_", "_075917_", "_068774_", "_068773_", "rebuffer13484", "_058686_",
+    "_058685_", "_058684_", "_075916_", "_058683_", "_058682_", "rebuffer3643", "_075915_", "fanout10073", "_060946_", "_053497_",
+    "_076571_", "_076570_", "_076569_", "_076589_", "_076572_", "_069458_", "_069457_", "_069456_", "_069455_", "_069454_",
+    "_069453_", "_060439_", "_060438_", "_069452_", "_069451_", "_069450_", "_069449_", "_069448_", "_069447_", "_069446_",
+    "_069445_", "_060436_", "_060435_", "_069444_", "_069443_", "_069442_", "_069441_", "_069440_", "_069439_", "_069438_",
+    "_058707_", "_060433_", "_060432_", "_058789_", "_058706_", "_058705_", "rebuffer3605", "_058704_", "_058703_", "_058702_",
+    "_058788_", "_058701_", "_058787_", "_058673_", "_060947_", "_061142_", "_075503_", "_075502_", "_058734_", "_075501_",
+    "_068283_", "_068284_", "_058733_", "_075500_", "_068282_", "_058732_", "_058729_", "_058731_", "_058730_", "_075499_",
+    "_068917_", "_075466_", "_075498_", "_075497_", "_058727_", "_058726_", "_058722_", "_058725_", "_058724_", "_075496_",
+    "_075495_", "_058723_", "_058721_", "_058717_", "_058720_", "_075494_", "_075493_", "_058718_", "_058716_", "_058713_",
+    "_058715_", "_058714_", "_076179_", "_075896_", "_068876_", "_058712_", "_058711_", "_058710_", "_077728_", "_058709_",
+    "_058708_", "_077727_", "_069430_", "_061044_", "_060945_",
 ]
 # End of the removed cells
-reason = "the functional ECO of the breach recovery changes the lanes' block end and pair count logic alone, so the ports, the pad ring, the outline, the clock tree and every placed cell of release 1.2 stay, and only the cells of the changed cones leave"
+reason = "the functional ECO changes the lanes' block end and pair count logic and the flushes' start logic of the soft resets alone, so the ports, the pad ring, the outline, the clock tree and every placed cell of release 1.2 stay, and only the cells of the changed cones leave"
 
