@@ -399,25 +399,28 @@ on a clock or a port, and the board's driving cell. Those exceptions bound only 
 status outputs, so no arc at the ports changes. Each model is written with its corner's libraries alone,
 and takes IOVDD and the temperature of its header from the pad library.
 
-Functional ECO of release 1.3
------------------------------
+Functional ECO
+--------------
 
-Release 1.3 changes the lanes' block end and pair count as an ECO on the layout of release 1.2, so that the
-chip recovers at the next header from the breaches of the receive rules that the interface document names
-(Receive port). For chip integration the chip stays the same part:
+The chip is an ECO on the layout of release 1.2. Release 1.3 changed the lanes' block end and pair count,
+so that the chip recovers at the next header from the breaches of the receive rules that the interface
+document names (Receive port). Release 1.4 changes the flushes' start, so that a core-path reset that
+starts in the cycle in which a receive-path or transmit-path reset's flush releases begins once that flush
+has ended (interface, Registers). For chip integration the chip stays the same part:
 
 - The pads, their order and places, the bond pads, the die, the outline and the clock tree's cells and
   places are those of release 1.2, and the sign-off's frozen check holds them. The pad list and the abstract
   do not change.
 - No register is added or removed, so the scan chains, their order and the test procedure stay as they are.
-- For input that keeps the receive rules, no register's next state changes: the block end differs only at a
-  last-in-macroblock word without its last-in-block flag, and the pair count only for a block number above
-  5 or given twice.
-- The new cells lie in the three lanes' regions, with their wires, and only there are the fill cells and the
-  metal fill drawn anew. Every hand-off view is built again from the ECO'd layout. No cell between a register
-  and a pad changes, so the receive and transmit data ports keep the timing of release 1.2. The routes that
-  the ECO moved shift the slack of the status outputs, the SPI pins and ``scan_en`` by at most 17 ps (run
-  W16).
-- The ECO's new wires couple to the clock branches of lane 1's and lane 2's totals gates, so the core
-  clock's skew at the slow corner is 0.480 ns, against 0.454 ns in release 1.2 (runs W16 and W17). It
-  stays inside the 0.6 ns of the specification.
+- For input that keeps the receive rules, no lane register's next state changes: the block end differs only
+  at a last-in-macroblock word without its last-in-block flag, and the pair count only for a block number
+  above 5 or given twice. The soft-reset sequencer differs only in the cycle in which a flush releases: a
+  reset started then waits until the flush has ended.
+- The new cells lie in the three lanes' regions and among the soft-reset sequencer's registers, with their
+  wires, and only there are the fill cells and the metal fill drawn anew. Every hand-off view is built again
+  from the ECO'd layout. No cell between a register and a pad changes. The routes that the ECO moved shift
+  the slack of the status outputs, the SPI pins and ``scan_en`` by at most 17 ps, and that of the receive
+  data ports by at most 1 ps (run W18).
+- The ECO's new wires couple to the clock branches of the lanes' totals gates, so the core clock's skew at
+  the slow corner is 0.466 ns, against 0.454 ns in release 1.2 (run W18). It stays inside the 0.6 ns of the
+  specification.

@@ -308,7 +308,9 @@ asynchronously. To flush a FIFO, the core raises a flush request. The far side (
 seeing it through its synchronizer, holds its unit in reset, clears its pointers synchronously, and returns
 an acknowledge. Meanwhile the core side treats the FIFO as empty (read side) or full (write side) and
 clears its own pointers. Four core cycles after the acknowledge arrives, when the synchronized far pointer
-is settled at zero, the core drops the request, and the flush ends when the acknowledge falls. A core-path
+is settled at zero, the core drops the request, and the flush ends when the acknowledge falls. A flush
+takes a new reset while it is idle or holds, and none from the cycle in which it drops the request to its
+end, so that a reset started then waits and begins once the flush has ended. A core-path
 soft reset flushes both FIFOs and holds the core datapath in a synchronous reset meanwhile. ``trq_regs``
 and the core half of every SPI handshake are reset by ``rst_n`` alone, so a core-path reset never replays
 the write that started it.
@@ -989,10 +991,12 @@ the shared part of the trees fell from 6.58 to 1.98 mW once the gates took most 
 Functional ECO
 --------------
 
-Release 1.3 changes the lanes' block end and pair count (Trellis lane) on the signed-off layout of release
-1.2 (R20), as a block owner changes a frozen layout. With it the chip behaves as specified again from the
-header after a last-in-macroblock word without its last-in-block flag, a block number above 5 or a block
-number given twice (interface, Receive port).
+The ECO changes the lanes' block end and pair count (Trellis lane) and the flushes' start (Resets) on the
+signed-off layout of release 1.2 (R20), as a block owner changes a frozen layout. With it the chip behaves as
+specified again from the header after a last-in-macroblock word without its last-in-block flag, a block number
+above 5 or a block number given twice (interface, Receive port), and a core-path reset that starts in the
+cycle in which a receive-path or transmit-path reset's flush releases begins once that flush has ended
+(interface, Registers). Release 1.3 made the lanes' change, and release 1.4 adds the flushes'.
 
 ``rtl/`` and ``constraints/`` stay as released in 1.2, and ``make`` rebuilds R20's final layout byte for
 byte. The mend is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a copy of the RTL under
@@ -1010,8 +1014,9 @@ Logic change            ``eco/logic_change.py`` simulates R20's final netlist an
                         random words at every register, port and macro output, held in the functional mode,
                         and finds the register inputs whose next state differs. It copies their fan-in cones from
                         the patched netlist down to the nets whose words R20 already holds, puts the new loads of
-                        a frozen net that would exceed the fanout of 8 behind buffers, sweeps the gates that
-                        lose their last load, and checks the written change on fresh words at every endpoint
+                        a frozen net that would exceed the fanout of 8 behind buffers, or on a copy of the net's
+                        driver where the net already drives 8, sweeps the gates that lose their last load, and
+                        checks the written change on fresh words at every endpoint
 Placement               ``eco/logic.tcl`` applies the change by query, with new cells named ``eco_*``, starts each
                         new cell at the centre of the cells that it connects to, and legalizes the new cells alone
                         with every other cell locked. The fill cells come out for the legalizer, and every one
