@@ -22,9 +22,9 @@ whose bench the earlier rows were written against; W6 ran the bench of release 1
 runs ``small`` and ``abandon`` are sections of ``sparse`` and ``overflow``, and passed every run. A fault
 that no run covers yet would be marked open, and one whose miss stands in the pending list would be marked
 listed. RG-01 and RG-02 are marked against the gated RTL of release 1.2, and both pass in run W14, the release run
-of release 1.2. RE-02 and RE-03 hold for every ECO on the frozen layout and are marked against run W16, the
-release run of release 1.3, whose ECO mends the lanes' breach recovery: RE-03 passes, and RE-02 is listed,
-since the core clock's skew rose from 0.454 to 0.480 ns while every other figure held. RE-01 belongs to the record-reservation
+of release 1.2. RE-02 and RE-03 hold for every ECO on the frozen layout and are marked against run W18, the
+release run of release 1.4, whose ECO mends the lanes' breach recovery and the flushes' start: RE-03 passes,
+and RE-02 is listed, since the core clock's skew rose from 0.454 to 0.466 ns while every other figure held. RE-01 belongs to the record-reservation
 change, which is deferred with its test (``eco/reservation/``, run at commit 7ef26d2), and is marked deferred.
 No other fault is open or listed. Two faults of release 1.1 (R4-2 and R4-6) are marked no change, with the
 reason in their fix column.
@@ -334,8 +334,8 @@ reason in their fix column.
      - The ECO level is judged against R20's measured figures, and the two open items of release 1.2 stay
        open as they are.
      - ``make eco-frozen-figures`` and its fault, the ECO level's clock report and transmit timing on its
-       sign-off extraction (run W16): the transmit window, insertion and hold share hold, the core and shift
-       skew at the slow corner is 0.480 ns (listed in ``tb/pending``)
+       sign-off extraction (run W18): the transmit window, insertion and hold share hold, the core and shift
+       skew at the slow corner is 0.466 ns (listed in ``tb/pending``)
      - listed
    * - RE-03
      - moderate
@@ -345,8 +345,8 @@ reason in their fix column.
        chance.
      - The ECO's scripts and settings stay in ``eco/``, and ``make signoff`` compares the rebuilt final DEF's
        sha256 with R20's before the ECO starts.
-     - ``make release-hash`` and ``make release-hash-fault`` (one cell moved by 1 nm); in W16 (commit
-       6e34b31, from a clean checkout) the rebuilt DEF was R20's and the fault failed as it must
+     - ``make release-hash`` and ``make release-hash-fault`` (one cell moved by 1 nm); in W18 (commit
+       2f28b47, from a clean checkout) the rebuilt DEF was R20's and the fault failed as it must
      - pass
 
 The review of that change also listed statements that two designs could settle differently: the bound on

@@ -4,6 +4,79 @@ Releases
 Each release of ``trq_chip`` is a tag whose ``make signoff`` rebuilds its views from a clean checkout. The
 newest comes first.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the soft resets' flushes, so that a core-path reset that starts in the cycle in which a
+receive-path or transmit-path reset's flush releases begins once that flush has ended, as the interface
+asks (Registers, Contention and timing of settings), where it never ended before. The change joins release
+1.3's lane mend in the functional ECO on the layout of release 1.2 (specification, Functional ECO).
+
+* Built by run W18: ``make signoff`` from a clean checkout of commit 2f28b47, with
+  ``SIGNOFF_ARGS="-j 5 --record"``, into an empty build folder. The commits that follow it, the last tagged
+  ``v1.4``, change no view: they add W18's record, its figures and pictures, and the documents.
+* Signed off: SIGNOFF PASS for ``trq_chip`` (release 1.2's layout, rebuilt byte for byte, 28 groups) and for
+  ``trq_chip_eco`` (the released layout, 29 groups). Of the run's 76 own checks 75 passed; the comparison
+  with R20 failed on the core and shift clock skew, 0.466 ns against 0.454 ns, and is listed (README, Closed
+  and open): the ECO's new wires couple to the clock branches of the lanes' totals gates
+  (runs/w18-release-1-4.rst).
+* ``rtl/`` and ``constraints/`` stay as released in 1.2 and are locked. The mends are ``eco/rtl.patch``, their
+  tests ``eco/tb.patch``, applied to a copy under ``build/eco/src``.
+* The ECO: 441 cells added and 185 removed in the three lanes and the soft-reset sequencer, none resized
+  or moved, 1,081 nets rerouted (cells and nets from the frozen group, run W18).
+
+Release 1.3 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ============================ ============================
+Figure                        Release 1.3 (W17)            Release 1.4 (W18)
+============================= ============================ ============================
+Worst setup, slow corner      +0.002 ns (lane 1's          +0.035 ns (transmit output;
+                              ``mb_pairs[8]``)             new logic +0.121 ns)
+Worst hold, fast corner       +0.053 ns                    +0.053 ns
+Transmit window               36 / 54 ps                   36 / 54 ps
+Core and shift skew, slow     0.480 ns                     0.466 ns
+Core insertion, slow          2.777 ns                     2.763 ns
+Hold buffers                  832 (0.97%)                  832 (0.97%)
+Traffic power, typical        93.63 mW                     93.63 mW
+Idle power, typical           7.90 mW                      7.90 mW
+IR drop, typical              0.62%                        0.62%
+Standard-cell area            1,111,458 um2                1,111,592 um2
+Cells in synthesis            55,808 (patched copy)        55,587 (patched copy)
+ECO cells added / removed     383 / 146                    441 / 185
+Throughput patterns           100 / 98 / 84 / 76%          100 / 98 / 84 / 76%
+Core-path reset started as    never ends                   begins once that flush has
+another path's flush releases                              ended
+============================= ============================ ============================
+
+What changed since release 1.3, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Commits
+     - Runs
+   * - A flush takes a reset only while it is idle or holds, not in the cycle in which its hold releases
+     - A core-path reset whose write reached the registers in that cycle set both core owners; the releasing
+       flush ended without it and cleared its owner, and the other flush held for good, so STATUS bit 1,
+       ``rx_almost_full`` and the core clear stayed set until another write of that path or ``rst_n``
+     - 07a779f
+     - B8, V8, W18
+   * - The patched resets run ends with two sweeps of a core-path write over the end of a transmit-path
+       and of a receive-path reset, with that path's clock slowed; ``make eco-race-fault``
+     - The mend needs a test that fails without it: both sweeps leave a core-path reset running on the
+       release's flush
+     - 07a779f
+     - B8, W18
+   * - The logic change gives the new loads of a net already at the fanout limit a copy of its driver
+     - The patched synthesis reuses lane 1's inverted ``block_item[18]``, which already drives 8 pins, and a
+       buffer would leave it at 9
+     - 454570a
+     - V8, W18
+
 Release 1.3
 -----------
 

@@ -187,6 +187,17 @@ B7     6c836fa    make eco-breach-lanes: the   (not run)    (not run)    (not ru
                   breach sections at 4 and 5                                                    run)
                   lanes, patched pass, release
                   RTL fails
+B8     07a779f    patched resets run with the  (RTL)        (RTL)        (RTL)       (RTL)      (RTL)  (RTL)            ``w18-release-1-4.rst``
+                  reset race sweeps: mended
+                  flush passes, release flush
+                  fails
+V8     (note)     ECO of the lanes and the     +0.121       0            +0.054      0          0      (not read)       ``w18-release-1-4.rst``
+                  flushes on R20, to the GDS;
+                  function groups pass
+W18    2f28b47    whole make signoff, both     +0.035 (ECO) 0            +0.053      0          0      1,111,592        ``w18-release-1-4.rst``
+                  levels: SIGNOFF PASS twice,  +0.121 (new                                              (ECO)
+                  75 own checks pass, 1 miss   logic)
+                  listed                       +0.035 (R20)
 ====== ========== ============================ ============ ============ =========== ========== ====== ================ ====================================
 
 The slack figures of R1 to R6, W1 and W2 are the sign-off command's on the extracted layout, worst over all clocks,
@@ -268,3 +279,11 @@ command's as in W16.
 
 B7 ran ``make eco-breach-lanes`` in the working tree of commit 6c836fa, which adds it; its figures are in
 its record.
+
+B8 ran the patched testbench of commit 07a779f in Verilator in its working tree, on the mended flush and on
+the release's; its figures are in its record. V8 laid out the ECO of commit 2f28b47 in the working tree on
+R20 as W17 rebuilt it, and timed it by the flow on the sign-off's extraction (core setup at the ECO's lane 1
+``mb_pairs[7]``, under which only the transmit outputs lie, at +0.036 ns as in R20; worst hold at a transmit
+output at the fast corner); W18's final ECO DEF
+is byte for byte V8's. W18 is ``make signoff`` of commit 2f28b47 from a clean checkout, the release run of
+release 1.4; its slack figures are the sign-off command's, worst over all clocks, modes and corners.

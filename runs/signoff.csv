@@ -32,7 +32,7 @@ trq_chip_eco,bench_pattern_short_rx_throughput_pct,76
 trq_chip_eco,bench_rx_throughput_pct,100
 trq_chip_eco,bench_traffic_end_ns,424227
 trq_chip_eco,bench_traffic_start_ns,231625
-trq_chip_eco,cell_area_um2,1.11146e+06
+trq_chip_eco,cell_area_um2,1.11159e+06
 trq_chip_eco,core_area_um2,2.93016e+06
 trq_chip_eco,die_area_um2,5.82257e+06
 trq_chip_eco,excepted_endpoints,2638
@@ -40,8 +40,8 @@ trq_chip_eco,exceptions,22
 trq_chip_eco,hold_slack_ns,0.053372
 trq_chip_eco,max_delays_ns,8
 trq_chip_eco,period_ns,8.6957
-trq_chip_eco,power_mw,93.6271
-trq_chip_eco,setup_slack_ns,0.002146
-trq_chip_eco,synth_cells,55808
+trq_chip_eco,power_mw,93.6309
+trq_chip_eco,setup_slack_ns,0.035346
+trq_chip_eco,synth_cells,55587
 trq_chip_eco,timed_endpoints,44417
-trq_chip_eco,wire_length_um,3.72819e+06
+trq_chip_eco,wire_length_um,3.72858e+06
