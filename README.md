@@ -80,7 +80,9 @@ Known weaknesses:
   stand on today's SPI and flush latencies; a shift of more than about two core cycles would move that
   cycle out of them, and `make eco-race-fault` would then fail. No run starts a receive-path or
   transmit-path reset in the cycle in which a core-path reset's flush releases; the same start rule covers
-  it (run B8, runs/w18-release-1-4.rst).
+  it (run B8, runs/w18-release-1-4.rst). The sweeps doubled the resets run's simulated time (396 to 799
+  us), and the bench's twelve runs took 38.8 s together in W18 (33.7 s in V8), close to the 40 s that the
+  sign-off's bench advises.
 
 - Idle power came out 6.3 mW under the 14.20 mW that the specification derived before layout, a finding
   over 5 mW: the derivation kept the shared part of the trees at its release 1.1 figure (6.58 mW), and it
